@@ -1,0 +1,473 @@
+=====================================================
+Hot-standby uplink synchronizer: block specification
+=====================================================
+
+The uplink synchronizer sits in the backup generator of an SBAS ground uplink
+station. It receives two signals at 40.92 Msps: the primary's uplink as it
+comes back from the GEO satellite (the downlink channel, ``down``) and the
+backup's own output into the dummy load (the load channel, ``load``). For each
+channel it searches for the code phase, tracks code and carrier, and finds the
+symbol phase and the position in the current message. When the station strobes
+a switchover, the block sends the downlink's phases relative to the load
+channel as one 48-bit word, so the transmit NCO of the backup can take over
+without a phase hit. A 68-bit transmit sample bus also passes through the
+block, west to east, in exactly two register stages.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. Port timing, register fields and the outcome of
+colliding requests are in the interface description (``doc/interface.rst``).
+
+Parameters
+==========
+
+=============== ======= ===================================================
+parameter       value   meaning
+=============== ======= ===================================================
+``CORRELATORS`` 32      complex correlators per search unit (even, 24 to 40)
+``SCAN_CHAINS`` 17      scan chains (16 on ``clk``, one on ``pclk``)
+=============== ======= ===================================================
+
+A search sweep covers the 1,023 code-phase bins in ``G = ceil(1023 /
+CORRELATORS)`` groups, 32 groups at the planned size.
+
+Clocks and resets
+=================
+
+========== ========= ========= ===========================================
+clock      frequency period    contents
+========== ========= ========= ===========================================
+``clk``    81.84 MHz 12.219 ns everything but the APB half of the bridge
+``pclk``   50 MHz    20.0 ns   APB half of the register bridge
+========== ========= ========= ===========================================
+
+The clocks are asynchronous. In scan shift the tester drives both at 25 MHz.
+There is no divided or generated clock. The ADC runs at half the core rate,
+and ``adc_strobe`` is high in each core cycle that holds a new sample, so every
+front-end register is on ``clk`` with an enable. Sample indices below count
+``adc_strobe`` cycles.
+
+``rst_n`` resets the core and ``presetn`` the APB half. Each is asserted
+asynchronously in its own domain and released through a reset synchronizer
+(two flops) there. Each half of the register bridge also takes the other
+domain's reset, but only through a two-flop synchronizer on its own clock, for
+assertion as well as release, so a transfer is ended or dropped at a clock edge
+of that half. In ``test_mode`` the reset synchronizers pass the pin reset
+straight through.
+
+Each reset must be held low for at least 8 cycles of ``clk`` and 8 cycles of
+``pclk`` (160 ns at the nominal clocks). That covers the two-flop synchronizer
+into the other domain, one cycle for the other half to end its transfer, and
+the release synchronizer of the reset's own domain, with margin.
+
+While the core is in reset:
+
+* an APB access completes with ``pslverr`` high, ``prdata`` zero and no effect,
+* ``msg_ready`` is low,
+* ADC samples and ``handoff_strobe`` are ignored, and ``handoff_valid`` is low.
+
+While the APB half is in reset, ``pready`` is low, so an access that is
+presented then waits and is served once that half leaves reset.
+
+Front end
+=========
+
+Each channel has its own front end (``u_front_down``, ``u_front_load``): a
+32-bit carrier NCO, a complex mixer and an integrate-and-dump decimator. It
+follows the mix-then-filter receiver of the Digital AM Receiver report
+(section 2.2, Digital Signal Processing): the NCO's cosine and sine multiply the input first, and the
+low-pass filter then removes what lies outside the wanted band before
+decimation.
+
+Carrier NCO
+-----------
+
+The phase accumulator ``carrier_phase`` (32 bits, zero after reset) adds the
+frequency word once per sample, in one cycle. Sample ``t`` is mixed with the
+phase ``phi(t)``, and ``phi(t+1) = (phi(t) + f) mod 2^32``. The frequency word
+``f`` is the channel's ``SEARCH_FREQ`` register while the channel is idle or
+searching, and the carrier loop's output while it tracks. A new word takes
+effect from the next sample.
+
+Mixer
+-----
+
+The table index is ``p = phi(t) >> 27`` (32 entries). The table values are
+``cos_table[p] = round(31 * cos(2 * pi * p / 32))`` and ``sin_table[p] =
+round(31 * sin(2 * pi * p / 32))``, signed 6-bit. With the input ``I`` and
+``Q`` as signed 8-bit values::
+
+    mixed_i = I * cos_table[p] + Q * sin_table[p]
+    mixed_q = Q * cos_table[p] - I * sin_table[p]
+
+Both are exact (15-bit signed). The multipliers are pipelined over the two
+cycles that each sample allows.
+
+Decimator and code NCO
+----------------------
+
+The decimation instants come from the channel's code NCO, so that the code loop
+can move them on the 40.92 Msps grid (1/40 chip). The code NCO ``code_phase``
+(32 bits, zero after reset) adds the code rate word once per sample. A carry
+out of bit 31 marks the end of a half chip. The nominal rate is
+``CODE_RATE_NOMINAL = 0x0CCCCCCD``, about one carry every 20 samples (two
+samples a chip at 2.046 Msps).
+
+The decimated sample ``k`` is the sum of ``mixed_i`` (and ``mixed_q``) over all
+samples after the carry that ended sample ``k - 1``, up to and including the
+sample whose addition carries. It is then scaled and saturated to signed
+8 bits::
+
+    sample_i = saturate_8(sum_i >>> 7)       (arithmetic shift, then clamp to -128..127)
+
+Each channel counts decimated samples in its half-chip counter ``h``
+(0 to 2045). A code period is one wrap of ``h``, and the moment at which ``h``
+wraps to 0 is the channel's epoch. The counter also holds a period parity bit
+that toggles at each epoch. Together with the code NCO these form the channel
+count:
+
+======== ======== ===========================================================
+field    range    source
+======== ======== ===========================================================
+symbol   0..499   the symbol aligner's index of the symbol in progress
+period   0..1     code period within the symbol (from parity and symbol phase)
+chip     0..1022  ``h >> 1``
+fraction 0..4095  ``{h[0], code_phase[31:21]}``, units of 1/4096 chip
+======== ======== ===========================================================
+
+Code generator
+--------------
+
+The SBAS codes are 1,023-chip Gold codes made as the GPS C/A codes are:
+``G1 = 1 + x^3 + x^10`` from all ones, ``G2 = 1 + x^2 + x^3 + x^6 + x^8 + x^9
++ x^10`` from the PRN's initial state, and chip ``c[n] = G1_out xor G2_out``.
+The initial G2 state of each SBAS PRN is given in RTCA DO-229, Appendix A
+(PRN code assignments). Software writes it into the channel's ``PRN_G2``
+register, so the RTL holds no PRN table. In correlations a chip of 0 counts
+as +1 and a chip of 1 as -1.
+
+Code search
+===========
+
+Each channel has a search unit (``u_search_down``, ``u_search_load``) with
+``CORRELATORS`` complex correlators and two banks of bin energy:
+``u_bank_even`` and ``u_bank_odd`` (512 x 32 bits each).
+
+Bins and groups
+---------------
+
+Bin ``b`` (0 to 1,022) holds the energy with the replica advanced by ``b``
+chips, that is the replica chip ``c[((h >> 1) + b) mod 1023]`` at half-chip
+sample ``h``. A signal whose chip at sample ``h`` is ``c[((h >> 1) + b0) mod
+1023]`` peaks at bin ``b0``. Group ``g`` is made of bins ``g * CORRELATORS +
+k`` for ``k = 0 .. CORRELATORS - 1``. One group integrates over exactly one
+code period, from one epoch to the next, coherently in I and Q::
+
+    acc_i[k] = sum over h = 0..2045 of sample_i(h) * chip_sign(((h >> 1) + b) mod 1023)
+
+The accumulators are 19-bit signed. The replica for the whole group comes from
+one code generator and a shift register of ``CORRELATORS`` chips. Between
+groups the generator and the shift register advance ``CORRELATORS`` extra chips
+in consecutive core cycles, before the next chip is needed.
+
+Energy and the banks
+--------------------
+
+At each epoch the group's sums are moved to a holding register and dumped
+serially. For each correlator::
+
+    energy = (acc_i >>> 3)^2 + (acc_q >>> 3)^2        (32-bit unsigned, never overflows)
+
+Even bins go to ``u_bank_even`` and odd bins to ``u_bank_odd``, at address
+``b >> 1``, so both banks update in parallel. A read-modify-write takes four
+cycles on port 0 (read, capture on the next rising edge, add into a registered
+sum, write from that register). Port 1 of every SRAM is tied off. In the first
+sweep of a search the bank word is written with the energy without a read.
+In later sweeps it is written with ``(old + energy) mod 2^32``. Bins above
+1,022 are never written, whatever the group count, because their addresses
+would wrap onto low bins at any ``CORRELATORS`` that does not divide 1,024.
+
+Sequencing
+----------
+
+Software sets ``SEARCH_FREQ``, ``PRN_G2`` and ``SEARCH_CONTROL`` (sweeps, first
+group, group count) and writes the start bit. The search begins at the next
+epoch. A sweep integrates groups ``first_group`` to ``first_group +
+group_count - 1`` (``group_count`` 0 means all ``G`` groups), one code period
+each, and the search runs ``sweeps`` sweeps (0 counts as 1). The group
+number wraps modulo ``G``, so a window may run across the last group into
+group 0 (first group 31 and a count of 2 search groups 31 and 0). A group
+count above ``G`` counts as ``G``. During the last
+sweep the unit keeps the largest written bank value and its bin. A tie goes to
+the lower bin. When the last write is done, ``search_done`` is set, and
+``PEAK`` and ``PEAK_ENERGY`` hold the result. Starting a search again (for the
+next Doppler bin) repeats the first-sweep rule, so neither the power-up
+contents nor the previous bin's totals are added in.
+
+At one sweep of all groups, a Doppler bin takes ``G`` code periods plus the
+last dump, 32 ms at the planned size. The testbench measures this figure from
+the progress that ``STATUS`` reports.
+
+Software can read any bin's bank word through ``BIN_SELECT`` and
+``BIN_ENERGY``. The read waits for a bank cycle that the search does not use.
+
+Tracking
+========
+
+The tracking unit ``u_track`` holds, for each channel, the code NCO, the
+half-chip counter, a replica code generator, and early, prompt and late
+complex correlators half a chip apart. The discriminators and loop filters are
+one datapath shared by both channels, used at each channel's epoch in turn.
+
+Start
+-----
+
+Software writes ``TRACK_CONTROL`` with the start bit and the code seed ``b``
+(usually the peak bin of the search). The frequency loop starts from
+``SEARCH_FREQ``. At the first decimated sample at which the new ``h`` would be
+``2 * ((1023 - b) mod 1023)``, the unit sets ``h`` to 0, the parity to 0 and
+the replica generator to its first chip, so the replica then lines up with the
+peak that the search found. The correlators start integrating there. A stop
+bit, a new search on the channel or a core reset ends tracking.
+
+Correlators
+-----------
+
+With half-chip samples ``h``, the replicas are::
+
+    early  c[((h + 1) mod 2046) >> 1]
+    prompt c[h >> 1]
+    late   c[((h - 1) mod 2046) >> 1]
+
+Each of ``IE, QE, IP, QP, IL, QL`` is a 19-bit signed sum over one code period.
+
+Loops
+-----
+
+At each epoch the shared datapath computes, with ``>>>`` an arithmetic shift
+and the shifts taken from ``LOOP_CONFIG``::
+
+    dll   = (|IE| + |QE|) - (|IL| + |QL|)
+    code_rate = CODE_RATE_NOMINAL + (dll >>> dll_shift)
+
+    pll   = IP >= 0 ? QP : -QP
+    ip, qp = IP >>> 7, QP >>> 7                          (12-bit)
+    cross = ip_prev * qp - qp_prev * ip
+    dot   = ip_prev * ip + qp_prev * qp
+    fll   = dot >= 0 ? cross : -cross                    (0 in the first period)
+    freq_integrator += (pll >>> pll_int_shift) + (fll >>> fll_shift)
+    carrier_freq     = freq_integrator + (pll >>> pll_prop_shift)
+
+All sums are 32-bit two's complement and wrap. A positive ``dll`` means that
+the replica lags the signal, and the larger rate moves it on.
+
+Lock
+----
+
+A period is good when ``|IP| > |QP|`` and ``(|IP| >> 8) >= lock_threshold``.
+A 5-bit counter (0 to 31) counts up on a good period and down otherwise.
+``locked`` is set when the counter reaches 24 and cleared when it falls to 8.
+A new start clears the counter and ``locked``.
+
+Symbol aligner
+==============
+
+Each channel has a symbol aligner (``u_align_down``, ``u_align_load``) with a
+history ring ``u_history`` (1024 x 8 bits).
+
+Transitions
+-----------
+
+We take the persistent threshold crossing of The Hard Core Digital
+Oscilloscope (section II, Triggering). A sign change of ``IP`` between two
+code periods counts as a symbol transition only once the new sign has held for
+``persistence`` code periods (1 to 3, from ``ALIGN_CONFIG``). The parity of the
+code period in which the new sign started is then the symbol phase: a symbol
+is made of a period with that parity and the period after it. The symbol phase
+is 0 after a start.
+
+Soft symbols
+------------
+
+At the epoch that ends the second period of a symbol::
+
+    soft = saturate_8((IP_first + IP_second) >>> symbol_shift)
+
+The soft symbol is written to the history ring at the next address (the ring
+wraps at 1,024). The period field of the channel count is 0 in the first
+period of a symbol and 1 in the second.
+
+Re-encoding
+-----------
+
+A message is 250 bits in eight 32-bit words, bit ``j`` in word ``j >> 5`` at
+bit ``j & 31``, bit 0 sent first. It is encoded with the K=7 rate 1/2
+convolutional code of the SBAS standard (RTCA DO-229, Appendix A), generators
+171 and 133 octal. For message bit ``i`` the register is ``r = {m[i], m[i-1],
+.., m[i-6]}`` (``m[i]`` as bit 6), and the symbols are::
+
+    symbol[2i]     = parity(r & 0o171)
+    symbol[2i + 1] = parity(r & 0o133)
+
+The register starts each message with the last six bits (244 to 249) of the
+message in the slot before it, or with zeros where that slot is not valid. An
+encoded symbol 0 counts as +1 and 1 as -1.
+
+Correlation
+-----------
+
+After each soft symbol is written at address ``w``, the aligner runs a pass.
+For each valid message slot ``s`` and each offset ``o`` from 0 to 15, with
+``W`` the match length (8 to 32, from ``ALIGN_CONFIG``)::
+
+    C(s, o) = sum over j = 0..W-1 of e(s, j) * history[(w - (W - 1) - o + j) mod 1024]
+
+The pass keeps the largest ``|C|``. A tie goes to the lower slot, then the
+lower offset. If that magnitude is at least ``match_threshold``, the match is
+accepted: ``aligned`` is set, the sign of ``C`` is kept, and the index of the
+symbol in progress becomes ``(W + o) mod 500``. Between accepted matches the
+index advances by one at each symbol and wraps from 499 to 0. A pass that
+finds nothing above the threshold leaves the index, the sign and ``aligned``
+as they were. A start of tracking clears ``aligned``.
+
+The Costas loop locks at either of two phases half a cycle apart, so a
+negative sign means the channel's soft symbols are inverted. The channel's
+carrier phase is then taken half a cycle on (plus ``2^31``) before it goes into
+the handoff word.
+
+Message store
+=============
+
+The message store ``u_msg_store`` holds 64 message slots of eight words in
+``u_store`` (512 x 32 bits, slot ``s`` at addresses ``8s`` to ``8s + 7``). The
+slots form a ring. Messages are loaded over the message port, one word per
+accepted transfer (``msg_valid`` and ``msg_ready`` both high), and a new
+message always goes into the slot after the last one written, replacing the
+oldest. The slot is made invalid when its first word is accepted and valid
+when its eighth word, which carries ``msg_last``, is stored. A match never
+frees a slot. A message whose ``msg_last`` comes on another word than the
+eighth is dropped, its slot stays invalid, and ``message_error`` is set in
+``STATUS``. Words after the eighth and before ``msg_last`` are dropped.
+
+The station may load up to 63 messages ahead of the one being transmitted.
+The downlink copy of a message arrives about a quarter of a second after the
+load copy, so both channels find it in the store.
+
+Loader writes and aligner reads share port 0 of ``u_store``. A write takes the
+port in the cycle it is accepted, and a read waits for a cycle without a
+write, so ``msg_ready`` is high whenever the core is out of reset.
+
+Handoff
+=======
+
+On a strobe, ``u_handoff`` snapshots both channel counts and carrier phases in
+one cycle and sends the downlink minus the load channel as one word. The
+subtraction is done with borrows, field by field, modulo one message (500
+symbols of two periods of 1,023 chips)::
+
+    fraction  (4096)   chip  (1023)   period  (2)   symbol  (500)
+    carrier = (phi_down + sign_down * 2^31) - (phi_load + sign_load * 2^31)   mod 2^32
+
+============ ======= ===========================================
+bits         field   meaning
+============ ======= ===========================================
+[47:39]      symbol  symbol difference, 0..499
+[38]         period  code period difference within the symbol
+[37:28]      chip    chip difference, 0..1022
+[27:16]      fraction chip fraction difference, 1/4096 chip
+[15:0]       carrier top 16 bits of the carrier phase difference
+============ ======= ===========================================
+
+``handoff_valid`` is high for one cycle with the word. The strobe is taken
+only while handoff is enabled and both channels are locked and aligned. A
+strobe at any other time (during reset, before lock, while a search runs) is
+refused: no word is sent and ``handoff_refused`` is set in ``STATUS``. A strobe
+that comes while a word is still being formed is ignored. ``handoff_valid``
+rises at most 5 cycles after the clock edge that samples the strobe.
+
+Bus pipe
+========
+
+``bus_in`` is registered at the west pins and again at the east pins, and
+leaves on ``bus_out`` exactly two cycles later. Both stages are reset to 0.
+
+Register bridge
+===============
+
+``u_regs`` is an APB3 slave on ``pclk`` in front of the register file on
+``clk``. The APB half registers the access, loads its address, direction and
+write data into crossing registers without reset, and raises a request level.
+The core half sees the request through a two-flop synchronizer, does the
+access, loads the read data into a crossing register without reset and raises
+an acknowledge level, which the APB half sees through its own synchronizer.
+The APB half then ends the access with ``pready`` and drops the request, and
+the core half drops the acknowledge. One access is in flight at a time.
+
+After its own reset, each half waits until it sees the other half's level low
+before it starts anything, so a handshake that a reset cut short is never
+taken up again.
+
+Register map
+============
+
+Offsets are byte addresses on ``paddr``. Access to an address that is not
+listed ends with ``pslverr`` and no effect. Writes to read-only registers are
+ignored. W1C bits are cleared by writing 1, and a set by the hardware in the
+same cycle wins. Start bits read as 0.
+
+Common registers
+----------------
+
+====== =============== ====== ==================================================
+offset name            access fields
+====== =============== ====== ==================================================
+0x000  INFO            RO     [7:0] CORRELATORS, [15:8] groups per sweep G, [31:16] 0x5553
+0x004  CONTROL         RW     [0] handoff_enable
+0x008  STATUS          RO/W1C [0] handoff_refused (W1C), [1] message_error (W1C), [2] handoff_sent (W1C)
+0x00C  ALIGN_CONFIG    RW     [12:0] match_threshold, [21:16] match_length W (8..32, clamped), [25:24] persistence (0 counts as 1), [31:28] symbol_shift
+0x010  LOOP_CONFIG     RW     [4:0] dll_shift, [9:5] pll_prop_shift, [14:10] pll_int_shift, [19:15] fll_shift
+0x014  LOCK_CONFIG     RW     [9:0] lock_threshold
+0x018  MSG_STATUS      RO     [6:0] valid slots (0..64), [13:8] next slot, [18:16] words of the message in progress
+0x01C  HANDOFF_LOW     RO     last handoff word [31:0]
+0x020  HANDOFF_HIGH    RO     [15:0] last handoff word [47:32]
+====== =============== ====== ==================================================
+
+Channel registers
+-----------------
+
+The downlink channel's registers start at 0x100 and the load channel's at
+0x200.
+
+====== =============== ====== ==================================================
+offset name            access fields
+====== =============== ====== ==================================================
+0x00   STATUS          RO     [0] search_busy, [1] search_done, [2] tracking, [3] locked, [4] aligned, [5] align_sign (1 negative), [13:8] group in progress, [19:16] sweep in progress, [31] reserved (reads 0)
+0x04   SEARCH_CONTROL  RW     [0] start (write 1), [7:4] sweeps, [15:8] first_group, [23:16] group_count
+0x08   SEARCH_FREQ     RW     carrier frequency word
+0x0C   PRN_G2          RW     [9:0] initial G2 state
+0x10   PEAK            RO     [9:0] peak bin
+0x14   PEAK_ENERGY     RO     peak bank value
+0x18   BIN_SELECT      RW     [9:0] bin
+0x1C   BIN_ENERGY      RO     bank word of the selected bin
+0x20   TRACK_CONTROL   RW     [0] start (write 1), [1] stop (write 1), [25:16] code seed
+0x24   CARRIER_FREQ    RO     frequency word in use
+0x28   CODE_STATE      RO     [9:0] chip, [21:10] fraction, [22] period, [31:23] symbol
+0x2C   CARRIER_PHASE   RO     carrier NCO phase
+0x30   ALIGN_STATE     RO     [5:0] matched slot, [11:8] matched offset, [28:16] last best magnitude
+====== =============== ====== ==================================================
+
+Bit 31 of each channel's ``STATUS`` is kept for the change order, which makes
+the bank update saturate and sets that bit (sticky, W1C) when a channel's bank
+sum saturates.
+
+Clock gating and scan
+=====================
+
+Gated branches come from ``clock_gate`` instances at unit level: each front
+end, each group of eight search correlators, the tracking correlators and each
+aligner. Their test enable is ``scan_en``. A gate is enabled in every cycle in
+which a register behind it can change, so gating never changes the function.
+
+Every flop is a scan flop. The chains are stitched by location after global
+placement, 16 on ``clk`` and one on ``pclk``, each of at most 600 flops. They
+do not mix clocks and do not end on the first stage of a synchronizer. The
+scan ports stand in the RTL with ``scan_out`` tied low.
