@@ -15,7 +15,7 @@ block, west to east, in exactly two register stages.
 
 This document is the specification that the RTL, the reference model and the
 testbench are written from. Port timing, register fields and the outcome of
-colliding requests are in the interface description (``doc/interface.rst``).
+colliding requests are in the block's interface description.
 
 Parameters
 ==========
@@ -190,13 +190,15 @@ Sequencing
 ----------
 
 Software sets ``SEARCH_FREQ``, ``PRN_G2`` and ``SEARCH_CONTROL`` (sweeps, first
-group, group count) and writes the start bit. The search begins at the next
-epoch. A sweep integrates groups ``first_group`` to ``first_group +
+group, group count) and writes the start bit. The replica is first moved on to the
+first group, which takes about ``(first_group + 1) * (CORRELATORS + 1)``
+cycles, and the search begins at the next epoch after that. A sweep integrates groups ``first_group`` to ``first_group +
 group_count - 1`` (``group_count`` 0 means all ``G`` groups), one code period
-each, and the search runs ``sweeps`` sweeps (0 counts as 1). The group
-number wraps modulo ``G``, so a window may run across the last group into
-group 0 (first group 31 and a count of 2 search groups 31 and 0). A group
-count above ``G`` counts as ``G``. During the last
+each, and the search runs ``sweeps`` sweeps (0 counts as 1). Group numbers
+are not taken modulo ``G``: a window that runs past the last group goes on
+with groups whose bins all lie above 1,022, and those write nothing. The
+fields of ``SEARCH_CONTROL`` are taken at the start write, and ``PRN_G2`` one
+cycle later. During the last
 sweep the unit keeps the largest written bank value and its bin. A tie goes to
 the lower bin. When the last write is done, ``search_done`` is set, and
 ``PEAK`` and ``PEAK_ENERGY`` hold the result. Starting a search again (for the

@@ -1,0 +1,253 @@
+=====================================
+Reference model and test vectors
+=====================================
+
+The reference model in ``model/`` is a Python description of the uplink
+synchronizer, written from the specification with the standard library and
+numpy only. It computes what the testbench expects of the block, and it also
+generates the ADC samples that ``tb/signal_source.sv`` drives, so that both
+sides start from exactly the same signal.
+
+What the model covers
+=====================
+
+Most of the block is modelled bit for bit:
+
+* the signal source (``model/signal_source.py``), a sample-for-sample twin of
+  ``tb/signal_source.sv``,
+* the SBAS code generator (``model/sbas_code.py``) with the G2 initial states
+  of the PRNs that the tests use, typed in from RTCA DO-229, Appendix A, and
+  checked against their G2 delays by running the G2 register,
+* the K=7 rate 1/2 encoder with generators 171 and 133 octal
+  (``model/message_code.py``),
+* the carrier NCO, mixer table, decimator, code NCO and half-chip counter,
+* the search: group sums, energies, bank words after each sweep with the
+  first-sweep rule and the bin 1,022 rule, and the peak,
+* the loop equations for one period from given early, prompt and late sums,
+  and the lock counter,
+* the symbol aligner (transitions, soft symbols, history, the 16-offset
+  correlation) and the handoff word.
+
+These pieces are joined in ``ChannelModel``, which runs one channel from its
+ADC samples to its channel count. The closed tracking loop is as exact as the
+moment at which a new code rate and carrier word take effect, which the
+specification leaves open. The model therefore takes this latency as a
+parameter, and the generator runs every scenario at 0 and at 3,000 samples.
+Search results and register states must come out the same at both, and the
+handoff words must stay inside the tolerances given below.
+
+``model/self_test.py`` checks the code generator against published GPS C/A
+facts (IS-GPS-200, Table 3-Ia: the first ten chips of PRN 1 are 1440 octal,
+with G2 delay 5) and the other parts against hand-worked cases. It closes with
+a line such as ``14 passed, 0 failed``.
+
+Running the generator
+=====================
+
+The scenarios are Python files in ``tests/cases/``, one per scenario, with the
+shared machinery in ``tests/cases/scenario.py``. The generator runs the model
+over each one and writes ``tests/cases/<name>.hex``::
+
+    python3 tests/cases/generate.py              # every scenario
+    python3 tests/cases/generate.py costas       # one scenario
+    python3 tests/cases/generate.py --check      # fails if a file is out of date
+    python3 model/check_source.py                # simulator against the Python twin
+
+The generator is deterministic and takes about five seconds. Besides writing
+the files, it refuses a scenario that would make a fragile test: a false
+match (a window of the transmitted symbols, in either pairing of the periods,
+that equals the first symbols of a stored message anywhere but at its start),
+an accepted match with less than 3% margin above the threshold or a rejected
+one less than 3% below it, a symbol phase that settles less than a symbol
+before the message boundary, a strobe within one period of a change in lock
+or alignment, or a register read within 2,000 samples of an epoch.
+
+``model/check_source.py`` builds ``tb/signal_source.sv`` with Verilator and a
+small bench (``model/source_check_tb.sv``) that reads a vector file the way
+the testbench does, then compares the first and last 2,000 samples of each
+channel and a weighted checksum over all samples with the Python twin.
+
+Stimulus
+========
+
+The signal source drives one sample every other ``clk`` cycle while ``run``
+is high, with ``adc_strobe`` high in the cycle that holds it. Samples are
+numbered from 0. All arithmetic is on integers, with ``>>`` an arithmetic
+shift that rounds towards minus infinity.
+
+Each channel keeps a code position in half chips (``half``, 0 to 2045) and a
+32-bit fraction (``phase``), a carrier accumulator ``theta``, a noise register
+and the message state (slot, symbol 0 to 499, period 0 or 1). The programmed
+code phase of ``chip`` chips and ``fraction`` 4096ths sets ``half = 2 chip +
+(fraction >> 11)`` and ``phase = (fraction & 0x7FF) << 21``. Sample ``n`` is
+made from the state before its own step::
+
+    c      = code chip number (half >> 1), from the channel's G2 initial state
+    d      = encoded symbol of the message state
+    a      = amplitude if (c xor d) == 0, else -amplitude
+    p      = (theta + (n >= turn_sample ? 2^31 : 0)) mod 2^32 >> 27
+    w      = next 16 output bits of the noise register, first bit in bit 0
+    I      = clamp(((a * cos_table[p]) >> 5) + ((signed(w[7:0])  * noise_amplitude) >> 7))
+    Q      = clamp(((a * sin_table[p]) >> 5) + ((signed(w[15:8]) * noise_amplitude) >> 7))
+
+``cos_table`` and ``sin_table`` are the mixer tables of the specification, and
+``clamp`` limits to -128..127. The noise register is a 32-bit Galois register
+shifted right, whose output bit is bit 0 and which XORs ``0x80200003`` into
+the shifted value when that bit is 1 (a zero seed counts as 1). After the
+sample, ``phase + code_rate`` carries into ``half``, which wraps from 2046 to
+0 at the source's own epoch. An epoch toggles the period, a period going back
+to 0 advances the symbol, and symbol 500 is symbol 0 of the next slot.
+``theta`` adds ``carrier_frequency``.
+
+Symbols are the encoded message bits, a symbol of 0 sent as +1. A message is
+encoded with the register started from bits 244 to 249 of the message in the
+slot before it, or from zeros if that slot was never set, as the message store
+does. A slot that was never set sends 250 zero bits.
+
+The source's tasks, documented at their declarations in ``tb/signal_source.sv``:
+
+===================== =================================================================================
+task                  arguments and effect
+===================== =================================================================================
+``configure_channel`` channel (0 downlink, 1 load), G2 initial state, code chip and fraction, code rate,
+                      carrier frequency and start phase, amplitude, noise amplitude and noise seed
+``set_message``       channel, slot, the 250 message bits
+``start_message``     channel, slot, symbol and period of the next sample
+``turn_carrier``      channel, the sample from which half a cycle is added to the carrier
+``stop_at``           no sample of this number or later is issued
+``sample_count``      samples issued so far, which is also the number of the next sample
+``wait_count``        waits until ``sample_count()`` reaches the count
+===================== =================================================================================
+
+The scenarios use an amplitude of 14 and a noise amplitude of 48. After the
+front end this gives decimated samples of about 65 with noise of about 30, so
+a prompt sum of about 134,000 and soft symbols of about 65 at a symbol shift
+of 12.
+
+Vector files
+============
+
+A vector file is 32-bit words for ``$readmemh``, at most 4,096 of them. Its
+first line says that it is generated and from which scenario. Words 0 to 15
+are the header, then come the events of eight words each, then the records
+that the events point to.
+
+====== ============================================
+word   header
+====== ============================================
+0      format, ``0x55530001``
+1      number of events
+2      word address of the first event (16)
+3      sample of the last event
+4      number of words in the file
+====== ============================================
+
+An event is ``kind, sample, channel, a, b, c, d, record`` with ``channel`` 0
+for the downlink and 1 for the load channel and ``record`` the word address of
+its record (0 if it has none). Events are sorted by sample. Before each event
+the testbench stops the source at the event's sample (``stop_at`` and
+``wait_count``), does the event and lets the source go on. A strobe is the
+exception: the source keeps running and the strobe is raised in the cycle in
+which ``sample_count()`` reaches the event's sample. The source starts only
+once the events of sample 0 are done, so the carrier NCO of the block and the
+source both start their phase at sample 0, which fixes the carrier offset that
+a scenario programs.
+
+==== ============ =================================================================================
+kind name         testbench action
+==== ============ =================================================================================
+1    WRITE        APB write of ``b`` to byte address ``a``
+2    LOAD         the record's eight words through the message port, ``msg_last`` on the eighth
+3    SOURCE       ``configure_channel`` with the record: G2 state, chip, fraction, code rate, carrier
+                  frequency, carrier phase, amplitude, noise amplitude, noise seed
+4    MESSAGE      ``set_message`` of slot ``a`` with the record's eight words (bit j in word j >> 5)
+5    START        ``start_message(channel, a, b, c)``
+6    TURN         ``turn_carrier(channel, a)``
+7    SEARCH_CHECK wait for ``search_done``, then compare ``PEAK``, ``PEAK_ENERGY`` and bank words
+8    STATE_CHECK  compare the channel's ``STATUS``, ``ALIGN_STATE`` and ``CODE_STATE`` under masks
+9    STROBE       one-cycle ``handoff_strobe``, then the outcome in the record
+10   END          the run is over
+==== ============ =================================================================================
+
+The records of the checks:
+
+============ ============================================================================================
+event        record
+============ ============================================================================================
+SEARCH_CHECK bin count ``n``, first bin ``f``, peak bin, peak energy, then the bank words of bins
+             ``(f + k) mod 1023`` for ``k = 0 .. n - 1``, read through ``BIN_SELECT`` and ``BIN_ENERGY``
+STATE_CHECK  three pairs of mask and value for ``STATUS``, ``ALIGN_STATE`` and ``CODE_STATE``
+STROBE       1 if the strobe is taken (0 if refused), word bits [47:32], word bits [31:0], code
+             tolerance, carrier tolerance
+============ ============================================================================================
+
+A refused strobe must give no ``handoff_valid`` and must set
+``handoff_refused``. A taken strobe must give ``handoff_valid`` within 5
+cycles, with a word that matches the expected one within the tolerances. For
+the code fields, both words are turned into one count ``((symbol * 2 +
+period) * 1023 + chip) * 4096 + fraction``, and their difference, taken modulo
+4,190,208,000 into the range of plus or minus half of that, must not exceed
+the code tolerance. The carrier fields are compared the same way modulo
+65,536. The count is used because a small error near a field's limit moves
+every field above it (0.1 chip either side of chip 0 reads chip 0 or chip
+1,022 of the period before).
+
+Tolerances
+==========
+
+Search results, lock, alignment, slots, offsets, symbols and periods are
+exact. Only the code and carrier fields of a handoff word have tolerances,
+because they are two tracking loops' view of the source.
+
+======== ================= ===============================================================
+field    tolerance         reason
+======== ================= ===============================================================
+code     256 (1/16 chip)   each delay-locked loop can only see whole samples, so it rests
+                           anywhere within about one sample (1/40 chip, 102 units) of its
+                           source, and the two channels add, with half a sample for noise
+carrier  728 (4 degrees)   each carrier loop's phase error stays under 1 degree rms in the
+                           model, and the wider figure leaves room for another update latency
+======== ================= ===============================================================
+
+The generator also requires the model's own closed-loop word to fall within
+three quarters of each tolerance at both latencies.
+
+Scenarios
+=========
+
+Every scenario uses both channels. Lengths are in ``clk`` cycles of running
+source, without the time that the testbench spends on register accesses while
+the source is stopped.
+
+======== ============================================================================= ===========
+scenario checks                                                                        cycles
+======== ============================================================================= ===========
+workload a full sweep of all 32 groups on both channels (PRN 135 on both, code phases
+         612.71 and 145.07 chips, carriers 20 Hz apart), bank words of all 1,023
+         bins and the peaks, tracking from the peaks, alignment one period apart,
+         one handoff                                                                    4,920,816
+doppler  two neighbouring Doppler bins, 500 Hz apart, two sweeps each over groups 3
+         and 4: the second search's words are its own energies, not the sum
+         with the first's (a period between the sweeps)                                 984,080
+costas   the downlink carrier turned by half a cycle, so its loop locks inverted: a
+         negative sign on the downlink, the half-cycle correction in the handoff
+         word, and the right slot, offset, symbol and period                            2,294,224
+wrap     group 0 alone, then a window from group 31 past the last group (two groups,
+         two sweeps, a period between the sweeps), signals at code phases 1,021.7
+         and 2.1 chips: the 63 bins 992 to 1,022 and 0 to 31 against the model,
+         where bins 0 to 31 must still hold the first search's words                    656,720
+review2  refused strobes before lock and while not aligned, a message that was never
+         loaded (no match, ``aligned`` stays low), then a jump to a loaded message
+         with the downlink exactly one period and 1,229/4,096 chip behind the load:
+         five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol give the same
+         word, with fraction 2,867                                                     3,937,262
+======== ============================================================================= ===========
+
+In every scenario the match length is 8, the persistence 2 and the symbol
+shift 12. The match threshold is fifteen sixteenths of a full match at the
+settled soft symbol level (488 or 495), so only a window in which all eight
+symbols agree is taken. The loop shifts are 2 (code), 4 (proportional), 7
+(integral) and 10 (frequency), and the lock threshold is 200.
+
+Bin 1,023 is never written, so the testbench can read it before and after the
+wrap scenario and expect no change.

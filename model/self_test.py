@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+"""Checks of the reference model against published code facts and hand-worked cases."""
+
+import sys
+
+import numpy as np
+
+from message_code import encode
+from sbas_code import (SBAS_G2, check_g2_table, chip_signs, code_chips, first_chips_octal, g2_after_delay,
+                       gps_chips_from_taps, prn_chips)
+from signal_source import COS_TABLE, SIN_TABLE, noise_bits, noise_bits_slow
+from uplink_model import (CODE_RATE_NOMINAL, GROUPS, MASK32, LoopConfig, LoopState, Search, SearchControl,
+                          energy, group_sums, handoff_word, loop_update, split_word)
+
+# GPS C/A codes: G2 phase selector taps, G2 delay and first ten chips in octal,
+# from IS-GPS-200, Table 3-Ia
+GPS_CODES = {
+    1: ((2, 6), 5, 0o1440),
+    2: ((3, 7), 6, 0o1620),
+    3: ((4, 8), 7, 0o1710),
+    4: ((5, 9), 8, 0o1744),
+}
+
+checks = []
+
+
+def check(function):
+    checks.append(function)
+    return function
+
+
+@check
+def gps_first_chips():
+    for prn, (taps, delay, first) in GPS_CODES.items():
+        chips = gps_chips_from_taps(*taps)
+        assert first_chips_octal(chips) == first, f"GPS PRN {prn} starts {first_chips_octal(chips):04o}"
+        assert (code_chips(g2_after_delay(delay)) == chips).all(), f"GPS PRN {prn} delay {delay}"
+
+
+@check
+def sbas_table_matches_delays():
+    check_g2_table()
+
+
+@check
+def sbas_table_check_rejects_a_wrong_state():
+    wrong = dict(SBAS_G2)
+    wrong[120] = (145, SBAS_G2[120][1] ^ 1)
+    try:
+        check_g2_table(wrong)
+    except ValueError:
+        return
+    raise AssertionError("a wrong G2 state passed")
+
+
+@check
+def sbas_first_chips_follow_from_g2():
+    for prn, (_, state) in SBAS_G2.items():
+        assert first_chips_octal(prn_chips(prn)) == 0o1777 ^ state, f"PRN {prn}"
+
+
+@check
+def gold_code_correlations():
+    first = chip_signs(prn_chips(120))
+    second = chip_signs(prn_chips(122))
+    cross = {int(np.dot(first, np.roll(second, shift))) for shift in range(1023)}
+    auto = {int(np.dot(first, np.roll(first, shift))) for shift in range(1, 1023)}
+    assert cross <= {-65, -1, 63} and auto <= {-65, -1, 63}
+    assert int(prn_chips(120).sum()) == 512
+
+
+@check
+def encoder_impulse_response():
+    # One 1 bit gives the generators' taps, pair by pair, weight 10 (the free distance)
+    bits = [1] + [0] * 249
+    symbols = encode(bits)
+    assert list(symbols[:14]) == [1, 1, 1, 0, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1]
+    assert symbols.sum() == 10
+    assert not encode([0] * 250).any()
+
+
+@check
+def encoder_takes_the_previous_tail():
+    previous = [0] * 249 + [1]
+    alone = encode([0] * 250)
+    following = encode([0] * 250, previous)
+    assert not alone.any()
+    assert list(following[:12]) == [1, 0, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1]
+    assert not following[12:].any()
+
+
+@check
+def mixer_tables():
+    assert COS_TABLE[0] == 31 and SIN_TABLE[8] == 31 and COS_TABLE[16] == -31
+    assert np.all(np.abs(COS_TABLE ** 2 + SIN_TABLE ** 2 - 961) <= 40)
+
+
+@check
+def noise_register_fast_form():
+    for seed in (1, 0x1234567, 0xFFFFFFFF):
+        assert (noise_bits(seed, 5000) == noise_bits_slow(seed, 5000)).all()
+
+
+@check
+def search_group_against_direct_sum():
+    generator = np.random.default_rng(7)
+    samples_i = generator.integers(-128, 128, 2046)
+    samples_q = generator.integers(-128, 128, 2046)
+    signs = chip_signs(prn_chips(129))
+    sums_i, sums_q = group_sums(samples_i, samples_q, signs, 1000)
+    for correlator in (0, 22, 31):
+        bin_number = 1000 + correlator
+        direct = sum(int(samples_i[h]) * int(signs[((h >> 1) + bin_number) % 1023]) for h in range(2046))
+        assert sums_i[correlator] == direct
+    assert energy(-9, 17) == (-2) ** 2 + 2 ** 2
+
+
+@check
+def search_first_sweep_and_last_bin():
+    banks = {bin_number: 0xFFFFFFFF for bin_number in range(1024)}
+    control = SearchControl(sweeps=2, first_group=GROUPS - 1, group_count=2)
+    search = Search(control, SBAS_G2[133][1], banks)
+    generator = np.random.default_rng(3)
+    for _ in range(search.periods):
+        search.integrate(generator.integers(-20, 20, 2046), generator.integers(-20, 20, 2046))
+    first, second = search.sweep_words
+    assert banks[1023] == 0xFFFFFFFF
+    assert all(first[bin_number] < 0xFFFFFFFF for bin_number in range(992, 1023))
+    assert second[5] >= first[5]
+    best = max(range(1023), key=lambda bin_number: (banks[bin_number] if bin_number in search.written else -1,
+                                                    -bin_number))
+    assert (search.peak_bin, search.peak_energy) == (best, banks[best])
+
+
+@check
+def loop_update_at_rest():
+    state = LoopState(freq_integrator=0x12345678)
+    rate, frequency = loop_update(state, (1000, 0, 5000, 0, 1000, 0), LoopConfig())
+    assert rate == CODE_RATE_NOMINAL and frequency == 0x12345678
+
+
+@check
+def loop_update_signs():
+    config = LoopConfig(dll_shift=2, pll_prop_shift=4, pll_int_shift=7, fll_shift=10)
+    state = LoopState(freq_integrator=1000)
+    rate, frequency = loop_update(state, (3000, 0, 100000, 1600, 1000, 0), config)
+    assert rate == CODE_RATE_NOMINAL + 500
+    assert state.freq_integrator == 1000 + 12 and frequency == 1000 + 12 + 100
+
+    # A data transition: the Costas and frequency discriminators keep their signs
+    rate, frequency = loop_update(state, (0, 0, -100000, 1600, 0, 0), config)
+    assert rate == CODE_RATE_NOMINAL
+    assert state.freq_integrator == 1012 - 13 - 19 and frequency == 980 - 100
+
+
+@check
+def handoff_borrows_and_sign():
+    word = handoff_word((0, 0, 0, 0, 0, 0), (0, 0, 0, 1, 0, 0))
+    assert split_word(word)[:4] == (499, 1, 1022, 4095)
+    word = handoff_word((7, 1, 5, 10, 0x40000000, 1), (7, 1, 5, 10, 0x40000000, 0))
+    assert split_word(word) == (0, 0, 0, 0, 0x8000)
+    word = handoff_word((3, 0, 1000, 0, 0, 0), (2, 1, 1020, 4000, MASK32, 0))
+    assert split_word(word) == (0, 0, 1002, 96, 0)
+
+
+def main():
+    failed = 0
+    for function in checks:
+        try:
+            function()
+        except (AssertionError, ValueError) as error:
+            failed += 1
+            print(f"FAIL {function.__name__}: {error}")
+        else:
+            print(f"ok   {function.__name__}")
+    print(f"{len(checks) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

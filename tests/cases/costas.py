@@ -1,0 +1,34 @@
+"""The downlink carrier turned by half a cycle, so its Costas loop locks inverted."""
+
+from scenario import Scenario, SourceSetup, degrees, hertz, period_start, random_bits
+
+
+def build():
+    case = Scenario("costas")
+    first = random_bits(303)
+    second = random_bits(304)
+    case.load(first)
+    case.load(second)
+
+    frequency = hertz(3100)
+    case.source("down", SourceSetup(prn=129, chip=250, fraction=1500, frequency=frequency,
+                                    phase=degrees(10), seed=0x5EED01))
+    case.source("load", SourceSetup(prn=129, chip=700, fraction=900, frequency=frequency,
+                                    phase=degrees(-15), seed=0x5EED02))
+    case.turn("down", 0)
+    for channel in ("down", "load"):
+        case.source_message(channel, 0, first)
+        case.source_message(channel, 1, second)
+    case.start_message("down", 0, 0, 495, 1)
+    case.start_message("load", 0, 0, 495, 0)
+
+    case.prepare("down", frequency)
+    case.prepare("load", frequency)
+    case.track("down", 20000, seed=250)
+    case.track("load", 20000, seed=700)
+
+    case.strobe(period_start(27) + 12000, expect=True)
+    quiet = case.quiet_sample(period_start(27) + 20000)
+    case.check_state("down", quiet)
+    case.check_state("load", quiet)
+    return case

@@ -1,0 +1,57 @@
+"""Refused strobes, a message never loaded, then a fixed lag of one period and 0.3 chip."""
+
+from scenario import SAMPLES_PER_PERIOD, Scenario, SourceSetup, degrees, hertz, period_start, random_bits
+
+UNLOADED = 5
+MICROSECONDS = 40.92
+
+
+def build():
+    case = Scenario("review2")
+    before = random_bits(501)
+    message = random_bits(502)
+    unloaded = random_bits(599)
+    case.load(before)
+    case.load(message)
+
+    # The downlink lags by 1,229/4,096 chip, off the half-chip grid
+    frequency = hertz(4300)
+    case.source("down", SourceSetup(prn=122, chip=399, fraction=3867, frequency=frequency,
+                                    phase=degrees(-30), seed=0x7A51C3))
+    case.source("load", SourceSetup(prn=122, chip=400, fraction=1000, frequency=frequency,
+                                    phase=degrees(35), seed=0x8B62D4))
+    for channel in ("down", "load"):
+        case.source_message(channel, 0, before)
+        case.source_message(channel, 1, message)
+        case.source_message(channel, UNLOADED, unloaded)
+        case.prepare(channel, frequency)
+        case.track(channel, 20000, seed=400)
+    case.start_message("down", 0, UNLOADED - 1, 498, 1)
+    case.start_message("load", 0, UNLOADED - 1, 499, 0)
+
+    # Nothing is locked yet, and later the unloaded message finds no slot
+    case.strobe(period_start(5) + 8000, expect=False)
+    quiet = case.quiet_sample(period_start(17) + 10000)
+    case.check_state("down", quiet)
+    case.check_state("load", quiet)
+
+    # Both jump to the end of the message before the loaded one, the downlink still a period
+    # behind. Its epoch comes 12 samples after the load's, so it finishes its period first.
+    jump = case.symbol_start("load", period_start(18))
+    case.start_message("load", jump, 0, 497, 0)
+    case.start_message("down", jump, 0, 496, 0)
+
+    # Locked but not yet aligned
+    case.strobe(period_start(27) + 30000, expect=False)
+    quiet = case.quiet_sample(period_start(28))
+    case.check_state("down", quiet)
+    case.check_state("load", quiet)
+
+    # The same word wherever the strobe falls in a symbol
+    symbol = case.symbol_start("load", jump + 24 * SAMPLES_PER_PERIOD)
+    for delay in (10, 100, 500, 1100, 1900):
+        case.strobe(symbol + round(delay * MICROSECONDS), expect=True)
+    quiet = case.quiet_sample(symbol + 2 * SAMPLES_PER_PERIOD)
+    case.check_state("down", quiet)
+    case.check_state("load", quiet)
+    return case
