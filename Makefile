@@ -1,0 +1,142 @@
+DESIGN := uplink_sync
+DESIGN_JSON ?= design.json
+BUILD := build/$(DESIGN)
+THREADS := 4
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# Kit and platform
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+FLOW_SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+LEF_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+             $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+
+# Design sources and constraints
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SDC_FLOW := constraints/$(DESIGN)_flow.sdc
+SDC_MODES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+
+# Files of each stage
+NETLIST := $(BUILD)/synth.v
+FLOORPLAN := $(BUILD)/1_floorplan.odb
+SCAN := $(BUILD)/2_scan.odb
+GLOBAL := $(BUILD)/3_global.odb
+PLACED := $(BUILD)/4_place.odb
+PLACED_DEF := $(BUILD)/4_place.def
+PLACED_NETLIST := $(BUILD)/4_place.v
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+export DESIGN THREADS PLATFORM_DIR
+export FLOW_DIR := flow
+export SDC_FILE := $(SDC_FLOW)
+export LEF_FILES
+export LIB_FILES := $(SLOW_LIB) $(FLOW_SRAM_LIBS)
+export STAGE_DIR := $(BUILD)
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+
+.PHONY: synth floorplan place early equiv picture clean FORCE
+FORCE:
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+place: $(PLACED)
+early: $(BUILD)/early.done
+equiv: $(BUILD)/equiv.done
+picture: $(BUILD)/$(DESIGN)_place.png
+
+# Content stamps
+# A stage runs again when the contents of its inputs or its settings change, not their dates.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) || mv $(STAMPS)/$(1).new $(STAMPS)/$(1)
+	@rm -f $(STAMPS)/$(1).new
+endef
+
+# A constraint whose object list matched nothing fails the stage.
+define unmatched_constraints
+	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.|does nothing)' $(1)
+endef
+
+LAYOUT_COMMON := $(FLOW_DIR)/load.tcl $(SDC_FLOW) $(FLOW_SRAM_LIBS)
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,synth,$(RTL_FILES) $(SDC_FLOW) tools/synth.tcl,$(THREADS) $(RTL_FILES))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	rm -rf $(BUILD)/stages
+	$(run_synthesis) 2>&1 | tee $(LOGS)/synth.log
+
+# Flow copy of the SRAM views
+# The kit's 40 ps input slew limit on addr0, addr1 and wmask0 stops repair at the slow corner. The
+# flow times against a copy without it; sign-off still reads the kit's view.
+$(BUILD)/lib/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@
+
+# Floorplan
+$(STAMPS)/floorplan: FORCE $(NETLIST) $(FLOW_SRAM_LIBS)
+	$(call stamp,floorplan,$(NETLIST) $(LAYOUT_COMMON) $(addprefix $(FLOW_DIR)/,floorplan.tcl floorplan.py pins.py pdn.tcl),$(THREADS))
+
+$(FLOORPLAN): $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	NETLIST=$(NETLIST) $(call run_layout,$(FLOW_DIR)/floorplan.tcl) 2>&1 | tee $(LOGS)/floorplan.log
+	$(call unmatched_constraints,$(LOGS)/floorplan.log)
+
+# Scan flops
+$(STAMPS)/scan: FORCE $(FLOORPLAN)
+	$(call stamp,scan,$(FLOORPLAN) $(LAYOUT_COMMON) $(FLOW_DIR)/scan_swap.tcl,$(THREADS))
+
+$(SCAN): $(STAMPS)/scan
+	INPUT_DB=$(FLOORPLAN) $(call run_layout,$(FLOW_DIR)/scan_swap.tcl) 2>&1 | tee $(LOGS)/scan.log
+	$(call unmatched_constraints,$(LOGS)/scan.log)
+
+# Global placement and scan stitching
+$(STAMPS)/global: FORCE $(SCAN)
+	$(call stamp,global,$(SCAN) $(LAYOUT_COMMON) $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl groups.tcl),$(THREADS))
+
+$(GLOBAL): $(STAMPS)/global
+	INPUT_DB=$(SCAN) $(call run_layout,$(FLOW_DIR)/global_place.tcl) 2>&1 | tee $(LOGS)/global.log
+	$(call unmatched_constraints,$(LOGS)/global.log)
+
+# Legal placement and its checks
+$(STAMPS)/place: FORCE $(GLOBAL)
+	$(call stamp,place,$(GLOBAL) $(LAYOUT_COMMON) $(addprefix $(FLOW_DIR)/,detail_place.tcl density.py),$(THREADS))
+
+$(PLACED) $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place
+	INPUT_DB=$(GLOBAL) $(call run_layout,$(FLOW_DIR)/detail_place.tcl) 2>&1 | tee $(LOGS)/place.log
+	$(call unmatched_constraints,$(LOGS)/place.log)
+	python3 $(FLOW_DIR)/density.py $(BUILD)/place_density.json | tee $(BUILD)/reports/place_density.rpt
+
+# Later stages start from $(PLACED) and reuse the stamps, logs and checks above
+-include tools/back_end.mk
+
+# Constraints and taps on the placed design
+$(BUILD)/early.done: $(PLACED_DEF) signoff/$(DESIGN).toml $(SDC_MODES) $(SRAM_ANTENNA_LEFS)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) 2>&1 | tee $(LOGS)/early.log
+	touch $@
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/equiv.done: $(PLACED_NETLIST) $(NETLIST) $(RTL_FILES)
+	($(run_equivalence)) 2>&1 | tee $(LOGS)/equiv.log
+	touch $@
+
+# Placement picture
+$(BUILD)/$(DESIGN)_place.png: $(PLACED_DEF) $(FLOW_DIR)/picture.tcl
+	DEF_FILE=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	test -s $@
+
+clean:
+	rm -rf $(BUILD)
