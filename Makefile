@@ -44,7 +44,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place early equiv picture clean FORCE
+.PHONY: synth floorplan place early equiv picture clean test FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -137,6 +137,10 @@ $(BUILD)/equiv.done: $(PLACED_NETLIST) $(NETLIST) $(RTL_FILES)
 $(BUILD)/$(DESIGN)_place.png: $(PLACED_DEF) $(FLOW_DIR)/picture.tcl
 	DEF_FILE=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	test -s $@
+
+# Checks of every landing
+test:
+	bash scripts/run_tests.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -115,7 +115,8 @@ the eighth word. A message whose ``msg_last`` comes early or late is dropped
 as the block specification describes (section *Message store*), and
 ``message_error`` is set within 4 cycles of the edge that accepts the word
 with ``msg_last``.
-The next message goes into the slot after the dropped one. A core reset
+The slot pointer moves on only when a message is complete, so the next
+message goes into the slot that the dropped one was using. A core reset
 marks every slot invalid and sets the next slot to 0, so the station must
 load its messages again after a core reset. The store's contents are not
 cleared, but no invalid slot is ever read as a message.
@@ -251,8 +252,9 @@ offset register         bits    field                access reset
 
 At the planned size ``INFO`` reads 0x5553_2020. In ``MSG_STATUS``, the next
 slot is the one that the next first word will go into. It moves on when a
-first word is accepted, and the words in progress return to 0 when a message
-ends or is dropped.
+message is complete (its eighth word stored with ``msg_last``), and the words
+in progress return to 0 when a message ends or is dropped. While words after
+an eighth are being dropped, the words in progress read 0.
 
 Channel registers
 -----------------

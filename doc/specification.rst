@@ -201,7 +201,8 @@ fields of ``SEARCH_CONTROL`` are taken at the start write, and ``PRN_G2`` one
 cycle later. During the last
 sweep the unit keeps the largest written bank value and its bin. A tie goes to
 the lower bin. When the last write is done, ``search_done`` is set, and
-``PEAK`` and ``PEAK_ENERGY`` hold the result. Starting a search again (for the
+``PEAK`` and ``PEAK_ENERGY`` hold the result. A tracking start on the channel stops a
+search in progress, which then ends without ``search_done``. Starting a search again (for the
 next Doppler bin) repeats the first-sweep rule, so neither the power-up
 contents nor the previous bin's totals are added in.
 

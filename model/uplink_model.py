@@ -371,11 +371,14 @@ class Aligner:
         soft = saturate((previous + prompt_i) >> self.config.symbol_shift)
         self.history.append(soft)
         self.index = (self.index + 1) % MESSAGE_SYMBOLS
+        # No pass until every offset's window has been written since the
+        # start, so history from before it (or from power-up) is never read.
         length = self.config.length()
-        if len(self.history) < length:
+        if len(self.history) < length + OFFSETS - 1:
             return soft
         results = correlate(np.array(self.history), len(self.history) - 1, length, self.store)
         if not results:
+            self.best_magnitude = 0
             return soft
         magnitude, slot, offset, total = results[0]
         self.best_magnitude = min(magnitude, (1 << 13) - 1)

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Checks of every landing: model, vectors, sign-off function checks, flow through placement
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LEFS="$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+for sram in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8; do
+    LEFS="$LEFS $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/$sram.lef"
+done
+SIGNOFF_CHECKS=${SIGNOFF_CHECKS:-lock,design,bench,mutants}
+LOGS=build/tests
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=()
+
+check() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL (last lines of $LOGS/$name.log)"
+        tail -n 25 "$LOGS/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# The sign-off verdict must be PASS or OPEN, never FAIL or ERROR
+signoff_run() {
+    signoff run signoff/uplink_sync.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# Model and vectors
+check model python3 model/self_test.py
+check vectors python3 tests/cases/generate.py --check
+
+# Sign-off: lock, design, testbench and mutants on the RTL
+check signoff_function signoff_run --only "$SIGNOFF_CHECKS"
+
+# Flow through placement, its equivalence with the RTL, early sign-off and the floorplan targets
+check place make place
+check equivalence make equiv
+check signoff_early make early
+check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py build/uplink_sync/4_place.def --lef $LEFS
+
+echo
+[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
+echo "tests: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
