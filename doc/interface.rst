@@ -250,7 +250,7 @@ offset register         bits    field                access reset
 0x020  ``HANDOFF_HIGH`` [15:0]  word bits [47:32]    RO     0
 ====== ================ ======= ==================== ====== ================
 
-At the planned size ``INFO`` reads 0x5553_2020. In ``MSG_STATUS``, the next
+At 34 correlators ``INFO`` reads 0x5553_1F22. In ``MSG_STATUS``, the next
 slot is the one that the next first word will go into. It moves on when a
 message is complete (its eighth word stored with ``msg_last``), and the words
 in progress return to 0 when a message ends or is dropped. While words after

@@ -23,12 +23,15 @@ Parameters
 =============== ======= ===================================================
 parameter       value   meaning
 =============== ======= ===================================================
-``CORRELATORS`` 32      complex correlators per search unit (even, 24 to 40)
+``CORRELATORS`` 34      complex correlators per search unit (even, 24 to 40)
 ``SCAN_CHAINS`` 17      scan chains (16 on ``clk``, one on ``pclk``)
 =============== ======= ===================================================
 
 A search sweep covers the 1,023 code-phase bins in ``G = ceil(1023 /
-CORRELATORS)`` groups, 32 groups at the planned size.
+CORRELATORS)`` groups, 31 groups at 34 correlators. The plan started from 32
+correlators. The first synthesis of the whole block gave 36,674 cells at 32
+and 38,172 at 34, so the block is built with 34, the even size nearest to the
+38,000 cells of the requirements.
 
 Clocks and resets
 =================
@@ -207,7 +210,7 @@ next Doppler bin) repeats the first-sweep rule, so neither the power-up
 contents nor the previous bin's totals are added in.
 
 At one sweep of all groups, a Doppler bin takes ``G`` code periods plus the
-last dump, 32 ms at the planned size. The testbench measures this figure from
+last dump, 31 ms at 34 correlators. The testbench measures this figure from
 the progress that ``STATUS`` reports.
 
 Software can read any bin's bank word through ``BIN_SELECT`` and
@@ -330,7 +333,8 @@ accepted: ``aligned`` is set, the sign of ``C`` is kept, and the index of the
 symbol in progress becomes ``(W + o) mod 500``. Between accepted matches the
 index advances by one at each symbol and wraps from 499 to 0. A pass that
 finds nothing above the threshold leaves the index, the sign and ``aligned``
-as they were. A start of tracking clears ``aligned``.
+as they were. A start of tracking, or its end, clears ``aligned`` and the
+index.
 
 The Costas loop locks at either of two phases half a cycle apart, so a
 negative sign means the channel's soft symbols are inverted. The channel's

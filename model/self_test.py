@@ -9,7 +9,7 @@ from message_code import encode
 from sbas_code import (SBAS_G2, check_g2_table, chip_signs, code_chips, first_chips_octal, g2_after_delay,
                        gps_chips_from_taps, prn_chips)
 from signal_source import COS_TABLE, SIN_TABLE, noise_bits, noise_bits_slow
-from uplink_model import (CODE_RATE_NOMINAL, GROUPS, MASK32, LoopConfig, LoopState, Search, SearchControl,
+from uplink_model import (CODE_RATE_NOMINAL, CORRELATORS, GROUPS, MASK32, LoopConfig, LoopState, Search, SearchControl,
                           energy, group_sums, handoff_word, loop_update, split_word)
 
 # GPS C/A codes: G2 phase selector taps, G2 delay and first ten chips in octal,
@@ -125,8 +125,8 @@ def search_first_sweep_and_last_bin():
         search.integrate(generator.integers(-20, 20, 2046), generator.integers(-20, 20, 2046))
     first, second = search.sweep_words
     assert banks[1023] == 0xFFFFFFFF
-    assert all(first[bin_number] < 0xFFFFFFFF for bin_number in range(992, 1023))
-    assert second[5] >= first[5]
+    assert all(first[bin_number] < 0xFFFFFFFF for bin_number in range((GROUPS - 1) * CORRELATORS, 1023))
+    assert all(second[bin_number] == 0xFFFFFFFF for bin_number in range(CORRELATORS))
     best = max(range(1023), key=lambda bin_number: (banks[bin_number] if bin_number in search.written else -1,
                                                     -bin_number))
     assert (search.peak_bin, search.peak_energy) == (best, banks[best])

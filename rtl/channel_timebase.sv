@@ -19,6 +19,8 @@ module channel_timebase (
   output logic        correlating,
   output logic        correlate,
   output logic [10:0] half_chip,
+  output logic        first_sample,
+  output logic        last_sample,
   output logic        early_chip,
   output logic        prompt_chip,
   output logic        late_chip,
@@ -76,7 +78,7 @@ module channel_timebase (
     end
   end
 
-  // start and stop
+  // start and stop, with chip 0 of the replica placed at h = 2 * ((1023 - seed) mod 1023)
   assign period_end = (half_chip_q == LAST_HALF_CHIP);
   assign next_half_chip = period_end ? '0 : half_chip_q + 11'd1;
   assign align = decimated_valid & tracking_q & ~correlating_q & (next_half_chip == {target_chip_q, 1'b0});
@@ -119,9 +121,9 @@ module channel_timebase (
     end
   end
 
-  // Replica code. The generator runs one chip ahead of the prompt tap, so
-  // early and late come from three registered chips. At a start the generator
-  // is loaded with chip 0 and primed one step further in the next cycle.
+  // Replica code. The generator runs one chip ahead of the prompt tap, and
+  // the prompt and late chips are held in two registers. At a start the
+  // generator is loaded with chip 0 and stepped once more in the next cycle.
   code_generator u_replica (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -131,9 +133,10 @@ module channel_timebase (
     .chip    (generator_chip)
   );
 
-  // The late tap of sample 0 needs chip 1022, the chip before the loaded
-  // state. Stepping the registers back once gives it straight from the G2
-  // setting (the G1 term is 0 from all ones).
+  // The late tap of sample 0 needs chip 1022, which the generator has not
+  // made yet. We step both registers back once from the loaded state instead
+  // (the G1 term is 0 from all ones). This relies on g2_init[9] being stage 10
+  // of G2, as in code_generator.
   assign code_end_chip = prn_g2[0] ^ prn_g2[2] ^ prn_g2[3] ^ prn_g2[6] ^ prn_g2[8] ^ prn_g2[9];
 
   assign advance = prime_q | (correlate & half_chip_q[0]);
@@ -171,6 +174,8 @@ module channel_timebase (
   assign tracking = tracking_q;
   assign correlating = correlating_q;
   assign half_chip = half_chip_q;
+  assign first_sample = (half_chip_q == '0);
+  assign last_sample = period_end;
   assign epoch_parity = epoch_parity_q;
 
 endmodule

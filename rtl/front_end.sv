@@ -1,8 +1,8 @@
-// Front end of one channel. The carrier NCO turns each ADC sample by its phase
-// through a 32-entry cosine table and four 8x6 multipliers, which are split
-// into 8x3 halves so the multiply spreads over two pipeline stages. The mixed
-// samples are summed until the code NCO in tracking carries, and each sum is
-// then scaled by 2^-7 and saturated to 8 bits.
+// Front end of one channel. Each ADC sample is mixed with the cosine and sine
+// of the carrier NCO phase, taken from a 32-entry table. We split the four 8x6
+// products into 8x3 halves, so the multiply spreads over the two cycles that a
+// sample allows. Mixed samples are summed until the code NCO in tracking
+// carries, and each sum is then scaled by 2^-7 and saturated to 8 bits.
 module front_end (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +18,7 @@ module front_end (
   output logic [31:0] carrier_phase
 );
 
-  // round(31 * cos(2 * pi * p / 32)), the sine is the same table 8 entries on
+  // round(31 * cos(2 * pi * p / 32))
   localparam logic signed [5:0] COSINE [32] = '{
     6'sd31, 6'sd30, 6'sd29, 6'sd26, 6'sd22, 6'sd17, 6'sd12, 6'sd6,
     6'sd0, -6'sd6, -6'sd12, -6'sd17, -6'sd22, -6'sd26, -6'sd29, -6'sd30,
@@ -84,7 +84,7 @@ module front_end (
     return scaled[10] ? 8'h80 : 8'h7f;
   endfunction
 
-  // ADC port registers
+  // ADC port registers, on the free clock because they load every cycle
   always_ff @(posedge clk) begin
     pin_i_q <= adc_i;
     pin_q_q <= adc_q;
@@ -100,7 +100,7 @@ module front_end (
     .gated_clk   (gated_clk)
   );
 
-  // carrier NCO and table lookup
+  // carrier NCO and table lookup, with the sine read 8 entries back
   assign cosine_index = phase_q[31:27];
   assign sine_index = cosine_index - 5'd8;
 
@@ -137,6 +137,8 @@ module front_end (
       carry_b_q <= 1'b0;
     end else begin
       valid_b_q <= valid_a_q;
+
+      // code_carry comes one cycle after the strobe, as the sample leaves stage A
       if (valid_a_q) begin
         carry_b_q <= code_carry;
       end

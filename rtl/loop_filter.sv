@@ -33,12 +33,13 @@ module loop_filter (
   //   5     pll = IP < 0 ? -QP : QP
   //   6     code_rate = nominal + (dll >>> dll_shift)
   //   7     acc = |IP|
-  //   8     acc = acc - |QP|
+  //   8     acc = acc - |QP|                               (|IP| >> 8 against the threshold)
   //   9     acc = integrator + (pll >>> pll_int_shift)     (lock count from step 8)
   //   10    integrator = acc + (fll >>> fll_shift)
   //   11    carrier_freq = acc + (pll >>> pll_prop_shift)
   // The multiplier takes the dot products in steps 0 and 1 and the cross
-  // products in steps 4 and 5, each sum two steps later.
+  // products in steps 4 and 5, and sums each two steps later. The cross
+  // products take the sign of the dot product, so their sum is the FLL term.
   localparam logic [31:0] CODE_RATE_NOMINAL = 32'h0ccc_cccd;
   localparam logic [3:0] LAST_STEP = 4'd11;
 
@@ -69,14 +70,14 @@ module loop_filter (
   logic signed [23:0] shift_value;
   logic [4:0]         shift_amount;
   logic signed [23:0] shifted;
-  logic [31:0]        operand_q;
+  logic [23:0]        operand_q;
   logic               operand_carry_q;
 
   logic [31:0]        addend;
   logic [31:0]        result;
   logic [31:0]        accumulator_q;
   logic [18:0]        pll_q;
-  logic               lock_strong_q;
+  logic               above_threshold_q;
   logic               lock_good;
   logic [4:0]         lock_count;
   logic [4:0]         next_lock_count;
@@ -107,9 +108,10 @@ module loop_filter (
   assign pll_int_shift = loop_config[14:10];
   assign fll_shift = loop_config[19:15];
 
-  // Sequencer. The next decimated sample of a channel restarts its
-  // correlators at least 38 cycles after its epoch, and both updates read
-  // their sums within 30 cycles, so the sums need no holding register.
+  // Sequencer. The sums are read straight from the correlators. Both updates
+  // have read them 26 cycles after an epoch, and the next sample of that
+  // channel reaches its correlators no sooner than 36 cycles after it, since
+  // a half chip takes at least 19 samples of two cycles.
   assign launch = ~busy_q & (|pending_q);
   assign launch_channel = ~pending_q[0];
   assign launched = {launch & launch_channel, launch & ~launch_channel};
@@ -203,10 +205,10 @@ module loop_filter (
 
   always_ff @(posedge clk) begin
     if (busy_q & shift_select) begin
-      operand_q <= 32'(shifted);
+      operand_q <= shifted;
       operand_carry_q <= 1'b0;
     end else if (busy_q) begin
-      operand_q <= {{13{correlator_sum[18]}}, correlator_sum} ^ {32{correlator_negate}};
+      operand_q <= {{5{correlator_sum[18]}}, correlator_sum} ^ {24{correlator_negate}};
       operand_carry_q <= correlator_negate;
     end
   end
@@ -221,7 +223,7 @@ module loop_filter (
     endcase
   end
 
-  assign result = addend + operand_q + 32'(operand_carry_q);
+  assign result = addend + {{8{operand_q[23]}}, operand_q} + 32'(operand_carry_q);
 
   always_ff @(posedge clk) begin
     if (busy_q & (step_q == 4'd5)) begin
@@ -277,7 +279,7 @@ module loop_filter (
   end
 
   // lock detector
-  assign lock_good = lock_strong_q & ~accumulator_q[31] & (|accumulator_q[30:0]);
+  assign lock_good = above_threshold_q & ~accumulator_q[31] & (|accumulator_q[30:0]);
   assign lock_count = lock_count_q[channel_q];
 
   always_comb begin
@@ -292,9 +294,9 @@ module loop_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lock_strong_q <= 1'b0;
+      above_threshold_q <= 1'b0;
     end else if (busy_q & (step_q == 4'd8)) begin
-      lock_strong_q <= accumulator_q[18:8] >= {1'b0, lock_threshold};
+      above_threshold_q <= accumulator_q[18:8] >= {1'b0, lock_threshold};
     end
   end
 

@@ -409,7 +409,7 @@ module symbol_aligner (
       aligned_q      <= 1'b0;
       sign_q         <= 1'b0;
       symbol_index_q <= '0;
-    end else if (track_start) begin
+    end else if (track_start || !tracking) begin
       aligned_q      <= 1'b0;
       symbol_index_q <= '0;
     end else if (accept) begin

@@ -34,6 +34,9 @@ module tracking (
   logic [1:0]       stop;
   logic [1:0]       correlating;
   logic [1:0]       correlate;
+  logic [1:0]       first_sample;
+  logic [1:0]       last_sample;
+  logic [1:0]       period_epoch;
   logic [1:0]       early_chip;
   logic [1:0]       prompt_chip;
   logic [1:0]       late_chip;
@@ -71,6 +74,8 @@ module tracking (
       .correlating     (correlating[c]),
       .correlate       (correlate[c]),
       .half_chip       (half_chip[c]),
+      .first_sample    (first_sample[c]),
+      .last_sample     (last_sample[c]),
       .early_chip      (early_chip[c]),
       .prompt_chip     (prompt_chip[c]),
       .late_chip       (late_chip[c]),
@@ -89,8 +94,8 @@ module tracking (
       .early_chip      (early_chip[c]),
       .prompt_chip     (prompt_chip[c]),
       .late_chip       (late_chip[c]),
-      .first_sample    (half_chip[c] == 11'd0),
-      .last_sample     (half_chip[c] == 11'd2045),
+      .first_sample    (first_sample[c]),
+      .last_sample     (last_sample[c]),
       .early_i         (early_i[c]),
       .early_q         (early_q[c]),
       .prompt_i        (prompt_i_sum[c]),
@@ -98,10 +103,14 @@ module tracking (
       .late_i          (late_i[c]),
       .late_q          (late_q[c]),
       .busy            (correlator_busy[c]),
-      .epoch           (epoch[c]),
+      .epoch           (period_epoch[c]),
       .period_prompt_i (prompt_i[c])
     );
   end
+
+  // A start or stop between the last sample and the epoch drops the epoch,
+  // because that period belongs to the session that was just ended.
+  assign epoch = period_epoch & correlating;
 
   loop_filter u_loop (
     .clk            (clk),

@@ -1,6 +1,6 @@
 // Hot-standby uplink synchronizer, top level
 module uplink_sync #(
-  parameter int CORRELATORS = 32,
+  parameter int CORRELATORS = 34,
   parameter int SCAN_CHAINS = 17
 ) (
   input  logic                   clk,

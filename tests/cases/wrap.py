@@ -23,7 +23,9 @@ def build():
     case.check_search("down", done)
     case.check_search("load", done)
 
-    window = SearchControl(sweeps=2, first_group=31, group_count=2)
+    # At 34 correlators the last group (30) covers bins 1,020 to 1,053, whose
+    # bank addresses from 512 on would wrap onto words 0 to 14.
+    window = SearchControl(sweeps=2, first_group=30, group_count=2)
     second = done + 100
     done = case.search("down", second, hertz(2200), window)
     case.search("load", second + 1, hertz(-2700), window)
