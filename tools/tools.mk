@@ -22,3 +22,10 @@ run_equivalence = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in \
     && python3 tools/equiv_job.py --netlist $(PLACED_NETLIST) --folder $(EQUIV_DIR) --top $(DESIGN) \
         --libs "$(SLOW_LIB) $(SRAM_LIBS)" --budget $(EQUIV_BUDGET_S) --threads $(THREADS) \
     && cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
+
+# Four-state simulation: no output unknown after reset
+POPPY := poppy
+KIT_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/verilog/$(sram).v)
+run_reset_check = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=\#0 $(KIT_MODELS) $(RTL_FILES) tb/reset_xcheck_tb.sv \
+    --top reset_xcheck_tb --seed 1
