@@ -44,7 +44,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place early equiv picture clean test FORCE
+.PHONY: synth floorplan place early equiv picture clean test reset-check FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -137,6 +137,11 @@ $(BUILD)/equiv.done: $(PLACED_NETLIST) $(NETLIST) $(RTL_FILES)
 $(BUILD)/$(DESIGN)_place.png: $(PLACED_DEF) $(FLOW_DIR)/picture.tcl
 	DEF_FILE=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_DIR)/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	test -s $@
+
+# Four-state simulation of the RTL from reset
+reset-check:
+	@mkdir -p $(LOGS)
+	$(run_reset_check) 2>&1 | tee $(LOGS)/reset_check.log
 
 # Checks of every landing
 test:

@@ -39,6 +39,9 @@ signoff_run() {
 check model python3 model/self_test.py
 check vectors python3 tests/cases/generate.py --check
 
+# Four-state simulation from reset
+check reset_check make reset-check
+
 # Sign-off: lock, design, testbench and mutants on the RTL
 check signoff_function signoff_run --only "$SIGNOFF_CHECKS"
 
