@@ -31,24 +31,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.219, "target_ns": 12.219},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.219,
+      "target_ns": 12.219
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "uplink_sync_tb",
-    "files": ["tb/uplink_sync_tb.sv", "tb/signal_source.sv"],
+    "files": [
+      "tb/signal_source.sv",
+      "tb/uplink_sync_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/doppler.hex",
+      "tests/cases/costas.hex",
+      "tests/cases/wrap.hex",
+      "tests/cases/review2.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=registers",
+      "+test=messages",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=wrap",
+      "+test=doppler",
+      "+test=costas",
+      "+test=review2",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/uplink_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": null, "sdc": ["constraints/uplink_sync_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Digital AM Receiver", "The Hard Core Digital Oscilloscope"]}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/uplink_sync_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Digital AM Receiver",
+      "The Hard Core Digital Oscilloscope"
+    ]
+  }
 }

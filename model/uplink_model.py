@@ -371,10 +371,10 @@ class Aligner:
         soft = saturate((previous + prompt_i) >> self.config.symbol_shift)
         self.history.append(soft)
         self.index = (self.index + 1) % MESSAGE_SYMBOLS
-        # No pass until every offset's window has been written since the
-        # start, so history from before it (or from power-up) is never read.
+        # No pass before W symbols, and correlate() takes only the offsets
+        # whose window was written since the start.
         length = self.config.length()
-        if len(self.history) < length + OFFSETS - 1:
+        if len(self.history) < length:
             return soft
         results = correlate(np.array(self.history), len(self.history) - 1, length, self.store)
         if not results:

@@ -556,9 +556,10 @@ module code_search #(
   assign bin_energy = bin_energy_q;
 
   // A sample may wait for the replica, but never for longer than the gap to
-  // the next one.
+  // the next one. The check waits for a known, released reset, because a
+  // four-state start has neither.
   sample_never_overrun : assert property (
-    @(posedge clk) disable iff (!rst_n) !(capture && pending_q && !move)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(capture && pending_q && !move)
   );
 
 endmodule

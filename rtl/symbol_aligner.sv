@@ -111,14 +111,17 @@ module symbol_aligner (
   logic [12:0] head_negated;
   logic        encoded_valid;
   logic        encoded_bit;
+  logic        offset_usable;
 
-  // A pass waits until W + 15 symbols have been written since the start, so
-  // it never reads history from before the start or from power-up. A start,
-  // the end of tracking or the next symbol drops a pass in progress.
+  // A pass starts once W symbols have been written since the start, and an
+  // offset takes part only when its whole window was written since then, so
+  // history from before the start or from power-up never counts. A start, the
+  // end of tracking or the next symbol drops a pass in progress.
   assign period_end  = epoch & tracking & ~track_start;
   assign symbol_done = symbol_end & tracking & ~track_start;
   assign abort       = (state_q != IDLE) & (track_start | ~tracking | symbol_done);
-  assign pass_start  = write_pending_q & tracking & ~track_start & (filled_q >= match_length + 6'd14);
+  assign pass_start  = write_pending_q & tracking & ~track_start & (filled_q >= match_length - 6'd1);
+  assign offset_usable = ({2'd0, offset_q} + length_q) <= filled_q;
 
   assign gate_enable = (state_q != IDLE) | period_q;
 
@@ -371,7 +374,7 @@ module symbol_aligner (
       candidate_q <= 1'b0;
     end else if (state_q == CLEAR) begin
       candidate_q <= 1'b0;
-    end else if (magnitude_valid_q) begin
+    end else if (magnitude_valid_q & offset_usable) begin
       candidate_q <= 1'b1;
     end
   end
@@ -381,7 +384,7 @@ module symbol_aligner (
   always_ff @(posedge gated_clk) begin
     if (state_q == CLEAR) begin
       best_q <= '0;
-    end else if (magnitude_valid_q & (~candidate_q | (magnitude_q > best_q))) begin
+    end else if (magnitude_valid_q & offset_usable & (~candidate_q | (magnitude_q > best_q))) begin
       best_q          <= magnitude_q;
       best_negative_q <= negative_q;
       best_slot_q     <= slot_q;

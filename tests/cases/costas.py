@@ -27,8 +27,8 @@ def build():
     case.track("down", 20000, seed=250)
     case.track("load", 20000, seed=700)
 
-    case.strobe(period_start(50) + 12000, expect=True)
-    quiet = case.quiet_sample(period_start(50) + 20000)
+    case.strobe(period_start(27) + 12000, expect=True)
+    quiet = case.quiet_sample(period_start(27) + 20000)
     case.check_state("down", quiet)
     case.check_state("load", quiet)
     return case

@@ -29,22 +29,21 @@ def build():
     case.start_message("down", 0, UNLOADED - 1, 498, 1)
     case.start_message("load", 0, UNLOADED - 1, 499, 0)
 
-    # Nothing is locked yet, and the passes from period 47 on find no slot
-    # for the unloaded message
+    # Nothing is locked yet, and later the unloaded message finds no slot
     case.strobe(period_start(5) + 8000, expect=False)
-    quiet = case.quiet_sample(period_start(52) + 10000)
+    quiet = case.quiet_sample(period_start(17) + 10000)
     case.check_state("down", quiet)
     case.check_state("load", quiet)
 
     # Both jump to the end of the message before the loaded one, the downlink still a period
     # behind. Its epoch comes 12 samples after the load's, so it finishes its period first.
-    jump = case.symbol_start("load", period_start(53))
+    jump = case.symbol_start("load", period_start(18))
     case.start_message("load", jump, 0, 497, 0)
     case.start_message("down", jump, 0, 496, 0)
 
     # Locked but not yet aligned
-    case.strobe(period_start(62) + 30000, expect=False)
-    quiet = case.quiet_sample(period_start(63))
+    case.strobe(period_start(27) + 30000, expect=False)
+    quiet = case.quiet_sample(period_start(28))
     case.check_state("down", quiet)
     case.check_state("load", quiet)
 

@@ -30,8 +30,8 @@ def build():
     case.track("down", done)
     case.track("load", done)
 
-    case.strobe(period_start(84) + 20000, expect=True)
-    quiet = case.quiet_sample(period_start(84) + 30000)
+    case.strobe(period_start(59) + 20000, expect=True)
+    quiet = case.quiet_sample(period_start(59) + 30000)
     case.check_state("down", quiet)
     case.check_state("load", quiet)
     return case
