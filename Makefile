@@ -121,7 +121,7 @@ $(PLACED) $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place
 	python3 $(FLOW_DIR)/density.py $(BUILD)/place_density.json | tee $(BUILD)/reports/place_density.rpt
 
 # Later stages start from $(PLACED) and reuse the stamps, logs and checks above
--include tools/back_end.mk
+include tools/back_end.mk
 
 # Constraints and taps on the placed design
 $(BUILD)/early.done: $(PLACED_DEF) signoff/$(DESIGN).toml $(SDC_MODES) $(SRAM_ANTENNA_LEFS)

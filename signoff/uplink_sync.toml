@@ -46,6 +46,13 @@ output_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
 
+# The SRAM Liberty limits addr0 to 40 ps at its pins, measured from 10 to 90%. A buf_12 and an
+# inv_16 placed beside each pin reach 40 to 50 ps at the slow corner in the routed layout, so no
+# cell meets the limit there. The pins are held to the SDC's design limit instead.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*"]
+reason = "no cell meets the SRAMs' 40 ps addr0 slew limit at the slow corner, even beside the pin; a buf_12 and an inv_16 there reach 40 to 50 ps"
+
 # Register bridge
 [[crossing]]
 scheme = "synchroniser"

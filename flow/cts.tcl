@@ -1,0 +1,125 @@
+# Clock trees, timing repair at both corners and legal placement
+
+# Corners
+# Setup is repaired at the slow corner and hold at the fast one in the same session. The SRAMs have a
+# typical view only, so the same flow copy of it serves both corners.
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+source $::env(FLOW_DIR)/load.tcl
+
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+# conb_1 and and2_0 break npc.2 where they abut some cells, so each keeps a free site on both sides.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+
+proc report_slack {stage} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set figures {}
+        foreach check {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]
+        }
+        puts [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $stage $corner {*}$figures]
+    }
+}
+
+# Scan enable
+# The enable reaches every scan flop and every clock gate, so it must arrive through a buffer tree.
+set scan_enable [$block findNet scan_en]
+set direct_loads [llength [$scan_enable getITerms]]
+if {$direct_loads > 32} {
+    estimate_parasitics -placement
+    repair_design
+    set direct_loads [llength [$scan_enable getITerms]]
+    if {$direct_loads > 32} {
+        error "cts: scan_en still drives $direct_loads pins without buffers"
+    }
+}
+puts "cts: scan_en port drives $direct_loads pins"
+
+# Port buffers
+# Sign-off wants a buffer at every port that switches, and the port registers that stand next to
+# their pins would otherwise drive the outputs themselves.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# SRAM address drivers
+# The kit's SRAMs allow 40 ps of slew on addr0, and the size-16 inverter at each pin comes near
+# that only with a sharp input. Each inverter therefore gets a buffer of its own right beside it,
+# so that the long wire from the channel ends at that buffer and not at the inverter.
+set address_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match *.u_address_inverter [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    unset_dont_touch [get_cells [$inst getName]]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 \
+        -load_pins [get_pins [$inst getName]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name address_driver]
+    set_dont_touch [list $buffer [get_cells [$inst getName]]]
+    incr address_buffers
+}
+detailed_placement
+puts "cts: $address_buffers address inverters get a driver beside them"
+
+# Clock trees
+# The skew bound and the slew aim are options of the installed tree builder, given in CTS_ARGS.
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+clock_tree_synthesis \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    {*}$tree_options
+
+# Small clocks
+# The tree builder can leave a clock of a few registers driven straight from its port, and sign-off
+# then finds no tree. Such a clock gets one root buffer.
+foreach clock [all_clocks] {
+    set port [lindex [get_property $clock sources] 0]
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set buffered 0
+    foreach load [$net getITerms] {
+        if {[regexp {__clk(buf|inv)_} [[[$load getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$net getName]] \
+            -buffer_name [get_name $clock]_root
+        puts "cts: [get_name $clock] had no tree, root buffer added"
+    }
+}
+
+detailed_placement
+
+# Port budgets after the tree
+# The flow SDC counts port delays from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew > $out/reports/cts_skew.rpt
+report_slack tree
+
+# Repair
+# Wires are cut at 500 um, since the scan ports and the heads and tails of their chains can stand
+# far apart across the channel and their budget leaves about 2 ns.
+repair_design -max_wire_length 500
+repair_timing -setup -setup_margin 0.05
+report_slack setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_slack repaired
+report_clock_skew >> $out/reports/cts_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} \
+    > $out/reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 > $out/reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_electrical.rpt
+
+write_db $out/5_cts.odb
