@@ -374,15 +374,15 @@ symbols of two periods of 1,023 chips)::
     fraction  (4096)   chip  (1023)   period  (2)   symbol  (500)
     carrier = (phi_down + sign_down * 2^31) - (phi_load + sign_load * 2^31)   mod 2^32
 
-============ ======= ===========================================
-bits         field   meaning
-============ ======= ===========================================
-[47:39]      symbol  symbol difference, 0..499
-[38]         period  code period difference within the symbol
-[37:28]      chip    chip difference, 0..1022
+============ ======== ===========================================
+bits         field    meaning
+============ ======== ===========================================
+[47:39]      symbol   symbol difference, 0..499
+[38]         period   code period difference within the symbol
+[37:28]      chip     chip difference, 0..1022
 [27:16]      fraction chip fraction difference, 1/4096 chip
-[15:0]       carrier top 16 bits of the carrier phase difference
-============ ======= ===========================================
+[15:0]       carrier  top 16 bits of the carrier phase difference
+============ ======== ===========================================
 
 ``handoff_valid`` is high for one cycle with the word. The strobe is taken
 only while handoff is enabled and both channels are locked and aligned. A
@@ -465,6 +465,78 @@ offset name            access fields
 Bit 31 of each channel's ``STATUS`` is kept for the change order, which makes
 the bank update saturate and sets that bit (sticky, W1C) when a channel's bank
 sum saturates.
+
+Details of operation
+====================
+
+These rules follow from the RTL as built. The model and the testbench take
+them as part of this specification.
+
+Channel timing
+--------------
+
+* The carrier NCO, the code NCO and ``h`` run from reset. While a channel is
+  idle or searching, its code rate is ``CODE_RATE_NOMINAL`` and its frequency
+  word is ``SEARCH_FREQ``. A stop or a search start returns both, and clears
+  the lock counter and ``locked``.
+* An epoch is a wrap of ``h``. The reset state is not an epoch, and neither
+  is the reset of ``h`` at a tracking start, which begins the first tracked
+  period with parity 0.
+* The decimated sample reaches the correlators 4 cycles after the code NCO
+  carry, and the epoch pulse comes 3 cycles after the last sample of a
+  period. The loop words are read during the 26 cycles after an epoch, so a
+  write of ``LOOP_CONFIG`` or ``LOCK_CONFIG`` then may take effect in part.
+* The lock counter saturates at 0 and 31.
+
+Aligner
+-------
+
+* ``IP`` of 0 counts as positive. The first period after a start only sets
+  the reference sign.
+* A pass starts once ``W`` soft symbols have been written since the start of
+  tracking, and an offset takes part only when its whole window was written
+  since then. A new symbol, a start or the end of tracking drops a pass in
+  progress, and its result is lost.
+* The index is 0 after a start and advances one cycle after each epoch that
+  ends a symbol. ``ALIGN_STATE`` shows the best magnitude of the last
+  completed pass (0 when no slot was valid). The sign, slot and offset change
+  only when a match is accepted.
+
+Message store
+-------------
+
+* The slot pointer moves on only when a message is complete, so a dropped
+  message leaves its slot to the next one. Words after the eighth are
+  dropped, and the word count then reads 0.
+* ``msg_ready`` rises at the first clock edge after the core leaves reset.
+
+Handoff
+-------
+
+* Every cycle with ``handoff_strobe`` high counts as a strobe. A strobe in the
+  two cycles after one is taken is ignored, and so is a strobe during a core
+  reset, which sets no refusal. A word reaches the pins 3 cycles after the
+  edge that samples the strobe.
+* The channel count moves at the code NCO carry, but the symbol index moves
+  one cycle after the epoch. A strobe in the few cycles between them, at a
+  symbol boundary, gives a symbol field one too low. This is a known
+  weakness of the design as built.
+
+Register bridge
+---------------
+
+* An access takes 7 ``pclk`` cycles from its setup phase on an idle bridge
+  and 8 when it follows another. While the core is in reset, the APB half
+  ends an access with ``pslverr`` in its fourth cycle. Accesses that start up
+  to about 3 ``pclk`` cycles after ``rst_n`` rises may still end that way.
+* A ``paddr`` with bit 0 or 1 set counts as unlisted. An access that ends with
+  ``pslverr`` returns ``prdata`` 0.
+
+SRAM wrappers
+-------------
+
+A read requested in cycle ``n`` is on the wrapper's ``read_data`` from cycle
+``n + 2`` and held until the next read.
 
 Clock gating and scan
 =====================

@@ -53,6 +53,14 @@ load_ff = 20.0
 name = ["*u_macro/addr0*"]
 reason = "no cell meets the SRAMs' 40 ps addr0 slew limit at the slow corner, even beside the pin; a buf_12 and an inv_16 there reach 40 to 50 ps"
 
+# Port 1 of every SRAM is tied off, and its addr1 pins sit on the macros' port-1 faces, which abut
+# each other across 5 um or lie against the core edge. No row is within reach there, so the tie
+# nets run hundreds of microns, and ten of the pins read 0.09 to 0.23 ns of slew in the routed
+# layout although they never switch.
+[[timing.macro_pin]]
+name = ["*u_macro/addr1*"]
+reason = "tied-off port 1: the addr1 pins face the abutting port-1 faces or the core edge, with no row in reach for a tie cell, and they never switch"
+
 # Register bridge
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,57 @@
+====
+Runs
+====
+
+One row a run that decided something. Slack is at the worst corner of the
+run's own timer: synthesis estimates with ideal clocks and fan-out wires,
+placement with ideal clocks at ss, and the routed rows from sign-off with
+extracted parasitics at every corner. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 01
+     - synthesis at 32 and 34 correlators
+     - -2.15 ns (estimate)
+     - -296 ns
+     -
+     -
+     -
+     -
+     - ``01_synthesis_size.rst``
+   * - 02
+     - legal placement
+     - +0.436 ns
+     - 0
+     -
+     -
+     -
+     - 480,729
+     - ``02_placement_34.rst``
+   * - 03
+     - own checks on damaged inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``03_own_checks.rst``
+   * - 04
+     - routed, full sign-off
+     - +0.197 ns
+     - 0
+     - +0.076 ns
+     - 0
+     - 0
+     - 500,710
+     - ``04_first_signoff.rst``
