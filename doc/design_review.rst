@@ -21,62 +21,62 @@ covers it. A second review of the plan added cases S1 to S5.
      - The south macro row (two load banks and both history memories, 2,276.8 um of macros) with three 30 um gaps needs 2,366.8 um and no longer fits a core sized for 0.447 mm2 of cells.
      - high
      - Rows fixed, macros mirrored in pairs so control faces share one gap and tied-off port 1 faces abut across 5 um (about 2,350 um). Where the area rule gives a narrower core, the row sets the width and the lower utilization is reported.
-     - floorplan check in CI (orientations, gaps, pin sides), trial placement record
+     - floorplan check in CI (rows, orientations, keep-outs, pin sides) and the placement record (run 02)
    * - R2
      - Front ends and searches (about 26,000 cells) under the four banks fill the western channel to 66 to 73% before taps, tree and repair.
      - high
      - Only read capture flops and the write-data group sit at each bank's pins. Correlator groups spread east, and placed density stays under about 60%.
-     - placement density map and global-route overflow in the run records
+     - placement record (run 02): mean density 53%, up to 71% in some 60 um bins, so the 60% aim is missed while the 46% rule holds. The layout routed with no overflow and no violation (run 04)
    * - R3
      - ``addr0`` allows 40 ps of input slew. A driver in the channel gives 63 to 79 ps at ss on the seven address pins of the side face.
      - medium
      - One ``inv_16`` per ``addr0`` bit, placed by script within about 10 um of its pin, with rows, taps and straps in the gaps. A pin is listed as a macro pin exception only where a run shows no cell meets it.
-     - ``signoff run --only slack,electrical`` on the first routed layout
+     - sign-off electrical on the routed layout (run 04): the inverters with a ``buf_12`` reach 40 to 50 ps, so the ``addr0`` pins are listed as macro pins
    * - R4
      - With ``presetn`` falling just before the ``clk`` edge that loads a control register, some bits take the new value. With ``rst_n`` alone, ``pready`` and ``pslverr`` change in mid-cycle of ``pclk``.
      - high
      - A foreign reset enters each half of the bridge only through a synchronizer on that half's clock, for assertion and release. Minimum reset lengths cover the extra cycles.
-     - testbench runs ``reset_core``, ``reset_apb`` and ``reset_both``
+     - testbench runs ``reset_core``, ``reset_apb`` and ``reset_both`` (passing)
    * - R5
      - With ``scan_en`` held in both modes, no hold repair reaches the scan links, which fail at ff once capture lags launch by about 0.1 ns.
      - high
      - ``shift`` leaves ``scan_en`` free with the 10 ns scan budget, and so does the flow's SDC.
-     - full sign-off in ``shift`` and the scan shift simulation through every chain
+     - sign-off timing in ``shift`` with ``scan_en`` free (run 04, passing) and the scan shift simulation through all 17 chains
    * - R6
      - A channel locked at theta + pi inverts every soft symbol. A signed maximum picks a wrong slot, and the carrier field is half a turn off.
      - high
      - The aligner keeps the largest magnitude and its sign, and a negative sign advances that channel's carrier phase by half a cycle in the handoff word.
-     - testbench run ``costas``
+     - testbench run ``costas`` (passing)
    * - R7
      - At 30 correlators the last group covers bins up to 1,049, whose addresses wrap onto words 0 to 12 and count code phases 1 to 26 twice.
      - medium
      - Correlators beyond bin 1,022 write nothing.
-     - testbench run ``wrap``
+     - testbench run ``wrap`` (passing; at 34 correlators the last group reaches bin 1,053)
    * - R8
      - Gate simulation fills memories at random or with ones, so first sums are swamped, and each new Doppler bin adds onto the previous totals.
      - medium
      - The first sweep of each search writes without reading.
-     - testbench run ``doppler``, and gate simulation from random and all-ones starts
+     - testbench run ``doppler``, and gate simulation from random and all-ones starts (both passing, run 04)
    * - R9
      - Capture, a 32-bit add and ``din0`` in one stage use 9.6 of 10.5 ns, and the change order's saturation adds 0.8 to 1.1 ns.
      - medium
      - The sum is registered before ``din0`` (a four-cycle read-modify-write) and the add stage is at most six levels.
-     - setup slack on the bank write paths in the base sign-off, and the change order's sign-off
+     - routed setup slack of the bank sum paths is 0.83 to 1.29 ns at ss (run 04), short of the 3 ns planned, because synthesis builds a small ripple adder where the path has slack. Open
    * - R10
      - On a correlator group's gated leaf, a sticky bit cleared by software while the search is idle gets no clock edge.
      - medium
      - The change order's flops go on the ungated leaf of the status register and are listed as exceptions of the frozen clock tree.
-     - change order testbench run and its equivalence proof and sign-off
+     - not built yet: the change order comes after RTL freeze
    * - R11
      - Sign-off's ``utilisation_pct`` counts the macros and reads about 81% at the planned outline.
      - medium
      - 46% is standard-cell area over the core area that the macros leave free, measured by the floorplan check.
-     - floorplan check in CI, seen to fail on a bad input
+     - floorplan check in CI, seen to fail on a bad input (run 03)
    * - R12
      - With more than one sweep, the search takes that many times longer per Doppler bin.
      - low
      - ``search_ms_per_bin`` is measured at one sweep.
-     - testbench run ``workload``
+     - testbench run ``workload``: 31.0 ms per Doppler bin
    * - S1
      - At exactly two samples a chip, every code NCO phase from 0 to just below half a chip gives the same replica, so the DLL is blind inside that range and delays 0.3 chip apart read alike.
      - high
@@ -91,12 +91,12 @@ covers it. A second review of the plan added cases S1 to S5.
      - A pass with no message boundary in its 16 offsets keeps the best noise result, and a strobe then sends it as valid.
      - high
      - A match is accepted only above a threshold, the index advances by itself between matches, and a strobe is refused unless both channels are locked and aligned.
-     - testbench runs ``review2`` and ``strobes``
+     - testbench runs ``review2`` and ``costas`` (strobe cases)
    * - S4
      - Nothing said when a message slot is freed, so the port could block from the 65th message on.
      - medium
      - The store is a ring: a new message replaces the oldest, is valid after its eighth word and is never freed by a match.
-     - testbench run ``messages``
+     - testbench run ``messages`` (70 messages round the ring)
    * - S5
      - A reset of one domain clears the bridge's data registers while the other half still acts on the handshake, so a write of zeros or a zero read can result.
      - high

@@ -1455,6 +1455,45 @@ module uplink_sync_tb;
       $display("core reset trial %0d: %0d APB accesses and %0d words so far", trial, apb_traffic_accesses,
                words_accepted);
     end
+
+    first_samples_after_reset();
+  endtask
+
+  // The core takes its first sample at the third clk edge after rst_n rises,
+  // so a strobe at the second edge must be ignored. The release is placed
+  // once with and once without a strobe at that edge, and both must leave the
+  // same CODE_STATE after the same number of counted samples.
+  task automatic first_samples_after_reset();
+    localparam int COUNTED = 600;
+    logic [31:0] code_state [2][2];
+    bit [31:0] first;
+
+    for (int phase = 0; phase < 2; phase++) begin
+      source.stop_at('1);
+      source_run = 1'b1;
+      at_clk_negedge();
+      rst_n = 1'b0;
+      #(RESET_MINIMUM_NS);
+      @(negedge clk);
+      if (adc_strobe == 1'(phase)) begin
+        @(negedge clk);
+      end
+      rst_n = 1'b1;
+      @(negedge clk);
+      check_equal("strobe at the edge that ends the core reset", 64'(adc_strobe), 64'(phase));
+      first = source.sample_count();
+      source.stop_at(first + COUNTED);
+      wait_clk(2 * COUNTED + 100);
+      check_equal("samples issued after the core reset", 64'(source.sample_count() - first), 64'(COUNTED));
+      for (int channel = DOWN; channel <= LOAD; channel++) begin
+        reg_read(channel_register(channel, CODE_STATE), code_state[phase][channel]);
+      end
+    end
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      check_equal($sformatf("%s CODE_STATE after %0d samples from either release phase", channel_name(channel),
+                            COUNTED), 64'(code_state[1][channel]), 64'(code_state[0][channel]));
+    end
+    source.stop_at('1);
   endtask
 
   // reset_apb: presetn alone in mid-traffic

@@ -27,6 +27,11 @@ def build():
     case.track("down", 20000, seed=250)
     case.track("load", 20000, seed=700)
 
+    for period in (8, 11, 14, 17, 20, 23):
+        quiet = case.quiet_sample(period_start(period) + 10000)
+        case.check_state("down", quiet)
+        case.check_state("load", quiet)
+
     case.strobe(period_start(27) + 12000, expect=True)
     quiet = case.quiet_sample(period_start(27) + 20000)
     case.check_state("down", quiet)

@@ -35,6 +35,11 @@ def build():
     case.check_state("down", quiet)
     case.check_state("load", quiet)
 
+    for period in (8, 11, 14, 21, 24):
+        quiet = case.quiet_sample(period_start(period) + 10000)
+        case.check_state("down", quiet)
+        case.check_state("load", quiet)
+
     # Both jump to the end of the message before the loaded one, the downlink still a period
     # behind. Its epoch comes 12 samples after the load's, so it finishes its period first.
     jump = case.symbol_start("load", period_start(18))

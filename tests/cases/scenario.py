@@ -51,6 +51,7 @@ SEARCH_SETTLE = 1000
 
 # Register reads keep this far from an epoch of a tracking channel
 EPOCH_GUARD = 2000
+MAGNITUDE_FIELD = 0x1FFF0000
 
 # The first half chip of tracking ends this long after the write at least
 TRACK_GUARD = 64
@@ -385,9 +386,12 @@ class Run:
         aligner = channel.aligner
         status = channel.status()
         record = [STATUS_TRACKING | STATUS_LOCKED | STATUS_ALIGNED | STATUS_SIGN,
-                  status & (STATUS_TRACKING | STATUS_LOCKED | STATUS_ALIGNED | STATUS_SIGN), 0, 0, 0, 0]
+                  status & (STATUS_TRACKING | STATUS_LOCKED | STATUS_ALIGNED | STATUS_SIGN),
+                  MAGNITUDE_FIELD, aligner.best_magnitude << 16, 0, 0]
         if aligner.aligned:
-            record[2:4] = [0x3F | 0xF00, aligner.matched_slot | (aligner.matched_offset << 8)]
+            record[2] |= 0x3F | 0xF00
+            record[3] |= aligner.matched_slot | (aligner.matched_offset << 8)
+        if channel.tracking:
             symbol, period = channel.snapshot()[:2]
             record[4:6] = [0xFFC00000, (symbol << 23) | (period << 22)]
         return record
@@ -525,6 +529,11 @@ def check_events(run):
 
 def compare_runs(primary, other):
     for (event, record), (_, other_record) in zip(primary.records, other.records):
+        if event.kind == Kind.STATE_CHECK and record[3] >> 16 != other_record[3] >> 16:
+            # The soft symbols, and so the best magnitude, may move with the loop latency.
+            for row in (record, other_record):
+                row[2] &= ~MAGNITUDE_FIELD
+                row[3] &= ~MAGNITUDE_FIELD
         if event.kind in (Kind.SEARCH_CHECK, Kind.STATE_CHECK):
             require(record == other_record, f"{event.note} at {event.sample} depends on the loop latency")
         if event.kind == Kind.STROBE:

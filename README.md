@@ -16,7 +16,27 @@ sky130 (sky130_fd_sc_hd and the kit's SRAM macros) at 81.84 MHz, with about
 The figures come from the runs recorded under `runs/` (the table there lists
 them), on the commit that adds this README unless the run says otherwise.
 
-RESULTS_TABLE
+| target | specification | result | run |
+|---|---|---|---|
+| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.197 ns worst over both modes and corners | 04 |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.076 ns | 04 |
+| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period | 04 |
+| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met (sdc, constrained and slack checks) | 04 |
+| size | about 38,000 cells | 38,172 synthesized (34 correlators), 37,814 logic cells at sign-off | 01, 04 |
+| memories | seven SRAMs | 7 macros, 1,829,239 um2 | 04 |
+| outline | 2:1 rectangle | die 2,394.76 x 1,204.96 um (1.987) | 03 |
+| utilization | 46% (cells over the core the macros leave free) | 45.71% at the floorplan, 47.5% placed with repair buffers | 02, 03 |
+| routing layers | signals met1 to met4, power met4 and met5 | held by the routing check and the floorplan check | 03, 04 |
+| search time per Doppler bin, one sweep | at most 43 ms | 31.0 ms | bench `workload` |
+| strobe to handoff word at the pins | at most 5 cycles | 3 cycles | bench `workload` |
+| pass-through bus latency | exactly 2 cycles | 2 cycles | bench `workload` |
+| carrier NCO accumulate | one cycle | one cycle: the bank words of the `workload`, `doppler` and `wrap` runs equal the model's, which adds the word once per sample | bench |
+| static IR drop, SRAMs at 5 mW each | at most 2% per rail | IR_RESULT | 05 |
+| DRC and LVS | clean | clean (KLayout deck, Magic and Netgen) | 04 |
+| testbench, coverage, gate simulation | pass, 90% lines and branches | pass, pass, pass (20 of 20) | 04 |
+| mutants | 26 of 30 and 14 of 20 caught | MUTANT_RESULT | 05 |
+| placed density (plan) | under about 60% everywhere | up to 71.2% in a 60 um bin (miss) | 02 |
+| setup slack kept for the change order on the bank sums (plan) | about 3 ns | 0.83 ns (miss) | 04 |
 
 **The block is not signed off.** Every miss stands in `signoff/pending` with
 its figure and cause, and the same list is in the table above.
