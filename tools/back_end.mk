@@ -127,6 +127,7 @@ scan_shift: $(FINAL_NETLIST)
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work $(BUILD)/scan_shift --simulator "$(POPPY) sim" \
         2>&1 | tee $(LOGS)/scan_shift.log
 
-# Sign-off of the whole flow
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) $(SDC_MODES) $(SRAM_ANTENNA_LEFS) $(DESIGN_JSON) scan_shift
-	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(LOGS)/signoff.log
+# Sign-off of the whole flow, after the project's own checks
+SIGNOFF_ARGS ?=
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) $(SDC_MODES) $(SRAM_ANTENNA_LEFS) $(DESIGN_JSON) scan_shift reset-check floorplan-check
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
