@@ -44,7 +44,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place early equiv picture clean test reset-check FORCE
+.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -142,6 +142,13 @@ $(BUILD)/$(DESIGN)_place.png: $(PLACED_DEF) $(FLOW_DIR)/picture.tcl
 reset-check:
 	@mkdir -p $(LOGS)
 	$(run_reset_check) 2>&1 | tee $(LOGS)/reset_check.log
+
+# Floorplan and scan targets of the placed design
+PLACED_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+floorplan-check: $(PLACED_DEF)
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED_DEF) --lef $(PLACED_LEFS) 2>&1 \
+        | tee $(LOGS)/floorplan_check.log
 
 # Checks of every landing
 test:

@@ -3,10 +3,6 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-LEFS="$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
-for sram in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8; do
-    LEFS="$LEFS $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/$sram.lef"
-done
 SIGNOFF_CHECKS=${SIGNOFF_CHECKS:-lock,design,bench,mutants}
 LOGS=build/tests
 mkdir -p "$LOGS"
@@ -49,7 +45,7 @@ check signoff_function signoff_run --only "$SIGNOFF_CHECKS"
 check place make place
 check equivalence make equiv
 check signoff_early make early
-check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py build/uplink_sync/4_place.def --lef $LEFS
+check floorplan make floorplan-check
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
