@@ -97,3 +97,8 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [ge
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Nor on the way back.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Bank sums
+# The change order puts saturation logic in front of the bank sum registers, so synthesis and
+# repair keep their paths 3 ns inside the period. Sign-off times them at the full period.
+set_max_delay -ignore_clock_latency [expr {$core_period - 0.37 - 3.0}] -to [get_pins {*u_update_*sum_q*/D}]
