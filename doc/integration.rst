@@ -183,11 +183,12 @@ LEF      ``uplink_sync.lef``              outline, pins and routing obstructions
 Liberty  ``uplink_sync_CORNER.lib``       timing model of the routed block, one for each corner
 netlist  ``uplink_sync.v``                routed gate-level netlist with the scan chains stitched
 SPEF     ``uplink_sync_CORNER.spef``      parasitics of the routed block, one for each corner
-SDC      ``uplink_sync_MODE.sdc``         constraints for ``func`` and for ``shift``
+SDC      ``uplink_sync.sdc``              the functional mode's constraints as the views were written
 ======== ================================ ==============================================================
 
-The corners are ``ss_100C_1v60`` (max RC), ``tt_025C_1v80`` and
-``ff_n40C_1v95`` (min RC). The change order revision gets the same set under
+The corners are ``slow`` (ss_100C_1v60, max RC), ``typical`` (tt_025C_1v80,
+nominal RC) and ``fast`` (ff_n40C_1v95, min RC). The mode SDCs themselves are
+``constraints/uplink_sync_func.sdc`` and ``constraints/uplink_sync_shift.sdc``. The change order revision gets the same set under
 ``build/uplink_sync_eco/views/``.
 
 Two revisions

@@ -550,3 +550,17 @@ Every flop is a scan flop. The chains are stitched by location after global
 placement, 16 on ``clk`` and one on ``pclk``, each of at most 600 flops. They
 do not mix clocks and do not end on the first stage of a synchronizer. The
 scan ports stand in the RTL with ``scan_out`` tied low.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7c57aa0 ("Add the self-checking testbench and
+pass all ten runs in sign-off"), with 34 correlators. Later RTL changes need
+a reason from a sign-off report, a review finding or a failing test.
+
+At freeze the synthesized standard cells, with every flop counted at its scan
+twin, take 464,984 um2 (run 05). The 46% rule then gives a core of 2,383.72 x
+1,194.08 um and a die of 2,394.76 x 1,204.96 um, with a 5.52 um margin round
+the core. The area rule sets the width: the south macro row with its gaps
+needs 2,351.8 um. The control gaps are 35 um rather than 30, because rows
+narrower than that get no tap.

@@ -55,3 +55,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 500,710
      - ``04_first_signoff.rst``
+   * - 05
+     - routed, full sign-off after the fixes
+     - +0.105 ns
+     - 0
+     - +0.094 ns
+     - 0
+     - 0
+     - 498,698
+     - ``05_signoff_after_fixes.rst``

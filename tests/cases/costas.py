@@ -1,4 +1,4 @@
-"""The downlink carrier turned by half a cycle, so its Costas loop locks inverted."""
+"""The downlink carrier turned by half a cycle, so its Costas loop locks inverted, with every slot loaded."""
 
 from scenario import Scenario, SourceSetup, degrees, hertz, period_start, random_bits
 
@@ -19,13 +19,18 @@ def build():
     for channel in ("down", "load"):
         case.source_message(channel, 0, first)
         case.source_message(channel, 1, second)
-    case.start_message("down", 0, 0, 495, 1)
+    # Tracking starts the downlink halfway through a symbol, so its symbol
+    # phase must move off the reset value at the first sign change.
+    case.start_message("down", 0, 0, 495, 0)
     case.start_message("load", 0, 0, 495, 0)
 
     case.prepare("down", frequency)
     case.prepare("load", frequency)
     case.track("down", 20000, seed=250)
     case.track("load", 20000, seed=700)
+
+    # Pull-in, after the first sign change
+    case.check_state("down", case.quiet_sample(period_start(5)))
 
     for period in (8, 11, 14, 17, 20, 23):
         quiet = case.quiet_sample(period_start(period) + 10000)
@@ -36,4 +41,11 @@ def build():
     quiet = case.quiet_sample(period_start(27) + 20000)
     case.check_state("down", quiet)
     case.check_state("load", quiet)
+
+    # A symbol later the load channel's best match is at offset 2
+    case.check_state("load", case.quiet_sample(period_start(29) + 20000))
+
+    # Every slot holds a message, so each pass runs through slot 63
+    for bits in case.fillers(62, 310, period_start(31)):
+        case.load(bits)
     return case

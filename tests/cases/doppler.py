@@ -6,8 +6,10 @@ from scenario import Scenario, SearchControl, SourceSetup, degrees, hertz, rando
 def build():
     case = Scenario("doppler")
     message = random_bits(201)
-    case.source("down", SourceSetup(prn=120, chip=110, fraction=1000, frequency=hertz(1500),
-                                    phase=degrees(70), seed=0x3C1F07))
+    # The downlink saturates the decimated samples, so a matched sweep leaves
+    # bank words above 2^30 at odd bin 111 for the second sweep to add to.
+    case.source("down", SourceSetup(prn=120, chip=111, fraction=0, frequency=hertz(1500),
+                                    phase=degrees(45), amplitude=100, seed=0x3C1F07))
     case.source("load", SourceSetup(prn=126, chip=141, fraction=3500, frequency=hertz(-1000),
                                     phase=degrees(-120), seed=0x4D2E18))
     for channel in ("down", "load"):

@@ -11,7 +11,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from message_code import MESSAGE_BITS, MESSAGE_SYMBOLS, words_from_bits  # noqa: E402
+from message_code import MESSAGE_BITS, MESSAGE_SYMBOLS, encode, words_from_bits  # noqa: E402
 from sbas_code import SBAS_G2  # noqa: E402
 from signal_source import SourceChannel  # noqa: E402
 from uplink_model import (CODE_LENGTH, CODE_RATE_NOMINAL, CORRELATORS, GROUPS, HALF_CHIPS, MASK32,  # noqa: E402
@@ -161,6 +161,41 @@ class Scenario:
         self.loaded.append(list(bits))
         self.add(Kind.LOAD, 0, record=words_from_bits(bits), note=f"message to slot {len(self.loaded) - 1}")
         return len(self.loaded) - 1
+
+    def fillers(self, count, seed, last):
+        """Messages for spare slots, each far from every window of symbols that the sources send.
+
+        Random messages often match some stretch of 8 received symbols, so a
+        candidate is kept only when no window up to the last sample agrees with
+        it in more than length - 2 symbols. The last filler's tail also sets
+        the first symbols of slot 0, which is checked again with it.
+        """
+        length = self.align.length()
+        windows = []
+        for channel in self.sources:
+            periods = transmitted_symbols(self.source_model(channel), 0, last)
+            for pairing in (0, 1):
+                values = [(periods[number] + periods[number + 1]) / 2
+                          for number in range(pairing, len(periods) - 1, 2)]
+                windows.extend(values[start:start + length] for start in range(len(values) - length + 1))
+        windows = np.array(windows)
+
+        def clear(bits, previous):
+            replica = 1 - 2 * encode(bits, previous)[:length]
+            return np.max(np.abs(windows @ replica)) <= length - 4
+
+        messages = []
+        previous = self.loaded[-1]
+        while len(messages) < count:
+            bits = random_bits(seed)
+            seed += 1
+            if not clear(bits, previous):
+                continue
+            if len(messages) == count - 1 and not clear(self.loaded[0], bits):
+                continue
+            messages.append(bits)
+            previous = bits
+        return messages
 
     def source(self, channel, setup):
         self.sources[channel] = setup
