@@ -538,6 +538,76 @@ SRAM wrappers
 A read requested in cycle ``n`` is on the wrapper's ``read_data`` from cycle
 ``n + 2`` and held until the next read.
 
+Floorplan
+=========
+
+The outline is a 2:1 rectangle. The SRAMs alone fill about two thirds of it,
+so the 46% utilization of the requirements is read as standard-cell area over
+the core area that the macros leave free::
+
+    core area = macro area + cell area / 0.46
+              = 1,829,239 um2 + 464,984 um2 / 0.46  = 2,840,074 um2
+    core      = 2,383.72 x 1,194.08 um (width sqrt(2 x area), snapped to sites and rows)
+
+The seven macros stand in two rows with their port 0 faces towards a central
+west-to-east channel, which holds nearly all the logic:
+
+===== ============================================================ ==================
+row   macros, west to east                                         orientation
+===== ============================================================ ==================
+north down even bank, down odd bank, message store                 R0 and MY (pins face south)
+south load even bank, load odd bank, down history, load history    MX and R180 (pins face north)
+===== ============================================================ ==================
+
+Within a row the macros are mirrored in pairs, so two faces with port 0
+control pins share one gap of 35 um (30 um would leave rows too narrow for
+taps), and the tied-off port 1 faces abut across 5 um. The south row then
+needs 2,351.8 um, less than the core width, so the area rule sets the width.
+The north row leaves about 300 um between the down odd bank and the message
+store, where the APB slave, the register file and the message loader sit
+under their pins. The channel between the rows is 331 um high.
+
+Each macro has a 10 um keep-out ring, no row runs under a macro, and each
+``addr0`` bit is driven by its own ``inv_16`` within about 14 um of its pin.
+Each bank's read capture flops and write-data group sit beside its data pins,
+and the bus pipe's two stages sit at the west and east pins.
+
+The placed density should stay under about 60% everywhere, because a routed
+density of 68% routed clean on met1 to met4 and 74% did not. The 46% rule
+counts the keep-out rings and the blocked gaps as free area, so the rows that
+cells may use hold about 58% of their area in cells on average, and the
+placer cannot keep every 60 um bin under 60%.
+
+Pins are on the sides of their interfaces: ADC, ``bus_in``, ``clk`` and
+``rst_n`` on the west, ``bus_out`` and the handoff on the east, APB,
+``pclk``, ``presetn`` and the message port on the north, scan and test on the
+south. The supplies run on met5 across the block, and signals use met1 to
+met4.
+
+Timing budgets
+==============
+
+At the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.37 ns of setup
+uncertainty, a register-to-register path has about 10.5 ns for logic and
+wire out of the 12.219 ns period. A full adder or a 4-input mux costs about
+1.2 ns there, so a stage holds at most about eight such levels. The mixer's
+multipliers use the two cycles that each sample allows, the decimated sample
+is registered again for each group of eight correlators so that no net drives
+more than about 20 loads, and the carrier NCO adds in one cycle.
+
+The SRAMs give their read data after the falling edge of their clock, so a
+read leaves about half a period, less the macros' typical-view access time
+with a 10% derate, to reach the capture flop at the pins. No logic stands
+between the pin and that flop. The bank sum registers before ``din0`` keep
+3 ns of slack at ss for the change order's saturation logic; the flow's own
+SDC bounds those paths to the period less 3.37 ns.
+
+Port budgets count from the mean clock arrival at the block's registers:
+ADC and message port 4.9 ns, pass-through bus 6.1 ns, handoff 5.5 ns, APB
+9 ns and scan 10 ns (in the shift mode), with 0 ns as the least delay. The
+crossings between ``clk`` and ``pclk`` are bounded to one core period with
+``set_max_delay -ignore_clock_latency`` and have no hold check.
+
 Clock gating and scan
 =====================
 

@@ -35,13 +35,13 @@ them), on the commit that adds this README unless the run says otherwise.
 | DRC and LVS | clean | clean (KLayout deck, Magic and Netgen) | 05 |
 | testbench, coverage, gate simulation | pass, 90% lines and branches | pass, 98.6% of lines, pass (20 of 20) | 05 |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | 05 |
-| placed density (plan) | under about 60% everywhere | up to 71.2% in a 60 um bin (miss) | 05 |
-| setup slack kept for the change order on the bank sums (plan) | about 3 ns | 3.46 ns | 05 |
+| placed density | under about 60% everywhere | up to 71.2% in a 60 um bin (miss) | 05 |
+| setup slack kept for the change order on the bank sums | about 3 ns | 3.46 ns | 05 |
 
 **The block is not signed off.** The project's own open items stand in
 `signoff/pending` with their figures and causes:
 
-- placed density: up to 71.2% in a 60 um bin, where the plan aims at 60%;
+- placed density: up to 71.2% in a 60 um bin, where the specification aims at 60%;
 - a handoff strobe in a window of a few cycles at a symbol boundary gets a
   symbol field one too low;
 - the locked limits plan 76,000 cells, twice the 38,000 of the requirements.
