@@ -64,3 +64,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 498,698
      - ``05_signoff_after_fixes.rst``
+   * - 06
+     - routed, SIGNOFF PASS
+     - +0.105 ns
+     - 0
+     - +0.094 ns
+     - 0
+     - 0
+     - 498,698
+     - ``06_signoff_pass.rst``

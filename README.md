@@ -13,8 +13,8 @@ sky130 (sky130_fd_sc_hd and the kit's SRAM macros) at 81.84 MHz, with about
 
 ## Targets and results
 
-The figures come from the runs recorded under `runs/` (the table there lists
-them), on the commit that adds this README unless the run says otherwise.
+The figures come from the runs recorded under `runs/` (`runs/index.rst`
+lists them). Run 05 and run 06 are the same layout; run 06 is the pass.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -38,10 +38,13 @@ them), on the commit that adds this README unless the run says otherwise.
 | placed density | under about 60% everywhere | up to 71.2% in a 60 um bin (miss) | 05 |
 | setup slack kept for the change order on the bank sums | about 3 ns | 3.46 ns | 05 |
 
-**The block is not signed off.** The project's own open items stand in
-`signoff/pending` with their figures and causes:
+**Sign-off:** `make signoff` gave SIGNOFF PASS on commit 167a68d (run 06),
+and the project's own checks (scan shift through every chain, four-state
+reset check, floorplan and scan targets) passed with it. Three items of the
+project's own stay open in `signoff/pending`, with their figures and causes:
 
-- placed density: up to 71.2% in a 60 um bin, where the specification aims at 60%;
+- placed density: up to 71.2% in a 60 um bin, where the specification aims
+  at 60%;
 - a handoff strobe in a window of a few cycles at a symbol boundary gets a
   symbol field one too low;
 - the locked limits plan 76,000 cells, twice the 38,000 of the requirements.
