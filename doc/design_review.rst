@@ -85,8 +85,8 @@ covers it. A second review of the plan added cases S1 to S5.
    * - S2
      - With separate code and symbol differences, the same constant offset gives words one symbol apart depending on when the strobe comes.
      - high
-     - One count per channel (symbol, period, chip, fraction), snapshot in one cycle and subtracted with borrows modulo one message.
-     - testbench run ``review2``
+     - One count per channel (symbol, period, chip, fraction), snapshot in one cycle and subtracted with borrows modulo one message. The handoff takes the symbol index one on between the carry that starts a symbol and the aligner's index update.
+     - testbench run ``review2``, with strobes one sample into a symbol on each channel (they failed one symbol off before the handoff took the index one on)
    * - S3
      - A pass with no message boundary in its 16 offsets keeps the best noise result, and a strobe then sends it as valid.
      - high

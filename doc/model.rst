@@ -239,8 +239,8 @@ wrap     group 0 alone, then a window from the last group (30) on (two groups, t
 review2  refused strobes before lock and while not aligned, a message that was never
          loaded (no match, ``aligned`` stays low), then a jump to a loaded message
          with the downlink exactly one period and 1,229/4,096 chip behind the load:
-         five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol give the same
-         word, with fraction 2,867                                                     3,937,262
+         five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol, and one a
+         sample into a symbol on each channel, give the same word (fraction 2,867)    4,182,806
 ======== ============================================================================= ===========
 
 In every scenario the match length is 8, the persistence 2 and the symbol

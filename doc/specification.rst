@@ -517,10 +517,11 @@ Handoff
   two cycles after one is taken is ignored, and so is a strobe during a core
   reset, which sets no refusal. A word reaches the pins 3 cycles after the
   edge that samples the strobe.
-* The channel count moves at the code NCO carry, but the symbol index moves
-  one cycle after the epoch. A strobe in the few cycles between them, at a
-  symbol boundary, gives a symbol field one too low. This is a known
-  weakness of the design as built.
+* The channel count moves at the code NCO carry, but the aligner's symbol
+  index moves only one cycle after the epoch, several cycles later. From a
+  carry that starts a symbol until the index moves, the handoff takes the
+  index one on, so a strobe in that window gets the same word as one a little
+  later.
 
 Register bridge
 ---------------

@@ -56,7 +56,14 @@ def build():
     symbol = case.symbol_start("load", jump + 24 * SAMPLES_PER_PERIOD)
     for delay in (10, 100, 500, 1100, 1900):
         case.strobe(symbol + round(delay * MICROSECONDS), expect=True)
-    quiet = case.quiet_sample(symbol + 2 * SAMPLES_PER_PERIOD)
+
+    # A strobe one sample into a symbol on each channel, where the count has
+    # moved on and the aligner's index moves a few cycles later
+    load_symbol = case.symbol_start("load", symbol + 2 * SAMPLES_PER_PERIOD - 1)
+    down_symbol = case.symbol_start("down", load_symbol)
+    for start in (load_symbol, down_symbol):
+        case.strobe(start + 1, expect=True)
+    quiet = case.quiet_sample(down_symbol + 2 * SAMPLES_PER_PERIOD)
     case.check_state("down", quiet)
     case.check_state("load", quiet)
     return case
