@@ -219,29 +219,27 @@ Every scenario uses both channels. Lengths are in ``clk`` cycles of running
 source, without the time that the testbench spends on register accesses while
 the source is stopped.
 
-======== ============================================================================= ===========
-scenario checks                                                                        cycles
-======== ============================================================================= ===========
-workload a full sweep of all 31 groups on both channels (PRN 135 on both, code phases
-         612.71 and 145.07 chips, carriers 20 Hz apart), bank words of all 1,023
-         bins and the peaks, tracking from the peaks, alignment one period apart,
-         one handoff                                                                    4,920,816
-doppler  two neighbouring Doppler bins, 500 Hz apart, two sweeps each over groups 3
-         and 4: the second search's words are its own energies, not the sum
-         with the first's (a period between the sweeps)                                 984,080
-costas   the downlink carrier turned by half a cycle, so its loop locks inverted: a
-         negative sign on the downlink, the half-cycle correction in the handoff
-         word, and the right slot, offset, symbol and period                            2,294,224
-wrap     group 0 alone, then a window from the last group (30) on (two groups, two
-         sweeps, a period between the sweeps), signals at code phases 1,021.7 and
-         2.1 chips: the 37 bins 1,020 to 1,022 and 0 to 33 against the model, where
-         bins 0 to 33 must still hold the first search's words                          656,720
-review2  refused strobes before lock and while not aligned, a message that was never
-         loaded (no match, ``aligned`` stays low), then a jump to a loaded message
-         with the downlink exactly one period and 1,229/4,096 chip behind the load:
-         five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol, and one a
-         sample into a symbol on each channel, give the same word (fraction 2,867)    4,182,806
-======== ============================================================================= ===========
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - checks
+     - cycles
+   * - workload
+     - a full sweep of all 31 groups on both channels (PRN 135 on both, code phases 612.71 and 145.07 chips, carriers 20 Hz apart), bank words of all 1,023 bins and the peaks, tracking from the peaks, alignment one period apart, one handoff
+     - 4,920,816
+   * - doppler
+     - two neighbouring Doppler bins, 500 Hz apart, two sweeps each over groups 3 and 4: the second search's words are its own energies, not the sum with the first's (a period between the sweeps)
+     - 984,080
+   * - costas
+     - the downlink carrier turned by half a cycle, so its loop locks inverted: a negative sign on the downlink, the half-cycle correction in the handoff word, and the right slot, offset, symbol and period
+     - 2,457,904
+   * - wrap
+     - group 0 alone, then a window from the last group (30) on (two groups, two sweeps, a period between the sweeps), signals at code phases 1,021.7 and 2.1 chips: the 37 bins 1,020 to 1,022 and 0 to 33 against the model, where bins 0 to 33 must still hold the first search's words
+     - 656,720
+   * - review2
+     - refused strobes before lock and while not aligned, a message that was never loaded (no match, ``aligned`` stays low), then a jump to a loaded message with the downlink exactly one period and 1,229/4,096 chip behind the load: five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol, and one a sample into a symbol on each channel, give the same word (fraction 2,867)
+     - 4,182,806
 
 In every scenario the match length is 8, the persistence 2 and the symbol
 shift 12. The match threshold is fifteen sixteenths of a full match at the
