@@ -635,3 +635,23 @@ twin, take 464,984 um2 (run 05). The 46% rule then gives a core of 2,383.72 x
 the core. The area rule sets the width: the south macro row with its gaps
 needs 2,351.8 um. The control gaps are 35 um rather than 30, because rows
 narrower than that get no tap.
+
+The outline stays at these figures after the freeze. The floorplan sizes the
+core from the frozen cell area rather than from the latest synthesis, so a
+later RTL change moves no macro, row or strap.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 0d07830
+     - the handoff takes the aligner's symbol index one on from a code NCO
+       carry that starts a symbol until the index moves
+     - a failing test: the ``review2`` run's strobes one sample into a symbol
+       got a symbol field one too low on both channels (the second review's
+       case on strobe timing)

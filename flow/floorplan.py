@@ -18,6 +18,10 @@ PORT1_GAP = 5.0
 MIN_CHANNEL = 150.0
 NARROW_GAP = 100.0
 
+# The outline was frozen with the RTL, at the standard-cell area synthesized then. Later RTL
+# changes size nothing, so macros, rows and straps stay where the frozen layout has them.
+FROZEN_CELL_AREA = 464984.0
+
 # Rows from west to east: instance pattern, and whether the master's port 1 face points west.
 # A macro in R0 has its data face south, control face west and port 1 face east.
 NORTH_ROW = [
@@ -69,7 +73,7 @@ def main():
         sys.exit(f"floorplan: {len(macros)} macros in the netlist, {len(north) + len(south)} in the rows")
 
     # Outline from the utilization rule, unless the south row needs more
-    rule_area = macro_area + cell_area / UTILIZATION
+    rule_area = macro_area + FROZEN_CELL_AREA / UTILIZATION
     rule_width = math.sqrt(2.0 * rule_area)
     south_length = sum(m["width"] for _, m, _ in south) + 2 * CONTROL_GAP + PORT1_GAP
     north_length = sum(m["width"] for _, m, _ in north) + 2 * CONTROL_GAP
