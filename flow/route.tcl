@@ -90,6 +90,22 @@ detailed_route -output_drc $reports/route_drc.rpt \
     -bottom_routing_layer met1 \
     -top_routing_layer met4 \
     -verbose 1
+
+# Antennas on the detailed routes
+# Some met3 runs come out far longer than their global routes, and one net ended exactly at the
+# side-area limit of 400, which sign-off reads as a break. The routed nets are repaired again
+# with the same margin, and the router then mends only the nets that got a diode.
+set diodes_before [llength [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__diode_2" *]]
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+set diodes_added [expr {[llength [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__diode_2" *]] - $diodes_before}]
+puts "route: $diodes_added diodes added on the detailed routes"
+if {$diodes_added} {
+    check_placement
+    detailed_route -output_drc $reports/route_drc.rpt \
+        -bottom_routing_layer met1 \
+        -top_routing_layer met4 \
+        -verbose 1
+}
 set antenna_nets [check_antennas -report_file $reports/route_antenna.rpt]
 set drc_markers [regexp -all -line {^violation type} [read [open $reports/route_drc.rpt]]]
 puts "route: $drc_markers DRC markers, $antenna_nets nets with antenna violations"
