@@ -73,3 +73,30 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 498,698
      - ``06_signoff_pass.rst``
+   * - 07
+     - routed, SIGNOFF PASS after the handoff fix, outline 0.92 um wider
+     - +0.061 ns
+     - 0
+     - +0.092 ns
+     - 0
+     - 0
+     - 499,809
+     - ``07_handoff_fix.rst``
+   * - 08
+     - routed at the frozen outline, one antenna break
+     - +0.105 ns
+     - 0
+     - +0.077 ns
+     - 0
+     - 0
+     - 498,272
+     - ``08_frozen_outline.rst``
+   * - 09
+     - routed at the frozen outline, SIGNOFF PASS
+     - +0.105 ns
+     - 0
+     - +0.078 ns
+     - 0
+     - 0
+     - 498,335
+     - ``09_signoff_pass.rst``

@@ -14,39 +14,37 @@ sky130 (sky130_fd_sc_hd and the kit's SRAM macros) at 81.84 MHz, with about
 ## Targets and results
 
 The figures come from the runs recorded under `runs/` (`runs/index.rst`
-lists them). Run 05 and run 06 are the same layout; run 06 is the pass.
+lists them). Run 09 is the sign-off pass on the layout that stands.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.105 ns worst over both modes and corners | 05 |
-| hold at ff, 50 ps uncertainty | slack >= 0 | +0.094 ns | 05 |
-| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period | 05 |
-| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met (sdc, constrained and slack checks), port registers within 104 ps of the mean arrival | 05 |
-| size | about 38,000 cells | 38,166 synthesized (34 correlators), 38,140 logic cells at sign-off | 05 |
-| memories | seven SRAMs | 7 macros, 1,829,239 um2 | 05 |
-| outline | 2:1 rectangle | die 2,394.76 x 1,204.96 um (1.987) | 03 |
-| utilization | 46% (cells over the core the macros leave free) | 45.72% at the floorplan, 47.5% placed with repair buffers | 03, 05 |
-| routing layers | signals met1 to met4, power met4 and met5 | held by the routing check and the floorplan check | 05 |
+| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.105 ns worst over both modes and corners | 09 |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.078 ns | 09 |
+| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period | 09 |
+| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met (sdc, constrained and slack checks), port registers within 120 ps of the mean arrival | 09 |
+| size | about 38,000 cells | 38,184 synthesized (34 correlators) | 09 |
+| memories | seven SRAMs | 7 macros, 1,829,239 um2 | 09 |
+| outline | 2:1 rectangle | die 2,394.76 x 1,204.96 um (1.987), held at its frozen size | 09 |
+| utilization | 46% (cells over the core the macros leave free) | 45.84% at the floorplan, 47.5% placed with repair buffers | 09 |
+| routing layers | signals met1 to met4, power met4 and met5 | held by the routing check and the floorplan check | 09 |
 | search time per Doppler bin, one sweep | at most 43 ms | 31.0 ms | bench `workload` |
 | strobe to handoff word at the pins | at most 5 cycles | 3 cycles | bench `workload` |
 | pass-through bus latency | exactly 2 cycles | 2 cycles | bench `workload` |
 | carrier NCO accumulate | one cycle | one cycle: the bank words of the `workload`, `doppler` and `wrap` runs equal the model's, which adds the word once per sample | bench |
-| static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.226% (4.07 mV), an estimate on the SRAMs' typical view | 05 |
-| DRC and LVS | clean | clean (KLayout deck, Magic and Netgen) | 05 |
-| testbench, coverage, gate simulation | pass, 90% lines and branches | pass, 98.6% of lines, pass (20 of 20) | 05 |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | 05 |
-| placed density | under about 60% everywhere | up to 71.2% in a 60 um bin (miss) | 05 |
-| setup slack kept for the change order on the bank sums | about 3 ns | 3.46 ns | 05 |
+| static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.236% (4.25 mV), an estimate on the SRAMs' typical view | 09 |
+| DRC and LVS | clean | clean (KLayout deck, Magic and Netgen) | 09 |
+| testbench, coverage, gate simulation | pass, 90% lines and branches | pass, 98.5% of lines and 98.0% of branches, pass (20 of 20) | 09 |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | 09 |
+| placed density | under about 60% everywhere | up to 67.7% in a 60 um bin (miss) | 09 |
+| setup slack kept for the change order on the bank sums | about 3 ns | 3.57 ns | 09 |
 
-**Sign-off:** `make signoff` gave SIGNOFF PASS on commit 167a68d (run 06),
+**Sign-off:** `make signoff` gave SIGNOFF PASS on commit 0a83822 (run 09),
 and the project's own checks (scan shift through every chain, four-state
-reset check, floorplan and scan targets) passed with it. Three items of the
+reset check, floorplan and scan targets) passed with it. Two items of the
 project's own stay open in `signoff/pending`, with their figures and causes:
 
-- placed density: up to 71.2% in a 60 um bin, where the specification aims
+- placed density: up to 67.7% in a 60 um bin, where the specification aims
   at 60%;
-- a handoff strobe in a window of a few cycles at a symbol boundary gets a
-  symbol field one too low;
 - the locked limits plan 76,000 cells, twice the 38,000 of the requirements.
 
 The design is one flat level, so sign-off's timing is the flat timing of the
@@ -55,7 +53,9 @@ block. The change order (saturating bank update) is not done yet.
 **RTL freeze** was declared at commit 7c57aa0, with 34 correlators: 464,984
 um2 of synthesized cells give a core of 2,383.72 x 1,194.08 um and a die of
 2,394.76 x 1,204.96 um by the 46% rule, which sets the width (the south macro
-row needs 2,351.8 um).
+row needs 2,351.8 um). The outline stays at that size. One RTL change came
+after the freeze, because a test failed: the handoff's symbol field was one
+symbol low for a strobe one sample into a symbol (commit 0d07830).
 
 ## Building
 
