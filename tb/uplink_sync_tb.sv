@@ -1772,6 +1772,7 @@ module uplink_sync_tb;
   localparam int EVENT_STATE_CHECK = 8;
   localparam int EVENT_STROBE = 9;
   localparam int EVENT_END = 10;
+  localparam int EVENT_DROP = 11;
   localparam longint CODE_MODULUS = 64'd500 * 2 * 1023 * 4096;
 
   logic [31:0] case_words [CASE_WORDS];
@@ -1864,6 +1865,31 @@ module uplink_sync_tb;
     if (!complete) begin
       fail("scenario message not loaded");
     end
+  endtask
+
+  // The record holds the words, then the valid slot count and the next slot
+  // that MSG_STATUS must show once the message is dropped.
+  task automatic play_drop(input int last_word, input int record, input string label);
+    logic [31:0] words [8];
+    logic [31:0] data;
+    bit complete;
+    for (int i = 0; i < 8; i++) begin
+      words[i] = case_words[record + i];
+    end
+    message_send(words, last_word, last_word, complete);
+    if (!complete) begin
+      fail($sformatf("%s: dropped message not taken", label));
+    end
+    wait_clk(4);
+    reg_read(STATUS, data);
+    if (!data[MESSAGE_ERROR]) begin
+      fail($sformatf("%s: message_error clear after msg_last on word %0d", label, last_word));
+    end
+    reg_read(MSG_STATUS, data);
+    check_equal($sformatf("%s: MSG_STATUS valid slots", label), 64'(data[6:0]), 64'(case_words[record + 8]));
+    check_equal($sformatf("%s: MSG_STATUS next slot", label), 64'(data[13:8]), 64'(case_words[record + 9]));
+    check_equal($sformatf("%s: MSG_STATUS words", label), 64'(data[18:16]), 64'd0);
+    reg_write(STATUS, 32'h1 << MESSAGE_ERROR);
   endtask
 
   task automatic play_search_check(input int channel, input int record, input string label);
@@ -1986,6 +2012,7 @@ module uplink_sync_tb;
           end
         end
         EVENT_LOAD: play_load(record);
+        EVENT_DROP: play_drop(int'(event_word(number, 3)), record, label);
         EVENT_SOURCE: begin
           source.configure_channel(channel, case_words[record][9:0], int'(case_words[record + 1]),
                                    int'(case_words[record + 2]), case_words[record + 3], case_words[record + 4],

@@ -54,7 +54,9 @@ def vector_lines(scenario, run):
         arguments = list(event.arguments) + [0] * (4 - len(event.arguments))
         if event.kind == Kind.WRITE:
             arguments[1] = run.resolved[id(event)]
-        record = event.record if event.record is not None else results.get(id(event))
+        record = results.get(id(event))
+        if record is None:
+            record = event.record
         pointer = 0
         if record is not None:
             pointer = address

@@ -77,6 +77,7 @@ class Kind(IntEnum):
     STATE_CHECK = 8
     STROBE = 9
     END = 10
+    DROP = 11
 
 
 def hertz(frequency):
@@ -161,6 +162,15 @@ class Scenario:
         self.loaded.append(list(bits))
         self.add(Kind.LOAD, 0, record=words_from_bits(bits), note=f"message to slot {len(self.loaded) - 1}")
         return len(self.loaded) - 1
+
+    def drop(self, sample, bits, last_word):
+        """A message with msg_last on another word than the eighth, which leaves its slot invalid.
+
+        The slot keeps the words of the message before it from last_word on.
+        """
+        require(1 <= last_word < 8, f"a dropped message ends on word {last_word}")
+        return self.add(Kind.DROP, sample, arguments=[last_word], record=words_from_bits(bits),
+                        note=f"message dropped after word {last_word}")
 
     def fillers(self, count, seed, last):
         """Messages for spare slots, each far from every window of symbols that the sources send.
@@ -342,6 +352,7 @@ class Run:
         self.channels = {channel: ChannelModel(self.sources[channel], self.settings, self.store)
                          for channel in CHANNELS}
         self.records = []
+        self.loads = 0
         self.words = []
         self.resolved = {}
         self.track_writes = []
@@ -360,7 +371,11 @@ class Run:
             self.resolved[id(event)] = value
             self.write(address, value)
         elif event.kind == Kind.LOAD:
-            self.store.load(self.scenario.loaded[len(self.store.slots)])
+            self.store.load(self.scenario.loaded[self.loads])
+            self.loads += 1
+        elif event.kind == Kind.DROP:
+            self.store.slots.pop(self.store.next_slot, None)
+            return list(event.record) + [len(self.store.slots), self.store.next_slot]
         elif event.kind == Kind.SEARCH_CHECK:
             return self.search_record(channel)
         elif event.kind == Kind.STATE_CHECK:
