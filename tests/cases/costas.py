@@ -46,6 +46,14 @@ def build():
     case.check_state("load", case.quiet_sample(period_start(29) + 20000))
 
     # Every slot holds a message, so each pass runs through slot 63
-    for bits in case.fillers(62, 310, period_start(31)):
+    for bits in case.fillers(62, 310, period_start(33)):
         case.load(bits)
+
+    # A message dropped after five words leaves slot 0 invalid between two
+    # valid slots, with the tail of the first message still in its last word.
+    # Slot 1 must then be encoded from zeros on both streams.
+    case.drop(case.quiet_sample(period_start(30) + 10000), random_bits(311), 5)
+    quiet = case.quiet_sample(period_start(32) + 10000)
+    case.check_state("down", quiet)
+    case.check_state("load", quiet)
     return case
