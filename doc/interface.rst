@@ -174,7 +174,10 @@ bridge*). Only one access is in flight at a time, so ``pready`` stays low
 until the acknowledge has come back.
 
 A single access on an idle bridge takes 7 or 8 ``pclk`` cycles from the start
-of its setup phase, depending on the phase of the two clocks. The core half
+of its setup phase, depending on the phase of the two clocks. A
+``BIN_ENERGY`` read takes a few cycles more, because its word is read from the
+bank through the search unit, and still ends within the 16 cycles given
+below. The core half
 spends 3 to 4 ``clk`` cycles of that (two in its request synchronizer, one
 for the register access and up to one of phase). A typical read::
 

@@ -232,8 +232,8 @@ the source is stopped.
      - two neighbouring Doppler bins, 500 Hz apart, two sweeps each over groups 3 and 4: the second search's words are its own energies, not the sum with the first's (a period between the sweeps)
      - 984,080
    * - costas
-     - the downlink carrier turned by half a cycle, so its loop locks inverted: a negative sign on the downlink, the half-cycle correction in the handoff word, and the right slot, offset, symbol and period
-     - 2,457,904
+     - the downlink carrier turned by half a cycle, so its loop locks inverted: a negative sign on the downlink, the half-cycle correction in the handoff word, and the right slot, offset, symbol and period. A message then ends after five words and leaves slot 0 invalid between two valid slots with the old tail in its last word: ``message_error``, ``MSG_STATUS`` and both aligners' state (slot 1 is encoded from zeros)
+     - 2,703,392
    * - wrap
      - group 0 alone, then a window from the last group (30) on (two groups, two sweeps, a period between the sweeps), signals at code phases 1,021.7 and 2.1 chips: the 37 bins 1,020 to 1,022 and 0 to 33 against the model, where bins 0 to 33 must still hold the first search's words
      - 656,720
