@@ -100,3 +100,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 498,335
      - ``09_signoff_pass.rst``
+   * - 10
+     - SIGNOFF PASS with the sharper testbench, layout of run 09
+     - +0.105 ns
+     - 0
+     - +0.078 ns
+     - 0
+     - 0
+     - 498,335
+     - ``10_mutant_survivors.rst``

@@ -14,7 +14,8 @@ sky130 (sky130_fd_sc_hd and the kit's SRAM macros) at 81.84 MHz, with about
 ## Targets and results
 
 The figures come from the runs recorded under `runs/` (`runs/index.rst`
-lists them). Run 09 is the sign-off pass on the layout that stands.
+lists them). Run 09 is the sign-off pass on the layout that stands, and run 10
+the pass with the testbench that stands.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -34,11 +35,11 @@ lists them). Run 09 is the sign-off pass on the layout that stands.
 | static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.236% (4.25 mV), an estimate on the SRAMs' typical view | 09 |
 | DRC and LVS | clean | clean (KLayout deck, Magic and Netgen) | 09 |
 | testbench, coverage, gate simulation | pass, 90% lines and branches | pass, 98.5% of lines and 98.0% of branches, pass (20 of 20) | 09 |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 | 09 |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20; the seven survivors change nothing the documents define | 10 |
 | placed density | under about 60% everywhere | up to 67.7% in a 60 um bin (miss) | 09 |
 | setup slack kept for the change order on the bank sums | about 3 ns | 3.57 ns | 09 |
 
-**Sign-off:** `make signoff` gave SIGNOFF PASS on commit 0a83822 (run 09),
+**Sign-off:** `make signoff` gave SIGNOFF PASS on commit 6f5e16d (run 10),
 and the project's own checks (scan shift through every chain, four-state
 reset check, floorplan and scan targets) passed with it. Two items of the
 project's own stay open in `signoff/pending`, with their figures and causes:
@@ -46,6 +47,11 @@ project's own stay open in `signoff/pending`, with their figures and causes:
 - placed density: up to 67.7% in a 60 um bin, where the specification aims
   at 60%;
 - the locked limits plan 76,000 cells, twice the 38,000 of the requirements.
+
+The testbench's ten runs take 55 s together, over the 40 s that sign-off
+aims at. No run yet cuts an aligner pass short, and the interface gives no
+exact latency for a `BIN_ENERGY` read (`runs/10_mutant_survivors.rst` lists
+these weak points).
 
 The design is one flat level, so sign-off's timing is the flat timing of the
 block. The change order (saturating bank update) is not done yet.
