@@ -1,5 +1,8 @@
 kind = "block"
 kit = "sky130hd"
+# A ceiling on the synthesized count, set at twice the estimate of about 38,000 cells because
+# synthesis settings alone move the count by half. The size itself is held to about 38,000 by
+# the block's own cell count at the first synthesis, not by this figure.
 cells = 76000
 
 [limits]
@@ -98,3 +101,11 @@ max = 2
 [[goal]]
 figure = "macro_area_um2"
 min = 1829000
+
+# Outline at RTL freeze: 464,984 um2 of standard cells at 46% of the core that the macros leave
+# free, 2:1, gives a die of 2,394.76 x 1,204.96 um (2,885,592 um2). It may not grow, and it may
+# shrink by at most 1%, which would put the utilization near 47%.
+[[goal]]
+figure = "die_area_um2"
+min = 2856000
+max = 2886000
