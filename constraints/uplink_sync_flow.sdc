@@ -14,11 +14,16 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAMs have a typical view only, so they take the wider derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
+
+# SRAMs
+# The SRAMs have a typical view only. Their delays and checks are scaled by the standard cells'
+# widest spread from tt to ss (late) and to ff (early), at every corner. The specification's
+# timing section derives the factors.
+set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_8x1024_8}]
+set_timing_derate -late 2.15 -cell_delay $srams
+set_timing_derate -early 0.60 -cell_delay $srams
+set_timing_derate -late 2.55 -cell_check $srams
+set_timing_derate -early 0.50 -cell_check $srams
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
