@@ -63,8 +63,32 @@ foreach inst [$block getInsts] {
     set_dont_touch [list $buffer [get_cells [$inst getName]]]
     incr address_buffers
 }
+
+# SRAM data and control drivers
+# The SRAMs are characterized for input slews up to 40 ps, and their data and control pins sit at
+# the end of long nets that reach 1 ns at the slow corner. A size-8 buffer beside each switching
+# pin holds it under 0.1 ns for any input slew within the cells' 1.5 ns limit.
+set input_drivers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![regexp {^(din0|wmask0)\[\d+\]$|^(csb0|web0)$} $pin_name]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match sky130_fd_sc_hd__conb_* [[[$driver getInst] getMaster] getName]]} continue
+        set box [$iterm getBBox]
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+            -load_pins [get_pins "[$inst getName]/$pin_name"] \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name sram_input_driver -net_name sram_input]
+        set_dont_touch $buffer
+        incr input_drivers
+    }
+}
 detailed_placement
-puts "cts: $address_buffers address inverters get a driver beside them"
+puts "cts: $address_buffers address inverters get a driver beside them, $input_drivers data and control pins a driver of their own"
 
 # Clock trees
 # The skew bound and the slew aim are options of the installed tree builder, given in CTS_ARGS.
