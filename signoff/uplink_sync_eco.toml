@@ -1,0 +1,21 @@
+include = ["signoff/uplink_sync.limits.toml", "signoff/uplink_sync_common.toml"]
+name = "uplink_sync_eco"
+design = "eco/design.json"
+patience = 2
+
+# Revision B: the change order, made by ECO on revision A's routed database
+[files]
+synth = "build/uplink_sync_b/synth.v"
+def = "build/uplink_sync_b/6_final.def"
+gds = "build/uplink_sync_b/6_final.gds"
+
+[frozen]
+start = "build/uplink_sync/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_regs.u_file.overflow_q*"]
+reason = "the two overflow flags of the change order are new sinks on an ungated leaf of the core clock"
+
+# The change order's own bound: the cells it adds and the placed cells it moves
+[[goal]]
+figure = "cells_added + cells_moved"
+max = 200
