@@ -67,7 +67,8 @@ foreach inst [$block getInsts] {
 # SRAM data and control drivers
 # The SRAMs are characterized for input slews up to 40 ps, and their data and control pins sit at
 # the end of long nets that reach 1 ns at the slow corner. A size-8 buffer beside each switching
-# pin holds it under 0.1 ns for any input slew within the cells' 1.5 ns limit.
+# pin holds it under 0.1 ns for any input slew within the cells' 1.5 ns limit. Its output net is
+# kept from repair too, or hold repair puts a small buffer between the driver and the pin.
 set input_drivers 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -84,6 +85,7 @@ foreach inst [$block getInsts] {
             -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
             -buffer_name sram_input_driver -net_name sram_input]
         set_dont_touch $buffer
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setDoNotTouch 1
         incr input_drivers
     }
 }
