@@ -44,7 +44,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check FORCE
+.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check macro-pin-check FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -157,3 +157,11 @@ test:
 
 clean:
 	rm -rf $(BUILD)
+
+# Routed slew at the SRAM inputs
+PIN_SLEW_LIMIT := 0.1
+macro-pin-check: $(FINAL_DB) $(BUILD)/6_route_slow.spef
+	INPUT_DB=$(FINAL_DB) SPEF_FILE=$(BUILD)/6_route_slow.spef PIN_SLEW_LIMIT=$(PIN_SLEW_LIMIT) \
+        REPORT=$(BUILD)/reports/macro_pins.rpt LIB_FILES="$(SLOW_LIB) $(FLOW_SRAM_LIBS)" \
+        SDC_FILE=constraints/$(DESIGN)_func.sdc $(call run_layout,scripts/check_macro_pins.tcl) 2>&1 \
+        | tee $(LOGS)/macro_pins.log
