@@ -2,6 +2,7 @@
 
 set group_halo 10.0
 set group_depth 24.0
+set row_height 2.72
 
 proc microns {value} { expr {$value * double($::dbu)} }
 
@@ -93,6 +94,8 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 
 # SRAM data groups
+set data_group_fill 0.5
+set data_group_reserve 250.0
 # Read data leaves after the falling edge, so its capture flops stand at the pins. The write-data
 # register and the logic private to it stand beside them, with room for the change order.
 foreach inst [$block getInsts] {
@@ -115,12 +118,23 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] / double($dbu)}]
     set x1 [expr {[$box xMax] / double($dbu)}]
+
+    # Group depth
+    # Other cells stay out of a group's region, so the strip holds only its members at half
+    # fill, with room for the change order's cells, and the rest of the face serves the channel.
+    set area $data_group_reserve
+    foreach member $members {
+        set master [$member getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    set rows [expr {max(2, int(ceil($area / $data_group_fill / ($x1 - $x0) / $row_height)))}]
+    set depth [expr {$rows * $row_height}]
     if {[$inst getOrient] in {R0 MY}} {
         set y1 [expr {[$box yMin] / double($dbu) - $group_halo}]
-        set y0 [expr {$y1 - $group_depth}]
+        set y0 [expr {$y1 - $depth}]
     } else {
         set y0 [expr {[$box yMax] / double($dbu) + $group_halo}]
-        set y1 [expr {$y0 + $group_depth}]
+        set y1 [expr {$y0 + $depth}]
     }
     make_group "[regsub -all {\W+} [$inst getName] _]_data" [list $x0 $y0 $x1 $y1] $members
 }
