@@ -124,8 +124,7 @@ $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views $(VIEWS)/mod
 
 # Scan shift through every chain of the final netlist
 scan_shift: $(FINAL_NETLIST)
-	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work $(BUILD)/scan_shift --simulator "$(POPPY) sim" \
-        2>&1 | tee $(LOGS)/scan_shift.log
+	$(call shift_chains,$(FINAL_NETLIST),$(BUILD)/scan_shift) 2>&1 | tee $(LOGS)/scan_shift.log
 
 # Sign-off of the whole flow, after the project's own checks
 SIGNOFF_ARGS ?=

@@ -7,25 +7,34 @@ EQCHECK := eqcheck
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_BUDGET_S := 3600
 
-run_synthesis = TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FLOW) NETLIST=$(NETLIST) \
-    STAGES=$(BUILD)/stages REPORTS=$(BUILD)/reports THREADS=$(THREADS) \
+# $(call synthesize,RTL,NETLIST,FOLDER)
+synthesize = TOP=$(DESIGN) RTL_FILES="$(1)" SDC_FILE=$(SDC_FLOW) NETLIST=$(2) \
+    STAGES=$(3)/stages REPORTS=$(3)/reports THREADS=$(THREADS) \
     $(GATESYN) tools/synth.tcl
+run_synthesis = $(call synthesize,$(RTL_FILES),$(NETLIST),$(BUILD))
 
 run_layout = $(LAYPNR) -exit $(1)
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder and reads from in/ below it.
-run_equivalence = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in \
+# $(call prove_equal,RTL,SYNTHESIS_FOLDER,NETLIST,FOLDER)
+prove_equal = rm -rf $(4) && mkdir -p $(4)/in \
     && $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --remove-port scan_out \
-        --threads $(THREADS) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
-    && cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages \
-    && python3 tools/equiv_job.py --netlist $(PLACED_NETLIST) --folder $(EQUIV_DIR) --top $(DESIGN) \
+        --threads $(THREADS) -o $(4)/in/reference.v $(1) \
+    && cp -r $(2)/stages $(4)/in/stages \
+    && python3 tools/equiv_job.py --netlist $(3) --folder $(4) --top $(DESIGN) \
         --libs "$(SLOW_LIB) $(SRAM_LIBS)" --budget $(EQUIV_BUDGET_S) --threads $(THREADS) \
-    && cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
+    && cd $$(realpath $(4)) && $(EQCHECK) --config job.yaml
+run_equivalence = $(call prove_equal,$(RTL_FILES),$(BUILD),$(PLACED_NETLIST),$(EQUIV_DIR))
 
 # Four-state simulation: no output unknown after reset
 POPPY := poppy
 KIT_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
     $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/verilog/$(sram).v)
-run_reset_check = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=\#0 $(KIT_MODELS) $(RTL_FILES) tb/reset_xcheck_tb.sv \
+# $(call check_reset,RTL)
+check_reset = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=\#0 $(KIT_MODELS) $(1) tb/reset_xcheck_tb.sv \
     --top reset_xcheck_tb --seed 1
+run_reset_check = $(call check_reset,$(RTL_FILES))
+
+# Scan shift through every chain: $(call shift_chains,NETLIST,FOLDER)
+shift_chains = python3 scripts/scan_shift_sim.py --netlist $(1) --work $(2) --simulator "$(POPPY) sim"
