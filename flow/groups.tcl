@@ -96,6 +96,7 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 # SRAM data groups
 set data_group_fill 0.5
 set data_group_reserve 250.0
+set data_group_margin 20.0
 # Read data leaves after the falling edge, so its capture flops stand at the pins. The write-data
 # register and the logic private to it stand beside them, with room for the change order.
 foreach inst [$block getInsts] {
@@ -116,12 +117,21 @@ foreach inst [$block getInsts] {
     set members [lsort -unique [concat $capture [private_cone [lsort -unique $write] 6]]]
     if {![llength $members]} continue
     set box [$inst getBBox]
-    set x0 [expr {[$box xMin] / double($dbu)}]
-    set x1 [expr {[$box xMax] / double($dbu)}]
+    set x0 1e12
+    set x1 -1e12
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^d(in|out)0} [[$iterm getMTerm] getName]]} continue
+        set pin_box [$iterm getBBox]
+        set x0 [expr {min($x0, [$pin_box xMin] / double($dbu) - $data_group_margin)}]
+        set x1 [expr {max($x1, [$pin_box xMax] / double($dbu) + $data_group_margin)}]
+    }
+    set x0 [expr {max($x0, [$box xMin] / double($dbu))}]
+    set x1 [expr {min($x1, [$box xMax] / double($dbu))}]
 
-    # Group depth
-    # Other cells stay out of a group's region, so the strip holds only its members at half
-    # fill, with room for the change order's cells, and the rest of the face serves the channel.
+    # Group region
+    # Other cells stay out of a group's region, so it spans only the data pins and holds its
+    # members at half fill, with room for the change order's cells. The rest of the face
+    # serves the channel.
     set area $data_group_reserve
     foreach member $members {
         set master [$member getMaster]
