@@ -56,11 +56,12 @@ picture: $(BUILD)/$(DESIGN)_place.png
 
 # Content stamps
 # A stage runs again when the contents of its inputs or its settings change, not their dates.
+# $(call stamp,NAME,INPUTS,SETTINGS[,FOLDER])
 define stamp
-	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).new
-	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) || mv $(STAMPS)/$(1).new $(STAMPS)/$(1)
-	@rm -f $(STAMPS)/$(1).new
+	@mkdir -p $(or $(4),$(STAMPS))
+	@{ sha256sum $(2); echo '$(3)'; } > $(or $(4),$(STAMPS))/$(1).new
+	@cmp -s $(or $(4),$(STAMPS))/$(1).new $(or $(4),$(STAMPS))/$(1) || mv $(or $(4),$(STAMPS))/$(1).new $(or $(4),$(STAMPS))/$(1)
+	@rm -f $(or $(4),$(STAMPS))/$(1).new
 endef
 
 # A constraint whose object list matched nothing fails the stage.
