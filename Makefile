@@ -44,7 +44,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check macro-pin-check FORCE
+.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check macro-pin-check path-classes FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -166,3 +166,30 @@ macro-pin-check: $(FINAL_DB) $(BUILD)/6_route_slow.spef
         REPORT=$(BUILD)/reports/macro_pins.rpt LIB_FILES="$(SLOW_LIB) $(FLOW_SRAM_LIBS)" \
         SDC_FILE=constraints/$(DESIGN)_func.sdc $(call run_layout,scripts/check_macro_pins.tcl) 2>&1 \
         | tee $(LOGS)/macro_pins.log
+
+# Worst path of each class and the excepted endpoints
+# One session for each mode and corner, setup at ss and hold at ff. The database and the
+# parasitics are parameters, so that the table can be made from sign-off's extraction.
+PATH_CLASS_DB ?= $(FINAL_DB)
+PATH_CLASS_SLOW_SPEF ?= build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+PATH_CLASS_FAST_SPEF ?= build/signoff/$(DESIGN)/parasitics/ff_n40C_1v95.spef
+PATH_CLASS_DIR ?= $(BUILD)/path_classes
+PATH_CLASS_TABLE ?= runs/11_path_classes_table.rst
+PATH_CLASS_SESSIONS := func_slow shift_slow func_fast shift_fast
+path_class_lib_slow = $(SLOW_LIB)
+path_class_lib_fast = $(FAST_LIB)
+path_class_spef_slow = $(PATH_CLASS_SLOW_SPEF)
+path_class_spef_fast = $(PATH_CLASS_FAST_SPEF)
+session_mode = $(word 1,$(subst _, ,$*))
+session_corner = $(word 2,$(subst _, ,$*))
+
+$(PATH_CLASS_DIR)/%.tsv: FORCE
+	@mkdir -p $(@D)
+	INPUT_DB=$(PATH_CLASS_DB) SPEF_FILE=$(path_class_spef_$(session_corner)) \
+        LIB_FILES="$(path_class_lib_$(session_corner)) $(SRAM_LIBS)" SDC_FILE=constraints/$(DESIGN)_$(session_mode).sdc \
+        MODE=$(session_mode) CORNER=$(session_corner) REPORT=$@ \
+        $(call run_layout,scripts/path_classes.tcl) 2>&1 | tee $(PATH_CLASS_DIR)/$*.log
+
+path-classes: $(foreach session,$(PATH_CLASS_SESSIONS),$(PATH_CLASS_DIR)/$(session).tsv)
+	python3 scripts/path_classes_table.py --database $(PATH_CLASS_DB) \
+        --slow-spef $(PATH_CLASS_SLOW_SPEF) --fast-spef $(PATH_CLASS_FAST_SPEF) --out $(PATH_CLASS_TABLE) $^
