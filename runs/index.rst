@@ -109,3 +109,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 498,335
      - ``10_mutant_survivors.rst``
+   * - 11
+     - worst path of each class on a copy of the routed layout, flow's extraction
+     - +0.083 ns
+     - 0
+     - +0.096 ns
+     -
+     -
+     -
+     - ``11_path_classes.rst``
