@@ -609,6 +609,136 @@ ADC and message port 4.9 ns, pass-through bus 6.1 ns, handoff 5.5 ns, APB
 crossings between ``clk`` and ``pclk`` are bounded to one core period with
 ``set_max_delay -ignore_clock_latency`` and have no hold check.
 
+Timing exceptions
+-----------------
+
+Each mode's constraints hold seven exceptions, 14 in all: one case analysis
+and six path exceptions. Every path exception starts at a reset pin or
+crosses between ``clk`` and ``pclk``. No register-to-register path inside one
+clock is excepted, and there is no multicycle path and no full false path, so
+no exception needs a proof or a testbench assertion. The path-class script
+(``make path-classes``) counts the endpoints under each exception from the
+constraints as the timer reads them back, and it fails when an excepted path
+runs from a register to a register of the same clock. The counts below are
+from its run on the routed layout (run record *Worst paths by class and
+excepted endpoints*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 8 32 30
+
+   * - mode
+     - exception
+     - endpoints
+     - what it covers
+     - reason
+   * - func
+     - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     -
+     - the scan enable of every scan flop and clock gate, and the select of
+       the reset synchronizers' bypass
+     - Both pins are low in operation, so the mode times the block as it
+       runs in the field.
+   * - func
+     - ``set_max_delay`` of one core period, ``-ignore_clock_latency``, from
+       ``rst_n`` and ``presetn``
+     - 6
+     - ``RESET_B`` of both flops of ``u_core_reset_sync`` and
+       ``u_apb_reset_sync``, and the pin input of each synchronizer's
+       test-mode bypass mux, where the case analysis ends the path
+     - The reset pins are asynchronous and carry no input delay. Assertion
+       acts at once and release is retimed by the synchronizer, so only the
+       wire from the pin is bounded.
+   * - func
+     - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
+     - 6
+     - the same pins
+     - A pin reset has no hold or removal relation to either clock. The
+       second stage of the synchronizer retimes the release.
+   * - func
+     - ``set_max_delay`` of one core period, ``-ignore_clock_latency``, from
+       ``clk`` to ``pclk``
+     - 35
+     - ``prdata_q`` (32) and ``pslverr_q`` of the APB half, loaded from the
+       held response, and the first stages of ``u_acknowledge_sync`` and of
+       ``u_regs.u_apb.u_core_reset_sync``
+     - The response words are held until the acknowledge has crossed its
+       two-flop synchronizer, so they are read only once settled. The bound
+       keeps the skew between the bits of a word under one core period.
+   * - func
+     - ``set_max_delay`` of one core period, ``-ignore_clock_latency``, from
+       ``pclk`` to ``clk``
+     - 269
+     - the first stages of ``u_request_sync`` and
+       ``u_regs.u_file.u_apb_reset_sync``, and 267 register-file flops loaded
+       from the held request address and data (``search_freq_q``,
+       ``response_data_q`` and the other written registers)
+     - The same handshake in the other direction: the request words are
+       held until the request has crossed.
+   * - func
+     - ``set_false_path -hold`` from ``clk`` to ``pclk``, and from ``pclk``
+       to ``clk``
+     - 35 and 269
+     - the same endpoints as the two bounds above
+     - Hold between asynchronous clocks has no meaning at a synchronizer's
+       first stage, and the held words are read only after the handshake.
+   * - shift
+     - ``set_case_analysis 1`` on ``test_mode``
+     -
+     - the reset synchronizers, which then pass the pin resets straight
+       through, while ``scan_en`` stays free with its 10 ns input delay
+     - The tester drives the resets directly during scan.
+   * - shift
+     - ``set_max_delay`` of one shift period, ``-ignore_clock_latency``, from
+       ``rst_n`` and ``presetn``
+     - 1,809
+     - 1,807 asynchronous reset and set pins, reached through the
+       test-mode bypass, and the D pins of the bridge's two cross-domain
+       reset synchronizers (2)
+     - The resets are held steady while the chains shift, and only the wire
+       from the pin is bounded, as in func.
+   * - shift
+     - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
+     - 1,809
+     - the same pins
+     - As in func.
+   * - shift
+     - ``set_max_delay`` of one shift period, ``-ignore_clock_latency``, from
+       ``clk`` to ``pclk``
+     - 170
+     - the bridge endpoints of func except the APB half's core-reset
+       synchronizer (34), which takes ``rst_n`` directly here, and the
+       ``SCE`` pins of the 136 ``pclk`` flops
+     - For the bridge as in func. ``scan_en`` has one input delay, against
+       ``clk``, so its paths into the ``pclk`` chain count as crossings and
+       have no hold check in this mode.
+   * - shift
+     - ``set_max_delay`` of one shift period, ``-ignore_clock_latency``, from
+       ``pclk`` to ``clk``
+     - 268
+     - the bridge endpoints of func except the core half's APB-reset
+       synchronizer, which takes ``presetn`` directly here
+     - As in func.
+   * - shift
+     - ``set_false_path -hold`` from ``clk`` to ``pclk``, and from ``pclk``
+       to ``clk``
+     - 170 and 268
+     - the same endpoints as the two bounds above
+     - As in func.
+
+Summed over the exceptions, as sign-off counts them, the endpoints number 620
+in func and 4,494 in shift. Sign-off's full run of an earlier layout counted
+5,110 of its 50,553 timed endpoints. The four more of the later layout come
+from one register-file flop, ``u_regs.u_file.state_q[1]``, whose D pin gained
+a path from the request words and so falls under both ``pclk`` to ``clk``
+exceptions in both modes.
+
+The layout's own constraints, which sign-off does not read, leave
+``scan_en`` and ``test_mode`` free. They bound the paths from those two pins
+to three core periods, which the shift mode then times at the 40 ns period,
+and they hold the bank sum paths to the period less 3.37 ns, as above.
+Neither is a multicycle or false path.
+
 Clock gating and scan
 =====================
 
