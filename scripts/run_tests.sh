@@ -31,6 +31,20 @@ signoff_run() {
     signoff run signoff/uplink_sync.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# The grid of a placed DEF must compare equal to itself, and unequal once one met5 strap has moved
+# by a track, as a grid that an ECO had touched would.
+power_grid() {
+    local placed=build/uplink_sync/4_place.def
+    local moved=$LOGS/4_place_moved_strap.def
+    python3 scripts/compare_power_grid.py "$placed" "$placed" || return 1
+    python3 tests/cases/moved_strap.py "$placed" "$moved" || return 1
+    local report status
+    report=$(python3 scripts/compare_power_grid.py "$placed" "$moved")
+    status=$?
+    echo "$report"
+    [ "$status" -eq 1 ] && grep -q "only in B: ROUTED met5" <<< "$report"
+}
+
 # Model and vectors
 check model python3 model/self_test.py
 check vectors python3 tests/cases/generate.py --check
@@ -41,8 +55,10 @@ check reset_check make reset-check
 # Sign-off: lock, design, testbench and mutants on the RTL
 check signoff_function signoff_run --only "$SIGNOFF_CHECKS"
 
-# Flow through placement, its equivalence with the RTL, early sign-off and the floorplan targets
+# Flow through placement, the power grid check, equivalence with the RTL, early sign-off and the
+# floorplan targets
 check place make place
+check power_grid power_grid
 check equivalence make equiv
 check signoff_early make early
 check floorplan make floorplan-check
