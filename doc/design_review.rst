@@ -4,9 +4,11 @@ Design review
 
 The plan was reviewed before any design work, against the requirements, the
 SRAM views and the sign-off rules, by working concrete cases through it. Each
-row below is a fault that was shown with a failing case. The plan and the
+row below is a fault that was shown with a failing case, except E1, which was
+reported as one and turned out not to be. The plan and the
 specification carry the fix, and the last column names the test or run that
-covers it. A second review of the plan added cases S1 to S5.
+covers it. A second review of the plan added cases S1 to S5, and a review of
+the change order against the built revision A added E1 and E2.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +104,13 @@ covers it. A second review of the plan added cases S1 to S5.
      - high
      - Address, write data and read data sit in crossing registers without reset, loaded only when a transfer starts or its response is formed.
      - testbench run ``reset_both``
+   * - E1
+     - Revision B's sign-off configuration was taken to fail the lock check, on the assumption that it must include a locked limits file of its own name.
+     - reported high, not a fault
+     - None. On a copy of the project the review found that a configuration of that name which includes the locked limits of the block passes the lock check. The 200-cell bound of the change order stays in revision B's own configuration as a goal, because the targets of a late change are not locked.
+     - the lock check of revision B's sign-off (not run yet)
+   * - E2
+     - The carry from the load even bank (south-west, ``din0`` face at y = 422 um) to the register file in the north gap runs at least 1,350 um, about 0.18 pF. From a small carry gate at ss that is about 2.3 ns of delay and 2.9 ns of slew, so the electrical check and the 3.57 ns kept on the bank sums both fail. Hold repair with the flow's 0.1 ns margin would also buffer old endpoints (worst hold at ff +0.078 ns), and rerouted long nets need antenna rounds.
+     - medium
+     - Repeaters on every new net over about 500 um, which leaves the path about 2.6 of its 3.9 ns. Hold repair only at the new endpoints, antenna repair before refill, and about 160 of the 200 cells budgeted. Both flags join one existing chain, which grows by two flops.
+     - revision B's ECO run record (run 12: cells added and moved, slack of the new paths) and revision B's sign-off (electrical, slack, antenna, frozen); neither is run yet

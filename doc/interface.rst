@@ -265,41 +265,42 @@ Channel registers
 The downlink channel's registers start at 0x100 and the load channel's at
 0x200, so the load channel's ``PEAK`` is at 0x210.
 
-====== ================== ======= ==================== ====== ======
-offset register           bits    field                access reset
-====== ================== ======= ==================== ====== ======
-0x00   ``STATUS``         [0]     search_busy          RO     0
-\                         [1]     search_done          RO     0
-\                         [2]     tracking             RO     0
-\                         [3]     locked               RO     0
-\                         [4]     aligned              RO     0
-\                         [5]     align_sign           RO     0
-\                         [13:8]  group in progress    RO     0
-\                         [19:16] sweep in progress    RO     0
-\                         [31]    reserved             RO     0
-0x04   ``SEARCH_CONTROL`` [0]     start                WP     0
-\                         [7:4]   sweeps               RW     0
-\                         [15:8]  first_group          RW     0
-\                         [23:16] group_count          RW     0
-0x08   ``SEARCH_FREQ``    [31:0]  frequency word       RW     0
-0x0C   ``PRN_G2``         [9:0]   initial G2 state     RW     0
-0x10   ``PEAK``           [9:0]   peak bin             RO     0
-0x14   ``PEAK_ENERGY``    [31:0]  peak bank value      RO     0
-0x18   ``BIN_SELECT``     [9:0]   bin                  RW     0
-0x1C   ``BIN_ENERGY``     [31:0]  bank word            RO     none
-0x20   ``TRACK_CONTROL``  [0]     start                WP     0
-\                         [1]     stop                 WP     0
-\                         [25:16] code seed            RW     0
-0x24   ``CARRIER_FREQ``   [31:0]  frequency word       RO     0
-0x28   ``CODE_STATE``     [9:0]   chip                 RO     0
-\                         [21:10] fraction             RO     0
-\                         [22]    period               RO     0
-\                         [31:23] symbol               RO     0
-0x2C   ``CARRIER_PHASE``  [31:0]  carrier NCO phase    RO     0
-0x30   ``ALIGN_STATE``    [5:0]   matched slot         RO     0
-\                         [11:8]  matched offset       RO     0
-\                         [28:16] last best magnitude  RO     0
-====== ================== ======= ==================== ====== ======
+====== ================== ======= ========================== ====== ======
+offset register           bits    field                      access reset
+====== ================== ======= ========================== ====== ======
+0x00   ``STATUS``         [0]     search_busy                RO     0
+\                         [1]     search_done                RO     0
+\                         [2]     tracking                   RO     0
+\                         [3]     locked                     RO     0
+\                         [4]     aligned                    RO     0
+\                         [5]     align_sign                 RO     0
+\                         [13:8]  group in progress          RO     0
+\                         [19:16] sweep in progress          RO     0
+\                         [31]    reserved, revision A       RO     0
+\                         [31]    bank_overflow, revision B  W1C    0
+0x04   ``SEARCH_CONTROL`` [0]     start                      WP     0
+\                         [7:4]   sweeps                     RW     0
+\                         [15:8]  first_group                RW     0
+\                         [23:16] group_count                RW     0
+0x08   ``SEARCH_FREQ``    [31:0]  frequency word             RW     0
+0x0C   ``PRN_G2``         [9:0]   initial G2 state           RW     0
+0x10   ``PEAK``           [9:0]   peak bin                   RO     0
+0x14   ``PEAK_ENERGY``    [31:0]  peak bank value            RO     0
+0x18   ``BIN_SELECT``     [9:0]   bin                        RW     0
+0x1C   ``BIN_ENERGY``     [31:0]  bank word                  RO     none
+0x20   ``TRACK_CONTROL``  [0]     start                      WP     0
+\                         [1]     stop                       WP     0
+\                         [25:16] code seed                  RW     0
+0x24   ``CARRIER_FREQ``   [31:0]  frequency word             RO     0
+0x28   ``CODE_STATE``     [9:0]   chip                       RO     0
+\                         [21:10] fraction                   RO     0
+\                         [22]    period                     RO     0
+\                         [31:23] symbol                     RO     0
+0x2C   ``CARRIER_PHASE``  [31:0]  carrier NCO phase          RO     0
+0x30   ``ALIGN_STATE``    [5:0]   matched slot               RO     0
+\                         [11:8]  matched offset             RO     0
+\                         [28:16] last best magnitude        RO     0
+====== ================== ======= ========================== ====== ======
 
 ``search_busy`` rises with the write that starts a search and falls when
 ``search_done`` rises. The group and sweep in progress show the group being
@@ -322,23 +323,39 @@ from the write that starts tracking. ``ALIGN_CONFIG``, ``LOOP_CONFIG`` and
 ``LOCK_CONFIG`` are used from the next epoch on, and ``CONTROL`` from the next
 strobe.
 
-Change order revision
----------------------
+Revision B
+----------
 
-Two revisions of the block ship. In the base revision bit 31 of each
-channel's ``STATUS`` is reserved. In the change order revision the bank
-update saturates, and the bit becomes ``bank_overflow``:
+Two revisions of the block ship. In revision A, bit 31 of each channel's
+``STATUS`` is reserved and the bank update wraps modulo 2^32. In revision B
+the bank update saturates at 0xFFFF_FFFF, and bit 31 is ``bank_overflow``, a
+sticky flag of the channel's two banks (block specification, section
+*Revision B*).
 
-====== ============== ===== ================= ====== =====
-offset register       bits  field             access reset
-====== ============== ===== ================= ====== =====
-0x00   ``STATUS``     [31]  bank_overflow     W1C    0
-====== ============== ===== ================= ====== =====
+The flag is set at the rising edge at which a search loads a saturated sum
+for either of the channel's banks, one cycle before that word is written into
+the bank. A ``STATUS`` read that the core performs after that edge returns
+bit 31 high. Only the search's bank writes set it, and only from the second
+sweep of a search on, because the first sweep writes each energy alone.
+``BIN_ENERGY`` reads never set it. A write of ``STATUS`` with bit 31 high
+clears it, a write with bit 31 low leaves it as it is, and the other bits of
+``STATUS`` ignore writes in both revisions. The flag stays set until it is
+cleared or ``rst_n`` is asserted. A new search, a tracking start or stop and
+``presetn`` leave it as it is.
 
-It is set when an update of either of the channel's banks saturates, and
-stays set until software clears it or the core is reset. A new search does
-not clear it. Apart from this bit and the saturated bank words, the two
-revisions are the same at the ports, and ``INFO`` reads the same in both.
+With saturated bins the search results read as follows:
+
+* ``BIN_ENERGY`` returns the stored word, 0xFFFF_FFFF for a saturated bin,
+* ``PEAK_ENERGY`` reads 0xFFFF_FFFF when any bin written in the last sweep
+  holds 0xFFFF_FFFF,
+* ``PEAK`` then reads the lowest such bin, because the last sweep's bins are
+  compared in ascending order and a tie keeps the lower bin.
+
+For example, a search of 4 sweeps in which bins 17, 18 and 600 saturate ends
+with ``PEAK`` at 17, ``PEAK_ENERGY`` at 0xFFFF_FFFF and bit 31 of that
+channel's ``STATUS`` high, while the other channel's bit 31 stays low. Apart
+from this bit and the saturated words, the two revisions are the same at the
+ports, and ``INFO`` reads the same in both.
 
 Requests that meet
 ==================
@@ -360,6 +377,9 @@ tracking start while tracking                     tracking starts again from the
 tracking start and stop in one write              stop wins
 tracking stop while not tracking                  no effect
 ``BIN_ENERGY`` read during a search               waits for a free bank cycle, returns the word before or after a pending update of that bin (order free)
+``bank_overflow`` clear while bins saturate       revision B: the bit is set after the clear if a saturating write came in the clear's core cycle or later, and clear otherwise (order free)
+a search or tracking start, bin in its add stage  that bin is still written, and in revision B sets ``bank_overflow`` if it saturates
+``BIN_ENERGY`` read of a saturated bin            revision B: 0xFFFF_FFFF, and ``bank_overflow`` is unchanged
 loader write and aligner read of the store        the write goes first, the read waits for a cycle without a write
 loader starts a slot that a pass is reading       the pass uses that slot's old message or leaves the slot out (order free), never a mix
 both aligners read the store                      order free, both passes complete
@@ -412,9 +432,12 @@ with ``pslverr`` low because of a reset. A read that ends normally across a
 core reset returns the value the register held before the reset. A reset of
 one domain alone leaves the other domain's state as it was. ``presetn`` does
 not touch any register or any core function, and ``rst_n`` does not reset the
-APB half, which only ends its access as above. After either reset, a half
-waits until the other half's handshake level is low before it starts, so a
-handshake that a reset cut short is never taken up again.
+APB half, which only ends its access as above. In revision B, ``rst_n``
+clears ``bank_overflow``, and ``presetn`` alone leaves it as it was. A clear
+of the flag that ``presetn`` cuts short is made in full or not at all, like
+every write. After either reset, a half waits until the other half's
+handshake level is low before it starts, so a handshake that a reset cut
+short is never taken up again.
 
 Other ports and the core reset
 ------------------------------

@@ -13,6 +13,12 @@ channel as one 48-bit word, so the transmit NCO of the backup can take over
 without a phase hit. A 68-bit transmit sample bus also passes through the
 block, west to east, in exactly two register stages.
 
+Two revisions of the block ship. Revision A is the design frozen with the
+RTL. Revision B carries the change order: the energy update of the four
+search banks saturates instead of wrapping, and bit 31 of each channel's
+``STATUS`` becomes a sticky overflow flag. Where this document names no
+revision, both behave alike.
+
 This document is the specification that the RTL, the reference model and the
 testbench are written from. Port timing, register fields and the outcome of
 colliding requests are in the block's interface description.
@@ -185,7 +191,8 @@ Even bins go to ``u_bank_even`` and odd bins to ``u_bank_odd``, at address
 cycles on port 0 (read, capture on the next rising edge, add into a registered
 sum, write from that register). Port 1 of every SRAM is tied off. In the first
 sweep of a search the bank word is written with the energy without a read.
-In later sweeps it is written with ``(old + energy) mod 2^32``. Bins above
+In later sweeps revision A writes ``(old + energy) mod 2^32``, and revision B
+writes ``old + energy`` held at 0xFFFF_FFFF (section *Revision B*). Bins above
 1,022 are never written, whatever the group count, because their addresses
 would wrap onto low bins at any ``CORRELATORS`` that does not divide 1,024.
 
@@ -203,8 +210,10 @@ with groups whose bins all lie above 1,022, and those write nothing. The
 fields of ``SEARCH_CONTROL`` are taken at the start write, and ``PRN_G2`` one
 cycle later. During the last
 sweep the unit keeps the largest written bank value and its bin. A tie goes to
-the lower bin. When the last write is done, ``search_done`` is set, and
-``PEAK`` and ``PEAK_ENERGY`` hold the result. A tracking start on the channel stops a
+the lower bin, because the bins are written in ascending order and a bin
+replaces the peak only with a strictly larger value. When the last write is
+done, ``search_done`` is set, and ``PEAK`` and ``PEAK_ENERGY`` hold the
+result. A tracking start on the channel stops a
 search in progress, which then ends without ``search_done``. Starting a search again (for the
 next Doppler bin) repeats the first-sweep rule, so neither the power-up
 contents nor the previous bin's totals are added in.
@@ -447,7 +456,7 @@ The downlink channel's registers start at 0x100 and the load channel's at
 ====== =============== ====== ==================================================
 offset name            access fields
 ====== =============== ====== ==================================================
-0x00   STATUS          RO     [0] search_busy, [1] search_done, [2] tracking, [3] locked, [4] aligned, [5] align_sign (1 negative), [13:8] group in progress, [19:16] sweep in progress, [31] reserved (reads 0)
+0x00   STATUS          RO     [0] search_busy, [1] search_done, [2] tracking, [3] locked, [4] aligned, [5] align_sign (1 negative), [13:8] group in progress, [19:16] sweep in progress, [31] reserved (reads 0) in revision A, bank_overflow (W1C) in revision B
 0x04   SEARCH_CONTROL  RW     [0] start (write 1), [7:4] sweeps, [15:8] first_group, [23:16] group_count
 0x08   SEARCH_FREQ     RW     carrier frequency word
 0x0C   PRN_G2          RW     [9:0] initial G2 state
@@ -462,9 +471,115 @@ offset name            access fields
 0x30   ALIGN_STATE     RO     [5:0] matched slot, [11:8] matched offset, [28:16] last best magnitude
 ====== =============== ====== ==================================================
 
-Bit 31 of each channel's ``STATUS`` is kept for the change order, which makes
-the bank update saturate and sets that bit (sticky, W1C) when a channel's bank
-sum saturates.
+The register file calls the channel's ``STATUS`` ``CHANNEL_STATUS``. In
+revision A its bit 31 is reserved, reads 0 and ignores writes. In revision B
+it is ``bank_overflow``, which the next section describes.
+
+Revision B
+==========
+
+Revision B's RTL is the frozen RTL with one patch, which make applies to a
+copy. It changes the bank update and adds one overflow flag per channel.
+Every other function, register and port is as in revision A. ``INFO`` reads
+the same in both, so software cannot tell the revisions apart by it.
+
+Saturating bank update
+----------------------
+
+Each bank update adds the old word and the energy in 33 bits. When the sum
+carries out of bit 31, the registered sum before ``din0`` is all ones instead
+of its low 32 bits::
+
+    total = old + energy                            (33 bits)
+    word  = total[32] ? 0xFFFF_FFFF : total[31:0]
+
+The first sweep of a search writes the energy alone, and an energy is at most
+2^31, so the first sweep never saturates, whatever the bank held before.
+A bin can saturate from the second sweep on, and once it holds 0xFFFF_FFFF
+it keeps that word for the rest of the search. One update adds at most 2^31
+and a search runs up to 15 sweeps, so a bin whose energy per sweep exceeds
+2^32 / 15 (about 2.9 x 10^8) can saturate. For example, a bin that gets
+0x6000_0000 in every sweep holds 0x6000_0000, 0xC000_0000 and then
+0xFFFF_FFFF after the third sweep, where revision A would hold 0x2000_0000.
+
+Overflow flag
+-------------
+
+Each channel has one flag, ``bank_overflow`` (``overflow_q`` in the register
+file), read as bit 31 of the channel's ``STATUS``.
+
+The flag is set by a search write of either of the channel's banks whose sum
+carries. The search signals it in the add stage of that bin, so the flag is
+set at the rising edge that loads the saturated word into the bank's sum
+register, one cycle before the word is written into the bank. Only the
+search's own bank writes count:
+
+* a ``BIN_ENERGY`` read never writes a bank, so it never sets the flag,
+* bins above 1,022 are never written and never set it,
+* one channel's banks set only that channel's flag,
+* a word at 0xFFFF_FFFF sets the flag again in a later sweep when its new
+  energy is not zero, and not when it is zero (the sum then does not carry),
+* a word that reaches exactly 0xFFFF_FFFF without a carry does not set it.
+
+A tracking start or a new search start ends the search at once and drops the
+bins in its pipeline, except one that has reached its add stage. That bin is
+still written and still sets the flag if it saturates.
+
+Software clears the flag by writing the channel's ``STATUS`` with bit 31 set
+(0x8000_0000, for example). The clear takes effect in the core cycle in which
+the register file performs the write. Writing 0 to bit 31 has no effect, and
+the other bits of ``STATUS`` ignore writes. If a saturating write sets the
+flag in the same core cycle as a clear, the flag stays set, as for every W1C
+bit. A saturation in any later cycle sets it again. A new search and the start or
+stop of tracking leave the flag as it is.
+
+The flag is reset by the core reset (``rst_n`` through its synchronizer), so
+it is 0 from the assertion of ``rst_n`` and reads 0 in the first access after
+the core leaves reset. ``presetn`` does not reach it. A reset of the APB half
+alone leaves the flag as it was, and saturations during that reset still set
+it. A clear that is in flight when ``presetn`` falls is completed by the core
+in full or not at all, so the flag is then either cleared or unchanged, and
+set in either case by a saturation in the same cycle or later.
+
+The two flags are scan flops on an ungated leaf of the ``clk`` tree. A gated
+leaf of a correlator group would stop while the search is idle, and a clear
+written then would never reach the flop. They are stitched into one of the
+existing ``clk`` chains, which holds two more flops in revision B. After a
+scan test they hold shifted data like every other flop, until ``rst_n``
+clears them.
+
+Peak and bin reads
+------------------
+
+The peak search looks only at the writes of the last sweep, in ascending bin
+order, and takes a new bin only when its word is strictly larger. A saturated
+bin holds the largest possible word, so all saturated bins of the last sweep
+tie and the lowest of them is kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision A
+     - revision B
+   * - ``PEAK_ENERGY``
+     - largest word written in the last sweep
+     - the same, so 0xFFFF_FFFF when a bin of the last sweep holds it
+   * - ``PEAK``
+     - bin of that word, the lower bin on a tie
+     - the lowest bin of the last sweep that holds 0xFFFF_FFFF, when there
+       is one
+   * - ``BIN_ENERGY``
+     - stored word, the sum of the energies modulo 2^32
+     - stored word, 0xFFFF_FFFF for a saturated bin
+
+For example, if bins 17, 18 and 600 hold 0xFFFF_FFFF after the last sweep,
+``PEAK`` reads 17 and ``PEAK_ENERGY`` reads 0xFFFF_FFFF. In revision A the
+same bins wrap, and the peak can then lie at a weaker bin.
+
+The layout of revision B is made by an ECO script on revision A's routed
+database. The macros, the clock tree and the power grid are kept, and at most
+200 cells are added or moved.
 
 Details of operation
 ====================
@@ -748,7 +863,8 @@ aligner. Their test enable is ``scan_en``. A gate is enabled in every cycle in
 which a register behind it can change, so gating never changes the function.
 
 Every flop is a scan flop. The chains are stitched by location after global
-placement, 16 on ``clk`` and one on ``pclk``, each of at most 600 flops. They
+placement, 16 on ``clk`` and one on ``pclk``, each of at most 600 flops. In
+revision B the two overflow flags join one of the ``clk`` chains. They
 do not mix clocks and do not end on the first stage of a synchronizer. The
 scan ports stand in the RTL with ``scan_out`` tied low.
 
@@ -758,6 +874,8 @@ RTL freeze
 The RTL is frozen at commit 7c57aa0 ("Add the self-checking testbench and
 pass all ten runs in sign-off"), with 34 correlators. Later RTL changes need
 a reason from a sign-off report, a review finding or a failing test.
+Revision B is not such a change, because its patch is applied to a copy and
+the frozen sources stay as they are.
 
 At freeze the synthesized standard cells, with every flop counted at its scan
 twin, take 464,984 um2 (run 05). The 46% rule then gives a core of 2,383.72 x
