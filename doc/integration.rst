@@ -7,9 +7,11 @@ tracks the primary's signal from the satellite and the backup's own signal
 from the dummy load, hands their relative phases to the transmit NCO on the
 switchover strobe, and passes the 68-bit transmit sample bus from its west
 edge to its east edge. It is built in sky130A from sky130_fd_sc_hd cells and
-seven sky130_sram_macros, as one flat level in a 2:1 rectangle. These notes
-cover what the chip needs to place and wire it. What is seen at each port is
-in the port interface document.
+seven sky130_sram_macros, as one flat level in a 2:1 rectangle. Two
+revisions ship: revision A, frozen with the RTL, and revision B, which adds
+the change order's saturating bank update and overflow flag. These notes
+cover what the chip needs to place and wire either of them. What is seen at
+each port is in the port interface document.
 
 Clocks
 ======
@@ -37,16 +39,22 @@ Resets
 ======
 
 ``rst_n`` resets the core and ``presetn`` the APB half of the register
-bridge. Both are active low. Each can be asserted at any time, alone or with
-the other, and is released through a synchronizer inside the block, so the
-reset controller of the chip needs no synchronizer of its own for them. Each reset
-must be held low for at least 8 cycles of ``clk`` and 8 cycles of ``pclk``,
-and both clocks must run while it is low. The block hears of the other
-domain's reset only through a synchronizer on its own clock, so a stopped
-clock would leave that half unaware of the reset. At the nominal clocks the
-minimum is 160 ns.
+bridge. Both are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer inside the block, so the reset controller of
+the chip needs no synchronizer of its own for them.
 
-Three effects of a core reset matter at chip level:
+Each reset must be held low for at least 8 cycles of ``clk`` and 8 cycles of
+``pclk``, which is 160 ns at the nominal clocks, and both clocks must run
+while it is low. The block hears of the other domain's reset only through a
+synchronizer on its own clock, so a stopped clock would leave that half
+unaware of the reset. The two resets may be asserted and released in any
+order and at any time, alone or together. The core leaves reset at the
+second ``clk`` edge after ``rst_n`` rises, and an APB access that starts
+within about 4 ``pclk`` cycles of that rise may still end with ``pslverr``.
+Software that waits more than 4 ``pclk`` cycles after ``rst_n`` rises
+before its first access does not see that error.
+
+These effects of a core reset matter at chip level:
 
 * ``bus_out`` is 0 from the moment ``rst_n`` falls until two cycles after the
   core leaves reset, so the transmit sample path is cut while the core is
@@ -55,10 +63,12 @@ Three effects of a core reset matter at chip level:
   messages again.
 * An APB access in flight ends with ``pslverr`` high, or normally if the core
   had already answered.
+* In revision B the overflow flags of both channels are cleared.
 
 ``presetn`` alone affects only an APB access in flight and leaves every
-register and core function running. The outcome for each access is in the
-port interface document, section *Resets*.
+register and core function running, the overflow flags of revision B
+included. The outcome for each access is in the port interface document,
+section *Resets*.
 
 Asynchronous crossing
 =====================
@@ -94,13 +104,29 @@ and the capture paths are timed there. Capture at the functional clock rates
 uses the paths that ``func`` times. On the chip, ``test_mode`` and
 ``scan_en`` must be held low in mission mode.
 
-Every flop is a scan flop. There are 17 chains (``SCAN_CHAINS``). Chains 0 to
-15 run on ``clk`` and chain 16 on ``pclk``, each with at most 600 flops. They
-are stitched by location after global placement, so their order and
-lengths are read from the hand-off netlist, not from the RTL, where
-``scan_out`` is tied low. No chain mixes clocks or ends on the first flop of
-a synchronizer. In the netlist each ``scan_out`` follows the last flop of its
-chain in every mode.
+Every flop is a scan flop. There are 17 chains (``SCAN_CHAINS``): chains 0
+to 15 run on ``clk`` and chain 16 on ``pclk``, each with at most 600 flops.
+They are stitched by location after global placement, so their order is read
+from the hand-off netlist, not from the RTL, where ``scan_out`` is tied low.
+No chain mixes clocks or ends on the first flop of a synchronizer. In the
+netlist each ``scan_out`` follows the last flop of its chain in every mode.
+The stitching balances the chains of each clock, so their lengths follow from
+the flop count. The chain report of revision A's placement at commit d316654
+(``build/uplink_sync/scan_chains.rpt``) gives:
+
+=========== ======== ========== =========================================
+chains      clock    revision A revision B
+=========== ======== ========== =========================================
+0 to 14     ``clk``  568 each   as in revision A, except the chain below
+15          ``clk``  554        as in revision A, except the chain below
+16          ``pclk`` 136        136
+all         both     9,210      9,212
+=========== ======== ========== =========================================
+
+In revision B the two overflow flags join one of chains 0 to 15, which then
+holds two more flops (570, or 556 if it is chain 15). Which chain that is
+comes from the ECO and is given in the revision B ECO run record, which does
+not exist yet, so that one figure is still open.
 
 A scan test runs as follows:
 
@@ -114,7 +140,9 @@ A scan test runs as follows:
    functional enables.
 
 The SRAMs are not in the chains, and the block has no memory self-test. The
-pattern generator must treat their read data as unknown.
+pattern generator must treat their read data as unknown. Patterns must be
+made for each revision from its own netlist, because revision B's chain is
+longer.
 
 Port budgets
 ============
@@ -138,91 +166,158 @@ clock pins and include the insertion delay, so to balance the clock, the
 block's ``clk`` pin should get its edge earlier than the neighbouring chip
 registers by that delay.
 
-Floorplan, supplies and routing
-===============================
+Floorplan and pins
+==================
 
-The outline is a 2:1 rectangle whose size follows from the measured cell
-area, and the LEF view gives it. The pins are placed by interface:
+The outline is a 2:1 rectangle whose size was fixed at RTL freeze: the die
+is 2,394.76 x 1,204.96 um, the same in both revisions, and the LEF view gives
+it. The pins are placed by interface:
 
-====== ===============================================================
-side   ports
-====== ===============================================================
-west   ``clk``, ``rst_n``, ADC samples and ``adc_strobe``, ``bus_in``
-east   ``bus_out``, handoff port
-north  ``pclk``, ``presetn``, APB port, message port
-south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-====== ===============================================================
+====== ===== ================================ ==========================================================
+side   layer place (um)                       ports, in order
+====== ===== ================================ ==========================================================
+west   met3  y = 464.8 to 770.1               from north to south: ``adc_strobe``, ``adc_down_i``, ``adc_down_q``, ``clk``, ``rst_n``, ``adc_load_i``, ``adc_load_q``, ``bus_in``
+east   met3  y = 464.8 to 770.1               from north to south: ``handoff_strobe``, ``handoff_valid``, ``handoff_state``, ``bus_out``
+north  met2  x = 1,418.9 to 1,694.0           from west to east: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``msg_valid``, ``msg_ready``, ``msg_last``, ``msg_data``
+south  met2  x = 700.4 to 728.0               ``scan_en``, ``test_mode``, then ``scan_in`` and ``scan_out`` of chains 0 to 7
+south  met2  x = 1,894.5 to 1,922.1           ``scan_in`` and ``scan_out`` of chains 8 to 16
+====== ===== ================================ ==========================================================
 
-The supplies are ``vccd1`` and ``vssd1``, the names that the SRAM macros
-use, and their pins are on met5. Inside the block the grid runs met1 rails,
-vertical met4 straps and horizontal met5 straps. Over the macros only met5
-runs, with vias down to the macros' met4 supply pins. The chip connects its
-grid to the met5 pins.
+The west and east pins face the central channel between the two macro rows,
+where the front ends, the bus pipe and the handoff sit. The north pins lie in
+the gap between the down odd bank and the message store, above the register
+bridge and the message loader. The south pins lie in the two control gaps of
+the south macro row. The places above are those of revision A's placement,
+and revision B keeps every pin.
 
-The static drop inside the block stays within 2% on each rail, counted from
-the met5 pins with each SRAM taken at 5 mW. The drop in the chip grid up to
-those pins adds to it, so the chip must keep its own share small enough that
-the sum still meets its limit.
+Supplies and routing
+====================
+
+The supplies are ``VDD`` and ``VSS``. The SRAM macros name their supply pins
+``vccd1`` and ``vssd1``, and those join ``VDD`` and ``VSS`` inside the block.
+The grid runs met1 rails, vertical met4 straps and horizontal met5 straps,
+1.6 um wide. Over the macros only met5 runs, with vias down to the macros'
+met4 supply pins. The met5 straps cross the whole block from west to east,
+27.2 um apart for each supply: ``VDD`` at y = 32.64 um and every 27.2 um up
+to 1,175.04 um (43 straps), ``VSS`` at y = 19.04 um and every 27.2 um up to
+1,188.64 um (44 straps). The supply pins are these met5 straps.
+
+The chip's supply ring is expected to meet every met5 strap at both of its
+ends. Sign-off takes the supply at the west end (x = 1.0 um) and near the
+east end (x = 2,370.0 um) of each strap, and the static drop is counted from
+those points. Within the block it must stay within 2% on each rail with each
+SRAM taken at 5 mW. Run 09 measured 0.236% (4.25 mV), an estimate, since the
+SRAM power is assumed rather than taken from a view. The drop in the chip
+grid up to the straps adds to it, so the chip must keep its own share small
+enough that the sum still meets its limit.
+
+The power grid is the same in both revisions, because the ECO keeps it
+frozen. ``scripts/compare_power_grid.py`` compares the supply wiring of two
+DEFs and is meant to show this for the routed DEFs of the two revisions.
 
 Signals inside the block use met1 to met4, and power uses met4 and met5.
 met5 is the top metal of sky130A, so no chip routing can cross the block.
 Signals connect at the pins on the edges, whose layers and positions are in
-the LEF view.
+the LEF view. The GDS carries each pin shape on the drawing datatype as well
+as on the pin datatype, so that a chip wire that ends on a pin connects.
 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the signed-off layout into
-``build/uplink_sync/views/``:
+``make views`` builds the hand-off views of revision A from its routed
+database into ``build/uplink_sync/views/``. Revision B gets the same set
+under ``build/uplink_sync_b/views/``, from its ECO database, once that ECO is
+built.
 
-======== ================================ ==============================================================
-view     file                             contents
-======== ================================ ==============================================================
-GDS      ``uplink_sync.gds``              full layout with the cells and SRAM macros merged in
-LEF      ``uplink_sync.lef``              outline, pins and routing obstructions
-Liberty  ``uplink_sync_CORNER.lib``       timing model of the routed block, one for each corner
-netlist  ``uplink_sync.v``                routed gate-level netlist with the scan chains stitched
-SPEF     ``uplink_sync_CORNER.spef``      parasitics of the routed block, one for each corner
-SDC      ``uplink_sync.sdc``              the functional mode's constraints as the views were written
-======== ================================ ==============================================================
+============== ============================ ======================== ======== ==============================================================
+view           file                         corner                   mode     contents
+============== ============================ ======================== ======== ==============================================================
+GDS            ``uplink_sync.gds``                                            full layout, with the cells and SRAM macros merged in
+LEF            ``uplink_sync.lef``                                            outline, pins and routing obstructions
+Liberty        ``uplink_sync_slow.lib``     ss, 1.60 V, 100 C        func     timing model of the routed block
+Liberty        ``uplink_sync_typical.lib``  tt, 1.80 V, 25 C         func     timing model of the routed block
+Liberty        ``uplink_sync_fast.lib``     ff, 1.95 V, -40 C        func     timing model of the routed block
+netlist        ``uplink_sync.v``                                     both     routed gate-level netlist with the scan chains stitched
+SPEF           ``uplink_sync_slow.spef``    maximum RC                        parasitics of the routed block, for the ss corner
+SPEF           ``uplink_sync_typical.spef`` nominal RC                        parasitics of the routed block, for the tt corner
+SPEF           ``uplink_sync_fast.spef``    minimum RC                        parasitics of the routed block, for the ff corner
+SDC            ``uplink_sync.sdc``                                   func     the functional constraints, as written out with the views
+============== ============================ ======================== ======== ==============================================================
 
-The corners are ``slow`` (ss_100C_1v60, max RC), ``typical`` (tt_025C_1v80,
-nominal RC) and ``fast`` (ff_n40C_1v95, min RC). The mode SDCs themselves are
-``constraints/uplink_sync_func.sdc`` and ``constraints/uplink_sync_shift.sdc``. The change order revision gets the same set under
-``build/uplink_sync_eco/views/``.
+Each Liberty view is written in a session that holds its corner alone, with
+the functional constraints less their driving cells, so it models the block
+with ``scan_en`` and ``test_mode`` at 0. The constraints of both modes are
+``constraints/uplink_sync_func.sdc`` and ``constraints/uplink_sync_shift.sdc``.
+``make views`` does not copy the shift mode's file into the view folder, so
+the chip takes it from the repository. Timing the shift mode at chip level
+needs the netlist, the SPEF and that file, because no Liberty view models it.
 
 Two revisions
 =============
 
 Two revisions ship, because the change order still waits for the service
-provider's approval. In the base revision the energy update of the search
-banks wraps, and bit 31 of each channel's ``STATUS`` reads 0. In the change
-order revision the update in all four search banks saturates, and that bit
-becomes a sticky overflow flag, cleared by writing 1.
+provider's approval. In revision A the energy update of the search banks
+wraps, and bit 31 of each channel's ``STATUS`` reads 0. In revision B the
+update in all four search banks saturates at 0xFFFF_FFFF, and that bit
+becomes a sticky overflow flag, cleared by writing 1 or by ``rst_n``.
 
-The change order is applied as an ECO to the routed base layout. The macros,
-the clock tree and the power grid are frozen, and at most 200 cells are
-added or moved. The two new flops sit on the ungated ``clk`` leaf that serves
-the status register, because on a gated leaf a clear written while the search
-is idle would never reach them, and they join the nearest scan chain. The
-outline, the pins and the LEF view are therefore the same in both revisions,
-and the chip can swap one for the other without a new floorplan. The other
-views must be taken as a set from the revision that is placed. Scan
-patterns are made for each revision, since the new flops lengthen the chain
-they join.
+Revision B is made by an ECO script on revision A's routed database. The
+macros, the clock tree and the power grid are frozen, and at most 200 cells
+are added or moved. The two new flops sit on an ungated ``clk`` leaf,
+because on a gated leaf a clear written while the search is idle would never
+reach them. The outline and the pins are the same in both revisions, so the
+chip can swap one for the other without a new floorplan. The other views
+must be taken as a set from the revision that is placed.
 
-Software cannot tell the revisions apart, because ``INFO`` reads the same in
+Software cannot tell the revisions apart by ``INFO``, which reads the same in
 both. The chip should record which one it carries in its own identification.
 
 Figures that rest on the SRAM views
 ===================================
 
-The kit ships the SRAM macros with a typical-corner Liberty view only. We
-time them at every corner from that view with a 10% derate, against 5% on
-everything else. Every figure that rests on the macros is therefore an
-estimate: the slack of paths into and out of the macros (among them the
-half-cycle read capture and the bank read-modify-write), hold on those paths
-at the fast corner, the slew at the address pins, and the static drop, which
-takes each macro at 5 mW. No port path passes through a macro, since every
-port is registered next to its pin, so the port arcs of the block's Liberty
-view do not rest on the SRAM view.
+The kit ships the SRAM macros with a typical-corner Liberty view only
+(tt, 1.8 V, 25 C). We time them at every corner from that view, with the
+SRAMs' delays and checks scaled by the standard cells' widest spread from tt
+to ss and to ff:
+
+=============== ===== =====
+SRAM arcs       late  early
+=============== ===== =====
+delays          2.15  0.60
+checks          2.55  0.50
+=============== ===== =====
+
+The same factors apply at ss, tt and ff, on top of the 5% OCV that every cell
+and net gets. Every figure that rests on the macros is therefore an estimate:
+
+* the setup slack of paths into and out of the macros, among them the
+  half-cycle read capture and the bank writes,
+* hold on those paths at the fast corner,
+* the slew and load limits at the SRAM pins, which come from the typical view,
+* the static drop, which takes each macro at 5 mW rather than from a view.
+
+No port path passes through a macro, since every port is registered next to
+its pin, so the port arcs of the block's Liberty views do not rest on the SRAM
+view.
+
+What the chip must still do
+===========================
+
+Sign-off covers the block alone, so the following is left to chip
+integration:
+
+* choose the revision, take all views from that revision, and record the
+  choice in the chip's identification,
+* connect the chip's supply ring to both ends of every met5 strap, and keep
+  the chip grid's drop within its share of the 2% budget,
+* balance ``clk`` and ``pclk`` to the block by the insertion delays in the
+  Liberty views, and launch and capture every port in its own clock domain,
+  with no path between the domains around the block,
+* hold ``test_mode`` and ``scan_en`` low in mission mode, and wire the 17
+  scan chains to the chip's test controller,
+* time the shift mode at chip level from the netlist, the SPEF and the shift
+  SDC, and make scan patterns for the chosen revision,
+* hold each reset low for at least 8 cycles of both clocks with both clocks
+  running,
+* run chip-level DRC and LVS on the merged GDS, which contains the kit's SRAM
+  layouts.
