@@ -54,7 +54,7 @@ $(CTS_DB): $(STAMPS)/cts
 
 # Global and detailed routing
 $(STAMPS)/route: FORCE $(CTS_DB) $(SRAM_ANTENNA_LEFS)
-	$(call stamp,route,$(CTS_DB) $(LAYOUT_COMMON) $(FAST_LIB) $(SRAM_ANTENNA_LEFS) $(FLOW_DIR)/route.tcl tools/route_check.tcl,$(THREADS))
+	$(call stamp,route,$(CTS_DB) $(LAYOUT_COMMON) $(FAST_LIB) $(SRAM_ANTENNA_LEFS) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_setup.tcl tools/route_check.tcl,$(THREADS))
 
 # Global routing only warns where the reduced layer capacities overflow while free tracks remain,
 # so laypnr's check_routability runs as a hook before detailed routing.
