@@ -50,19 +50,19 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # Scan input buffers
 # The first flop of a chain stands in the channel, 400 to 700 um from its pin at the foot of a gap,
 # and repair had sized its port buffer down to a clkbuf_2 that took 0.8 ns over that wire. These
-# buffers are size 8 and kept at that size.
+# buffers are size 16 and kept at that size.
 set scan_input_buffers 0
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
     foreach iterm [[$bterm getNet] getITerms] {
         set buffer [$iterm getInst]
         if {![string match sky130_fd_sc_hd__buf_* [[$buffer getMaster] getName]]} continue
-        $buffer swapMaster [$db findMaster sky130_fd_sc_hd__buf_8]
+        $buffer swapMaster [$db findMaster sky130_fd_sc_hd__buf_16]
         $buffer setDoNotTouch 1
         incr scan_input_buffers
     }
 }
-puts "cts: $scan_input_buffers scan input buffers of size 8"
+puts "cts: $scan_input_buffers scan input buffers of size 16"
 
 # SRAM address drivers
 # The kit's SRAMs allow 40 ps of slew on addr0, and the size-16 inverter at each pin comes near
