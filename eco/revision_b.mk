@@ -30,3 +30,37 @@ $(REVISION_B_NETLIST): $(REVISION_B_STAMPS)/synth
 	@mkdir -p $(REVISION_B)/logs $(REVISION_B)/reports
 	rm -rf $(REVISION_B)/stages
 	$(call synthesize,$(REVISION_B_RTL),$@,$(REVISION_B)) 2>&1 | tee $(REVISION_B)/logs/synth.log
+
+# ECO on revision A's routed database
+MERGED_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+REVISION_B_PLAN := $(REVISION_B)/eco_plan.tcl
+REVISION_B_DB := $(REVISION_B)/6_final.odb
+REVISION_B_DEF := $(REVISION_B)/6_final.def
+REVISION_B_FINAL_NETLIST := $(REVISION_B)/6_final.v
+REVISION_B_GDS := $(REVISION_B)/6_final.gds
+REVISION_B_PICTURE := $(REVISION_B)/$(DESIGN).png
+
+.PHONY: eco revision-b signoff-b scan-shift-b reset-check-b equiv-b macro-pin-check-b grid-check
+
+$(REVISION_B_STAMPS)/eco: FORCE $(FINAL_DB) $(FINAL_DEF) $(REVISION_B_NETLIST) $(SRAM_ANTENNA_LEFS)
+	$(call stamp,eco,$(FINAL_DB) $(FINAL_DEF) $(REVISION_B_NETLIST) $(LAYOUT_COMMON) $(FAST_LIB) $(SRAM_ANTENNA_LEFS) \
+        eco/plan.py eco/eco.tcl $(FLOW_DIR)/route_setup.tcl,$(THREADS),$(REVISION_B_STAMPS))
+
+$(REVISION_B_DB) $(REVISION_B_DEF) $(REVISION_B_FINAL_NETLIST) &: $(REVISION_B_STAMPS)/eco
+	@mkdir -p $(REVISION_B)/logs $(REVISION_B)/reports
+	python3 eco/plan.py --def $(FINAL_DEF) --lef $(MERGED_LEF) --synth $(REVISION_B_NETLIST) \
+        --tcl $(REVISION_B_PLAN) --report $(REVISION_B)/reports/eco_plan.json | tee $(REVISION_B)/logs/eco_plan.log
+	INPUT_DB=$(FINAL_DB) STAGE_DIR=$(REVISION_B) ECO_PLAN=$(REVISION_B_PLAN) SRAM_ANTENNA_LEFS="$(SRAM_ANTENNA_LEFS)" \
+        RCX_RULES_MAX=$(RCX_RULES).max.calibre RCX_RULES_MIN=$(RCX_RULES).min.calibre $(two_corners) \
+        $(call run_layout,eco/eco.tcl) 2>&1 | tee $(REVISION_B)/logs/eco.log
+	$(call unmatched_constraints,$(REVISION_B)/logs/eco.log)
+
+$(REVISION_B_GDS) $(REVISION_B_PICTURE) &: $(REVISION_B_DEF) $(SRAM_ANTENNA_LEFS) $(FLOW_DIR)/merge_gds.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) $(FLOW_DIR)/merge_gds.py --def $(REVISION_B_DEF) \
+        --lef $(LEF_FILES:$(KIT)/sky130_sram_macros/lef/%=$(BUILD)/lef/%) \
+        --gds $(CELL_GDS) $(SRAM_GDS) \
+        --technology $(PLATFORM_DIR)/sky130hd.lyt --layer-properties $(PLATFORM_DIR)/sky130hd.lyp \
+        --out $(REVISION_B_GDS) --picture $(REVISION_B_PICTURE) 2>&1 | tee $(REVISION_B)/logs/gds.log
+
+eco: $(REVISION_B_DEF)
+revision-b: $(REVISION_B_DEF) $(REVISION_B_GDS)
