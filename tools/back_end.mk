@@ -93,34 +93,46 @@ view_lib_fast := $(FAST_LIB)
 view_rules_slow := max
 view_rules_typical := nom
 view_rules_fast := min
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_MODES := func shift
+view_files = $(addprefix $(1)/$(DESIGN),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_FILES := $(call view_files,$(VIEWS))
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/model.sdc: constraints/$(DESIGN)_func.sdc
-	@mkdir -p $(@D)
-	grep -v '^\s*set_driving_cell' $< > $@
+# $(call view_rules,DATABASE,GDS,NETLIST,VIEWS,STAMPS,LOGS)
+define view_rules
+$(4)/model.sdc: constraints/$(DESIGN)_func.sdc
+	@mkdir -p $$(@D)
+	grep -v '^\s*set_driving_cell' $$< > $$@
 
-$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+$(4)/$(DESIGN).gds: $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS)/$(DESIGN).v: $(FINAL_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
+$(4)/$(DESIGN).v: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(STAMPS)/views: FORCE $(FINAL_DB)
-	$(call stamp,views,$(FINAL_DB) $(LAYOUT_COMMON) constraints/$(DESIGN)_func.sdc $(FLOW_DIR)/views.tcl,$(VIEW_CORNERS))
+$(5)/views: FORCE $(1)
+	$$(call stamp,views,$(1) $$(LAYOUT_COMMON) $$(SDC_MODES) $$(FLOW_DIR)/views.tcl,$$(VIEW_CORNERS),$(5))
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc &: $(STAMPS)/views
-	@mkdir -p $(@D)
-	INPUT_DB=$(FINAL_DB) SDC_FILE=constraints/$(DESIGN)_func.sdc VIEWS=$(VIEWS) \
-        $(call run_layout,$(FLOW_DIR)/views.tcl) 2>&1 | tee $(LOGS)/views.log
+$(4)/$(DESIGN).lef: $(5)/views
+	@mkdir -p $$(@D)
+	INPUT_DB=$(1) SDC_FILE=constraints/$(DESIGN)_func.sdc VIEWS=$(4) \
+        $$(call run_layout,$$(FLOW_DIR)/views.tcl) 2>&1 | tee $(6)/views.log
 
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views $(VIEWS)/model.sdc
-	INPUT_DB=$(FINAL_DB) SDC_FILE=$(VIEWS)/model.sdc VIEWS=$(VIEWS) VIEW_CORNER=$* \
-        LIB_FILES="$(view_lib_$*) $(FLOW_SRAM_LIBS)" RCX_RULES=$(RCX_RULES).$(view_rules_$*).calibre \
-        $(call run_layout,$(FLOW_DIR)/views.tcl) 2>&1 | tee $(LOGS)/views_$*.log
+$(4)/$(DESIGN)_%.sdc: $(5)/views
+	@mkdir -p $$(@D)
+	INPUT_DB=$(1) SDC_FILE=constraints/$(DESIGN)_$$*.sdc VIEWS=$(4) VIEW_MODE=$$* \
+        $$(call run_layout,$$(FLOW_DIR)/views.tcl) 2>&1 | tee $(6)/views_$$*_sdc.log
+
+$(4)/$(DESIGN)_%.lib $(4)/$(DESIGN)_%.spef: $(5)/views $(4)/model.sdc
+	INPUT_DB=$(1) SDC_FILE=$(4)/model.sdc VIEWS=$(4) VIEW_CORNER=$$* \
+        LIB_FILES="$$(view_lib_$$*) $$(FLOW_SRAM_LIBS)" RCX_RULES=$$(RCX_RULES).$$(view_rules_$$*).calibre \
+        $$(call run_layout,$$(FLOW_DIR)/views.tcl) 2>&1 | tee $(6)/views_$$*.log
+endef
+$(eval $(call view_rules,$(FINAL_DB),$(FINAL_GDS),$(FINAL_NETLIST),$(VIEWS),$(STAMPS),$(LOGS)))
 
 # Scan shift through every chain of the final netlist
 scan_shift: $(FINAL_NETLIST)
