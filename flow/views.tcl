@@ -1,4 +1,4 @@
-# Hand-off views of one corner, or the abstract and SDC of the block
+# Hand-off views of one corner, the SDC of one mode, or the abstract of the block
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
@@ -11,7 +11,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
     write_spef $views/$::env(DESIGN)_$corner.spef
     read_spef $views/$::env(DESIGN)_$corner.spef
     write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
+} elseif {[info exists ::env(VIEW_MODE)]} {
+    write_sdc $views/$::env(DESIGN)_$::env(VIEW_MODE).sdc
 } else {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
-    write_sdc $views/$::env(DESIGN).sdc
 }
