@@ -28,7 +28,7 @@ two_corners = LIB_FILES= \
     SLOW_LIB_FILES="$(SLOW_LIB) $(FLOW_SRAM_LIBS)" \
     FAST_LIB_FILES="$(FAST_LIB) $(FLOW_SRAM_LIBS)"
 
-.PHONY: cts route finish views signoff scan_shift
+.PHONY: cts route finish views signoff signoff-a scan_shift
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -140,5 +140,6 @@ scan_shift: $(FINAL_NETLIST)
 
 # Sign-off of the whole flow, after the project's own checks
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) $(SDC_MODES) $(SRAM_ANTENNA_LEFS) $(DESIGN_JSON) scan_shift reset-check floorplan-check macro-pin-check
+signoff: signoff-a signoff-b
+signoff-a: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) $(SDC_MODES) $(SRAM_ANTENNA_LEFS) $(DESIGN_JSON) scan_shift reset-check floorplan-check macro-pin-check
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
