@@ -69,3 +69,29 @@ revision-b: $(REVISION_B_DEF) $(REVISION_B_GDS)
 REVISION_B_VIEWS := $(REVISION_B)/views
 $(eval $(call view_rules,$(REVISION_B_DB),$(REVISION_B_GDS),$(REVISION_B_FINAL_NETLIST),$(REVISION_B_VIEWS),$(REVISION_B_STAMPS),$(REVISION_B)/logs))
 views: $(call view_files,$(REVISION_B_VIEWS))
+
+# Own checks of revision B
+scan-shift-b: $(REVISION_B_FINAL_NETLIST)
+	$(call shift_chains,$(REVISION_B_FINAL_NETLIST),$(REVISION_B)/scan_shift) 2>&1 | tee $(REVISION_B)/logs/scan_shift.log
+
+reset-check-b: $(REVISION_B_SOURCES)/applied
+	$(call check_reset,$(REVISION_B_RTL)) 2>&1 | tee $(REVISION_B)/logs/reset_check.log
+
+equiv-b: $(REVISION_B_FINAL_NETLIST) $(REVISION_B_NETLIST)
+	($(call prove_equal,$(REVISION_B_RTL),$(REVISION_B),$(REVISION_B_FINAL_NETLIST),$(REVISION_B)/equiv)) 2>&1 \
+        | tee $(REVISION_B)/logs/equiv.log
+
+macro-pin-check-b: $(REVISION_B_DB)
+	INPUT_DB=$(REVISION_B_DB) SPEF_FILE=$(REVISION_B)/6_route_slow.spef PIN_SLEW_LIMIT=$(PIN_SLEW_LIMIT) \
+        REPORT=$(REVISION_B)/reports/macro_pins.rpt LIB_FILES="$(SLOW_LIB) $(FLOW_SRAM_LIBS)" \
+        SDC_FILE=constraints/$(DESIGN)_func.sdc $(call run_layout,scripts/check_macro_pins.tcl) 2>&1 \
+        | tee $(REVISION_B)/logs/macro_pins.log
+
+# The grid is frozen, and sign-off's frozen check does not compare it where cells are placed.
+grid-check: $(FINAL_DEF) $(REVISION_B_DEF)
+	python3 scripts/compare_power_grid.py $(FINAL_DEF) $(REVISION_B_DEF) 2>&1 | tee $(REVISION_B)/logs/grid_check.log
+
+# Sign-off of revision B, after its own checks
+signoff-b: $(REVISION_B_DEF) $(REVISION_B_GDS) $(REVISION_B_NETLIST) $(SDC_MODES) $(SRAM_ANTENNA_LEFS) eco/design.json \
+        scan-shift-b reset-check-b equiv-b macro-pin-check-b grid-check
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee $(REVISION_B)/logs/signoff.log
