@@ -17,6 +17,49 @@ global_route -start_incremental
 repair_design -max_wire_length 500
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05
+
+# Hold buffers on the scan inputs
+# A chain's first flop can sit on a leaf that is early against the mean arrival at ss and late at
+# ff, so the hold buffers on its scan input take the setup side to zero. Buffers come off such a
+# path, those that cost most at ss for their delay at ff first, while it keeps 0.1 ns of hold.
+set trimmed {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set chain {}
+    while {1} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} break
+        lappend chain $inst
+        set net [[$inst findITerm X] getNet]
+    }
+    if {[llength $loads] != 1} continue
+    set endpoint [get_pins [[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]]
+    set setup_short [expr {0.25 - [get_property $endpoint slack_max]}]
+    set hold_room [expr {[get_property $endpoint slack_min] - 0.1}]
+    set costs {}
+    foreach inst $chain {
+        if {![string match hold* [$inst getName]]} continue
+        set input [get_pins [$inst getName]/A]
+        set output [get_pins [$inst getName]/X]
+        set slow [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+        set fast [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+        lappend costs [list [expr {$slow / max($fast, 0.001)}] $slow $fast [$inst getName]]
+    }
+    foreach cost [lsort -real -decreasing -index 0 $costs] {
+        lassign $cost ratio slow fast name
+        if {$setup_short <= 0 || $fast > $hold_room} continue
+        lappend trimmed $name
+        set setup_short [expr {$setup_short - $slow}]
+        set hold_room [expr {$hold_room - $fast}]
+    }
+}
+if {[llength $trimmed]} {
+    remove_buffers {*}$trimmed
+}
+puts "route: [llength $trimmed] hold buffers taken off scan input paths"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
