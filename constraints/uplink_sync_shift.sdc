@@ -80,8 +80,12 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
                              scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                               scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+# The enable also reaches the flops of chain 16, so it is timed against pclk as well, which
+# gives those enable pins their own setup and hold checks.
 set_input_delay {*}$core -max 10.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core -max 10.0 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max 10.0 $core_scan_out

@@ -296,8 +296,8 @@ def register_file(design, channels, flag_names, long_nets):
     lower = gate("lower_zero", "nor4_1", dict(zip("ABCD", address[0:4])))
     page_high = gate("page_high_zero", "nor2_1", {"A": address[11], "B": address[10]})
     status_word = gate("status_word", "and3_1", {"A": upper, "B": lower, "C": page_high})
-    access = gate("access", "and4b_1", {"A_N": state[1], "B": state[0], "C": seen, "D": ready})
-    status_access = gate("status_access", "and2_1", {"A": access, "B": status_word})
+    access = gate("access", "and4b_2", {"A_N": state[1], "B": state[0], "C": seen, "D": ready})
+    status_access = gate("word_access", "and2_1", {"A": access, "B": status_word})
     clear_write = gate("clear_write", "and3_1", {"A": status_access, "B": write, "C": data_top})
     keep = [gate("keep_%d" % 0, "nand3b_1", {"A_N": address[9], "B": address[8], "C": clear_write}),
             gate("keep_%d" % 1, "nand3b_1", {"A_N": address[8], "B": address[9], "C": clear_write})]
@@ -332,10 +332,18 @@ def register_file(design, channels, flag_names, long_nets):
                        "place_um": [round(place[0], 1), round(place[1], 1)]})
 
     # Read data
-    shown = gate("shown_overflow", "a22o_1", {"A1": page[0], "A2": flags[0], "B1": page[1], "B2": flags[1]})
+    # The response register loads on an access, or in the wait for a bank word when the word
+    # arrives, and the flag shows in the channel status word alone.
+    waiting = gate("waiting", "and2b_1", {"A_N": state[0], "B": state[1]})
+    shown = []
+    for index, (channel, _) in enumerate(CHANNELS):
+        word_ready = signal(r"u_search_%s\.bin_ready_q\$_\w+" % channel)
+        loading = gate("loading_%d" % index, "a21o_1", {"A1": waiting, "A2": word_ready, "B1": access})
+        shown.append(gate("shown_%d" % index, "and3_1", {"A": page[index], "B": flags[index], "C": loading}))
+    either = gate("shown_overflow", "or2_1", {"A": shown[0], "B": shown[1]})
     response_next = design.add_net("status_response_top")
     design.add_cell("status_response_top", "a21o_1",
-                    {"A1": status_access, "A2": shown, "B1": design.net(response, "D"), "X": response_next},
+                    {"A1": status_word, "A2": either, "B1": design.net(response, "D"), "X": response_next},
                     design.center(response), "register file")
     design.move_pin(response, "D", response_next)
     return chains
