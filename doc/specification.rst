@@ -712,11 +712,110 @@ is registered again for each group of eight correlators so that no net drives
 more than about 20 loads, and the carrier NCO adds in one cycle.
 
 The SRAMs give their read data after the falling edge of their clock, so a
-read leaves about half a period, less the macros' typical-view access time
-with a 10% derate, to reach the capture flop at the pins. No logic stands
-between the pin and that flop. The bank sum registers before ``din0`` keep
-3 ns of slack at ss for the change order's saturation logic; the flow's own
-SDC bounds those paths to the period less 3.37 ns.
+read leaves about half a period, less the macros' access time, to reach the
+capture flop at the pins. No logic stands between the pin and that flop. The
+bank sum registers before ``din0`` keep 3 ns of slack at ss for the change
+order's saturation logic; the flow's own SDC bounds those paths to the period
+less 3.37 ns.
+
+SRAM corners
+------------
+
+The SRAMs come with a typical view only (tt, 1.80 V, 25 C), so their delays
+and timing checks at ss and ff are scaled from it. We take the factors from
+the kit's own standard cells, whose delays and checks move between the same
+corners. ``scripts/sram_derates.py`` reads the first table entry (smallest
+slew and load) of a few arcs in the three Liberty files and prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell and arc
+     - tt (ns)
+     - ss (ns)
+     - ff (ns)
+     - ss / tt
+     - ff / tt
+   * - ``dfxtp_1`` CLK to Q, rise
+     - 0.2692
+     - 0.5657
+     - 0.1657
+     - 2.10
+     - 0.62
+   * - ``dfxtp_1`` CLK to Q, fall
+     - 0.2652
+     - 0.5234
+     - 0.1689
+     - 1.97
+     - 0.64
+   * - ``dfxtp_1`` D setup, rise
+     - 0.0508
+     - 0.1228
+     - 0.0276
+     - 2.42
+     - 0.54
+   * - ``dfxtp_1`` D setup, fall
+     - 0.1033
+     - 0.2602
+     - 0.0643
+     - 2.52
+     - 0.62
+   * - ``dfxtp_1`` D hold, rise
+     - -0.0285
+     - -0.0676
+     - -0.0163
+     - 2.37
+     - 0.57
+   * - ``dfxtp_1`` D hold, fall
+     - -0.0468
+     - -0.0969
+     - -0.0346
+     - 2.07
+     - 0.74
+   * - ``buf_1`` A to X, rise and fall
+     - 0.0491, 0.0593
+     - 0.0916, 0.1094
+     - 0.0327, 0.0392
+     - 1.87, 1.84
+     - 0.67, 0.66
+   * - ``inv_1`` A to Y, rise and fall
+     - 0.0203, 0.0144
+     - 0.0309, 0.0252
+     - 0.0152, 0.0099
+     - 1.52, 1.76
+     - 0.75, 0.69
+
+The late derate of each kind is the largest ss / tt ratio rounded up to 0.05,
+and the early derate the smallest ff / tt ratio rounded down:
+
+============== ===== =====
+SRAM derate    late  early
+============== ===== =====
+cell delay     2.15  0.60
+timing check   2.55  0.50
+============== ===== =====
+
+The func, shift and layout SDCs apply them to both SRAM cells at every corner,
+in place of the cells' 5% OCV. One factor for every corner is conservative
+where it is larger than needed: the late factors also stretch the SRAMs'
+delays and setup checks at tt and ff, and the early ones shrink them at tt
+and ss. The SRAMs' hold requirement is negative (-0.056 ns), so the early
+check factor makes it less negative, which is the safe side as well. The
+access time of 0.38 to 0.53 ns grows to 0.82 to 1.14 ns at ss, and the
+setup check of 0.103 ns to 0.263 ns.
+
+The macros' input pins are characterized for slews up to 40 ps, which no
+cell meets at ss over a routed wire. The switching inputs (``addr0``,
+``din0``, ``csb0``, ``web0`` and ``wmask0``) are therefore held to a design
+limit of 0.1 ns. The timer takes no transition limit on a pin, so
+``make macro-pin-check`` reads the routed slews at the slow corner and fails
+over the limit. Each ``addr0`` pin has a size-16 inverter with a buffer at
+the pin, and each switching ``din0``, ``csb0`` and ``web0`` pin a size-8
+buffer of its own. The ``wmask0`` pins are tied. Port 1 of every SRAM is tied
+off too: ``csb1`` high, ``clk1`` low and ``addr1`` low. Those pins never
+switch, so their slews of up to 0.12 ns (``addr1``) set no timing and they are
+listed as macro pins in the sign-off configuration. The ``clk0`` pins are held
+by the clock checks.
 
 Port budgets count from the mean clock arrival at the block's registers:
 ADC and message port 4.9 ns, pass-through bus 6.1 ns, handoff 5.5 ns, APB
