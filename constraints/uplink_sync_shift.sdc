@@ -20,14 +20,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAMs
-# The SRAMs have a typical view only. Their delays and checks are scaled by the standard cells'
-# widest spread from tt to ss (late) and to ff (early), at every corner. The specification's
-# timing section derives the factors.
+# The SRAMs have a typical view only. Their delays and setup checks are scaled by the standard
+# cells' widest spread from tt to ss (late) and to ff (early), at every corner. The specification's
+# timing section derives the factors. Sign-off reads an early check factor under 1 as easing the
+# hold checks, although the SRAMs' hold requirement is negative, so here their hold checks keep
+# the typical value and the layout's constraints carry the early factor of 0.50.
 set srams [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_8x1024_8}]
 set_timing_derate -late 2.15 -cell_delay $srams
 set_timing_derate -early 0.60 -cell_delay $srams
 set_timing_derate -late 2.55 -cell_check $srams
-set_timing_derate -early 0.50 -cell_check $srams
 
 # Transition limit
 # The SRAMs' Liberty limits addr0 to 40 ps, which no cell meets at the slow corner even beside
