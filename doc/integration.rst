@@ -114,19 +114,21 @@ The stitching balances the chains of each clock, so their lengths follow from
 the flop count. The chain report of revision A's placement at commit d316654
 (``build/uplink_sync/scan_chains.rpt``) gives:
 
-=========== ======== ========== =========================================
+=========== ======== ========== ==========
 chains      clock    revision A revision B
-=========== ======== ========== =========================================
-0 to 14     ``clk``  568 each   as in revision A, except the chain below
-15          ``clk``  554        as in revision A, except the chain below
+=========== ======== ========== ==========
+0 to 4      ``clk``  568 each   568 each
+5           ``clk``  568        570
+6 to 14     ``clk``  568 each   568 each
+15          ``clk``  554        554
 16          ``pclk`` 136        136
 all         both     9,210      9,212
-=========== ======== ========== =========================================
+=========== ======== ========== ==========
 
-In revision B the two overflow flags join one of chains 0 to 15, which then
-holds two more flops (570, or 556 if it is chain 15). Which chain that is
-comes from the ECO and is given in the revision B ECO run record, which does
-not exist yet, so that one figure is still open.
+In revision B both overflow flags join chain 5, the down flag after
+``u_search_down.request_select_q[0]`` and the load flag after
+``u_search_load.peak_bin_q[4]``. The scan shift simulation of each
+revision's final netlist passes through all 17 chains (runs 12 and 13).
 
 A scan test runs as follows:
 
@@ -225,9 +227,8 @@ Hand-off views
 ==============
 
 ``make views`` builds the hand-off views of revision A from its routed
-database into ``build/uplink_sync/views/``. Revision B gets the same set
-under ``build/uplink_sync_b/views/``, from its ECO database, once that ECO is
-built.
+database into ``build/uplink_sync/views/``, and the same set of revision B
+from its ECO database into ``build/uplink_sync_b/views/``.
 
 ============== ============================ ======================== ======== ==============================================================
 view           file                         corner                   mode     contents
@@ -241,16 +242,15 @@ netlist        ``uplink_sync.v``                                     both     ro
 SPEF           ``uplink_sync_slow.spef``    maximum RC                        parasitics of the routed block, for the ss corner
 SPEF           ``uplink_sync_typical.spef`` nominal RC                        parasitics of the routed block, for the tt corner
 SPEF           ``uplink_sync_fast.spef``    minimum RC                        parasitics of the routed block, for the ff corner
-SDC            ``uplink_sync.sdc``                                   func     the functional constraints, as written out with the views
+SDC            ``uplink_sync_func.sdc``                              func     the functional constraints, as the timer reads them back
+SDC            ``uplink_sync_shift.sdc``                             shift    the scan shift constraints, as the timer reads them back
 ============== ============================ ======================== ======== ==============================================================
 
 Each Liberty view is written in a session that holds its corner alone, with
 the functional constraints less their driving cells, so it models the block
-with ``scan_en`` and ``test_mode`` at 0. The constraints of both modes are
-``constraints/uplink_sync_func.sdc`` and ``constraints/uplink_sync_shift.sdc``.
-``make views`` does not copy the shift mode's file into the view folder, so
-the chip takes it from the repository. Timing the shift mode at chip level
-needs the netlist, the SPEF and that file, because no Liberty view models it.
+with ``scan_en`` and ``test_mode`` at 0. Timing the shift mode at chip level
+needs the netlist, the SPEF and the shift SDC, because no Liberty view models
+it.
 
 Two revisions
 =============
