@@ -24,6 +24,10 @@ LOCK_SET = 24
 LOCK_CLEAR = 8
 LOCK_MAX = 31
 
+# Revision B is the change order: saturating bank updates and the bank_overflow flag
+REVISIONS = ("A", "B")
+BANK_OVERFLOW = 1 << 31
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -140,10 +144,15 @@ class SearchControl:
 
 
 class Search:
-    """One search of one Doppler bin: group sums, bank words and peak."""
+    """One search of one Doppler bin: group sums, bank words and peak.
 
-    def __init__(self, control, g2_initial, banks):
+    With saturate set (revision B) a sum above 32 bits is written as all ones,
+    and the bins of such writes are kept in saturated.
+    """
+
+    def __init__(self, control, g2_initial, banks, saturate=False):
         self.control = control
+        self.saturate = saturate
         self.signs = chip_signs(code_chips(g2_initial))
         self.banks = banks
         self.groups = control.window()
@@ -154,15 +163,18 @@ class Search:
         self.peak_energy = None
         self.sweep_words = []
         self.written = set()
+        self.saturated = set()
 
     def done(self):
         return self.period >= self.periods
 
     def integrate(self, samples_i, samples_q):
+        """One code period. Returns the number of writes that saturated."""
+        saturations = 0
         sweep, step = divmod(self.period, self.stride)
         if step >= len(self.groups):
             self.period += 1
-            return
+            return saturations
         group = self.groups[step]
         sums_i, sums_q = group_sums(samples_i, samples_q, self.signs, group * CORRELATORS)
         last_sweep = sweep == self.control.sweep_count() - 1
@@ -172,7 +184,12 @@ class Search:
                 continue
             value = energy(sums_i[correlator], sums_q[correlator])
             if sweep > 0:
-                value = (self.banks[bin_number] + value) & MASK32
+                value = self.banks[bin_number] + value
+                if value > MASK32 and self.saturate:
+                    value = MASK32
+                    self.saturated.add(bin_number)
+                    saturations += 1
+                value &= MASK32
             self.banks[bin_number] = value
             self.written.add(bin_number)
             if last_sweep:
@@ -184,6 +201,7 @@ class Search:
         self.period += 1
         if step == len(self.groups) - 1:
             self.sweep_words.append(dict(self.banks))
+        return saturations
 
 
 # Tracking loops
@@ -442,6 +460,11 @@ class Settings:
     lock_threshold: int = 0
     handoff_enable: bool = True
     latency: int = 0
+    revision: str = "A"
+
+    def __post_init__(self):
+        if self.revision not in REVISIONS:
+            raise ValueError(f"unknown revision {self.revision}")
 
 
 class ChannelModel:
@@ -464,6 +487,7 @@ class ChannelModel:
         self.period_i = []
         self.period_q = []
         self.banks = {}
+        self.bank_overflow = False
         self.search = None
         self.search_waiting = None
         self.searches = []
@@ -490,8 +514,12 @@ class ChannelModel:
     def start_search(self, control):
         self.stop_tracking()
         self.search = None
-        self.search_waiting = Search(control, self.g2_initial, self.banks)
+        self.search_waiting = Search(control, self.g2_initial, self.banks, self.settings.revision == "B")
         self.searches.append(self.search_waiting)
+
+    def write_status(self, value):
+        if self.settings.revision == "B" and value & BANK_OVERFLOW:
+            self.bank_overflow = False
 
     def start_tracking(self, seed):
         self.stop_tracking()
@@ -554,7 +582,8 @@ class ChannelModel:
         self.period_q = []
 
         if self.search is not None and not self.search.done():
-            self.search.integrate(samples_i, samples_q)
+            if self.search.integrate(samples_i, samples_q):
+                self.bank_overflow = True
         if self.search_waiting is not None:
             self.search = self.search_waiting
             self.search_waiting = None
@@ -596,4 +625,5 @@ class ChannelModel:
         searching = self.search_waiting is not None or (self.search is not None and not self.search.done())
         done = self.search is not None and self.search.done() and self.search_waiting is None
         return (int(searching) | (int(done) << 1) | (int(self.tracking) << 2) | (int(self.locked) << 3)
-                | (int(self.aligner.aligned) << 4) | (int(self.aligner.negative) << 5))
+                | (int(self.aligner.aligned) << 4) | (int(self.aligner.negative) << 5)
+                | (BANK_OVERFLOW if self.bank_overflow else 0))

@@ -14,8 +14,8 @@ sys.path.insert(0, str(ROOT / "model"))
 from message_code import MESSAGE_BITS, MESSAGE_SYMBOLS, encode, words_from_bits  # noqa: E402
 from sbas_code import SBAS_G2  # noqa: E402
 from signal_source import SourceChannel  # noqa: E402
-from uplink_model import (CODE_LENGTH, CODE_RATE_NOMINAL, CORRELATORS, GROUPS, HALF_CHIPS, MASK32,  # noqa: E402
-                          SAMPLES_PER_PERIOD, AlignConfig, ChannelModel, LoopConfig, MessageStore,
+from uplink_model import (BANK_OVERFLOW, CODE_LENGTH, CODE_RATE_NOMINAL, CORRELATORS, GROUPS, HALF_CHIPS,  # noqa: E402
+                          MASK32, SAMPLES_PER_PERIOD, AlignConfig, ChannelModel, LoopConfig, MessageStore,
                           SearchControl, Settings, code_value, handoff_word, split_word)
 
 FORMAT = 0x55530001
@@ -29,6 +29,7 @@ CONTROL = 0x004
 ALIGN_CONFIG = 0x00C
 LOOP_CONFIG = 0x010
 LOCK_CONFIG = 0x014
+CHANNEL_STATUS = 0x00
 SEARCH_CONTROL = 0x04
 SEARCH_FREQ = 0x08
 PRN_G2 = 0x0C
@@ -136,8 +137,9 @@ class SourceSetup:
 
 
 class Scenario:
-    def __init__(self, name):
+    def __init__(self, name, revision="A"):
         self.name = name
+        self.revision = revision
         self.events = []
         self.align = AlignConfig(match_threshold=None, match_length=8, persistence=2, symbol_shift=12)
         self.loop = LoopConfig(dll_shift=2, pll_prop_shift=4, pll_int_shift=7, fll_shift=10)
@@ -248,6 +250,11 @@ class Scenario:
         self.write_channel(channel, 0, SEARCH_FREQ, frequency, "SEARCH_FREQ")
         self.write_channel(channel, 0, PRN_G2, SBAS_G2[self.sources[channel].prn][1], "PRN_G2")
 
+    def write_status(self, channel, sample, value):
+        """A write of the channel's STATUS, which clears bank_overflow in revision B when bit 31 is set."""
+        note = "STATUS, bank_overflow cleared" if value & BANK_OVERFLOW else "STATUS, bank_overflow kept"
+        return self.write_channel(channel, sample, CHANNEL_STATUS, value, note)
+
     def track(self, channel, sample, seed=None):
         """Start tracking from a code seed, or from the channel's last peak when seed is None."""
         value = None if seed is None else 1 | seed << 16
@@ -346,7 +353,7 @@ class Run:
         self.scenario = scenario
         self.align = AlignConfig(threshold, scenario.align.match_length, scenario.align.persistence,
                                  scenario.align.symbol_shift)
-        self.settings = Settings(self.align, LoopConfig(), 0, False, latency)
+        self.settings = Settings(self.align, LoopConfig(), 0, False, latency, scenario.revision)
         self.store = MessageStore()
         self.sources = {channel: scenario.source_model(channel) for channel in CHANNELS}
         self.channels = {channel: ChannelModel(self.sources[channel], self.settings, self.store)
@@ -407,7 +414,9 @@ class Run:
         name = next(name for name, base in CHANNEL_BASE.items() if base <= address < base + 0x100)
         channel = self.channels[name]
         offset = address - CHANNEL_BASE[name]
-        if offset == SEARCH_FREQ:
+        if offset == CHANNEL_STATUS:
+            channel.write_status(value)
+        elif offset == SEARCH_FREQ:
             channel.write_search_freq(value)
         elif offset == PRN_G2:
             channel.write_prn(value)
@@ -435,9 +444,10 @@ class Run:
     def state_record(self, channel):
         aligner = channel.aligner
         status = channel.status()
-        record = [STATUS_TRACKING | STATUS_LOCKED | STATUS_ALIGNED | STATUS_SIGN,
-                  status & (STATUS_TRACKING | STATUS_LOCKED | STATUS_ALIGNED | STATUS_SIGN),
-                  MAGNITUDE_FIELD, aligner.best_magnitude << 16, 0, 0]
+        status_mask = STATUS_TRACKING | STATUS_LOCKED | STATUS_ALIGNED | STATUS_SIGN
+        if self.scenario.revision == "B":
+            status_mask |= BANK_OVERFLOW
+        record = [status_mask, status & status_mask, MAGNITUDE_FIELD, aligner.best_magnitude << 16, 0, 0]
         if aligner.aligned:
             record[2] |= 0x3F | 0xF00
             record[3] |= aligner.matched_slot | (aligner.matched_offset << 8)
