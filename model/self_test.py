@@ -133,6 +133,27 @@ def search_first_sweep_and_last_bin():
 
 
 @check
+def search_saturates_only_in_revision_b():
+    # Both rails carry bin 40's replica at full scale, so the bin gains about
+    # 2.1e9 a sweep and its third sweep passes 2^32.
+    signs = chip_signs(code_chips(SBAS_G2[131][1]))
+    samples = 127 * signs[((np.arange(2046) >> 1) + 40) % 1023]
+    control = SearchControl(sweeps=3, first_group=1, group_count=1)
+    words = {}
+    for saturate in (False, True):
+        banks = {}
+        search = Search(control, SBAS_G2[131][1], banks, saturate)
+        for _ in range(search.periods):
+            search.integrate(samples, samples)
+        words[saturate] = banks[40]
+        per_sweep = search.sweep_words[0][40]
+        assert search.sweep_words[1][40] == 2 * per_sweep
+        assert search.saturated == ({40} if saturate else set())
+    assert 2 * per_sweep < 1 << 32 < 3 * per_sweep
+    assert words[False] == 3 * per_sweep - (1 << 32) and words[True] == MASK32
+
+
+@check
 def loop_update_at_rest():
     state = LoopState(freq_integrator=0x12345678)
     rate, frequency = loop_update(state, (1000, 0, 5000, 0, 1000, 0), LoopConfig())

@@ -13,7 +13,7 @@ from scenario import (EVENT_START, EVENT_WORDS, FILE_WORDS, FORMAT, LATENCIES, K
                       ScenarioError, check_events, check_false_matches, check_passes, compare_runs)
 from sbas_code import check_g2_table  # noqa: E402
 
-SCENARIOS = ("workload", "doppler", "costas", "wrap", "review2")
+SCENARIOS = ("workload", "doppler", "costas", "wrap", "review2", "saturate")
 PROBE_THRESHOLD = (1 << 13) - 1
 
 
@@ -108,10 +108,13 @@ def main():
     check_g2_table()
     stale = []
     for name in arguments.names:
-        scenario = importlib.import_module(name).build()
+        module = importlib.import_module(name)
+        scenario = module.build()
         scenario.finish()
         threshold = choose_threshold(scenario)
         run = verify(scenario, threshold)
+        # A scenario may hold its own intent, which its check() returns lines on.
+        intent = module.check(run) if hasattr(module, "check") else []
         text = "\n".join(vector_lines(scenario, run)) + "\n"
         path = HERE / f"{name}.hex"
         if arguments.check:
@@ -119,7 +122,7 @@ def main():
                 stale.append(path.name)
         else:
             path.write_text(text)
-        print("\n".join(summary(scenario, run, threshold)))
+        print("\n".join(summary(scenario, run, threshold) + intent))
     if stale:
         print("out of date: " + ", ".join(stale))
         return 1
