@@ -36,6 +36,21 @@ parameter, and the generator runs every scenario at 0 and at 3,000 samples.
 Search results and register states must come out the same at both, and the
 handoff words must stay inside the tolerances given below.
 
+Revisions
+---------
+
+The model describes both revisions of the block. ``Settings.revision`` is
+``"A"`` (the default, the frozen design) or ``"B"`` (the change order), and a
+scenario passes it on from ``Scenario(name, revision=...)``. In revision B a
+bank update whose sum passes 2^32 is written as 0xFFFF_FFFF, the search keeps
+the bins of such writes in ``Search.saturated``, and the channel's
+``bank_overflow`` flag is set after the epoch whose dump saturated. A write of
+the channel's ``STATUS`` with bit 31 set clears it. The model is not cycle
+accurate, so it has no view of a clear that meets a saturating write, and the
+testbench checks that case on its own. A ``STATE_CHECK`` of a revision B
+scenario also compares bit 31 of ``STATUS``. Every scenario of revision A gives
+the same records when it is run as revision B, because none of them saturates.
+
 ``model/self_test.py`` checks the code generator against published GPS C/A
 facts (IS-GPS-200, Table 3-Ia: the first ten chips of PRN 1 are 1440 octal,
 with G2 delay 5) and the other parts against hand-worked cases. It closes with
@@ -240,6 +255,9 @@ the source is stopped.
    * - review2
      - refused strobes before lock and while not aligned, a message that was never loaded (no match, ``aligned`` stays low), then a jump to a loaded message with the downlink exactly one period and 1,229/4,096 chip behind the load: five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol, and one a sample into a symbol on each channel, give the same word (fraction 2,867)
      - 4,182,806
+   * - saturate
+     - revision B only: a downlink half a chip between bins 70 and 71, strong enough that both rails clamp, searched with 15 sweeps of group 2, while the load channel climbs past 2^31 without saturating. Both bins saturate in the tenth sweep and read 0xFFFF_FFFF, ``PEAK`` names bin 70 (the tie goes to the lower bin), and ``bank_overflow`` is set on the downlink only. Writing 0 to bit 31, or 1 to the load channel's bit, keeps it. Writing 1 clears it until the next sweep sets it again. A new search leaves it set, and its single sweep writes fresh energies over the saturated words without setting it
+     - 1,475,120
 
 In every scenario the match length is 8, the persistence 2 and the symbol
 shift 12. The match threshold is fifteen sixteenths of a full match at the
