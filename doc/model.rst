@@ -256,7 +256,7 @@ the source is stopped.
      - refused strobes before lock and while not aligned, a message that was never loaded (no match, ``aligned`` stays low), then a jump to a loaded message with the downlink exactly one period and 1,229/4,096 chip behind the load: five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol, and one a sample into a symbol on each channel, give the same word (fraction 2,867)
      - 4,182,806
    * - saturate
-     - revision B only: a downlink half a chip between bins 70 and 71, strong enough that both rails clamp, searched with 15 sweeps of group 2, while the load channel climbs past 2^31 without saturating. Both bins saturate in the tenth sweep and read 0xFFFF_FFFF, ``PEAK`` names bin 70 (the tie goes to the lower bin), and ``bank_overflow`` is set on the downlink only. Writing 0 to bit 31, or 1 to the load channel's bit, keeps it. Writing 1 clears it until the next sweep sets it again. A new search leaves it set, and its single sweep writes fresh energies over the saturated words without setting it
+     - revision B only: a downlink about half a chip past bin 70, strong enough that both rails clamp, searched with 15 sweeps of group 2, while the load channel climbs past 2^31 without saturating. Bin 70 saturates alone in sweeps 9 and 10, bin 71 joins it from sweep 11, both read 0xFFFF_FFFF, ``PEAK`` names bin 70 (the tie goes to the lower bin), and ``bank_overflow`` is set on the downlink only. Writing 0 to bit 31, or 1 to the load channel's bit, keeps it. Writing 1 clears it until the next sweep sets it again. A new search leaves it set, and its single sweep writes fresh energies over the saturated words without setting it
      - 1,475,120
 
 In every scenario the match length is 8, the persistence 2 and the symbol

@@ -4,13 +4,15 @@ from scenario import BANK_OVERFLOW, MASK32, Scenario, ScenarioError, SearchContr
 
 WINDOW_GROUP = 2
 SWEEPS = 15
-FIRST_SATURATION = 10
+EVEN_SATURATION = 9
+ODD_SATURATION = 11
 
-# The downlink sits half a chip between bins 70 and 71, so each gets the even
-# or the odd half chips in full. At 45 degrees both decimated rails clamp at
-# 127, which gives each bin about 4.6e8 a sweep, so both saturate in the
-# tenth sweep and tie at all ones from then on.
-DOWN = SourceSetup(prn=124, chip=70, fraction=2048, frequency=0, phase=degrees(45), amplitude=40, seed=0x5A7B01)
+# The downlink sits about half a chip past bin 70, so bins 70 and 71 share
+# its energy. Both decimated rails clamp at 45 degrees. The code phase falls
+# one sample short of the middle, which gives the even bin 4.8e8 a sweep and
+# the odd bin 4.3e8. The even bank alone saturates in sweeps 9 and 10, and
+# both bins tie at all ones from sweep 11 on.
+DOWN = SourceSetup(prn=124, chip=70, fraction=1950, frequency=0, phase=degrees(45), amplitude=40, seed=0x5A7B01)
 
 # The load channel climbs past 2^31 but stays below 2^32 after 15 sweeps.
 LOAD = SourceSetup(prn=136, chip=350, fraction=0, frequency=0, phase=degrees(-30), amplitude=12, seed=0x5A7B02)
@@ -29,12 +31,12 @@ def build():
     done = case.search("down", 1000, 0, SearchControl(sweeps=SWEEPS, first_group=WINDOW_GROUP, group_count=1))
     case.search("load", 1000, 0, SearchControl(sweeps=SWEEPS, first_group=LOAD_GROUP, group_count=1))
 
-    sample = period_start(FIRST_SATURATION) + QUIET
+    sample = period_start(EVEN_SATURATION) + QUIET
     case.check_state("down", sample)
     case.check_state("load", sample)
 
     # The load channel keeps its flag clear while the downlink's rises.
-    sample = period_start(FIRST_SATURATION + 1) + QUIET
+    sample = period_start(EVEN_SATURATION + 1) + QUIET
     case.check_state("down", sample)
     case.check_state("load", sample)
 
@@ -46,7 +48,7 @@ def build():
     # Writing 1 clears it, and the next sweep sets it again.
     case.write_status("down", sample + 2000, BANK_OVERFLOW)
     case.check_state("down", sample + 2000)
-    sample = period_start(FIRST_SATURATION + 2) + QUIET
+    sample = period_start(EVEN_SATURATION + 2) + QUIET
     case.check_state("down", sample)
 
     case.check_search("down", done)
@@ -83,8 +85,9 @@ def check(run):
         raise ScenarioError("saturate: the load channel saturated")
     if max(load.searches[0].banks[bin_number] for bin_number in load.searches[0].written) < 1 << 31:
         raise ScenarioError("saturate: the load channel's peak stays below 2^31")
-    first = next(number for number, sweep in enumerate(long_search.sweep_words)
-                 if any(sweep[bin_number] == MASK32 for bin_number in tied))
-    if first + 1 != FIRST_SATURATION:
-        raise ScenarioError(f"saturate: the first saturation is in sweep {first + 1}, not {FIRST_SATURATION}")
-    return [f"  down saturates bins {tied} from sweep {first + 1} of {SWEEPS}"]
+    first = {bin_number: next(number + 1 for number, sweep in enumerate(long_search.sweep_words)
+                              if sweep[bin_number] == MASK32) for bin_number in tied}
+    if first != {tied[0]: EVEN_SATURATION, tied[1]: ODD_SATURATION} or tied[0] % 2:
+        raise ScenarioError(f"saturate: first saturating sweeps {first}")
+    return [f"  down saturates bin {tied[0]} from sweep {EVEN_SATURATION} and bin {tied[1]} from sweep "
+            f"{ODD_SATURATION} of {SWEEPS}"]
