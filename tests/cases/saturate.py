@@ -31,6 +31,7 @@ def build():
     done = case.search("down", 1000, 0, SearchControl(sweeps=SWEEPS, first_group=WINDOW_GROUP, group_count=1))
     case.search("load", 1000, 0, SearchControl(sweeps=SWEEPS, first_group=LOAD_GROUP, group_count=1))
 
+    # no saturation up to sweep 8
     sample = period_start(EVEN_SATURATION) + QUIET
     case.check_state("down", sample)
     case.check_state("load", sample)
