@@ -380,6 +380,7 @@ tracking stop while not tracking                  no effect
 ``bank_overflow`` clear while bins saturate       revision B: the bit is set after the clear if a saturating write came in the clear's core cycle or later, and clear otherwise (order free)
 a search or tracking start, bin in its add stage  that bin is still written, and in revision B sets ``bank_overflow`` if it saturates
 ``BIN_ENERGY`` read of a saturated bin            revision B: 0xFFFF_FFFF, and ``bank_overflow`` is unchanged
+channel ``STATUS`` read, saturating write         revision B: a read in the write's core cycle returns ``bank_overflow`` as it was before the write
 loader write and aligner read of the store        the write goes first, the read waits for a cycle without a write
 loader starts a slot that a pass is reading       the pass uses that slot's old message or leaves the slot out (order free), never a mix
 both aligners read the store                      order free, both passes complete
