@@ -46,8 +46,7 @@ def build():
     case.check_state("load", case.quiet_sample(period_start(29) + 20000))
 
     # Every slot holds a message, so each pass runs through slot 63
-    for bits in case.fillers(62, 310, period_start(33)):
-        case.load(bits)
+    case.fillers(62, 310)
 
     # A message dropped after five words leaves slot 0 invalid between two
     # valid slots, with the tail of the first message still in its last word.

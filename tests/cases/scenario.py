@@ -149,6 +149,7 @@ class Scenario:
         self.starts = {channel: [] for channel in CHANNELS}
         self.turns = {}
         self.loaded = []
+        self.filler_requests = []
 
     # stimulus
 
@@ -174,7 +175,26 @@ class Scenario:
         return self.add(Kind.DROP, sample, arguments=[last_word], record=words_from_bits(bits),
                         note=f"message dropped after word {last_word}")
 
-    def fillers(self, count, seed, last):
+    def burst(self, sample, last, last_word=7):
+        """Messages dropped after last_word words, back to back from sample until last.
+
+        Every word takes the store's port, so the aligners' passes wait for
+        the end. The slot at the pointer stays invalid, and no other slot
+        changes.
+        """
+        require(1 <= last_word < 8, f"a burst of messages ends on word {last_word}")
+        return self.add(Kind.BURST, sample, arguments=[last, last_word],
+                        note=f"messages of {last_word} words back to back up to sample {last}")
+
+    def fillers(self, count, seed):
+        """Load count messages for spare slots, chosen once the run's length is known."""
+        first = len(self.loaded)
+        for _ in range(count):
+            self.loaded.append(None)
+            self.add(Kind.LOAD, 0, note=f"message to slot {len(self.loaded) - 1}")
+        self.filler_requests.append((first, count, seed))
+
+    def choose_fillers(self, first, count, seed, last):
         """Messages for spare slots, each far from every window of symbols that the sources send.
 
         Random messages often match some stretch of 8 received symbols, so a
@@ -197,7 +217,7 @@ class Scenario:
             return np.max(np.abs(windows @ replica)) <= length - 4
 
         messages = []
-        previous = self.loaded[-1]
+        previous = self.loaded[first - 1]
         while len(messages) < count:
             bits = random_bits(seed)
             seed += 1
@@ -207,7 +227,10 @@ class Scenario:
                 continue
             messages.append(bits)
             previous = bits
-        return messages
+        self.loaded[first:first + count] = messages
+        loads = [event for event in self.events if event.kind == Kind.LOAD]
+        for number, bits in enumerate(messages):
+            loads[first + number].record = words_from_bits(bits)
 
     def source(self, channel, setup):
         self.sources[channel] = setup
@@ -267,8 +290,14 @@ class Scenario:
         return self.add(Kind.STROBE, sample, expect=expect, note="handoff strobe")
 
     def finish(self):
-        """Register writes at sample 0 ahead of everything, and the end after the last event."""
+        """Register writes at sample 0 ahead of everything, and the end after the last event.
+
+        Fillers are chosen here, so they stay clear of the received symbols up
+        to the end of the run.
+        """
         last = max(event.sample for event in self.events)
+        for request in self.filler_requests:
+            self.choose_fillers(*request, last)
         head = [
             Event(Kind.WRITE, 0, 0, [ALIGN_CONFIG, None], note="ALIGN_CONFIG"),
             Event(Kind.WRITE, 0, 0, [LOOP_CONFIG, self.loop.register()], note="LOOP_CONFIG"),
