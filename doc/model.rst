@@ -30,11 +30,39 @@ Most of the block is modelled bit for bit:
 
 These pieces are joined in ``ChannelModel``, which runs one channel from its
 ADC samples to its channel count. The closed tracking loop is as exact as the
-moment at which a new code rate and carrier word take effect, which the
-specification leaves open. The model therefore takes this latency as a
-parameter, and the generator runs every scenario at 0 and at 3,000 samples.
-Search results and register states must come out the same at both, and the
-handoff words must stay inside the tolerances given below.
+moment at which a new code rate and carrier word take effect. The interface
+description fixes it at the eighth sample after the one that ends the period
+(section *Requests that meet*), and the model takes it as a parameter,
+counted in samples from the one after the epoch, so the interface's figure is
+7. The generator takes the expected values from a run at 7 and runs every
+scenario again at 0 and at 3,000 samples. Search results and register states
+must come out the same in all three runs, and the handoff words must stay
+inside the tolerances given below.
+
+The best magnitude in ``ALIGN_STATE`` is the one field that the model cannot
+always define. It comes from soft symbols, and the model's loop is not
+cycle-exact (its handoff words differ from the block's by a few units of the
+code and carrier fields), so a soft symbol near a step of the symbol shift
+can come out one off. A check therefore compares the magnitude only where the
+runs at 7 and 0 agree. At 3,000 samples, far beyond the interface's latency,
+several passes in ``costas`` and ``review2`` give a magnitude one lower
+(for example 306 against 307), and those checks still compare it, because the
+block matched the run at 7 there. In the scenarios as they stand no check
+leaves the magnitude out. The slot, offset and sign keep the last accepted
+match across a start or stop of tracking, as the specification says, so they
+are compared at every check.
+
+The model has no cycle timing of its own, so it decides from the samples
+whether an aligner pass is still running when something cuts it. A valid
+slot keeps a pass busy for 50 to 100 cycles, and a register write reaches the
+core within 40 cycles of its sample. A start, a stop or a search start drops
+the pass if it comes early enough, leaves it if it comes late enough, and the
+generator refuses a write in between. A burst of message words (event
+``BURST``) holds up every pass that starts during it, so a pass whose next
+symbol also comes during the burst is dropped by that symbol. Bursts keep
+8,000 samples away from every pass and are followed by no check for as long,
+and the generator refuses a cut whose lost result would leave ``ALIGN_STATE``
+and the sign as they were.
 
 Revisions
 ---------

@@ -20,6 +20,11 @@ MESSAGE_SLOTS = 64
 FRACTION_UNITS = 4096
 CODE_MODULUS = MESSAGE_SYMBOLS * 2 * CODE_LENGTH * FRACTION_UNITS
 
+# Cycles that a valid slot keeps a pass busy (least, most), and the most
+# cycles from a register write's sample to its effect in the core
+PASS_SLOT_CYCLES = (50, 100)
+CUT_WRITE_CYCLES = 40
+
 LOCK_SET = 24
 LOCK_CLEAR = 8
 LOCK_MAX = 31
@@ -337,29 +342,53 @@ class PassRecord:
     symbols: int
     results: list
     accepted: bool
+    slots: int = 0
+    cut: str = None
 
 
 class Aligner:
     def __init__(self, config, store):
         self.config = config
         self.store = store
+        self.negative = False
+        self.matched_slot = 0
+        self.matched_offset = 0
+        self.best_magnitude = 0
+        self.passes = []
+        self.cuts = []
+        self.store_busy = []
         self.restart()
 
     def restart(self):
-        self.aligned = False
-        self.negative = False
-        self.index = 0
+        """A start of tracking. The sign, slot, offset and best magnitude stay as they were."""
+        self.stop()
         self.symbol_phase = 0
         self.held_sign = None
         self.run_length = 0
         self.run_parity = 0
         self.previous_prompt = None
         self.history = []
-        self.matched_slot = 0
-        self.matched_offset = 0
-        self.best_magnitude = 0
-        self.passes = []
         self.phase_changes = []
+
+    def stop(self):
+        self.aligned = False
+        self.index = 0
+        self.open_pass = None
+
+    def results(self):
+        return (self.aligned, self.negative, self.matched_slot, self.matched_offset, self.best_magnitude)
+
+    def cut(self, sample, cause):
+        """Drop the pass in progress, whose result is lost."""
+        record, before = self.open_pass
+        self.open_pass = None
+        record.cut = cause
+        self.cuts.append((sample, cause, record, before, self.results()))
+        self.aligned, self.negative, self.matched_slot, self.matched_offset, self.best_magnitude = before
+
+    def stalled(self, sample):
+        """True while a burst of message words keeps the store's port from the aligners."""
+        return any(first <= sample < last for first, last in self.store_busy)
 
     def period_field(self, parity):
         return parity ^ self.symbol_phase
@@ -388,6 +417,10 @@ class Aligner:
             return None
         soft = saturate((previous + prompt_i) >> self.config.symbol_shift)
         self.history.append(soft)
+        # A pass that a burst still holds up is dropped by the new symbol.
+        if self.open_pass is not None and self.stalled(self.open_pass[0].sample) and self.stalled(sample):
+            self.cut(sample, "symbol")
+        self.open_pass = None
         self.index = (self.index + 1) % MESSAGE_SYMBOLS
         # No pass before W symbols, and correlate() takes only the offsets
         # whose window was written since the start.
@@ -397,11 +430,15 @@ class Aligner:
         results = correlate(np.array(self.history), len(self.history) - 1, length, self.store)
         if not results:
             self.best_magnitude = 0
+            self.open_pass = None
             return soft
         magnitude, slot, offset, total = results[0]
+        before = self.results()
         self.best_magnitude = min(magnitude, (1 << 13) - 1)
         accepted = magnitude >= self.config.match_threshold
-        self.passes.append(PassRecord(sample, len(self.history), results[:4], accepted))
+        record = PassRecord(sample, len(self.history), results[:4], accepted, len(self.store.slots))
+        self.passes.append(record)
+        self.open_pass = (record, before)
         if accepted:
             self.aligned = True
             self.negative = total < 0
@@ -512,7 +549,7 @@ class ChannelModel:
         self.g2_initial = value & 0x3FF
 
     def start_search(self, control):
-        self.stop_tracking()
+        self.stop_tracking("search")
         self.search = None
         self.search_waiting = Search(control, self.g2_initial, self.banks, self.settings.revision == "B")
         self.searches.append(self.search_waiting)
@@ -522,15 +559,38 @@ class ChannelModel:
             self.bank_overflow = False
 
     def start_tracking(self, seed):
-        self.stop_tracking()
+        self.stop_tracking("start")
         self.track_seed = seed % CODE_LENGTH
 
-    def stop_tracking(self):
+    def stop_tracking(self, cause="stop"):
+        """End tracking, or the wait for a start, and drop a pass that is still running."""
+        if self.aligner.open_pass is not None and self.pass_running(self.aligner.open_pass[0]):
+            self.aligner.cut(self.front.sample, cause)
         self.tracking = False
         self.track_seed = None
         self.pending = None
         self.frequency = self.search_freq
         self.rate = CODE_RATE_NOMINAL
+        self.lock_count = 0
+        self.locked = False
+        self.aligner.stop()
+
+    def pass_running(self, record):
+        """Whether a pass is still running at the current sample.
+
+        A valid slot keeps a pass busy for 50 to 100 cycles (two streams of
+        W + 9 steps, eight compares and the store reads), and a register write
+        reaches the core up to 40 cycles after its sample. Anything between
+        the two bounds is left to the scenario to avoid.
+        """
+        elapsed = 2 * (self.front.sample - record.sample)
+        if self.aligner.stalled(record.sample):
+            return True
+        if elapsed + CUT_WRITE_CYCLES < PASS_SLOT_CYCLES[0] * record.slots:
+            return True
+        if elapsed > PASS_SLOT_CYCLES[1] * record.slots + CUT_WRITE_CYCLES:
+            return False
+        raise ValueError(f"a write {elapsed} cycles after the pass at {record.sample} may or may not cut it")
 
     # sample processing
 
@@ -609,7 +669,14 @@ class ChannelModel:
             self.locked = False
 
         ended_parity = self.parity ^ 1
+        cuts = len(self.aligner.cuts)
         soft = self.aligner.end_of_period(prompt_i, ended_parity, self.front.sample)
+        if len(self.aligner.cuts) > cuts:
+            # The dropped pass never set what the periods since it show.
+            _, _, dropped, kept, _ = self.aligner.cuts[-1]
+            for record in self.periods:
+                if record.sample >= dropped.sample:
+                    record.aligned = kept[0]
         self.periods.append(PeriodRecord(self.front.sample, sums, rate, frequency, self.lock_count,
                                          self.locked, soft, self.aligner.aligned, self.aligner.index))
 
@@ -624,6 +691,7 @@ class ChannelModel:
     def status(self):
         searching = self.search_waiting is not None or (self.search is not None and not self.search.done())
         done = self.search is not None and self.search.done() and self.search_waiting is None
-        return (int(searching) | (int(done) << 1) | (int(self.tracking) << 2) | (int(self.locked) << 3)
+        tracking = self.tracking or self.track_seed is not None
+        return (int(searching) | (int(done) << 1) | (int(tracking) << 2) | (int(self.locked) << 3)
                 | (int(self.aligner.aligned) << 4) | (int(self.aligner.negative) << 5)
                 | (BANK_OVERFLOW if self.bank_overflow else 0))
