@@ -210,6 +210,9 @@ kind name         testbench action
 8    STATE_CHECK  compare the channel's ``STATUS``, ``ALIGN_STATE`` and ``CODE_STATE`` under masks
 9    STROBE       one-cycle ``handoff_strobe``, then the outcome in the record
 10   END          the run is over
+11   DROP         the record's first ``a`` words through the message port, ``msg_last`` on the last
+12   BURST        messages of ``b`` words, ``msg_last`` on the last, back to back while the source runs
+                  up to sample ``a``, then the outcome in the record
 ==== ============ =================================================================================
 
 The records of the checks:
@@ -222,7 +225,13 @@ SEARCH_CHECK bin count ``n``, first bin ``f``, peak bin, peak energy, then the b
 STATE_CHECK  three pairs of mask and value for ``STATUS``, ``ALIGN_STATE`` and ``CODE_STATE``
 STROBE       1 if the strobe is taken (0 if refused), word bits [47:32], word bits [31:0], code
              tolerance, carrier tolerance
+DROP         the eight words, then the valid slot count and next slot of ``MSG_STATUS`` afterwards
+BURST        the valid slot count and next slot of ``MSG_STATUS`` afterwards
 ============ ============================================================================================
+
+A dropped message and a burst must set ``message_error`` and leave
+``MSG_STATUS`` with no words in progress. A burst must also keep a word on
+the port in every cycle.
 
 A refused strobe must give no ``handoff_valid`` and must set
 ``handoff_refused``. A taken strobe must give ``handoff_valid`` within 5
@@ -281,8 +290,8 @@ the source is stopped.
      - group 0 alone, then a window from the last group (30) on (two groups, two sweeps, a period between the sweeps), signals at code phases 1,021.7 and 2.1 chips: the 37 bins 1,020 to 1,022 and 0 to 33 against the model, where bins 0 to 33 must still hold the first search's words
      - 656,720
    * - review2
-     - refused strobes before lock and while not aligned, a message that was never loaded (no match, ``aligned`` stays low), then a jump to a loaded message with the downlink exactly one period and 1,229/4,096 chip behind the load: five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol, and one a sample into a symbol on each channel, give the same word (fraction 2,867)
-     - 4,182,806
+     - refused strobes before lock and while not aligned, a message that was never loaded (no match, ``aligned`` stays low), then a jump to a loaded message with the downlink exactly one period and 1,229/4,096 chip behind the load: five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol, and one a sample into a symbol on each channel, give the same word (fraction 2,867). Around the first match of each channel, dropped messages of seven words keep the store's port busy across two symbols, so the next symbol drops the first matching pass and the match comes a symbol later at offset 1. At the end a tracking start on the load channel and a stop on the downlink, each 16 samples into a pass, drop it, and ``ALIGN_STATE`` keeps the match of the pass before
+     - 4,346,498
    * - saturate
      - revision B only: a downlink about half a chip past bin 70, strong enough that both rails clamp, searched with 15 sweeps of group 2, while the load channel climbs past 2^31 without saturating. Bin 70 saturates alone in sweeps 9 and 10, bin 71 joins it from sweep 11, both read 0xFFFF_FFFF, ``PEAK`` names bin 70 (the tie goes to the lower bin), and ``bank_overflow`` is set on the downlink only. Writing 0 to bit 31, or 1 to the load channel's bit, keeps it. Writing 1 clears it until the next sweep sets it again. A new search leaves it set, and its single sweep writes fresh energies over the saturated words without setting it
      - 1,475,120

@@ -1773,6 +1773,7 @@ module uplink_sync_tb;
   localparam int EVENT_STROBE = 9;
   localparam int EVENT_END = 10;
   localparam int EVENT_DROP = 11;
+  localparam int EVENT_BURST = 12;
   localparam longint CODE_MODULUS = 64'd500 * 2 * 1023 * 4096;
 
   logic [31:0] case_words [CASE_WORDS];
@@ -1890,6 +1891,51 @@ module uplink_sync_tb;
     check_equal($sformatf("%s: MSG_STATUS next slot", label), 64'(data[13:8]), 64'(case_words[record + 9]));
     check_equal($sformatf("%s: MSG_STATUS words", label), 64'(data[18:16]), 64'd0);
     reg_write(STATUS, 32'h1 << MESSAGE_ERROR);
+  endtask
+
+  // Messages that end on word last_word, back to back while the source runs
+  // up to sample last, keep the store's port busy. The record holds the
+  // valid slot count and the next slot that MSG_STATUS must show after it.
+  task automatic play_burst(input int number, input longint last, input int last_word, input int record,
+                            input string label);
+    logic [31:0] words [8];
+    logic [31:0] data;
+    longint messages;
+    longint first_cycle;
+    bit complete;
+    int gap_limit;
+
+    gap_limit = message_gap_limit;
+    message_gap_limit = 0;
+    messages = 0;
+    first_cycle = cycle;
+    source.stop_at(32'(next_stop(number)));
+    source_run = 1'b1;
+    while (longint'(source.sample_count()) < last) begin
+      random_message(words);
+      message_send(words, last_word, last_word, complete);
+      if (!complete) begin
+        fail($sformatf("%s: message %0d of the burst not taken", label, messages));
+        break;
+      end
+      messages++;
+    end
+    message_gap_limit = gap_limit;
+    if (cycle - first_cycle > messages * last_word + 2) begin
+      fail($sformatf("%s: %0d words in %0d cycles, so the port had free cycles", label, messages * last_word,
+                     cycle - first_cycle));
+    end
+    wait_clk(4);
+    reg_read(STATUS, data);
+    if (!data[MESSAGE_ERROR]) begin
+      fail($sformatf("%s: message_error clear after the burst", label));
+    end
+    reg_read(MSG_STATUS, data);
+    check_equal($sformatf("%s: MSG_STATUS valid slots", label), 64'(data[6:0]), 64'(case_words[record]));
+    check_equal($sformatf("%s: MSG_STATUS next slot", label), 64'(data[13:8]), 64'(case_words[record + 1]));
+    check_equal($sformatf("%s: MSG_STATUS words", label), 64'(data[18:16]), 64'd0);
+    reg_write(STATUS, 32'h1 << MESSAGE_ERROR);
+    $display("%s: %0d messages of %0d words back to back", label, messages, last_word);
   endtask
 
   task automatic play_search_check(input int channel, input int record, input string label);
@@ -2013,6 +2059,7 @@ module uplink_sync_tb;
         end
         EVENT_LOAD: play_load(record);
         EVENT_DROP: play_drop(int'(event_word(number, 3)), record, label);
+        EVENT_BURST: play_burst(number, longint'(event_word(number, 3)), int'(event_word(number, 4)), record, label);
         EVENT_SOURCE: begin
           source.configure_channel(channel, case_words[record][9:0], int'(case_words[record + 1]),
                                    int'(case_words[record + 2]), case_words[record + 3], case_words[record + 4],

@@ -1,9 +1,12 @@
 """Refused strobes, a message never loaded, then a fixed lag of one period and 0.3 chip."""
 
-from scenario import SAMPLES_PER_PERIOD, Scenario, SourceSetup, degrees, hertz, period_start, random_bits
+from scenario import (BURST_GUARD, SAMPLES_PER_PERIOD, TRACK_CONTROL, Scenario, SourceSetup, degrees, hertz, period_start,
+                      random_bits)
 
 UNLOADED = 5
 MICROSECONDS = 40.92
+# Samples from the epoch that starts a pass over two slots to a write that cuts it
+CUT_DELAY = 16
 
 
 def build():
@@ -52,6 +55,17 @@ def build():
     case.check_state("down", quiet)
     case.check_state("load", quiet)
 
+    # Dropped messages back to back keep the store's port busy from before
+    # the first match of each channel until after the next symbol, which
+    # drops the first pass while it waits. The match then comes a symbol
+    # later, at offset 1. Slot 2 stays invalid.
+    first = [case.message_symbol_start(channel, jump, 1, case.align.length()) for channel in ("down", "load")]
+    burst_end = max(first) + 2 * SAMPLES_PER_PERIOD + 10000
+    case.burst(min(first) - 10000, burst_end)
+    quiet = case.quiet_sample(burst_end + BURST_GUARD)
+    case.check_state("down", quiet)
+    case.check_state("load", quiet)
+
     # The same word wherever the strobe falls in a symbol
     symbol = case.symbol_start("load", jump + 24 * SAMPLES_PER_PERIOD)
     for delay in (10, 100, 500, 1100, 1900):
@@ -64,6 +78,16 @@ def build():
     for start in (load_symbol, down_symbol):
         case.strobe(start + 1, expect=True)
     quiet = case.quiet_sample(down_symbol + 2 * SAMPLES_PER_PERIOD)
+    case.check_state("down", quiet)
+    case.check_state("load", quiet)
+
+    # A start on the load channel and a stop on the downlink, each a few
+    # cycles into a pass, drop it. ALIGN_STATE keeps the match of the pass
+    # before, an offset lower.
+    case.track("load", case.symbol_start("load", quiet) + CUT_DELAY, seed=400)
+    stop = case.symbol_start("down", quiet) + CUT_DELAY
+    case.write_channel("down", stop, TRACK_CONTROL, 2, "TRACK_CONTROL, stop")
+    quiet = case.quiet_sample(stop + SAMPLES_PER_PERIOD // 4)
     case.check_state("down", quiet)
     case.check_state("load", quiet)
     return case

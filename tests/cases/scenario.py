@@ -61,6 +61,11 @@ MAGNITUDE_FIELD = 0x1FFF0000
 # The first half chip of tracking ends this long after the write at least
 TRACK_GUARD = 64
 
+# A burst of message words starts and ends this far from every pass, and no
+# register is read during it or this soon after it. A pass over 64 slots takes
+# up to 6,400 cycles, and two passes may share the port.
+BURST_GUARD = 8000
+
 
 class ScenarioError(Exception):
     pass
@@ -83,6 +88,7 @@ class Kind(IntEnum):
     STROBE = 9
     END = 10
     DROP = 11
+    BURST = 12
 
 
 def hertz(frequency):
@@ -349,6 +355,16 @@ class Scenario:
             if source.message_state(np.array([sample]))[2][0] == 0:
                 return sample
 
+    def message_symbol_start(self, channel, after, index, symbol):
+        """First sample after a sample at which the channel's source starts a given symbol of a message."""
+        source = self.source_model(channel)
+        sample = self.symbol_start(channel, after)
+        while True:
+            state = source.message_state(np.array([sample]))
+            if state[0][0] == index and state[1][0] == symbol:
+                return sample
+            sample = self.symbol_start(channel, sample + 1)
+
     # model run
 
     def run(self, latency=0, threshold=None):
@@ -416,6 +432,11 @@ class Run:
         elif event.kind == Kind.DROP:
             self.store.slots.pop(self.store.next_slot, None)
             return list(event.record) + [len(self.store.slots), self.store.next_slot]
+        elif event.kind == Kind.BURST:
+            self.store.slots.pop(self.store.next_slot, None)
+            for model in self.channels.values():
+                model.aligner.store_busy.append((event.sample, event.arguments[0]))
+            return [len(self.store.slots), self.store.next_slot]
         elif event.kind == Kind.SEARCH_CHECK:
             return self.search_record(channel)
         elif event.kind == Kind.STATE_CHECK:
@@ -609,12 +630,26 @@ def ready_at(channel, sample):
 
 
 def check_events(run):
-    """Register reads keep clear of epochs, strobe outcomes hold for a period either side, and
-    tracking does not start within a few samples of its write."""
+    """Register reads keep clear of epochs and bursts, strobe outcomes hold for a period either side,
+    tracking does not start within a few samples of its write, and a cut pass would have shown."""
     for name, sample in run.track_writes:
         starts = [start for start in run.channels[name].starts if start >= sample]
         require(starts and starts[0] - sample >= TRACK_GUARD, f"{name}: tracking starts {starts} after {sample}")
+    bursts = [(event.sample, event.arguments[0]) for event, _ in run.records if event.kind == Kind.BURST]
+    for first, last in bursts:
+        for name, channel in run.channels.items():
+            for record in channel.aligner.passes:
+                require(min(abs(record.sample - first), abs(record.sample - last)) >= BURST_GUARD,
+                        f"{name}: pass at {record.sample} is near the burst from {first} to {last}")
+    for name, channel in run.channels.items():
+        for sample, cause, record, kept, lost in channel.aligner.cuts:
+            require(kept[1:] != lost[1:], f"{name}: the pass at {record.sample} cut by a {cause} "
+                                          f"would leave the same ALIGN_STATE and sign")
     for event, record in run.records:
+        if event.kind in (Kind.STATE_CHECK, Kind.STROBE, Kind.SEARCH_CHECK):
+            for first, last in bursts:
+                require(not first <= event.sample < last + BURST_GUARD,
+                        f"{event.kind.name} at {event.sample} is during or just after a burst")
         if event.kind == Kind.STATE_CHECK:
             for channel in run.channels.values():
                 require(nearest_epoch(channel, event.sample) >= EPOCH_GUARD,
