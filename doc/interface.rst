@@ -174,12 +174,10 @@ bridge*). Only one access is in flight at a time, so ``pready`` stays low
 until the acknowledge has come back.
 
 A single access on an idle bridge takes 7 or 8 ``pclk`` cycles from the start
-of its setup phase, depending on the phase of the two clocks. A
-``BIN_ENERGY`` read takes a few cycles more, because its word is read from the
-bank through the search unit, and still ends within the 16 cycles given
-below. The core half
+of its setup phase, depending on the phase of the two clocks. The core half
 spends 3 to 4 ``clk`` cycles of that (two in its request synchronizer, one
-for the register access and up to one of phase). A typical read::
+for the register access and up to one of phase). A ``BIN_ENERGY`` read takes
+longer, as its register description gives. A typical read::
 
     pclk cycle     1    2    3    4    5    6    7    8
     psel           1    1    1    1    1    1    1    0
@@ -195,9 +193,8 @@ register is written in the core before ``pready`` rises, so a read that
 follows a write always returns the new value. An access that starts right
 after another waits about 4 more cycles while the previous handshake returns
 to zero. Every access ends within 16 ``pclk`` cycles of the start of its
-setup phase, except a ``BIN_ENERGY`` read during a search, which waits for a
-free bank cycle and ends within 100 cycles. A testbench can take these as
-its time-outs.
+setup phase, except a ``BIN_ENERGY`` read during a search, whose bound is
+given with the register. A testbench can take these as its time-outs.
 
 An access ends with ``pslverr`` high, ``prdata`` zero and no effect when its
 address is not in the register map (``paddr[1:0]`` other than 0 included), or
@@ -309,7 +306,16 @@ integrated (``first_group`` until the first epoch) and the sweep counted from
 ``PEAK_ENERGY`` are meaningful only while ``search_done`` is high, and may
 change during a search. ``locked`` and ``aligned`` fall whenever tracking
 ends. ``BIN_ENERGY`` has no reset value, since it is read from the bank, and
-bin 1023 is a word that no search writes. ``CODE_STATE`` and
+bin 1023 is a word that no search writes.
+
+A ``BIN_ENERGY`` read fetches its word from the bank through the search unit.
+While no dump is running, the core half spends exactly 6 ``clk`` cycles more
+on it than on a read of any other register, 9 to 10 in all, so on an idle
+bridge the access takes 10 or 11 ``pclk`` cycles from the start of its setup
+phase. The dump that follows each epoch of a search holds the banks for up to
+38 ``clk`` cycles, and a read that meets it waits. During a search the core
+half therefore spends 6 to 44 ``clk`` cycles more than on other registers,
+and on an idle bridge the access ends within 34 ``pclk`` cycles. ``CODE_STATE`` and
 ``CARRIER_PHASE`` leave 0 with the first sample after reset.
 
 A search takes ``SEARCH_CONTROL`` at the start write and ``PRN_G2`` one cycle

@@ -438,10 +438,11 @@ module uplink_sync_tb;
 
   // The master sits in the presetn domain unless apb_hold_through_reset is
   // set, in which case it keeps presenting its access through an APB reset.
-  bit     apb_hold_through_reset = 1'b0;
-  bit     apb_busy = 1'b0;
-  longint apb_last_pclk_cycles = 0;
-  int     apb_limit_pclk = 16;
+  bit      apb_hold_through_reset = 1'b0;
+  bit      apb_busy = 1'b0;
+  longint  apb_last_pclk_cycles = 0;
+  realtime apb_ready_time = 0.0;
+  int      apb_limit_pclk = 16;
 
   task automatic apb_master_reset();
     if (!apb_hold_through_reset) begin
@@ -504,6 +505,7 @@ module uplink_sync_tb;
         completed = 1'b1;
         read_data = prdata;
         error = pslverr;
+        apb_ready_time = pclk_edge_time;
         break;
       end
       if (apb_hold_through_reset) begin
@@ -844,27 +846,149 @@ module uplink_sync_tb;
     return {8'd0, 8'(group_count), 8'(first_group), 4'(sweeps), 3'd0, start};
   endfunction
 
+  // SEARCH_CONTROL of the last start on each channel
+  logic [31:0] search_setting [2] = '{32'd0, 32'd0};
+
   task automatic start_search(input int channel, input int sweeps, input int first_group, input int group_count);
-    reg_write(channel_register(channel, SEARCH_CONTROL), search_control(sweeps, first_group, group_count, 1'b1));
+    search_setting[channel] = search_control(sweeps, first_group, group_count, 1'b1);
+    reg_write(channel_register(channel, SEARCH_CONTROL), search_setting[channel]);
   endtask
+
+  // STATUS reads of a running search: search_done and search_busy are never
+  // set together, and the first read without search_busy must show
+  // search_done, with the group and sweep fields back at 0. Once the last
+  // group of the last sweep is under way the caller reads back to back, so
+  // the fall of search_busy and the rise of search_done meet in one read.
+  typedef struct {
+    int  last_group;
+    int  last_sweep;
+    bit  seen_busy;
+    bit  closing;
+    bit  ended;
+  } search_watch;
+
+  function automatic search_watch watch_search(input int channel);
+    search_watch watch;
+    int groups;
+    groups = int'(search_setting[channel][23:16]);
+    groups = groups == 0 || groups > GROUPS ? GROUPS : groups;
+    watch.last_group = int'(search_setting[channel][15:8]) + groups - 1;
+    watch.last_sweep = search_setting[channel][7:4] == 4'd0 ? 0 : int'(search_setting[channel][7:4]) - 1;
+    watch.seen_busy = 1'b0;
+    watch.closing = 1'b0;
+    watch.ended = 1'b0;
+    return watch;
+  endfunction
+
+  function automatic void judge_search_status(input int channel, input logic [31:0] status, inout search_watch watch);
+    string name;
+    name = channel_name(channel);
+    if (status[SEARCH_BUSY] && status[SEARCH_DONE]) begin
+      fail($sformatf("%s STATUS 0x%08h has search_busy and search_done together", name, status));
+    end
+    if (status[SEARCH_BUSY]) begin
+      watch.seen_busy = 1'b1;
+      if (int'(status[13:8]) == (watch.last_group & 6'h3F) && int'(status[19:16]) == watch.last_sweep) begin
+        watch.closing = 1'b1;
+      end
+    end else if (!watch.ended) begin
+      watch.ended = 1'b1;
+      if (!status[SEARCH_DONE]) begin
+        fail($sformatf("%s search_busy fell without search_done (STATUS 0x%08h)", name, status));
+      end
+      if (status[19:8] != 12'd0) begin
+        fail($sformatf("%s STATUS 0x%08h shows a group or sweep after the search", name, status));
+      end
+      if (watch.seen_busy && !watch.closing) begin
+        fail($sformatf("%s search ended before its last group %0d of sweep %0d", name, watch.last_group,
+                       watch.last_sweep));
+      end
+    end
+  endfunction
 
   task automatic wait_search_done(input int channel, input longint limit_cycles);
     logic [31:0] status;
     longint start;
+    search_watch watch;
+
+    watch = watch_search(channel);
     start = cycle;
     forever begin
       reg_read(channel_register(channel, CHANNEL_STATUS), status);
-      if (status[SEARCH_DONE] && !status[SEARCH_BUSY]) begin
+      judge_search_status(channel, status, watch);
+      if (watch.ended) begin
         break;
       end
       if (cycle - start > limit_cycles) begin
-        fail($sformatf("%s search not done after %0d cycles (STATUS 0x%08h)", channel_name(channel),
-                       limit_cycles, status));
+        fail($sformatf("%s search not done after %0d cycles (STATUS 0x%08h)", channel_name(channel), limit_cycles,
+                       status));
         break;
       end
-      wait_clk(200);
+      if (!watch.closing) begin
+        wait_clk(200);
+      end
     end
   endtask
+
+  // Each access starts on an idle bridge, and a thread follows the clocks
+  // through the handshake: the request rises at the second pclk edge of the
+  // access, the core half sees it two clk edges later, and a register that
+  // answers in core_cycles cycles raises the acknowledge core_cycles edges
+  // after that. The APB half takes two pclk edges to see the acknowledge
+  // and raises pready at the third. pready must rise at the edge that
+  // follows from some count between least and most.
+  // Core cycles from the request seen to the acknowledge
+  localparam int PLAIN_READ_CYCLES = 1;
+  localparam int BIN_READ_CYCLES = 7;
+  localparam int DUMP_CYCLES = 38;
+  localparam int BIN_READ_LIMIT_PCLK = 34;
+  int bridge_pclk_least = 1000;
+  int bridge_pclk_most = 0;
+
+  task automatic timed_read(input string name, input logic [11:0] address, input int least, input int most,
+                            output logic [31:0] data);
+    realtime request_time;
+    realtime acknowledge_times [$];
+    realtime earliest;
+    realtime latest;
+    logic error;
+
+    repeat (8) @(negedge pclk);
+    acknowledge_times.delete();
+    fork
+      reg_read(address, data);
+      begin
+        wait (psel === 1'b1);
+        repeat (2) @(posedge pclk);
+        request_time = $realtime;
+        repeat (2) @(posedge clk);
+        repeat (most) begin
+          @(posedge clk);
+          acknowledge_times.push_back($realtime);
+        end
+      end
+    join
+    earliest = ready_edge(request_time, acknowledge_times[least - 1]);
+    latest = ready_edge(request_time, acknowledge_times[most - 1]);
+    if (apb_ready_time < earliest - 0.001 || apb_ready_time > latest + 0.001) begin
+      if (least == most) begin
+        fail($sformatf("%s: pready at %0.3f ns, expected %0.3f ns from %0d core cycles", name, apb_ready_time,
+                       earliest, least));
+      end else begin
+        fail($sformatf("%s: pready at %0.3f ns, expected %0.3f to %0.3f ns from %0d to %0d core cycles", name,
+                       apb_ready_time, earliest, latest, least, most));
+      end
+    end
+    if (least == BIN_READ_CYCLES) begin
+      bridge_pclk_least = apb_last_pclk_cycles < bridge_pclk_least ? int'(apb_last_pclk_cycles) : bridge_pclk_least;
+      bridge_pclk_most = apb_last_pclk_cycles > bridge_pclk_most ? int'(apb_last_pclk_cycles) : bridge_pclk_most;
+    end
+  endtask
+
+  // Third pclk edge after the acknowledge, counted on the request edge's grid.
+  function automatic realtime ready_edge(input realtime request_time, input realtime acknowledge_time);
+    return request_time + PCLK_PERIOD_NS * ($floor((acknowledge_time - request_time) / PCLK_PERIOD_NS) + 3);
+  endfunction
 
   task automatic read_bin(input int channel, input int bin, output logic [31:0] energy);
     reg_write(channel_register(channel, BIN_SELECT), 32'(bin));
@@ -1136,6 +1260,18 @@ module uplink_sync_tb;
     end
     compare_snapshot("accesses to unlisted addresses");
 
+    // BIN_ENERGY reads take exactly 6 more core cycles than other reads
+    // while no dump runs. The pclk phase walks across the clk cycle from one
+    // access to the next.
+    for (int i = 0; i < 24; i++) begin
+      timed_read("INFO read", INFO, PLAIN_READ_CYCLES, PLAIN_READ_CYCLES, data);
+      check_equal("INFO", 64'(data), 64'(INFO_VALUE));
+      reg_write(channel_register(i % 2, BIN_SELECT), 32'($urandom_range(1023)));
+      timed_read($sformatf("%s BIN_ENERGY read with no search", channel_name(i % 2)),
+                 channel_register(i % 2, BIN_ENERGY), BIN_READ_CYCLES, BIN_READ_CYCLES, data);
+    end
+    $display("BIN_ENERGY reads with no search took %0d to %0d pclk cycles", bridge_pclk_least, bridge_pclk_most);
+
     // start and stop bits read as 0
     reg_write(channel_register(DOWN, SEARCH_FREQ), 32'h0);
     reg_write(channel_register(LOAD, SEARCH_FREQ), 32'h0);
@@ -1145,15 +1281,32 @@ module uplink_sync_tb;
     reg_expect("down SEARCH_CONTROL after start", channel_register(DOWN, SEARCH_CONTROL),
                search_control(1, 5, 1, 1'b0), 32'hFFFF_FFFF);
     reg_expect("down STATUS after start", channel_register(DOWN, CHANNEL_STATUS), 32'h1 << SEARCH_BUSY,
-               32'h1 << SEARCH_BUSY);
+               (32'h1 << SEARCH_BUSY) | (32'h1 << SEARCH_DONE));
     start_search(LOAD, 1, GROUPS - 1, 2);
 
-    // BIN_ENERGY reads wait for a free bank cycle while the search runs
-    apb_limit_pclk = 100;
+    // BIN_ENERGY reads wait for a free bank cycle while the search runs,
+    // some of them across the dump that follows an epoch
+    apb_limit_pclk = BIN_READ_LIMIT_PCLK;
     for (int i = 0; i < 8; i++) begin
-      read_bin(LOAD, $urandom_range(1022), data);
+      reg_write(channel_register(LOAD, BIN_SELECT), 32'($urandom_range(1022)));
+      timed_read("load BIN_ENERGY read during a search", channel_register(LOAD, BIN_ENERGY), BIN_READ_CYCLES,
+                 BIN_READ_CYCLES + DUMP_CYCLES, data);
       wait_clk(2000);
     end
+
+    // Reads back to back until the group in progress moves on, so that one
+    // of them meets the dump at the epoch
+    reg_read(channel_register(LOAD, CHANNEL_STATUS), status);
+    bridge_pclk_most = 0;
+    for (int i = 0; i < 2500; i++) begin
+      timed_read("load BIN_ENERGY read across an epoch", channel_register(LOAD, BIN_ENERGY), BIN_READ_CYCLES,
+                 BIN_READ_CYCLES + DUMP_CYCLES, data);
+      reg_read(channel_register(LOAD, CHANNEL_STATUS), data);
+      if (data[13:8] != status[13:8] || !data[SEARCH_BUSY]) begin
+        break;
+      end
+    end
+    $display("BIN_ENERGY reads across an epoch took up to %0d pclk cycles", bridge_pclk_most);
     apb_limit_pclk = 16;
 
     wait_search_done(DOWN, 3 * PERIOD_CYCLES);
@@ -1165,12 +1318,16 @@ module uplink_sync_tb;
     check_peak_against_bins(LOAD, GROUPS - 1, 2);
     expect_peak_near(LOAD, LOAD_CODE_PHASE);
 
+    // a tracking start stops a search, which ends without search_done
+    start_search(DOWN, 1, 0, 0);
+    reg_expect("down STATUS after a search start", channel_register(DOWN, CHANNEL_STATUS), 32'h1 << SEARCH_BUSY,
+               (32'h1 << SEARCH_BUSY) | (32'h1 << SEARCH_DONE));
     reg_write(channel_register(DOWN, TRACK_CONTROL), {6'd0, 10'd100, 14'd0, 2'b01});
     reg_expect("down TRACK_CONTROL after start", channel_register(DOWN, TRACK_CONTROL), {6'd0, 10'd100, 16'd0},
                32'hFFFF_FFFF);
     wait_clk(20);
     reg_expect("down STATUS tracking", channel_register(DOWN, CHANNEL_STATUS), 32'h1 << TRACKING,
-               (32'h1 << TRACKING) | (32'h1 << SEARCH_BUSY));
+               (32'h1 << TRACKING) | (32'h1 << SEARCH_BUSY) | (32'h1 << SEARCH_DONE));
     reg_write(channel_register(DOWN, TRACK_CONTROL), {6'd0, 10'd100, 14'd0, 2'b10});
     wait_clk(20);
     reg_expect("down STATUS after stop", channel_register(DOWN, CHANNEL_STATUS), 32'h0,
@@ -2053,6 +2210,11 @@ module uplink_sync_tb;
       case (kind)
         EVENT_WRITE: begin
           reg_write(12'(event_word(number, 3)), event_word(number, 4));
+          for (int written = DOWN; written <= LOAD; written++) begin
+            if (event_word(number, 3) == 32'(channel_register(written, SEARCH_CONTROL)) && event_word(number, 4)[0]) begin
+              search_setting[written] = event_word(number, 4);
+            end
+          end
           if (event_word(number, 3) == 32'(channel_register(DOWN, SEARCH_CONTROL))) begin
             search_start_cycle = cycle;
           end
@@ -2103,14 +2265,17 @@ module uplink_sync_tb;
     longint second_move;
     longint done;
     longint last_poll;
+    search_watch watch;
 
     first_move = -1;
     second_move = -1;
     done = -1;
     last_poll = cycle;
     wait (search_start_cycle >= 0);
+    watch = watch_search(channel);
     while (done < 0 && cycle - search_start_cycle < 40 * PERIOD_CYCLES) begin
       reg_read(channel_register(channel, CHANNEL_STATUS), status);
+      judge_search_status(channel, status, watch);
       if (first_move < 0 && status[13:8] == 6'd1) begin
         first_move = (cycle + last_poll) / 2;
       end
@@ -2121,7 +2286,9 @@ module uplink_sync_tb;
         done = (cycle + last_poll) / 2;
       end
       last_poll = cycle;
-      wait_clk(100);
+      if (!watch.closing) begin
+        wait_clk(100);
+      end
     end
     if (first_move < 0 || second_move < 0 || done < 0) begin
       fail($sformatf("%s search progress not seen (groups 1 and 2 at %0d and %0d, done at %0d)",
