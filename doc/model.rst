@@ -54,15 +54,15 @@ are compared at every check.
 
 The model has no cycle timing of its own, so it decides from the samples
 whether an aligner pass is still running when something cuts it. A valid
-slot keeps a pass busy for 50 to 100 cycles, and a register write reaches the
-core within 40 cycles of its sample. A start, a stop or a search start drops
-the pass if it comes early enough, leaves it if it comes late enough, and the
-generator refuses a write in between. A burst of message words (event
-``BURST``) holds up every pass that starts during it, so a pass whose next
-symbol also comes during the burst is dropped by that symbol. Bursts keep
-8,000 samples away from every pass and are followed by no check for as long,
-and the generator refuses a cut whose lost result would leave ``ALIGN_STATE``
-and the sign as they were.
+slot keeps a pass busy for 50 to 100 cycles, and a burst of message words
+(event ``BURST``) holds it for as long as the burst lasts. A register write
+reaches the core within 40 cycles of its sample, and a burst takes the port
+within 10. A start, a stop, a search start or the next symbol drops the pass
+if it comes early enough, leaves it if it comes late enough, and the model
+refuses a scenario in which it comes in between, or in which a burst starts
+in between. No check follows a burst within 8,000 samples, and the generator
+refuses a cut whose lost result would leave ``ALIGN_STATE`` and the sign as
+they were.
 
 Revisions
 ---------
@@ -290,7 +290,7 @@ the source is stopped.
      - group 0 alone, then a window from the last group (30) on (two groups, two sweeps, a period between the sweeps), signals at code phases 1,021.7 and 2.1 chips: the 37 bins 1,020 to 1,022 and 0 to 33 against the model, where bins 0 to 33 must still hold the first search's words
      - 656,720
    * - review2
-     - refused strobes before lock and while not aligned, a message that was never loaded (no match, ``aligned`` stays low), then a jump to a loaded message with the downlink exactly one period and 1,229/4,096 chip behind the load: five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol, and one a sample into a symbol on each channel, give the same word (fraction 2,867). Around the first match of each channel, dropped messages of seven words keep the store's port busy across two symbols, so the next symbol drops the first matching pass and the match comes a symbol later at offset 1. At the end a tracking start on the load channel and a stop on the downlink, each 16 samples into a pass, drop it, and ``ALIGN_STATE`` keeps the match of the pass before
+     - refused strobes before lock and while not aligned, a message that was never loaded (no match, ``aligned`` stays low), then a jump to a loaded message with the downlink exactly one period and 1,229/4,096 chip behind the load: five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol, and one a sample into a symbol on each channel, give the same word (fraction 2,867). A third slot holds a filler. Dropped messages of seven words take the store's port from 60 samples into the load channel's first matching pass, after it has read slot 1, until after the next symbol of both channels, so that symbol drops the first matching pass of each channel and the match comes a symbol later at offset 1. At the end a tracking start on the load channel and a stop on the downlink, each 16 samples into a pass, drop it, and ``ALIGN_STATE`` keeps the match of the pass before
      - 4,346,498
    * - saturate
      - revision B only: a downlink about half a chip past bin 70, strong enough that both rails clamp, searched with 15 sweeps of group 2, while the load channel climbs past 2^31 without saturating. Bin 70 saturates alone in sweeps 9 and 10, bin 71 joins it from sweep 11, both read 0xFFFF_FFFF, ``PEAK`` names bin 70 (the tie goes to the lower bin), and ``bank_overflow`` is set on the downlink only. Writing 0 to bit 31, or 1 to the load channel's bit, keeps it. Writing 1 clears it until the next sweep sets it again. A new search leaves it set, and its single sweep writes fresh energies over the saturated words without setting it

@@ -21,9 +21,11 @@ FRACTION_UNITS = 4096
 CODE_MODULUS = MESSAGE_SYMBOLS * 2 * CODE_LENGTH * FRACTION_UNITS
 
 # Cycles that a valid slot keeps a pass busy (least, most), and the most
-# cycles from a register write's sample to its effect in the core
+# cycles from the sample of a register write or of a burst's start to its
+# effect in the core
 PASS_SLOT_CYCLES = (50, 100)
 CUT_WRITE_CYCLES = 40
+BURST_START_CYCLES = 10
 
 LOCK_SET = 24
 LOCK_CLEAR = 8
@@ -386,9 +388,21 @@ class Aligner:
         self.cuts.append((sample, cause, record, before, self.results()))
         self.aligned, self.negative, self.matched_slot, self.matched_offset, self.best_magnitude = before
 
-    def stalled(self, sample):
-        """True while a burst of message words keeps the store's port from the aligners."""
-        return any(first <= sample < last for first, last in self.store_busy)
+    def running(self, record, sample, delay):
+        """Whether the pass of a record still runs delay cycles after a sample.
+
+        A valid slot keeps a pass busy for 50 to 100 cycles (two streams of
+        W + 9 steps, eight compares and the store reads), and a burst of
+        message words holds it while it lasts. Anything between the two
+        bounds is left to the scenario to avoid.
+        """
+        held = sum(max(0, min(last, sample) - max(first, record.sample)) for first, last in self.store_busy)
+        work = 2 * (sample - record.sample - held) + delay
+        if work < PASS_SLOT_CYCLES[0] * record.slots:
+            return True
+        if work > PASS_SLOT_CYCLES[1] * record.slots:
+            return False
+        raise ValueError(f"the pass at {record.sample} may or may not run {work} cycles later")
 
     def period_field(self, parity):
         return parity ^ self.symbol_phase
@@ -418,7 +432,7 @@ class Aligner:
         soft = saturate((previous + prompt_i) >> self.config.symbol_shift)
         self.history.append(soft)
         # A pass that a burst still holds up is dropped by the new symbol.
-        if self.open_pass is not None and self.stalled(self.open_pass[0].sample) and self.stalled(sample):
+        if self.open_pass is not None and self.running(self.open_pass[0], sample, 0):
             self.cut(sample, "symbol")
         self.open_pass = None
         self.index = (self.index + 1) % MESSAGE_SYMBOLS
@@ -564,7 +578,8 @@ class ChannelModel:
 
     def stop_tracking(self, cause="stop"):
         """End tracking, or the wait for a start, and drop a pass that is still running."""
-        if self.aligner.open_pass is not None and self.pass_running(self.aligner.open_pass[0]):
+        if self.aligner.open_pass is not None and self.aligner.running(self.aligner.open_pass[0],
+                                                                       self.front.sample, CUT_WRITE_CYCLES):
             self.aligner.cut(self.front.sample, cause)
         self.tracking = False
         self.track_seed = None
@@ -574,23 +589,6 @@ class ChannelModel:
         self.lock_count = 0
         self.locked = False
         self.aligner.stop()
-
-    def pass_running(self, record):
-        """Whether a pass is still running at the current sample.
-
-        A valid slot keeps a pass busy for 50 to 100 cycles (two streams of
-        W + 9 steps, eight compares and the store reads), and a register write
-        reaches the core up to 40 cycles after its sample. Anything between
-        the two bounds is left to the scenario to avoid.
-        """
-        elapsed = 2 * (self.front.sample - record.sample)
-        if self.aligner.stalled(record.sample):
-            return True
-        if elapsed + CUT_WRITE_CYCLES < PASS_SLOT_CYCLES[0] * record.slots:
-            return True
-        if elapsed > PASS_SLOT_CYCLES[1] * record.slots + CUT_WRITE_CYCLES:
-            return False
-        raise ValueError(f"a write {elapsed} cycles after the pass at {record.sample} may or may not cut it")
 
     # sample processing
 

@@ -5,7 +5,9 @@ from scenario import (BURST_GUARD, SAMPLES_PER_PERIOD, TRACK_CONTROL, Scenario, 
 
 UNLOADED = 5
 MICROSECONDS = 40.92
-# Samples from the epoch that starts a pass over two slots to a write that cuts it
+# Samples from the epoch that starts a pass over three slots to a burst that
+# holds it up after slot 1, and to a write that cuts it
+BURST_DELAY = 60
 CUT_DELAY = 16
 
 
@@ -16,6 +18,8 @@ def build():
     unloaded = random_bits(599)
     case.load(before)
     case.load(message)
+    # A third slot keeps each pass busy past the match in slot 1
+    case.fillers(1, 520)
 
     # The downlink lags by 1,229/4,096 chip, off the half-chip grid
     frequency = hertz(4300)
@@ -55,13 +59,14 @@ def build():
     case.check_state("down", quiet)
     case.check_state("load", quiet)
 
-    # Dropped messages back to back keep the store's port busy from before
-    # the first match of each channel until after the next symbol, which
-    # drops the first pass while it waits. The match then comes a symbol
-    # later, at offset 1. Slot 2 stays invalid.
+    # Dropped messages back to back keep the store's port busy from the
+    # middle of the load channel's first matching pass, after slot 1, until
+    # after the next symbol of each channel, which drops the first matching
+    # pass while it waits. The match then comes a symbol later, at offset 1.
+    # Slot 3 stays invalid.
     first = [case.message_symbol_start(channel, jump, 1, case.align.length()) for channel in ("down", "load")]
     burst_end = max(first) + 2 * SAMPLES_PER_PERIOD + 10000
-    case.burst(min(first) - 10000, burst_end)
+    case.burst(first[1] + BURST_DELAY, burst_end)
     quiet = case.quiet_sample(burst_end + BURST_GUARD)
     case.check_state("down", quiet)
     case.check_state("load", quiet)

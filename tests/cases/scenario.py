@@ -14,8 +14,9 @@ sys.path.insert(0, str(ROOT / "model"))
 from message_code import MESSAGE_BITS, MESSAGE_SYMBOLS, encode, words_from_bits  # noqa: E402
 from sbas_code import SBAS_G2  # noqa: E402
 from signal_source import SourceChannel  # noqa: E402
-from uplink_model import (BANK_OVERFLOW, CODE_LENGTH, CODE_RATE_NOMINAL, CORRELATORS, GROUPS, HALF_CHIPS,  # noqa: E402
-                          MASK32, SAMPLES_PER_PERIOD, AlignConfig, ChannelModel, LoopConfig, MessageStore,
+from uplink_model import (BANK_OVERFLOW, BURST_START_CYCLES, CODE_LENGTH, CODE_RATE_NOMINAL, CORRELATORS,  # noqa: E402
+                          GROUPS, HALF_CHIPS, MASK32, SAMPLES_PER_PERIOD, AlignConfig, ChannelModel, LoopConfig,
+                          MessageStore,
                           SearchControl, Settings, code_value, handoff_word, split_word)
 
 FORMAT = 0x55530001
@@ -61,8 +62,8 @@ MAGNITUDE_FIELD = 0x1FFF0000
 # The first half chip of tracking ends this long after the write at least
 TRACK_GUARD = 64
 
-# A burst of message words starts and ends this far from every pass, and no
-# register is read during it or this soon after it. A pass over 64 slots takes
+# No register is read during a burst of message words or this soon after it,
+# because the passes that it held up run after it. A pass over 64 slots takes
 # up to 6,400 cycles, and two passes may share the port.
 BURST_GUARD = 8000
 
@@ -435,6 +436,8 @@ class Run:
         elif event.kind == Kind.BURST:
             self.store.slots.pop(self.store.next_slot, None)
             for model in self.channels.values():
+                if model.aligner.open_pass is not None:
+                    model.aligner.running(model.aligner.open_pass[0], event.sample, BURST_START_CYCLES)
                 model.aligner.store_busy.append((event.sample, event.arguments[0]))
             return [len(self.store.slots), self.store.next_slot]
         elif event.kind == Kind.SEARCH_CHECK:
@@ -636,11 +639,6 @@ def check_events(run):
         starts = [start for start in run.channels[name].starts if start >= sample]
         require(starts and starts[0] - sample >= TRACK_GUARD, f"{name}: tracking starts {starts} after {sample}")
     bursts = [(event.sample, event.arguments[0]) for event, _ in run.records if event.kind == Kind.BURST]
-    for first, last in bursts:
-        for name, channel in run.channels.items():
-            for record in channel.aligner.passes:
-                require(min(abs(record.sample - first), abs(record.sample - last)) >= BURST_GUARD,
-                        f"{name}: pass at {record.sample} is near the burst from {first} to {last}")
     for name, channel in run.channels.items():
         for sample, cause, record, kept, lost in channel.aligner.cuts:
             require(kept[1:] != lost[1:], f"{name}: the pass at {record.sample} cut by a {cause} "
