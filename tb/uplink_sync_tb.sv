@@ -930,28 +930,28 @@ module uplink_sync_tb;
     end
   endtask
 
-  // Each access starts on an idle bridge, and a thread follows the clocks
-  // through the handshake: the request rises at the second pclk edge of the
-  // access, the core half sees it two clk edges later, and a register that
-  // answers in core_cycles cycles raises the acknowledge core_cycles edges
-  // after that. The APB half takes two pclk edges to see the acknowledge
-  // and raises pready at the third. pready must rise at the edge that
-  // follows from some count between least and most.
-  // Core cycles from the request seen to the acknowledge
+  // core cycles from the request seen to the acknowledge
   localparam int PLAIN_READ_CYCLES = 1;
   localparam int BIN_READ_CYCLES = 7;
   localparam int DUMP_CYCLES = 38;
   localparam int BIN_READ_LIMIT_PCLK = 34;
+
   int bridge_pclk_least = 1000;
   int bridge_pclk_most = 0;
 
+  // Each timed read starts on an idle bridge, and a thread follows the
+  // clocks through the handshake. The request rises at the second pclk edge
+  // of the access and the core half sees it two clk edges later. A register
+  // that answers in n core cycles raises the acknowledge n clk edges after
+  // that, and the APB half raises pready at the third pclk edge after the
+  // acknowledge. pready must rise at an edge that some n from least to most
+  // gives.
   task automatic timed_read(input string name, input logic [11:0] address, input int least, input int most,
                             output logic [31:0] data);
     realtime request_time;
     realtime acknowledge_times [$];
     realtime earliest;
     realtime latest;
-    logic error;
 
     repeat (8) @(negedge pclk);
     acknowledge_times.delete();
