@@ -47,7 +47,7 @@ can come out one off. A check therefore compares the magnitude only where the
 runs at 7 and 0 agree. At 3,000 samples, far beyond the interface's latency,
 several passes in ``costas`` and ``review2`` give a magnitude one lower
 (for example 306 against 307), and those checks still compare it, because the
-block matched the run at 7 there. In the scenarios as they stand no check
+testbench finds the block's value equal to the run at 7 there. In the scenarios as they stand no check
 leaves the magnitude out. The slot, offset and sign keep the last accepted
 match across a start or stop of tracking, as the specification says, so they
 are compared at every check.

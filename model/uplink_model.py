@@ -378,7 +378,8 @@ class Aligner:
         self.open_pass = None
 
     def results(self):
-        return (self.aligned, self.negative, self.matched_slot, self.matched_offset, self.best_magnitude)
+        return (self.aligned, self.negative, self.matched_slot, self.matched_offset, self.best_magnitude,
+                self.index)
 
     def cut(self, sample, cause):
         """Drop the pass in progress, whose result is lost."""
@@ -386,7 +387,7 @@ class Aligner:
         self.open_pass = None
         record.cut = cause
         self.cuts.append((sample, cause, record, before, self.results()))
-        self.aligned, self.negative, self.matched_slot, self.matched_offset, self.best_magnitude = before
+        self.aligned, self.negative, self.matched_slot, self.matched_offset, self.best_magnitude, self.index = before
 
     def running(self, record, sample, delay):
         """Whether the pass of a record still runs delay cycles after a sample.

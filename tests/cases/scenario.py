@@ -641,7 +641,7 @@ def check_events(run):
     bursts = [(event.sample, event.arguments[0]) for event, _ in run.records if event.kind == Kind.BURST]
     for name, channel in run.channels.items():
         for sample, cause, record, kept, lost in channel.aligner.cuts:
-            require(kept[1:] != lost[1:], f"{name}: the pass at {record.sample} cut by a {cause} "
+            require(kept[1:5] != lost[1:5], f"{name}: the pass at {record.sample} cut by a {cause} "
                                           f"would leave the same ALIGN_STATE and sign")
     for event, record in run.records:
         if event.kind in (Kind.STATE_CHECK, Kind.STROBE, Kind.SEARCH_CHECK):
