@@ -118,3 +118,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      -
      -
      - ``11_path_classes.rst``
+   * - 12
+     - testbench, coverage and mutants on RTL, with the aligner cuts, exact BIN_ENERGY timing and full ALIGN_STATE checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``12_testbench_weak_points.rst``
