@@ -189,7 +189,7 @@
  
    // clocks and resets
    logic clk;
-@@ -551,12 +552,22 @@
+@@ -553,12 +554,22 @@
      end
    endtask
  
@@ -212,7 +212,7 @@
    endtask
  
    task automatic reg_expect(input string name, input logic [11:0] address, input logic [31:0] expected,
-@@ -2212,6 +2223,272 @@
+@@ -2426,6 +2437,272 @@
      play_case("review2");
    endtask
  
@@ -485,7 +485,7 @@
    initial begin
      void'($value$plusargs("period_ns=%f", clk_period_ns));
      build_register_map();
-@@ -2248,6 +2525,7 @@
+@@ -2462,6 +2739,7 @@
        "reset_apb":  run_reset_apb();
        "reset_both": run_reset_both();
        "review2":    run_review2();
