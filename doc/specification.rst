@@ -856,7 +856,7 @@ excepted endpoints*).
    * - func
      - ``set_max_delay`` of one core period, ``-ignore_clock_latency``, from
        ``rst_n`` and ``presetn``
-     - 6
+     - 7
      - ``RESET_B`` of both flops of ``u_core_reset_sync`` and
        ``u_apb_reset_sync``, and the pin input of each synchronizer's
        test-mode bypass mux, where the case analysis ends the path
@@ -865,7 +865,7 @@ excepted endpoints*).
        wire from the pin is bounded.
    * - func
      - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
-     - 6
+     - 7
      - the same pins
      - A pin reset has no hold or removal relation to either clock. The
        second stage of the synchronizer retimes the release.
@@ -905,15 +905,15 @@ excepted endpoints*).
    * - shift
      - ``set_max_delay`` of one shift period, ``-ignore_clock_latency``, from
        ``rst_n`` and ``presetn``
-     - 1,809
+     - 1,810
      - 1,807 asynchronous reset and set pins, reached through the
-       test-mode bypass, and the D pins of the bridge's two cross-domain
-       reset synchronizers (2)
+       test-mode bypass, the D pins of the bridge's two cross-domain reset
+       synchronizers, and one bypass mux input
      - The resets are held steady while the chains shift, and only the wire
        from the pin is bounded, as in func.
    * - shift
      - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
-     - 1,809
+     - 1,810
      - the same pins
      - As in func.
    * - shift
@@ -923,29 +923,32 @@ excepted endpoints*).
      - the bridge endpoints of func except the APB half's core-reset
        synchronizer (34), which takes ``rst_n`` directly here, and the
        ``SCE`` pins of the 136 ``pclk`` flops
-     - For the bridge as in func. ``scan_en`` has one input delay, against
-       ``clk``, so its paths into the ``pclk`` chain count as crossings and
-       have no hold check in this mode.
+     - For the bridge as in func. ``scan_en`` has an input delay against
+       each clock, and the one against ``clk`` reaches the ``pclk`` chain
+       across this crossing. The delay against ``pclk`` gives those pins
+       their own setup and hold checks.
    * - shift
      - ``set_max_delay`` of one shift period, ``-ignore_clock_latency``, from
        ``pclk`` to ``clk``
-     - 268
+     - 9,357
      - the bridge endpoints of func except the core half's APB-reset
-       synchronizer, which takes ``presetn`` directly here
-     - As in func.
+       synchronizer, which takes ``presetn`` directly here (268), and the
+       ``SCE`` pins of the ``clk`` flops and clock gates (9,089)
+     - For the bridge as in func. ``scan_en``'s delay against ``pclk``
+       reaches the ``clk`` flops across this crossing, and its delay
+       against ``clk`` times them.
    * - shift
      - ``set_false_path -hold`` from ``clk`` to ``pclk``, and from ``pclk``
        to ``clk``
-     - 170 and 268
+     - 170 and 9,357
      - the same endpoints as the two bounds above
      - As in func.
 
-Summed over the exceptions, as sign-off counts them, the endpoints number 620
-in func and 4,494 in shift. Sign-off's full run of an earlier layout counted
-5,110 of its 50,553 timed endpoints. The four more of the later layout come
-from one register-file flop, ``u_regs.u_file.state_q[1]``, whose D pin gained
-a path from the request words and so falls under both ``pclk`` to ``clk``
-exceptions in both modes.
+Summed over the exceptions, as sign-off counts them, the endpoints number 622
+in func and 22,674 in shift, 23,296 of the 50,555 timed endpoints (run 13).
+Most of the shift mode's are the ``SCE`` pins, which ``scan_en`` reaches
+from both of its input delays, and every one of them is timed against its
+own clock as well.
 
 The layout's own constraints, which sign-off does not read, leave
 ``scan_en`` and ``test_mode`` free. They bound the paths from those two pins
