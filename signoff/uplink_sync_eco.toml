@@ -17,5 +17,6 @@ reason = "the two overflow flags of the change order are new sinks on an ungated
 
 # The change order's own bound: the cells it adds and the placed cells it moves
 [[goal]]
-figure = "cells_added + cells_moved"
+figure = "change_order_cells"
+value = "cells_added + cells_moved"
 max = 200
