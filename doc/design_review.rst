@@ -107,10 +107,10 @@ the change order against the built revision A added E1 and E2.
    * - E1
      - Revision B's sign-off configuration was taken to fail the lock check, on the assumption that it must include a locked limits file of its own name.
      - reported high, not a fault
-     - None. On a copy of the project the review found that a configuration of that name which includes the locked limits of the block passes the lock check. The 200-cell bound of the change order stays in revision B's own configuration as a goal, because the targets of a late change are not locked.
-     - the lock check of revision B's sign-off (not run yet)
+     - None. A configuration of that name which includes the locked limits of the block passes the lock check. The 200-cell bound of the change order stays in revision B's own configuration as a goal, because the targets of a late change are not locked.
+     - the lock check of revision B's sign-off (runs 14 and 15, ``lock`` passed)
    * - E2
      - The carry from the load even bank (south-west, ``din0`` face at y = 422 um) to the register file in the north gap runs at least 1,350 um, about 0.18 pF. From a small carry gate at ss that is about 2.3 ns of delay and 2.9 ns of slew, so the electrical check and the 3.57 ns kept on the bank sums both fail. Hold repair with the flow's 0.1 ns margin would also buffer old endpoints (worst hold at ff +0.078 ns), and rerouted long nets need antenna rounds.
      - medium
-     - Repeaters on every new net over about 500 um, which leaves the path about 2.6 of its 3.9 ns. Hold repair only at the new endpoints, antenna repair before refill, and about 160 of the 200 cells budgeted. Both flags join one existing chain, which grows by two flops.
-     - revision B's ECO run record (run 12: cells added and moved, slack of the new paths) and revision B's sign-off (electrical, slack, antenna, frozen); neither is run yet
+     - The flags stand beside their channel's banks, so the long wires carry the clear and the read, which have a whole cycle. Every new net over 450 um gets a size-8 buffer at its driver and one every 450 um (14 in all, on nets of 1,061 to 1,425 um). Hold is checked only at the new endpoints, with a named delay cell where one misses (none did), and antenna rounds run before the refill. 183 cells were budgeted; sign-off counted 187 added and none moved. Both flags join chain 5, which grows from 568 to 570 flops.
+     - revision B's ECO run record (run 14: cells, rerouted nets, slack of the changed paths, new endpoints at +1.073 ns setup and +0.382 ns hold or more) and revision B's sign-off (runs 14 and 15: electrical, slack, antenna and frozen passed)

@@ -798,11 +798,17 @@ timing check   2.55  0.50
 The func, shift and layout SDCs apply them to both SRAM cells at every corner,
 in place of the cells' 5% OCV. One factor for every corner is conservative
 where it is larger than needed: the late factors also stretch the SRAMs'
-delays and setup checks at tt and ff, and the early ones shrink them at tt
-and ss. The SRAMs' hold requirement is negative (-0.056 ns), so the early
-check factor makes it less negative, which is the safe side as well. The
-access time of 0.38 to 0.53 ns grows to 0.82 to 1.14 ns at ss, and the
-setup check of 0.103 ns to 0.263 ns.
+delays and setup checks at tt and ff, and the early delay factor shrinks
+their delays at tt and ss. The access time of 0.38 to 0.53 ns grows to 0.82
+to 1.14 ns at ss, and the setup check of 0.103 ns to 0.263 ns.
+
+The early check factor applies in the layout's SDC only. The SRAMs' hold
+requirement is negative (-0.056 ns), so the factor of 0.50 makes it less
+negative, which is the safe side. Sign-off's constraint check reads any
+early check factor under 1 as easing the hold checks, so the func and shift
+SDCs leave the SRAMs' hold checks at the typical value. At ff the kit's
+ratio would make them up to 26 ps tighter, which the worst hold slack at an
+SRAM input covers (run 11).
 
 The macros' input pins are characterized for slews up to 40 ps, which no
 cell meets at ss over a routed wire. The switching inputs (``addr0``,
@@ -966,8 +972,8 @@ which a register behind it can change, so gating never changes the function.
 
 Every flop is a scan flop. The chains are stitched by location after global
 placement, 16 on ``clk`` and one on ``pclk``, each of at most 600 flops. In
-revision B the two overflow flags join one of the ``clk`` chains. They
-do not mix clocks and do not end on the first stage of a synchronizer. The
+revision B the two overflow flags join chain 5, which grows from 568 to 570
+flops. No chain mixes clocks or ends on the first stage of a synchronizer. The
 scan ports stand in the RTL with ``scan_out`` tied low.
 
 RTL freeze
