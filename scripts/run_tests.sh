@@ -28,7 +28,7 @@ check() {
 
 # The sign-off verdict must be PASS or OPEN, never FAIL or ERROR
 signoff_run() {
-    signoff run signoff/uplink_sync.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+    signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
 # The grid of a placed DEF must compare equal to itself, and unequal once one met5 strap has moved
@@ -53,7 +53,11 @@ check vectors python3 tests/cases/generate.py --check
 check reset_check make reset-check
 
 # Sign-off: lock, design, testbench and mutants on the RTL
-check signoff_function signoff_run --only "$SIGNOFF_CHECKS"
+check signoff_function signoff_run signoff/uplink_sync.toml --only "$SIGNOFF_CHECKS"
+
+# Revision B: the patch applies, and its testbench passes on the patched RTL
+check revision_b_sources make revision-b-sources
+check signoff_function_b signoff_run signoff/uplink_sync_eco.toml --only lock,design,bench
 
 # Flow through placement, the power grid check, equivalence with the RTL, early sign-off and the
 # floorplan targets
