@@ -5,6 +5,10 @@ source $::env(FLOW_DIR)/load.tcl
 read_spef $::env(SPEF_FILE)
 set_propagated_clock [all_clocks]
 
+# Port delays count from the mean clock arrival, which needs the parasitics, so the constraints are
+# read again once they are in, as sign-off reads them.
+read_sdc $::env(SDC_FILE)
+
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set delay [dict get {slow max fast min} $corner]
