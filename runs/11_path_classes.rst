@@ -1,66 +1,39 @@
 Worst paths by class and excepted endpoints
 ===========================================
 
-We ran ``make path-classes`` on commit 899b993 against a copy of the current
-routed layout, with the database, the SPEF files and the report folder given
-on the command line. Sign-off had not yet extracted this layout, so the
-parasitics are the flow's own extraction at ss and ff (``6_route_slow.spef``,
-``6_route_fast.spef``) and not sign-off's. The four sessions (func and shift,
-each at ss for setup and at ff for hold, one corner a session) took 7 s
-together on 4 threads. The SRAMs are timed on their typical view with the
-constraints' derates, so every figure on an SRAM path is an estimate.
+We ran ``make path-classes`` on the routed layout of revision A in the
+clean-checkout build of run 15, after sign-off had extracted it, so the
+sessions read sign-off's own SPEF files at ss and ff. The four sessions (func
+and shift, each at ss for setup and at ff for hold, one corner a session)
+took about 10 s on 4 threads. An earlier version of the script read the
+constraints before the parasitics, so its port budgets counted from a mean
+clock arrival without wires and its scan port slacks stood 0.05 ns from
+sign-off's. It now reads them again once the parasitics are in, and its
+worst path, ``scan_in[3]`` into an ``SCD`` pin at +0.113 ns, is sign-off's.
+The SRAMs are timed on their typical view with the constraints' derates, so
+every figure on an SRAM path is an estimate.
 
-The worst setup paths at ss in func are the scan ports (``scan_out[11]`` at
-+0.083 ns, ``scan_in[5]`` into an ``SCD`` pin at +0.091 ns). Of the
-functional classes, the front-end mixer (+0.162 ns) and the search
-correlators (+0.228 ns) come closest. The SRAM read capture, which has half
-a cycle, keeps +2.524 ns, and the bank sums keep +3.422 ns, above the 3 ns
-held back for the change order. The worst hold at ff is +0.096 ns, at
-``pwdata[18]`` and at ``scan_in[3]``. The classes hold the block's worst path
-in every session, since ``report_worst_slack`` in the same sessions gave
-+0.08 ns setup and +0.10 ns hold in func, and +16.41 ns and +0.10 ns in
-shift.
+In func at ss the scan ports come closest (``scan_in[3]`` +0.113 ns,
+``scan_out[1]`` +0.130 ns). Of the functional classes, the load front end's
+mixer (+0.267 ns) and the search correlators (+0.403 ns) come next. The
+half-cycle SRAM read keeps +3.406 ns with the derates, and the bank sums keep
++3.487 ns, above the 3 ns held back for the change order. The worst hold at
+ff is +0.087 ns at ``pwdata[0]``, and the worst hold into an SRAM pin is
++0.176 ns (``din0`` of the message store), with the SRAMs' hold checks at
+their typical value.
 
 Every one of the 64 ``phase_q`` D pins of the two carrier NCOs has a plain
 setup check from one rising edge of ``clk`` to the next, and none is covered
 by an exception. The worst accumulate path runs from
-``u_front_down.phase_q[0]`` to ``u_front_down.phase_q[31]`` at +0.879 ns.
+``u_front_load.phase_q[0]`` to ``u_front_load.phase_q[31]`` at +0.889 ns.
 
-The exceptions cover 620 endpoints in func and 4,494 in shift, 5,114 in all,
-counted as sign-off counts them (each exception's endpoints, summed). None of
-them is a register-to-register path inside one clock. Sign-off's last full
-run, on an older layout, counted 5,110. The four extra endpoints are one
-register, ``u_regs.u_file.state_q[1]``, whose D pin now has a path from the
-bridge's request words, so it falls under the ``pclk`` to ``clk`` bound and
-its hold false path in both modes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - exceptions
-     - sign-off, older layout
-     - this run
-   * - func, resets, max delay and hold false path
-     - 6 each
-     - 6 each
-   * - func, ``clk`` to ``pclk``, max delay and hold false path
-     - 35 each
-     - 35 each
-   * - func, ``pclk`` to ``clk``, max delay and hold false path
-     - 268 each
-     - 269 each
-   * - shift, resets, max delay and hold false path
-     - 1,809 each
-     - 1,809 each
-   * - shift, ``clk`` to ``pclk``, max delay and hold false path
-     - 170 each
-     - 170 each
-   * - shift, ``pclk`` to ``clk``, max delay and hold false path
-     - 267 each
-     - 268 each
-   * - total
-     - 5,110
-     - 5,114
+The exceptions cover 622 endpoints in func and 22,674 in shift, 23,296 in
+all, counted as sign-off counts them (each exception's endpoints, summed),
+and sign-off's run 15 counted the same. None of them is a register-to-register
+path inside one clock. Most of the shift mode's are the ``SCE`` pins, because
+``scan_en`` is timed against both clocks there, so each clock's delay reaches
+the other clock's flops across the crossing exceptions while its own clock's
+delay times them.
 
 To see the checks fail, we ran the func session at ss on four altered copies
 of the func constraints in a scratch folder. Each run stopped with an error:
@@ -79,10 +52,6 @@ of the func constraints in a scratch folder. Each run stopped with an error:
    * - ``set_multicycle_path 2 -setup`` between the ``u_track.u_loop`` flops
      - cannot count the endpoints of 'set_multicycle_path -setup -from ...'
 
-Two things stay open. The table must be made again from the final layout
-with sign-off's own SPEF files, which the target's defaults name. In shift,
-``scan_en`` is referenced to ``clk``, so the ``clk`` to ``pclk`` bound also
-covers its paths into the 136 ``SCE`` pins of the ``pclk`` flops, and those
-pins have no hold check in that mode. The typical corner was not run.
+The typical corner was not run.
 
 .. include:: 11_path_classes_table.rst
