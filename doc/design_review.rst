@@ -28,7 +28,7 @@ the change order against the built revision A added E1 and E2.
      - Front ends and searches (about 26,000 cells) under the four banks fill the western channel to 66 to 73% before taps, tree and repair.
      - high
      - Only read capture flops and the write-data group sit at each bank's pins. Correlator groups spread east, and placed density stays under about 60%.
-     - placement records (runs 02, 05 and 09): mean density 53%, up to 71% in some 60 um bins (67.7% in run 09), so the 60% aim is missed while the 46% rule holds. The layout routed with no overflow and no violation (runs 04, 05 and 09)
+     - placement records (runs 02, 05 and 09): mean density 53%, up to 71% in some 60 um bins (67.7% in run 09), so the 60% aim is missed while the 46% rule holds. The layout routed with no overflow and no violation (runs 04, 05 and 09). Cutting the SRAM data groups to their pin spans brought the worst bin to 62.4%, with 14 of 295 bins over 60% (run 13)
    * - R3
      - ``addr0`` allows 40 ps of input slew. A driver in the channel gives 63 to 79 ps at ss on the seven address pins of the side face.
      - medium
@@ -63,7 +63,7 @@ the change order against the built revision A added E1 and E2.
      - Capture, a 32-bit add and ``din0`` in one stage use 9.6 of 10.5 ns, and the change order's saturation adds 0.8 to 1.1 ns.
      - medium
      - The sum is registered before ``din0`` (a four-cycle read-modify-write) and the add stage is at most six levels.
-     - routed setup slack of the bank sum paths was 0.83 to 1.29 ns at ss (run 04), because synthesis built a small ripple adder where the path had slack. The flow's SDC now bounds those paths 3 ns inside the period, and the routed layouts keep at least 3.46 ns (run 05) and 3.57 ns (run 09)
+     - routed setup slack of the bank sum paths was 0.83 to 1.29 ns at ss (run 04), because synthesis built a small ripple adder where the path had slack. The flow's SDC now bounds those paths 3 ns inside the period, and the routed layouts keep at least 3.46 ns (run 05), 3.57 ns (run 09) and 3.49 ns (run 11), of which revision B's saturation takes 1.9 ns (run 14)
    * - R10
      - On a correlator group's gated leaf, a sticky bit cleared by software while the search is idle gets no clock edge.
      - medium

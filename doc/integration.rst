@@ -208,7 +208,7 @@ The chip's supply ring is expected to meet every met5 strap at both of its
 ends. Sign-off takes the supply at the west end (x = 1.0 um) and near the
 east end (x = 2,370.0 um) of each strap, and the static drop is counted from
 those points. Within the block it must stay within 2% on each rail with each
-SRAM taken at 5 mW. Run 09 measured 0.236% (4.25 mV), an estimate, since the
+SRAM taken at 5 mW. Run 15 measured 0.233% (4.19 mV) in revision A and 4.20 mV in revision B, an estimate, since the
 SRAM power is assumed rather than taken from a view. The drop in the chip
 grid up to the straps adds to it, so the chip must keep its own share small
 enough that the sum still meets its limit.

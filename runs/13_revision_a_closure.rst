@@ -79,9 +79,11 @@ input path, those that cost most at ss for their delay at ff first, while
 the path keeps 0.1 ns of hold at the global route. It took 11 off, and
 sign-off gives that path +0.121 ns now.
 
-Sign-off. ``make signoff-a SIGNOFF_ARGS="--record -j 8"`` on commit 0d270f5,
-then ``--only sdc,slack,constrained,exceptions`` with the changed early check,
-passed every check; the clean-checkout run of both revisions is run 15.
+Sign-off. ``make signoff-a SIGNOFF_ARGS="--record -j 8"`` on commit 26e1103
+failed only the constraint check above, and ``--only
+sdc,slack,constrained,exceptions`` on commit 4208aa4, with the early check
+left at 1, passed those four. The clean-checkout run of both revisions, with
+every check passed, is run 15.
 
 ================================= ============ ============
 figure                            run 09       run 13

@@ -100,8 +100,8 @@ revision B, against +0.113 and +0.087 ns in revision A.
 Sign-off
 --------
 
-The first sign-off run of revision B counted the cell goal as a figure's
-name and found none, so the goal is now a formula. It also took the new
+The first sign-off run of revision B (commit 4d898a7) counted the cell goal
+as a figure's name and found none, so the goal is now a formula. It also took the new
 ``review2`` vectors of a later commit with the older testbench and failed
 the bench on them; every layout, logic and timing check passed::
 

@@ -127,3 +127,30 @@ extracted parasitics at every corner. Area is the standard-cell area.
      -
      -
      - ``12_testbench_weak_points.rst``
+   * - 13
+     - revision A re-timed with the SRAM derates and re-laid, every check passed once the early check was left at 1 (commits 26e1103 and 4208aa4)
+     - +0.113 ns
+     - 0
+     - +0.087 ns
+     - 0
+     - 0
+     - 506,222
+     - ``13_revision_a_closure.rst``
+   * - 14
+     - revision B by ECO on revision A's routed database, every layout, logic and timing check passed (commit 4d898a7)
+     - +0.112 ns
+     - 0
+     - +0.086 ns
+     - 0
+     - 0
+     - 507,772
+     - ``14_revision_b_eco.rst``
+   * - 15
+     - both revisions from a clean checkout, SIGNOFF PASS for each (commits 0d270f5 and 1705064)
+     - +0.113 / +0.112 ns
+     - 0
+     - +0.087 / +0.086 ns
+     - 0
+     - 0
+     - 506,222 / 507,772
+     - ``15_both_revisions_clean.rst``
