@@ -53,3 +53,18 @@ all modules and 91, 98 and 109 of the control draw, with the reasons in run
 revisions, and revision B's saturate run adds 12 s. The placed density of
 revision A stays at 62.4% in the worst 60 um bin, the one row open in
 ``signoff/pending``.
+
+Release runs. In the same build, ``signoff run signoff/uplink_sync.toml
+--release`` and ``signoff run signoff/uplink_sync_eco.toml --release``, each
+with its own ``--out``, gave::
+
+    SIGNOFF PASS uplink_sync: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS uplink_sync_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Their ``record`` check found the figures within 2% of ``runs/signoff.csv``.
+``make views`` then built the GDS, LEF, Liberty at ss, tt and ff, netlist,
+SPEF at each corner and the SDC of each mode for both revisions in 41 s. The
+release bars judge sign-off's checks and its pending list; the project's own
+placed-density row is not one of sign-off's checks, so it did not stop them,
+and it stays open.
+
