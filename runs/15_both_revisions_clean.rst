@@ -64,7 +64,6 @@ with its own ``--out``, gave::
 Their ``record`` check found the figures within 2% of ``runs/signoff.csv``.
 ``make views`` then built the GDS, LEF, Liberty at ss, tt and ff, netlist,
 SPEF at each corner and the SDC of each mode for both revisions in 41 s. The
-release bars judge sign-off's checks and its pending list; the project's own
-placed-density row is not one of sign-off's checks, so it did not stop them,
-and it stays open.
+release runs passed although ``signoff/pending`` lists the project's own
+placed-density row, which names no check of sign-off's and stays open.
 

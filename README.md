@@ -23,8 +23,9 @@ Release 1.0 is commit 1705064. From a clean checkout with an empty `build/`,
 `make signoff` built revision A, signed it off, applied the ECO and signed
 revision B off, and both gave SIGNOFF PASS (run 15). `signoff run --release`
 on the same build then gave SIGNOFF PASS for both configurations, and `make
-views` built the hand-off views of both. The project's own placed-density
-row stays open (below), and the release bars of sign-off do not judge it.
+views` built the hand-off views of both. The release runs passed although
+`signoff/pending` lists the project's own placed-density row, which stays
+open (below).
 
 ## Targets and results
 
