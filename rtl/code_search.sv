@@ -461,21 +461,23 @@ module code_search #(
 
   // banks
   sram_512x32 u_bank_even (
-    .clk        (clk),
-    .select     (request_select_q[0]),
-    .write      (request_write_q[0]),
-    .address    (request_address_q[0]),
-    .write_data (write_data[0]),
-    .read_data  (read_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .select      (request_select_q[0]),
+    .write       (request_write_q[0]),
+    .address     (request_address_q[0]),
+    .write_data  (write_data[0]),
+    .read_data   (read_data[0])
   );
 
   sram_512x32 u_bank_odd (
-    .clk        (clk),
-    .select     (request_select_q[1]),
-    .write      (request_write_q[1]),
-    .address    (request_address_q[1]),
-    .write_data (write_data[1]),
-    .read_data  (read_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .select      (request_select_q[1]),
+    .write       (request_write_q[1]),
+    .address     (request_address_q[1]),
+    .write_data  (write_data[1]),
+    .read_data   (read_data[1])
   );
 
   // write data

@@ -6,6 +6,7 @@
 module message_store (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            msg_valid,
   input  logic            msg_last,
   input  logic [31:0]     msg_data,
@@ -139,12 +140,13 @@ module message_store (
   end
 
   sram_512x32 u_store (
-    .clk        (clk),
-    .select     (store_word | (|grant)),
-    .write      (store_word),
-    .address    (address),
-    .write_data (data_q),
-    .read_data  (read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .select      (store_word | (|grant)),
+    .write       (store_word),
+    .address     (address),
+    .write_data  (data_q),
+    .read_data   (read_data)
   );
 
   assign msg_ready         = ready_q;

@@ -1,6 +1,7 @@
 // Port 0 of the 512 x 32 macro with captured read data
 module sram_512x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        select,
   input  logic        write,
   input  logic [8:0]  address,
@@ -11,6 +12,7 @@ module sram_512x32 (
   logic [8:0]  address_n;
   logic [8:0]  macro_address;
   logic [31:0] macro_read_data;
+  logic        macro_clk;
   logic        read_pending_q;
   logic [31:0] rdata_q;
 
@@ -27,9 +29,20 @@ module sram_512x32 (
     );
   end
 
+  // macro clock
+  // The macro charges its full internal power on every clk0 edge, selected or not, so port 0
+  // is clocked only in the cycles that present an access. The gate latches the select while
+  // the clock is low, so the pulse carries exactly the cycles in which csb0 is low.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   // macro, port 1 tied off
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (~select),
     .web0   (~write),
     .wmask0 (4'b1111),

@@ -185,12 +185,13 @@ module symbol_aligner (
   assign issue = (state_q == STREAM) & (step_q < length_q + 6'(SUMS - 1));
 
   sram_1024x8 u_history (
-    .clk        (clk),
-    .select     (write_pending_q | issue),
-    .write      (write_pending_q),
-    .address    (write_pending_q ? write_address_q : history_address_q),
-    .write_data (soft_symbol_q),
-    .read_data  (history_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .select      (write_pending_q | issue),
+    .write       (write_pending_q),
+    .address     (write_pending_q ? write_address_q : history_address_q),
+    .write_data  (soft_symbol_q),
+    .read_data   (history_data)
   );
 
   // pass sequence

@@ -319,6 +319,7 @@ module uplink_sync #(
   message_store u_msg_store (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .msg_valid         (msg_valid),
     .msg_last          (msg_last),
     .msg_data          (msg_data),
