@@ -28,6 +28,8 @@ module front_end (
 
   logic              gated_clk;
   logic              gate_enable;
+  logic [4:0]        stage_valid;
+  logic [4:0]        stage_clk;
 
   logic [7:0]        pin_i_q;
   logic [7:0]        pin_q_q;
@@ -100,6 +102,20 @@ module front_end (
     .gated_clk   (gated_clk)
   );
 
+  // stage clock gates
+  // The strobe arrives on every second cycle, so the shared gate above is open nearly always. The
+  // data registers of each stage take their clock through a gate opened by that stage's valid.
+  assign stage_valid = {dump_q, valid_c_q, valid_b_q, valid_a_q, sample_valid};
+
+  for (genvar stage = 0; stage < 5; stage++) begin : gen_stage_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
   // carrier NCO and table lookup, with the sine read 8 entries back
   assign cosine_index = phase_q[31:27];
   assign sine_index = cosine_index - 5'd8;
@@ -116,13 +132,11 @@ module front_end (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (sample_valid) begin
-      in_i_q <= pin_i_q;
-      in_q_q <= pin_q_q;
-      cosine_q <= COSINE[cosine_index];
-      sine_q <= COSINE[sine_index];
-    end
+  always_ff @(posedge stage_clk[0]) begin
+    in_i_q <= pin_i_q;
+    in_q_q <= pin_q_q;
+    cosine_q <= COSINE[cosine_index];
+    sine_q <= COSINE[sine_index];
   end
 
   // multiply, first half
@@ -145,17 +159,15 @@ module front_end (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (valid_a_q) begin
-      i_cos_low_q <= in_i_q * cosine_low;
-      i_cos_high_q <= in_i_q * cosine_high;
-      q_sin_low_q <= in_q_q * sine_low;
-      q_sin_high_q <= in_q_q * sine_high;
-      q_cos_low_q <= in_q_q * cosine_low;
-      q_cos_high_q <= in_q_q * cosine_high;
-      i_sin_low_q <= in_i_q * sine_low;
-      i_sin_high_q <= in_i_q * sine_high;
-    end
+  always_ff @(posedge stage_clk[1]) begin
+    i_cos_low_q <= in_i_q * cosine_low;
+    i_cos_high_q <= in_i_q * cosine_high;
+    q_sin_low_q <= in_q_q * sine_low;
+    q_sin_high_q <= in_q_q * sine_high;
+    q_cos_low_q <= in_q_q * cosine_low;
+    q_cos_high_q <= in_q_q * cosine_high;
+    i_sin_low_q <= in_i_q * sine_low;
+    i_sin_high_q <= in_i_q * sine_high;
   end
 
   // multiply, second half, and mix
@@ -174,11 +186,9 @@ module front_end (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (valid_b_q) begin
-      mixed_i_q <= mixed_i;
-      mixed_q_q <= mixed_q;
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    mixed_i_q <= mixed_i;
+    mixed_q_q <= mixed_q;
   end
 
   // Integrate and dump. A half chip spans at most 21 samples because the code
@@ -199,11 +209,9 @@ module front_end (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (valid_c_q) begin
-      sum_i_q <= start_i + 18'(mixed_i_q);
-      sum_q_q <= start_q + 18'(mixed_q_q);
-    end
+  always_ff @(posedge stage_clk[3]) begin
+    sum_i_q <= start_i + 18'(mixed_i_q);
+    sum_q_q <= start_q + 18'(mixed_q_q);
   end
 
   // scale and saturate
@@ -215,11 +223,9 @@ module front_end (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (dump_q) begin
-      decimated_i_q <= saturate(sum_i_q[17:7]);
-      decimated_q_q <= saturate(sum_q_q[17:7]);
-    end
+  always_ff @(posedge stage_clk[4]) begin
+    decimated_i_q <= saturate(sum_i_q[17:7]);
+    decimated_q_q <= saturate(sum_q_q[17:7]);
   end
 
   assign decimated_valid = decimated_valid_q;

@@ -6,6 +6,7 @@
 module handoff (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             handoff_strobe,
   input  logic             enable,
   input  logic [1:0]       locked,
@@ -59,6 +60,9 @@ module handoff (
   logic [9:0]       chip_raw;
   logic [8:0]       symbol_field;
   logic [9:0]       chip_field;
+  logic             take_clk;
+  logic             snapshot_clk;
+  logic             difference_clk;
 
   // strobe port register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,14 +123,21 @@ module handoff (
   // snapshot
   assign period = parity ^ symbol_phase;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      for (int ch = 0; ch < 2; ch++) begin
-        count_q[ch] <= {current_index[ch], period[ch], chip[ch], fraction[ch]};
-        phase_q[ch] <= carrier_phase[ch];
-      end
-      flip_q <= sign[0] ^ sign[1];
+  // The snapshot, the differences and the handoff word each load in one cycle of a handoff, so
+  // every stage takes its clock through a gate opened by its load.
+  clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    for (int ch = 0; ch < 2; ch++) begin
+      count_q[ch] <= {current_index[ch], period[ch], chip[ch], fraction[ch]};
+      phase_q[ch] <= carrier_phase[ch];
     end
+    flip_q <= sign[0] ^ sign[1];
   end
 
   // differences
@@ -135,14 +146,19 @@ module handoff (
   assign phase_borrow     = phase_q[0][15:0] < phase_q[1][15:0];
   assign phase_difference = phase_q[0][31:16] - phase_q[1][31:16] - {15'd0, phase_borrow};
 
-  always_ff @(posedge clk) begin
-    if (snapshot_valid_q) begin
-      chip_fraction_q <= low_difference[21:0];
-      chip_borrow_q   <= low_difference[22];
-      symbol_period_q <= high_difference[9:0];
-      symbol_borrow_q <= high_difference[10];
-      carrier_q       <= phase_difference ^ {flip_q, 15'd0};
-    end
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    chip_fraction_q <= low_difference[21:0];
+    chip_borrow_q   <= low_difference[22];
+    symbol_period_q <= high_difference[9:0];
+    symbol_borrow_q <= high_difference[10];
+    carrier_q       <= phase_difference ^ {flip_q, 15'd0};
   end
 
   // range folding
@@ -154,10 +170,17 @@ module handoff (
   assign chip_field   = chip_borrow_q ? chip_raw - 10'd1 : chip_raw;
   assign symbol_field = symbol_borrow_q ? symbol_raw - 9'd12 : symbol_raw;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (difference_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk or negedge rst_n) begin
     if (!rst_n) begin
       handoff_state_q <= '0;
-    end else if (difference_valid_q) begin
+    end else begin
       handoff_state_q <= {symbol_field, symbol_period_q[0], chip_field, chip_fraction_q[11:0], carrier_q};
     end
   end

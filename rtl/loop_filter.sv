@@ -6,6 +6,7 @@
 module loop_filter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       epoch,
   input  logic [1:0]       tracking,
   input  logic [1:0]       correlating,
@@ -55,6 +56,8 @@ module loop_filter (
   logic               launch;
   logic               launch_channel;
   logic [1:0]         launched;
+  logic               busy_clk;
+  logic               update_clk;
 
   logic [18:0]        early_i_sum;
   logic [18:0]        early_q_sum;
@@ -203,11 +206,28 @@ module loop_filter (
   assign shift_select = (operand_step == 4'd6) | (operand_step >= 4'd9);
   assign shifted = shift_value >>> shift_amount;
 
-  always_ff @(posedge clk) begin
-    if (busy_q & shift_select) begin
+  // clock gates
+  // The datapath registers load only while an update runs, and the integrators and previous
+  // prompts also at a track start, so both sets take their clock through a gate.
+  clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (busy_q),
+    .test_enable (scan_en),
+    .gated_clk   (busy_clk)
+  );
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (busy_q | (|track_start)),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge busy_clk) begin
+    if (shift_select) begin
       operand_q <= shifted;
       operand_carry_q <= 1'b0;
-    end else if (busy_q) begin
+    end else begin
       operand_q <= {{5{correlator_sum[18]}}, correlator_sum} ^ {24{correlator_negate}};
       operand_carry_q <= correlator_negate;
     end
@@ -225,11 +245,11 @@ module loop_filter (
 
   assign result = addend + {{8{operand_q[23]}}, operand_q} + 32'(operand_carry_q);
 
-  always_ff @(posedge clk) begin
-    if (busy_q & (step_q == 4'd5)) begin
+  always_ff @(posedge busy_clk) begin
+    if (step_q == 4'd5) begin
       pll_q <= result[18:0];
     end
-    if (busy_q & (step_q != 4'd5) & (step_q != 4'd6) & (step_q != 4'd11)) begin
+    if ((step_q != 4'd5) & (step_q != 4'd6) & (step_q != 4'd11)) begin
       accumulator_q <= result;
     end
   end
@@ -264,16 +284,14 @@ module loop_filter (
   assign multiplier_high = multiplier_q[11:6];
   assign product = (24'(product_high_q) <<< 6) + 24'(product_low_q);
 
-  always_ff @(posedge clk) begin
-    if (busy_q) begin
-      multiplicand_q <= product_negate ? -multiplicand : multiplicand;
-      multiplier_q <= multiplier;
-      product_low_q <= multiplicand_q * multiplier_low;
-      product_high_q <= multiplicand_q * multiplier_high;
-    end
-    if (busy_q & ((step_q == 4'd2) | (step_q == 4'd6))) begin
+  always_ff @(posedge busy_clk) begin
+    multiplicand_q <= product_negate ? -multiplicand : multiplicand;
+    multiplier_q <= multiplier;
+    product_low_q <= multiplicand_q * multiplier_low;
+    product_high_q <= multiplicand_q * multiplier_high;
+    if ((step_q == 4'd2) | (step_q == 4'd6)) begin
       fll_q <= product;
-    end else if (busy_q & ((step_q == 4'd3) | (step_q == 4'd7))) begin
+    end else if ((step_q == 4'd3) | (step_q == 4'd7)) begin
       fll_q <= fll_q + product;
     end
   end
@@ -344,7 +362,7 @@ module loop_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     for (int c = 0; c < 2; c++) begin
       if (track_start[c]) begin
         integrator_q[c] <= search_freq[c];

@@ -4,6 +4,7 @@ module register_bridge #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             pclk,
   input  logic             apb_rst_n,
 
@@ -105,6 +106,7 @@ module register_bridge #(
   ) u_file (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .apb_rst_n       (apb_rst_n),
     .request         (request),
     .request_address (request_address),

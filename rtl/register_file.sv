@@ -8,6 +8,7 @@ module register_file #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             apb_rst_n,
 
   // handshake
@@ -153,6 +154,10 @@ module register_file #(
   logic [1:0]       track_start_q;
   logic [1:0]       track_stop_q;
   logic [1:0][9:0]  code_seed_q;
+  logic             response_load;
+  logic             response_clk;
+  logic             common_clk;
+  logic [1:0]       channel_clk;
 
   // other domain
   sync_cell u_request_sync (
@@ -224,15 +229,31 @@ module register_file #(
   end
 
   // response crossing registers
-  always_ff @(posedge clk) begin
-    if ((access & ~bin_request) | ((state_q == WAIT_BIN) & bin_arrived)) begin
-      response_data_q  <= read_value;
-      response_error_q <= ~listed;
-    end
+  // Configuration and responses change only on an access, a few cycles in thousands, so each
+  // group of registers takes its clock through a gate opened by its load.
+  assign response_load = (access & ~bin_request) | ((state_q == WAIT_BIN) & bin_arrived);
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data_q  <= read_value;
+    response_error_q <= ~listed;
   end
 
   // common registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_common_gate (
+    .clk         (clk),
+    .enable      (common_write),
+    .test_enable (scan_en),
+    .gated_clk   (common_clk)
+  );
+
+  always_ff @(posedge common_clk or negedge rst_n) begin
     if (!rst_n) begin
       handoff_enable_q  <= 1'b0;
       match_threshold_q <= '0;
@@ -241,7 +262,7 @@ module register_file #(
       symbol_shift_q    <= '0;
       loop_config_q     <= '0;
       lock_threshold_q  <= '0;
-    end else if (common_write) begin
+    end else begin
       case (word)
         CONTROL: begin
           handoff_enable_q <= request_data[0];
@@ -295,45 +316,53 @@ module register_file #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         search_start_q[ch] <= 1'b0;
-        sweeps_q[ch]       <= '0;
-        first_group_q[ch]  <= '0;
-        group_count_q[ch]  <= '0;
-        search_freq_q[ch]  <= '0;
-        prn_g2_q[ch]       <= '0;
-        bin_select_q[ch]   <= '0;
         track_start_q[ch]  <= 1'b0;
         track_stop_q[ch]   <= 1'b0;
-        code_seed_q[ch]    <= '0;
       end else begin
-        search_start_q[ch] <= 1'b0;
-        track_start_q[ch]  <= 1'b0;
-        track_stop_q[ch]   <= 1'b0;
-        if (channel_write[ch]) begin
-          case (word)
-            SEARCH_CONTROL: begin
-              search_start_q[ch] <= request_data[0];
-              sweeps_q[ch]       <= request_data[7:4];
-              first_group_q[ch]  <= request_data[15:8];
-              group_count_q[ch]  <= request_data[23:16];
-            end
-            SEARCH_FREQ: begin
-              search_freq_q[ch] <= request_data;
-            end
-            PRN_G2: begin
-              prn_g2_q[ch] <= request_data[9:0];
-            end
-            BIN_SELECT: begin
-              bin_select_q[ch] <= request_data[9:0];
-            end
-            TRACK_CONTROL: begin
-              track_start_q[ch] <= request_data[0] & ~request_data[1];
-              track_stop_q[ch]  <= request_data[1];
-              code_seed_q[ch]   <= request_data[25:16];
-            end
-            default: begin
-            end
-          endcase
-        end
+        search_start_q[ch] <= channel_write[ch] & (word == SEARCH_CONTROL) & request_data[0];
+        track_start_q[ch]  <= channel_write[ch] & (word == TRACK_CONTROL) & request_data[0] & ~request_data[1];
+        track_stop_q[ch]   <= channel_write[ch] & (word == TRACK_CONTROL) & request_data[1];
+      end
+    end
+
+    clock_gate u_channel_gate (
+      .clk         (clk),
+      .enable      (channel_write[ch]),
+      .test_enable (scan_en),
+      .gated_clk   (channel_clk[ch])
+    );
+
+    always_ff @(posedge channel_clk[ch] or negedge rst_n) begin
+      if (!rst_n) begin
+        sweeps_q[ch]      <= '0;
+        first_group_q[ch] <= '0;
+        group_count_q[ch] <= '0;
+        search_freq_q[ch] <= '0;
+        prn_g2_q[ch]      <= '0;
+        bin_select_q[ch]  <= '0;
+        code_seed_q[ch]   <= '0;
+      end else begin
+        case (word)
+          SEARCH_CONTROL: begin
+            sweeps_q[ch]      <= request_data[7:4];
+            first_group_q[ch] <= request_data[15:8];
+            group_count_q[ch] <= request_data[23:16];
+          end
+          SEARCH_FREQ: begin
+            search_freq_q[ch] <= request_data;
+          end
+          PRN_G2: begin
+            prn_g2_q[ch] <= request_data[9:0];
+          end
+          BIN_SELECT: begin
+            bin_select_q[ch] <= request_data[9:0];
+          end
+          TRACK_CONTROL: begin
+            code_seed_q[ch] <= request_data[25:16];
+          end
+          default: begin
+          end
+        endcase
       end
     end
 

@@ -115,6 +115,7 @@ module tracking (
   loop_filter u_loop (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .epoch          (epoch),
     .tracking       (tracking),
     .correlating    (correlating),

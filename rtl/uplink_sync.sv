@@ -339,6 +339,7 @@ module uplink_sync #(
   handoff u_handoff (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .handoff_strobe (handoff_strobe),
     .enable         (handoff_enable),
     .locked         (locked),
@@ -362,6 +363,7 @@ module uplink_sync #(
   ) u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
     .psel              (psel),
