@@ -58,8 +58,10 @@ foreach gap $channel_gaps {
     create_blockage -region $gap -soft
 }
 
-# Address inverters at their macro pins
+# Address inverters and clock gates at their macro pins
 # Each size-16 inverter drives one addr0 pin, whose 40 ps slew limit holds only over a short wire.
+# Each SRAM's clock gate stands at its clk0 pin, so that the gated clock is a stub and the tree
+# balances the gate's input with the registers.
 set row_height 2.72
 set site_width 0.46
 set taken {}
@@ -79,14 +81,17 @@ proc overlaps {box boxes} {
 set farthest 0.0
 set placed_inverters 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__inv_16"} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
+    switch -glob [[$inst getMaster] getName] {
+        sky130_fd_sc_hd__inv_16 { lassign {Y addr0*} output_name pin_pattern }
+        sky130_fd_sc_hd__sdlclkp_* { lassign {GCLK clk0} output_name pin_pattern }
+        default continue
+    }
+    set net [[$inst findITerm $output_name] getNet]
     if {$net eq "NULL"} continue
     set pin ""
     foreach load [$net getITerms] {
         if {[[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] isBlock]
-            && [string match addr0* [[$load getMTerm] getName]]} { set pin $load }
+            && [string match $pin_pattern [[$load getMTerm] getName]]} { set pin $load }
     }
     if {$pin eq ""} continue
     set pin_box [$pin getBBox]
@@ -122,7 +127,7 @@ foreach inst [$block getInsts] {
     set farthest [expr {max($farthest, $distance / double($dbu))}]
     incr placed_inverters
 }
-puts "floorplan: $placed_inverters address inverters placed, the farthest edge [format %.1f $farthest] um from its pin"
+puts "floorplan: $placed_inverters address inverters and clock gates placed, the farthest edge [format %.1f $farthest] um from its pin"
 
 # Clock gates stay as instantiated
 foreach inst [$block getInsts] {
