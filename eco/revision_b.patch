@@ -53,7 +53,7 @@
  
    logic        written;
    logic [31:0] written_energy;
-@@ -484,7 +486,8 @@
+@@ -486,7 +488,8 @@
      .accumulate (dump_accumulate_q),
      .read_data  (read_data[0]),
      .energy     (energy),
@@ -63,7 +63,7 @@
    );
  
    bank_update u_update_odd (
-@@ -492,9 +495,13 @@
+@@ -494,9 +497,13 @@
      .accumulate (dump_accumulate_q),
      .read_data  (read_data[1]),
      .energy     (energy),
@@ -80,7 +80,7 @@
    // the lower bin.
 --- rtl/register_bridge.sv
 +++ rtl/register_bridge.sv
-@@ -45,6 +45,7 @@
+@@ -46,6 +46,7 @@
    input  logic [1:0]       bin_ready,
    input  logic [1:0][31:0] bin_energy,
    input  logic [1:0]       search_busy,
@@ -88,7 +88,7 @@
    input  logic [1:0]       search_done,
    input  logic [1:0][5:0]  group,
    input  logic [1:0][3:0]  sweep,
-@@ -138,6 +139,7 @@
+@@ -140,6 +141,7 @@
      .bin_ready         (bin_ready),
      .bin_energy        (bin_energy),
      .search_busy       (search_busy),
@@ -98,7 +98,7 @@
      .sweep             (sweep),
 --- rtl/register_file.sv
 +++ rtl/register_file.sv
-@@ -47,6 +47,7 @@
+@@ -48,6 +48,7 @@
    input  logic [1:0]       bin_ready,
    input  logic [1:0][31:0] bin_energy,
    input  logic [1:0]       search_busy,
@@ -106,15 +106,15 @@
    input  logic [1:0]       search_done,
    input  logic [1:0][5:0]  group,
    input  logic [1:0][3:0]  sweep,
-@@ -153,6 +154,7 @@
-   logic [1:0]       track_start_q;
-   logic [1:0]       track_stop_q;
-   logic [1:0][9:0]  code_seed_q;
+@@ -158,6 +159,7 @@
+   logic             response_clk;
+   logic             common_clk;
+   logic [1:0]       channel_clk;
 +  logic [1:0]       overflow_q;
  
    // other domain
    sync_cell u_request_sync (
-@@ -337,6 +339,17 @@
+@@ -366,6 +368,17 @@
        end
      end
  
@@ -132,7 +132,7 @@
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
          bin_read_q[ch] <= 1'b0;
-@@ -372,7 +385,7 @@
+@@ -401,7 +414,7 @@
      for (int ch = 0; ch < 2; ch++) begin
        if (channel_page[ch]) begin
          case (word)
@@ -171,7 +171,7 @@
    );
  
    tracking u_track (
-@@ -397,6 +400,7 @@
+@@ -400,6 +403,7 @@
      .bin_energy        (bin_energy),
      .search_busy       (search_busy),
      .search_done       (search_done),
