@@ -143,3 +143,14 @@ sources.VSS = [
     ["met5", 1.0, 1107.04], ["met5", 2370.0, 1107.04], ["met5", 1.0, 1134.24], ["met5", 2370.0, 1134.24],
     ["met5", 1.0, 1161.44], ["met5", 2370.0, 1161.44], ["met5", 1.0, 1188.64], ["met5", 2370.0, 1188.64],
 ]
+
+# Release 1.1 recovers power and area on both revisions: the workload's power at the typical
+# corner at most 60 mW (35 mW of which is the fixed 5 mW per SRAM), and the standard-cell area
+# no larger than revision A's at release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 506222.0
