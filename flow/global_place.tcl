@@ -3,8 +3,9 @@
 source $::env(FLOW_DIR)/load.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Under what the cells need, so the placer spreads them to its own floor
-set density 0.56
+# Just above the cells' mean share of the rows (53%), so the placer spreads them as evenly as it
+# can, and the repairs after placement still leave most 60 um bins under 60%
+set density 0.53
 
 source $::env(FLOW_DIR)/groups.tcl
 
