@@ -13,6 +13,7 @@ module sram_1024x8 (
   logic [9:0]  macro_address;
   logic [7:0]  macro_read_data;
   logic        macro_clk;
+  logic        capture_clk;
   logic        read_pending_q;
   logic [7:0]  rdata_q;
 
@@ -66,10 +67,16 @@ module sram_1024x8 (
     read_pending_q <= select & ~write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending_q) begin
-      rdata_q <= macro_read_data;
-    end
+  // capture clock, open only after a read
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending_q),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata_q <= macro_read_data;
   end
 
   assign read_data = rdata_q;
