@@ -12,6 +12,109 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# Dense bins
+# The placer meets its target in its own bins, yet a few 60 um bins end over 60% once repair has
+# sized and buffered. Cells at the edge of each bin over 58% cross into its least dense neighbour
+# and are legalized again, a few microns each. Group members stay in their regions.
+set bin_size [expr {60 * $dbu}]
+
+# free row area and cell area by bin, as the density figure counts them
+proc bin_density {block bin_size} {
+    set free [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        for {set column [expr {[$box xMin] / $bin_size}]} {$column <= [$box xMax] / $bin_size} {incr column} {
+            for {set line [expr {[$box yMin] / $bin_size}]} {$line <= [$box yMax] / $bin_size} {incr line} {
+                set width [expr {min([$box xMax], ($column + 1) * $bin_size) - max([$box xMin], $column * $bin_size)}]
+                set height [expr {min([$box yMax], ($line + 1) * $bin_size) - max([$box yMin], $line * $bin_size)}]
+                if {$width > 0 && $height > 0} { dict incr free "$column $line" [expr {wide($width) * $height}] }
+            }
+        }
+    }
+    set used [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        for {set column [expr {[$box xMin] / $bin_size}]} {$column <= [$box xMax] / $bin_size} {incr column} {
+            for {set line [expr {[$box yMin] / $bin_size}]} {$line <= [$box yMax] / $bin_size} {incr line} {
+                set width [expr {min([$box xMax], ($column + 1) * $bin_size) - max([$box xMin], $column * $bin_size)}]
+                set height [expr {min([$box yMax], ($line + 1) * $bin_size) - max([$box yMin], $line * $bin_size)}]
+                if {$width > 0 && $height > 0} { dict incr used "$column $line" [expr {wide($width) * $height}] }
+            }
+        }
+    }
+    set result [dict create]
+    dict for {bin area} $free {
+        if {$area < 0.25 * $bin_size * $bin_size} continue
+        set cells [expr {[dict exists $used $bin] ? [dict get $used $bin] : 0}]
+        dict set result $bin [expr {double($cells) / $area}]
+    }
+    return $result
+}
+
+set limit 0.58
+for {set round 1} {$round <= 6} {incr round} {
+    set densities [bin_density $block $bin_size]
+    set worst 0.0
+    set hot {}
+    dict for {bin density} $densities {
+        set worst [expr {max($worst, $density)}]
+        if {$density > $limit} { lappend hot $bin }
+    }
+    puts [format "spread: round %d, densest bin %.1f%%, %d bins over %.0f%%" $round [expr {100 * $worst}] [llength $hot] [expr {100 * $limit}]]
+    if {![llength $hot]} break
+
+    # cells nearest the least dense neighbour cross into it
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
+        lassign [$inst getLocation] x y
+        set bin "[expr {$x / $bin_size}] [expr {$y / $bin_size}]"
+        if {$bin in $hot} { dict lappend members $bin $inst }
+    }
+    set moved 0
+    foreach bin $hot {
+        lassign $bin column line
+        set best ""
+        foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+            set neighbour "[expr {$column + $dx}] [expr {$line + $dy}]"
+            if {![dict exists $densities $neighbour]} continue
+            set density [dict get $densities $neighbour]
+            if {$density < $limit - 0.03 && ($best eq "" || $density < [lindex $best 0])} { set best [list $density $dx $dy] }
+        }
+        if {$best eq "" || ![dict exists $members $bin]} continue
+        lassign $best density dx dy
+        set excess [expr {([dict get $densities $bin] - $limit + 0.01) * $bin_size * $bin_size}]
+        set edge_x [expr {$dx > 0 ? ($column + 1) * $bin_size : $column * $bin_size}]
+        set edge_y [expr {$dy > 0 ? ($line + 1) * $bin_size : $line * $bin_size}]
+        set ranked {}
+        foreach inst [dict get $members $bin] {
+            set box [$inst getBBox]
+            if {$dx != 0} {
+                set distance [expr {$dx > 0 ? $edge_x - [$box xMax] : [$box xMin] - $edge_x}]
+            } else {
+                set distance [expr {$dy > 0 ? $edge_y - [$box yMax] : [$box yMin] - $edge_y}]
+            }
+            lappend ranked [list $distance $inst]
+        }
+        set area 0
+        foreach entry [lsort -integer -index 0 $ranked] {
+            if {$area >= $excess} break
+            lassign $entry distance inst
+            lassign [$inst getLocation] x y
+            set master [$inst getMaster]
+            set step [expr {$distance + 2 * $dbu + ($dx != 0 ? [$master getWidth] : [$master getHeight])}]
+            $inst setLocation [expr {$x + $dx * $step}] [expr {$y + $dy * $step}]
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+            incr moved
+        }
+    }
+    puts "spread: $moved cells moved out of dense bins"
+    if {!$moved} break
+    detailed_placement
+}
+
 check_placement -verbose -report_file_name $reports/place_legal.rpt
 global_connect
 
