@@ -36,5 +36,11 @@ check_reset = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=\#0 $(KIT_MODELS) $(1) tb/r
     --top reset_xcheck_tb --seed 1
 run_reset_check = $(call check_reset,$(RTL_FILES))
 
+# One testbench run on the SRAMs' cycle models: $(call simulate_bench,RTL,BENCH_FOLDER,TEST)
+CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+simulate_bench = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=\#0 --threads $(THREADS) $(CELL_MODELS) \
+    $(foreach sram,$(SRAMS),tb/$(sram).sv) $(1) $(2)/signal_source.sv $(2)/uplink_sync_tb.sv \
+    --top uplink_sync_tb --seed 1 +test=$(3)
+
 # Scan shift through every chain: $(call shift_chains,NETLIST,FOLDER)
 shift_chains = python3 scripts/scan_shift_sim.py --netlist $(1) --work $(2) --simulator "$(POPPY) sim"
