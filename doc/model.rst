@@ -75,9 +75,23 @@ the bins of such writes in ``Search.saturated``, and the channel's
 ``bank_overflow`` flag is set after the epoch whose dump saturated. A write of
 the channel's ``STATUS`` with bit 31 set clears it. The model is not cycle
 accurate, so it has no view of a clear that meets a saturating write, and the
-testbench checks that case on its own. A ``STATE_CHECK`` of a revision B
+testbench checks that case on its own (below). A ``STATE_CHECK`` of a revision B
 scenario also compares bit 31 of ``STATUS``. Every scenario of revision A gives
 the same records when it is run as revision B, because none of them saturates.
+
+In the saturate run the testbench probes the downlink's flag during the dumps
+of periods 5 to 12, each of which saturates bin 71 and follows a clear of the
+flag in the scenario. Before each probe it stretches a low phase of ``pclk``
+so that ``pclk`` rises at one fixed time after a ``clk`` falling edge, a whole
+number m of ``clk`` periods after the epoch. Every probe therefore meets the
+same phase of the two clocks, and an access started at m + 1 is performed in
+the core exactly one cycle after one started at m. Reads back to back over the
+first dump, then one read a dump that halves the interval, find the first m
+whose read sees the saturating write (12 in the RTL). A clear at m - 1 must
+then leave the flag set, and a clear at m in the last dump must clear it.
+Since these two clears are performed one cycle apart, the first one was
+performed in the cycle of the saturating write, and the run fails when either
+result is missing or wrong.
 
 ``model/self_test.py`` checks the code generator against published GPS C/A
 facts (IS-GPS-200, Table 3-Ia: the first ten chips of PRN 1 are 1440 octal,
@@ -293,8 +307,8 @@ the source is stopped.
      - refused strobes before lock and while not aligned, a message that was never loaded (no match, ``aligned`` stays low), then a jump to a loaded message with the downlink exactly one period and 1,229/4,096 chip behind the load: five strobes at 10, 100, 500, 1,100 and 1,900 us into a symbol, and one a sample into a symbol on each channel, give the same word (fraction 2,867). A third slot holds a filler. Dropped messages of seven words take the store's port from 60 samples into the load channel's first matching pass, after it has read slot 1, until after the next symbol of both channels, so that symbol drops the first matching pass of each channel and the match comes a symbol later at offset 1. At the end a tracking start on the load channel and a stop on the downlink, each 16 samples into a pass, drop it, and ``ALIGN_STATE`` keeps the match of the pass before
      - 4,346,498
    * - saturate
-     - revision B only: a downlink about half a chip past bin 70, strong enough that both rails clamp, searched with 15 sweeps of group 2, while the load channel climbs past 2^31 without saturating. Bin 70 saturates alone in sweeps 9 and 10, bin 71 joins it from sweep 11, both read 0xFFFF_FFFF, ``PEAK`` names bin 70 (the tie goes to the lower bin), and ``bank_overflow`` is set on the downlink only. Writing 0 to bit 31, or 1 to the load channel's bit, keeps it. Writing 1 clears it until the next sweep sets it again. A new search leaves it set, and its single sweep writes fresh energies over the saturated words without setting it
-     - 1,475,120
+     - revision B only: chip-aligned signals in bin 71 of the downlink (group 2, one search of 11 sweeps) and bin 350 of the load channel (group 10, two searches of 3 sweeps). The load channel saturates alone in the third sweep of its first search, and the downlink saturates in every sweep from its fourth on, while the other channel's flag stays clear. On each channel, writing 0 to bit 31 or 1 to the other channel's bit keeps the flag, and writing 1 clears it. The saturated word reads 0xFFFF_FFFF and ``PEAK`` names its bin. A new load search leaves the flag set, writes its first sweep over the saturated word without a carry and saturates again in its third sweep, and that flag then stays set to the end and through the downlink's clears. The downlink's flag is cleared before each of its saturating epochs, where the testbench probes it (above), and ``BIN_ENERGY`` reads of the saturated word after the last clear leave it clear. A core reset at the end clears the load channel's flag
+     - 984,080
 
 In every scenario the match length is 8, the persistence 2 and the symbol
 shift 12. The match threshold is fifteen sixteenths of a full match at the

@@ -189,7 +189,26 @@
  
    // clocks and resets
    logic clk;
-@@ -553,12 +554,22 @@
+@@ -59,6 +60,7 @@
+   logic presetn;
+   real  clk_period_ns = 12.219;
+   realtime clk_negedge_time = -1.0;
++  realtime pclk_rise_time = 0.0;
+ 
+   // DUT ports
+   logic        adc_strobe;
+@@ -194,6 +196,10 @@
+         forever begin
+           #(PCLK_PERIOD_NS / 2.0);
+           pclk = ~pclk;
++          // A later rise time stretches the low phase, to set the phase of pclk.
++          if (!pclk && pclk_rise_time > $realtime + PCLK_PERIOD_NS / 2.0) begin
++            #(pclk_rise_time - $realtime - PCLK_PERIOD_NS / 2.0);
++          end
+         end
+       end
+     join_none
+@@ -553,12 +559,22 @@
      end
    endtask
  
@@ -212,7 +231,7 @@
    endtask
  
    task automatic reg_expect(input string name, input logic [11:0] address, input logic [31:0] expected,
-@@ -2426,6 +2437,272 @@
+@@ -2426,6 +2442,240 @@
      play_case("review2");
    endtask
  
@@ -220,272 +239,240 @@
 +  // Saturation and bank_overflow
 +  //--------------------------------------------------------------------------
 +
-+  // The model's saturate case covers the words, the peak, the flag and its
-+  // clears. Two directed parts follow: a clear that meets a saturating write,
-+  // and the core reset.
++  // The model's saturate case checks the words, the peak and both flags. From
++  // period PROBE_FIRST_PERIOD on, the downlink saturates one bin at every
++  // epoch, and the case clears its flag before each of those epochs. At each
++  // of them the bench probes the flag during the dump, with pclk put at one
++  // fixed phase to the epoch before every probe. An access started m clk
++  // periods after that phase point is then performed exactly m cycles after
++  // the epoch in the core, whatever the drift of the two clocks.
 +  localparam logic [31:0] CODE_RATE_NOMINAL = 32'h0CCC_CCCD;
-+  localparam logic [9:0] SATURATE_G2 = 10'h38F;
-+  localparam int SATURATE_GROUP = 2;
-+  localparam int PROBE_BIN = 71;
-+  localparam int SATURATE_SWEEPS = 15;
-+  localparam int FIRST_PROBE_SWEEP = 3;
-+  localparam int LAST_PROBE_SWEEP = 13;
-+  localparam real PROBE_SPAN_NS = 2000.0;
++  localparam int PROBE_FIRST_PERIOD = 5;
++  localparam int PROBE_PERIODS = 8;
++  localparam int PROBE_LIMIT_CYCLES = 200;
++  localparam int BRIDGE_IDLE_PCLK = 6;
++  localparam int PHASE_STEPS = 1000;
++  localparam int PHASE_EDGES = 40;
 +
-+  typedef struct {
-+    bit  write;
-+    real offset_ns;
-+    bit  overflow;
-+  } probe_t;
-+
-+  probe_t  probes [$];
-+  realtime psel_rise_time = 0.0;
-+
-+  always @(posedge psel) begin
-+    psel_rise_time = $realtime;
-+  end
++  longint probe_missed = -1;
++  longint probe_seen = -1;
++  bit     clear_tried = 1'b0;
++  bit     clear_kept = 1'b0;
++  bit     clear_cleared = 1'b0;
 +
 +  // First sample of code period n at the nominal code rate, counted from the core reset
 +  function automatic longint epoch_sample(input longint period);
 +    return ((64'd2046 * period << 32) + longint'(CODE_RATE_NOMINAL) - 1) / longint'(CODE_RATE_NOMINAL);
 +  endfunction
 +
-+  function automatic longint next_epoch_period(input longint sample);
-+    longint period;
-+    period = sample * longint'(CODE_RATE_NOMINAL) / (64'd2046 << 32);
-+    while (epoch_sample(period) <= sample) begin
-+      period++;
++  // Time from a clk falling edge to the pclk rising edge that keeps the
++  // rising edges of both clocks furthest apart over one access
++  function automatic real probe_phase(input real period);
++    real phase;
++    real distance;
++    real margin;
++    real best_phase;
++    real best_margin;
++    best_phase = 0.0;
++    best_margin = -1.0;
++    for (int step = 0; step < PHASE_STEPS; step++) begin
++      phase = period * step / PHASE_STEPS;
++      margin = period;
++      for (int edge_number = 0; edge_number < PHASE_EDGES; edge_number++) begin
++        distance = phase + edge_number * PCLK_PERIOD_NS - period / 2.0;
++        distance -= period * $floor(distance / period);
++        margin = distance < margin ? distance : margin;
++        margin = period - distance < margin ? period - distance : margin;
++      end
++      if (margin > best_margin) begin
++        best_margin = margin;
++        best_phase = phase;
++      end
 +    end
-+    return period;
++    return $floor(best_phase * 1000.0 + 0.5) / 1000.0;
 +  endfunction
 +
-+  // Latest read that missed the saturation and earliest read that saw it
-+  task automatic read_bracket(output real missed_ns, output real seen_ns);
-+    missed_ns = -1.0e9;
-+    seen_ns = 1.0e9;
-+    foreach (probes[i]) begin
-+      if (!probes[i].write && !probes[i].overflow && probes[i].offset_ns > missed_ns) begin
-+        missed_ns = probes[i].offset_ns;
-+      end
-+      if (!probes[i].write && probes[i].overflow && probes[i].offset_ns < seen_ns) begin
-+        seen_ns = probes[i].offset_ns;
-+      end
++  // First offset whose access can start on an idle bridge
++  function automatic longint earliest_offset(input realtime epoch_time, input real period, input real phase);
++    realtime start;
++    start = $realtime + 2.0 * PCLK_PERIOD_NS;
++    if (apb_ready_time + BRIDGE_IDLE_PCLK * PCLK_PERIOD_NS > start) begin
++      start = apb_ready_time + BRIDGE_IDLE_PCLK * PCLK_PERIOD_NS;
 +    end
-+  endtask
++    return longint'($ceil((start - epoch_time - phase) / period));
++  endfunction
 +
-+  // One access to the down STATUS whose setup phase starts at the given pclk
-+  // falling edge from now, counting the next one as 0. Its offset is taken
-+  // from the epoch.
-+  task automatic overflow_probe(input bit write, input int edges, input realtime epoch_time);
++  // One access to the down STATUS that starts at the pclk falling edge after
++  // the rising edge placed offset clk periods and the phase after the epoch.
++  // A clear is followed by a read once the dump is over.
++  task automatic probe_access(input int period_number, input bit write, input longint offset,
++                              input realtime epoch_time, input real period, input real phase, output logic flag);
++    realtime rise;
 +    logic [31:0] data;
 +    logic error;
 +    logic completed;
-+    probe_t probe;
++
++    rise = $floor((epoch_time + offset * period + phase) * 1000.0 + 0.5) / 1000.0;
 +    apb_lock();
-+    repeat (edges) @(negedge pclk);
-+    apb_transfer(write, channel_register(DOWN, CHANNEL_STATUS), 32'h1 << BANK_OVERFLOW, data, error, completed);
++    if (rise < $realtime + 2.0 * PCLK_PERIOD_NS) begin
++      fail($sformatf("bank_overflow probe %0d cycles after the epoch comes too late to place", offset));
++    end else begin
++      #(rise - 2.0 * PCLK_PERIOD_NS - $realtime);
++      pclk_rise_time = rise;
++      while ($realtime < rise - 0.0005) begin
++        @(posedge pclk);
++      end
++      if ($realtime > rise + 0.0005) begin
++        fail($sformatf("pclk rose at %0.3f ns, not at %0.3f ns", $realtime, rise));
++      end
++      apb_transfer(write, channel_register(DOWN, CHANNEL_STATUS), 32'h1 << BANK_OVERFLOW, data, error, completed);
++      if (!completed || error) begin
++        fail("bank_overflow probe did not complete");
++      end
++    end
 +    apb_unlock();
-+    if (!completed || error) begin
-+      fail("bank_overflow probe did not complete");
++
++    flag = data[BANK_OVERFLOW];
++    if (!write) begin
++      $display("bank_overflow probe in period %0d: read %0d clk cycles after the epoch, flag %0d", period_number,
++               offset, flag);
++      return;
 +    end
-+    probe.write = write;
-+    probe.offset_ns = psel_rise_time - epoch_time;
-+    probe.overflow = data[BANK_OVERFLOW];
-+    if (write) begin
-+      wait_clk(400);
-+      reg_read(channel_register(DOWN, CHANNEL_STATUS), data);
-+      probe.overflow = data[BANK_OVERFLOW];
++
++    // The case clears the flag again 1,000 cycles after the last probed epoch.
++    wait_clk(longint'($ceil((epoch_time + PROBE_LIMIT_CYCLES * period - $realtime) / period)));
++    reg_read(channel_register(DOWN, CHANNEL_STATUS), data);
++    flag = data[BANK_OVERFLOW];
++    if ($realtime > epoch_time + 2 * PROBE_LIMIT_CYCLES * period) begin
++      fail("bank_overflow read after a probing clear came too late");
 +    end
-+    probes.push_back(probe);
++    $display("bank_overflow probe in period %0d: clear %0d clk cycles after the epoch, then flag %0d", period_number,
++             offset, flag);
 +  endtask
 +
-+  // A single odd bin saturates in each sweep from the third on, since the
-+  // model's case never saturates the odd bank alone. Reads of the flag
-+  // just after the epoch find the pclk edge from which a read sees that
-+  // write. A read and a write that start at the same edge are performed in
-+  // the same clk cycle, so a clear that starts within one clk period before
-+  // that edge, and no earlier than the last read that missed the write, lands
-+  // in the cycle of the saturating write and must leave the flag set. The
-+  // pclk phase at the epoch moves by about 5 ns a period, which lets the
-+  // probes close in on that cycle.
-+  task automatic clear_meets_saturation();
-+    longint start_period;
-+    longint epoch;
++  // A read updates the last offset that missed the saturating write and the
++  // first that saw it, and must agree with every read before.
++  function automatic void judge_read(input longint offset, input logic flag);
++    if (flag === 1'b0 && offset > probe_missed) begin
++      probe_missed = offset;
++    end
++    if (flag === 1'b1 && (probe_seen < 0 || offset < probe_seen)) begin
++      probe_seen = offset;
++    end
++    if (flag !== 1'b0 && flag !== 1'b1) begin
++      fail($sformatf("bank_overflow read %0d cycles after the epoch is unknown", offset));
++    end
++    if (probe_seen >= 0 && probe_missed >= probe_seen) begin
++      fail($sformatf("bank_overflow reads disagree: missed at %0d cycles after the epoch, seen at %0d",
++                     probe_missed, probe_seen));
++    end
++  endfunction
++
++  // The reads close in on the first offset whose access is performed after
++  // the saturating write. A clear one cycle before that offset must then
++  // leave the flag set and a clear at that offset must clear it, which
++  // together show that the first clear met the write.
++  task automatic probe_saturations();
 +    realtime epoch_time;
-+    real first_edge_ns;
-+    real missed_ns;
-+    real seen_ns;
-+    real low_ns;
-+    real high_ns;
-+    real offset_ns;
-+    real best_ns;
-+    logic [31:0] data;
-+    int best_edges;
-+    int same_cycle;
-+    int saturated_bins;
-+    bit write;
++    real period;
++    real phase;
++    longint offset;
++    realtime last_edge;
++    logic flag;
 +
-+    // A chip-aligned signal puts all of its energy into one bin.
-+    start_period = next_epoch_period(longint'(source.sample_count()));
-+    source.stop_at(32'(epoch_sample(start_period)));
-+    source_to(epoch_sample(start_period));
-+    source.configure_channel(DOWN, SATURATE_G2, PROBE_BIN, 0, CODE_RATE_NOMINAL, 32'd0, 32'h2000_0000, 60, 48,
-+                             32'h5A7B03);
-+    reg_write(channel_register(DOWN, PRN_G2), 32'(SATURATE_G2));
-+    start_search(DOWN, SATURATE_SWEEPS, SATURATE_GROUP, 1);
-+    source.stop_at('1);
-+    probes.delete();
-+    same_cycle = 0;
++    probe_missed = -1;
++    probe_seen = -1;
++    clear_tried = 1'b0;
++    clear_kept = 1'b0;
++    clear_cleared = 1'b0;
++    at_clk_negedge();
++    last_edge = $realtime;
++    @(negedge clk);
++    period = $realtime - last_edge;
++    phase = probe_phase(period);
++    $display("bank_overflow probes: pclk rises %0.3f ns after a clk falling edge, clk period %0.3f ns", phase,
++             period);
 +
-+    // Sweep n (from 0) is written just after the epoch of period start_period + 2 + n.
-+    for (int sweep = FIRST_PROBE_SWEEP; sweep <= LAST_PROBE_SWEEP; sweep++) begin
-+      epoch = epoch_sample(start_period + 2 + sweep);
-+      source_to(epoch - 4000);
-+      reg_write(channel_register(DOWN, CHANNEL_STATUS), 32'h1 << BANK_OVERFLOW);
-+      read_bin(DOWN, PROBE_BIN, data);
-+      check_equal($sformatf("bin %0d read before the write of sweep %0d", PROBE_BIN, sweep), 64'(data),
-+                  64'hFFFF_FFFF);
-+      reg_read(channel_register(DOWN, CHANNEL_STATUS), data);
-+      check_equal($sformatf("bank_overflow after a clear and a read of the saturated bin before sweep %0d", sweep),
-+                  64'(data[BANK_OVERFLOW]), 64'd0);
-+      source_to(epoch);
++    for (int number = 0; number < PROBE_PERIODS; number++) begin
++      source_to(epoch_sample(PROBE_FIRST_PERIOD + number));
 +      epoch_time = $realtime;
-+      first_edge_ns = pclk_edge_time + PCLK_PERIOD_NS / 2.0 - epoch_time;
-+      if (first_edge_ns <= 0.0) begin
-+        first_edge_ns += PCLK_PERIOD_NS;
-+      end
-+      read_bracket(missed_ns, seen_ns);
 +
-+      if (missed_ns < -1.0e8 || seen_ns > 1.0e8) begin
-+        // reads back to back over the whole dump
-+        do begin
-+          overflow_probe(1'b0, 0, epoch_time);
-+        end while (probes[$].offset_ns < PROBE_SPAN_NS);
-+        continue;
-+      end
-+
-+      // A clear in the cycle of the saturating write, twice
-+      low_ns = seen_ns - clk_period_ns + 0.05;
-+      high_ns = missed_ns - 0.05;
-+      best_edges = -1;
-+      write = 1'b1;
-+      for (int edges = 0; edges < 100 && same_cycle < 2; edges++) begin
-+        offset_ns = first_edge_ns + edges * PCLK_PERIOD_NS;
-+        if (offset_ns >= low_ns && offset_ns <= high_ns) begin
-+          best_edges = edges;
-+          break;
-+        end
-+      end
-+
-+      // otherwise a read that narrows the bracket
-+      if (best_edges < 0) begin
-+        write = 1'b0;
-+        best_ns = 1.0e9;
-+        for (int edges = 0; edges < 100; edges++) begin
-+          offset_ns = first_edge_ns + edges * PCLK_PERIOD_NS;
-+          if (offset_ns > missed_ns && offset_ns < seen_ns
-+              && (offset_ns - (missed_ns + seen_ns) / 2.0) ** 2 < best_ns) begin
-+            best_ns = (offset_ns - (missed_ns + seen_ns) / 2.0) ** 2;
-+            best_edges = edges;
++      if (number == PROBE_PERIODS - 1) begin
++        // the clear one cycle late
++        if (!clear_tried) begin
++          fail("the reads did not find the cycle of the saturating write in time for the clears");
++        end else if (clear_kept) begin
++          probe_access(PROBE_FIRST_PERIOD + number, 1'b1, probe_seen, epoch_time, period, phase, flag);
++          clear_cleared = flag === 1'b0;
++          if (!clear_cleared) begin
++            fail($sformatf("a clear %0d cycles after the epoch left bank_overflow set, so the clear a cycle earlier need not have met the saturating write",
++                           probe_seen));
 +          end
 +        end
-+      end
-+
-+      // otherwise a clear on either side of the bracket
-+      if (best_edges < 0) begin
-+        write = 1'b1;
-+        for (int edges = 0; edges < 100; edges++) begin
-+          offset_ns = first_edge_ns + edges * PCLK_PERIOD_NS;
-+          if (sweep % 2 == 0 ? offset_ns <= missed_ns : offset_ns >= seen_ns) begin
-+            best_edges = edges;
-+            if (sweep % 2 != 0) begin
-+              break;
-+            end
-+          end
++      end else if (probe_seen < 0) begin
++        // reads back to back over the dump
++        offset = earliest_offset(epoch_time, period, phase);
++        while (probe_seen < 0 && offset <= PROBE_LIMIT_CYCLES) begin
++          probe_access(PROBE_FIRST_PERIOD + number, 1'b0, offset, epoch_time, period, phase, flag);
++          judge_read(offset, flag);
++          offset = earliest_offset(epoch_time, period, phase);
 +        end
-+      end
-+
-+      overflow_probe(write, best_edges, epoch_time);
-+      if (write && probes[$].offset_ns >= low_ns && probes[$].offset_ns <= high_ns) begin
-+        same_cycle++;
-+      end
-+    end
-+
-+    wait_search_done(DOWN, 4 * PERIOD_CYCLES);
-+    reg_expect("down STATUS after the last saturating sweep", channel_register(DOWN, CHANNEL_STATUS),
-+               32'h1 << BANK_OVERFLOW, 32'h1 << BANK_OVERFLOW);
-+
-+    // Each probe against every read
-+    foreach (probes[w]) begin
-+      if (!probes[w].write) begin
-+        continue;
-+      end
-+      foreach (probes[r]) begin
-+        if (probes[r].write) begin
-+          continue;
++        if (probe_missed < 0) begin
++          fail("bank_overflow was set before the first probe of a dump");
 +        end
-+        if (!probes[r].overflow && probes[w].offset_ns <= probes[r].offset_ns && !probes[w].overflow) begin
-+          fail($sformatf("a clear %0.3f ns after the epoch lost a saturation that a read at %0.3f ns had not seen",
-+                         probes[w].offset_ns, probes[r].offset_ns));
++        if (probe_seen < 0) begin
++          fail($sformatf("no saturating write within %0d cycles of the epoch", PROBE_LIMIT_CYCLES));
 +        end
-+        if (probes[r].overflow && probes[w].offset_ns >= probes[r].offset_ns && probes[w].overflow) begin
-+          fail($sformatf("a clear %0.3f ns after the epoch left the flag set, though a read at %0.3f ns had seen the saturation",
-+                         probes[w].offset_ns, probes[r].offset_ns));
++      end else if (probe_seen - probe_missed > 1) begin
++        offset = (probe_missed + probe_seen) / 2;
++        probe_access(PROBE_FIRST_PERIOD + number, 1'b0, offset, epoch_time, period, phase, flag);
++        judge_read(offset, flag);
++      end else if (!clear_tried) begin
++        // the clear in the cycle of the saturating write
++        clear_tried = 1'b1;
++        probe_access(PROBE_FIRST_PERIOD + number, 1'b1, probe_missed, epoch_time, period, phase, flag);
++        clear_kept = flag === 1'b1;
++        if (!clear_kept) begin
++          fail($sformatf("a clear %0d cycles after the epoch, in the cycle of the saturating write, left bank_overflow clear",
++                         probe_missed));
 +        end
++      end else begin
++        // a spare period reads again on either side
++        offset = number % 2 == 0 ? probe_missed : probe_seen;
++        probe_access(PROBE_FIRST_PERIOD + number, 1'b0, offset, epoch_time, period, phase, flag);
++        judge_read(offset, flag);
 +      end
 +    end
-+
-+    read_bracket(missed_ns, seen_ns);
-+    low_ns = seen_ns - clk_period_ns + 0.05;
-+    high_ns = missed_ns - 0.05;
-+    same_cycle = 0;
-+    foreach (probes[i]) begin
-+      $display("bank_overflow probe %0d: %s at %0.3f ns after the epoch, flag %0d", i,
-+               probes[i].write ? "clear" : "read", probes[i].offset_ns, probes[i].overflow);
-+      if (probes[i].write && probes[i].offset_ns >= low_ns && probes[i].offset_ns <= high_ns) begin
-+        same_cycle++;
-+      end
-+    end
-+    $display("reads miss the saturating write up to %0.3f ns and see it from %0.3f ns, %0d clear(s) in its cycle",
-+             missed_ns, seen_ns, same_cycle);
-+    if (same_cycle == 0) begin
-+      fail("no clear was placed in the cycle of a saturating write");
-+    end
-+
-+    // one bin saturates
-+    saturated_bins = 0;
-+    for (int bin = SATURATE_GROUP * CORRELATORS; bin < (SATURATE_GROUP + 1) * CORRELATORS; bin++) begin
-+      read_bin(DOWN, bin, data);
-+      if (data == 32'hFFFF_FFFF) begin
-+        saturated_bins++;
-+        check_equal("saturated bin", 64'(bin), 64'(PROBE_BIN));
-+      end
-+    end
-+    check_equal("saturated bins in the probe search", 64'(saturated_bins), 64'd1);
 +  endtask
 +
 +  // rst_n clears a set flag.
 +  task automatic overflow_after_core_reset();
-+    reg_expect("down STATUS before the core reset", channel_register(DOWN, CHANNEL_STATUS),
++    reg_expect("load STATUS before the core reset", channel_register(LOAD, CHANNEL_STATUS),
 +               32'h1 << BANK_OVERFLOW, 32'h1 << BANK_OVERFLOW);
 +    reset_pulse(1'b1, 1'b0);
 +    wait_core_ready();
-+    overflow_possible[DOWN] = 1'b0;
++    overflow_possible = '{1'b0, 1'b0};
 +    check_reset_values("after a core reset with bank_overflow set");
 +  endtask
 +
 +  task automatic run_saturate();
-+    overflow_possible[DOWN] = 1'b1;
-+    play_case("saturate");
-+    cycle_limit = cycle + 20 * PERIOD_CYCLES;
-+    clear_meets_saturation();
++    overflow_possible = '{1'b1, 1'b1};
++    fork
++      play_case("saturate");
++      probe_saturations();
++    join
++    $display("reads started up to %0d clk cycles after the epoch miss the saturating write, and from %0d see it",
++             probe_missed, probe_seen);
++    if (!clear_kept || !clear_cleared) begin
++      fail("the clear in the cycle of a saturating write was not shown");
++    end
 +    overflow_after_core_reset();
 +  endtask
 +
    initial begin
      void'($value$plusargs("period_ns=%f", clk_period_ns));
      build_register_map();
-@@ -2462,6 +2739,7 @@
+@@ -2462,6 +2712,7 @@
        "reset_apb":  run_reset_apb();
        "reset_both": run_reset_both();
        "review2":    run_review2();
