@@ -15,6 +15,24 @@ $(REVISION_B_SOURCES)/applied: eco/revision_b.patch $(RTL_FILES) $(wildcard tb/*
 	patch -p0 --batch --no-backup-if-mismatch -d $(REVISION_B_SOURCES) < eco/revision_b.patch
 	touch $@
 
+# The saturate run must pass on the patched sources and fail on a copy whose load channel never
+# sets its overflow flag.
+BROKEN_FLAG := $(REVISION_B)/broken_load_flag
+
+.PHONY: revision-b-broken-flag
+
+revision-b-broken-flag: $(REVISION_B_SOURCES)/applied tests/cases/broken_load_flag.patch tests/cases/saturate.hex
+	rm -rf $(BROKEN_FLAG)
+	mkdir -p $(BROKEN_FLAG)
+	cp -r $(REVISION_B_SOURCES)/rtl $(BROKEN_FLAG)/
+	patch -p0 --batch --no-backup-if-mismatch -d $(BROKEN_FLAG) < tests/cases/broken_load_flag.patch
+	$(call simulate_bench,$(REVISION_B_RTL),$(REVISION_B_SOURCES)/tb,saturate) > $(BROKEN_FLAG)/intact.log 2>&1
+	grep -qx "BENCH PASS" $(BROKEN_FLAG)/intact.log
+	if $(call simulate_bench,$(addprefix $(BROKEN_FLAG)/,$(RTL_FILES)),$(REVISION_B_SOURCES)/tb,saturate) \
+        > $(BROKEN_FLAG)/broken.log 2>&1; then echo "the saturate run passed with a broken load flag"; exit 1; fi
+	grep -q "^BENCH FAIL" $(BROKEN_FLAG)/broken.log
+	grep "^ERROR.*load STATUS" $(BROKEN_FLAG)/broken.log
+
 # Synthesis of revision B
 # Sign-off's equivalence and RTL checks compare the ECO's netlist with this one and with the
 # patched RTL, register by register.

@@ -55,9 +55,11 @@ check reset_check make reset-check
 # Sign-off: lock, design, testbench and mutants on the RTL
 check signoff_function signoff_run signoff/uplink_sync.toml --only "$SIGNOFF_CHECKS"
 
-# Revision B: the patch applies, and its testbench passes on the patched RTL
+# Revision B: the patch applies, its testbench passes on the patched RTL, and the saturate run fails
+# on a copy whose load channel never sets its flag
 check revision_b_sources make revision-b-sources
 check signoff_function_b signoff_run signoff/uplink_sync_eco.toml --only lock,design,bench
+check revision_b_broken_flag make revision-b-broken-flag
 
 # Flow through placement, the power grid check, equivalence with the RTL, early sign-off and the
 # floorplan targets

@@ -98,6 +98,7 @@ a copy.
 | `make test` | the checks of every landing (see below) |
 | `make reset-check`, `make scan_shift`, `make equiv`, `make early`, `make macro-pin-check`, `make path-classes` | the project's own checks of revision A one by one |
 | `make reset-check-b`, `make scan-shift-b`, `make equiv-b`, `make macro-pin-check-b`, `make grid-check` | those of revision B, and the comparison of the two power grids |
+| `make revision-b-broken-flag` | the saturate run on revision B, which must pass, and on a copy whose load channel never sets its overflow flag, which must fail |
 
 `build/` holds every result, revision A under `build/uplink_sync` and
 revision B under `build/uplink_sync_b`. Stages run again when the content of
@@ -108,8 +109,9 @@ checkout.
 their generator, runs the four-state reset check, runs `signoff run
 signoff/uplink_sync.toml --only lock,design,bench,mutants` (testbench and
 mutants on the RTL), applies revision B's patch and runs its testbench
-(`signoff run signoff/uplink_sync_eco.toml --only lock,design,bench`), takes
-the flow through placement, proves the placed
+(`signoff run signoff/uplink_sync_eco.toml --only lock,design,bench`), sees
+the saturate run fail on a copy of revision B whose load channel never sets
+its overflow flag, takes the flow through placement, proves the placed
 netlist equal to the RTL, runs `signoff run --early` on the placed DEF, holds
 the placed design to the floorplan and scan targets
 (`scripts/check_floorplan.py`), and sees the power grid comparison fail on a
