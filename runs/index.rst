@@ -154,3 +154,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 506,222 / 507,772
      - ``15_both_revisions_clean.rst``
+   * - 17
+     - revision B's testbench on RTL, both channels saturating and the same-cycle clear timed from the epoch
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``17_revision_b_saturate.rst``
