@@ -44,7 +44,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check macro-pin-check path-classes FORCE
+.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check density-check macro-pin-check path-classes FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -119,7 +119,6 @@ $(STAMPS)/place: FORCE $(GLOBAL)
 $(PLACED) $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place
 	INPUT_DB=$(GLOBAL) $(call run_layout,$(FLOW_DIR)/detail_place.tcl) 2>&1 | tee $(LOGS)/place.log
 	$(call unmatched_constraints,$(LOGS)/place.log)
-	python3 $(FLOW_DIR)/density.py $(BUILD)/place_density.json | tee $(BUILD)/reports/place_density.rpt
 
 # Later stages start from $(PLACED) and reuse the stamps, logs and checks above
 include tools/back_end.mk
@@ -158,6 +157,10 @@ test:
 
 clean:
 	rm -rf $(BUILD)
+
+# Placed density: every 60 um bin at 60% or under
+density-check: $(PLACED)
+	python3 $(FLOW_DIR)/density.py $(BUILD)/place_density.json | tee $(BUILD)/reports/place_density.rpt
 
 # Routed slew at the SRAM inputs
 PIN_SLEW_LIMIT := 0.1

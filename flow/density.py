@@ -50,7 +50,8 @@ def main():
           f"{len(over)} bins over {100 * LIMIT:.0f}%")
     for density, x, y in over[:20]:
         print(f"  {100 * density:5.1f}% at ({x:.0f}, {y:.0f}) um")
+    return 1 if over else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

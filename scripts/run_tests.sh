@@ -45,6 +45,14 @@ power_grid() {
     [ "$status" -eq 1 ] && grep -q "only in B: ROUTED met5" <<< "$report"
 }
 
+# The density check must fail on a map whose one bin is 70% full
+density_fails() {
+    local map=$LOGS/dense_bin.json
+    python3 tests/cases/dense_bin.py "$map" || return 1
+    python3 flow/density.py "$map"
+    [ $? -eq 1 ]
+}
+
 # Model and vectors
 check model python3 model/self_test.py
 check vectors python3 tests/cases/generate.py --check
@@ -61,13 +69,15 @@ check revision_b_sources make revision-b-sources
 check signoff_function_b signoff_run signoff/uplink_sync_eco.toml --only lock,design,bench
 check revision_b_broken_flag make revision-b-broken-flag
 
-# Flow through placement, the power grid check, equivalence with the RTL, early sign-off and the
-# floorplan targets
+# Flow through placement, the power grid check, equivalence with the RTL, early sign-off, the
+# floorplan targets and the placed density
 check place make place
 check power_grid power_grid
 check equivalence make equiv
 check signoff_early make early
 check floorplan make floorplan-check
+check density make density-check
+check density_fails_on_dense_bin density_fails
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
