@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--libs", required=True)
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--clock-gates-as-enables", action="store_true")
     args = parser.parse_args()
 
     inputs = os.path.join(args.folder, "in")
@@ -64,6 +65,7 @@ def main():
         "constants: {scan_en: 0}",
         "ignored_cells: ['sky130_fd_sc_hd__tapvpwrvgnd_1']",
         f"threads: {args.threads}",
+        *(["clock_gates: as_enables"] if args.clock_gates_as_enables else []),
         f"budget_wall_s: {args.budget}",
         "report_json: 'report.json'",
         "log_file: 'equiv.log'",

@@ -23,7 +23,7 @@ prove_equal = rm -rf $(4) && mkdir -p $(4)/in \
         --threads $(THREADS) -o $(4)/in/reference.v $(1) \
     && cp -r $(2)/stages $(4)/in/stages \
     && python3 tools/equiv_job.py --netlist $(3) --folder $(4) --top $(DESIGN) \
-        --libs "$(SLOW_LIB) $(SRAM_LIBS)" --budget $(EQUIV_BUDGET_S) --threads $(THREADS) \
+        --libs "$(SLOW_LIB) $(SRAM_LIBS)" --budget $(EQUIV_BUDGET_S) --threads $(THREADS) $(EQUIV_OPTIONS) \
     && cd $$(realpath $(4)) && $(EQCHECK) --config job.yaml
 run_equivalence = $(call prove_equal,$(RTL_FILES),$(BUILD),$(PLACED_NETLIST),$(EQUIV_DIR))
 
