@@ -44,7 +44,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check density-check macro-pin-check path-classes FORCE
+.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check density-check macro-pin-check path-classes equiv-1.0 FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -132,6 +132,23 @@ $(BUILD)/early.done: $(PLACED_DEF) signoff/$(DESIGN).toml $(SDC_MODES) $(SRAM_AN
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/equiv.done: $(PLACED_NETLIST) $(NETLIST) $(RTL_FILES)
 	($(run_equivalence)) 2>&1 | tee $(LOGS)/equiv.log
+	touch $@
+
+# Equivalence with release 1.0's RTL
+# Release 1.0's RTL with only the SRAM port-0 gates added, since those change what the macros'
+# clk0 pins see and the checker compares macros at their pins. Every other clock gate is read as
+# the enable of its flops, so the proof shows that the register gating changed no function.
+RELEASE_1_0_GATED := 973b4e2
+RELEASE_1_0_RTL := $(BUILD)/release_1_0_rtl
+
+equiv-1.0: $(BUILD)/equiv_1_0.done
+
+$(BUILD)/equiv_1_0.done: EQUIV_OPTIONS := --clock-gates-as-enables
+$(BUILD)/equiv_1_0.done: $(PLACED_NETLIST) $(NETLIST)
+	rm -rf $(RELEASE_1_0_RTL) && mkdir -p $(RELEASE_1_0_RTL)
+	git archive $(RELEASE_1_0_GATED) rtl | tar -x -C $(RELEASE_1_0_RTL)
+	($(call prove_equal,$(addprefix $(RELEASE_1_0_RTL)/,$(RTL_FILES)),$(BUILD),$(PLACED_NETLIST),$(BUILD)/equiv_1_0)) \
+	    2>&1 | tee $(LOGS)/equiv_1_0.log
 	touch $@
 
 # Placement picture
