@@ -143,6 +143,101 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan chain ends
+# The scan port budgets count from the mean clock arrival, and a chain's first and last flops can
+# sit on leaves that come several hundred picoseconds early or late against it. Each core chain
+# now starts and ends on the flop, among its first and last 24, whose clock comes nearest the mean.
+proc scan_predecessor {net} {
+    set inversions 0
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match sky130_fd_sc_hd__sdf* $master]} {
+            if {$inversions % 2} { error "cts: an odd count of inverters stands before [$net getName]" }
+            return $driver
+        }
+        if {[regexp {__(clk)?inv_} $master]} {
+            incr inversions
+        } elseif {![regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)[0-9a-z]*_} $master]} {
+            error "cts: [$driver getName] ($master) stands in a scan link"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+proc clock_arrival {inst} {
+    get_property [get_pins [$inst getName]/CLK] arrival_max_rise
+}
+set arrivals {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    if {[get_name [get_property [get_pins [$inst getName]/CLK] clocks]] ne "clk"} continue
+    lappend arrivals [clock_arrival $inst]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set chain_ends 0
+for {set index 0} {$index < 16} {incr index} {
+    set chain {}
+    set inputs {}
+    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    while {[set flop [scan_predecessor $net]] ne ""} {
+        set chain [linsert $chain 0 $flop]
+        set net [[$flop findITerm SCD] getNet]
+        set inputs [linsert $inputs 0 $net]
+    }
+    if {[llength $chain] < 100} { error "cts: scan chain $index has only [llength $chain] flops" }
+    set length [llength $chain]
+
+    # the pin that leads from the last flop towards the scan output
+    set tail_net [[[lindex $chain end] findITerm Q] getNet]
+    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set output_pin ""
+    while {$output_pin eq ""} {
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq [lindex $chain end]} { error "cts: scan chain $index drives its output without a buffer" }
+        set output_pin [$driver findITerm A]
+        set net [$output_pin getNet]
+        if {$net ne $tail_net} { set output_pin "" }
+    }
+
+    # first flop
+    set best 0
+    for {set position 1} {$position < 24} {incr position} {
+        if {abs([clock_arrival [lindex $chain $position]] - $mean_arrival) < abs([clock_arrival [lindex $chain $best]] - $mean_arrival)} {
+            set best $position
+        }
+    }
+    if {$best > 0} {
+        [[lindex $chain $best] findITerm SCD] connect [lindex $inputs 0]
+        [[lindex $chain 0] findITerm SCD] connect [lindex $inputs [expr {$best + 1}]]
+        [[lindex $chain [expr {$best + 1}]] findITerm SCD] connect [lindex $inputs $best]
+        set chain [concat [list [lindex $chain $best]] [lreplace $chain $best $best]]
+        set inputs [concat [list [lindex $inputs 0]] [lindex $inputs [expr {$best + 1}]] \
+            [lrange $inputs 1 $best] [lrange $inputs [expr {$best + 2}] end]]
+        incr chain_ends
+    }
+
+    # last flop, never the first stage of a synchronizer
+    set last [expr {$length - 1}]
+    set best $last
+    for {set position [expr {$length - 24}]} {$position < $last} {incr position} {
+        set flop [lindex $chain $position]
+        if {[string match *first_stage_q* [$flop getName]]} continue
+        if {abs([clock_arrival $flop] - $mean_arrival) < abs([clock_arrival [lindex $chain $best]] - $mean_arrival)} {
+            set best $position
+        }
+    }
+    if {$best < $last} {
+        [[lindex $chain [expr {$best + 1}]] findITerm SCD] connect [lindex $inputs $best]
+        [[lindex $chain $best] findITerm SCD] connect $tail_net
+        $output_pin connect [lindex $inputs [expr {$best + 1}]]
+        incr chain_ends
+    }
+}
+puts [format "cts: %d scan chain ends moved to clocks near the mean arrival of %.3f ns" $chain_ends $mean_arrival]
+estimate_parasitics -placement
+
 report_clock_skew > $out/reports/cts_skew.rpt
 report_slack tree
 
