@@ -22,7 +22,10 @@ repair_timing -hold -hold_margin 0.05
 # A chain's first flop can sit on a leaf that is early against the mean arrival at ss and late at
 # ff, so the hold buffers on its scan input take the setup side to zero. Buffers come off such a
 # path, those that cost most at ss for their delay at ff first, while it keeps 0.1 ns of hold.
+# The wire repeaters on these paths become size 8, since a size-2 repeater took 0.53 ns over its
+# stretch of the channel.
 set trimmed {}
+set resized 0
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
     set net [$bterm getNet]
@@ -41,6 +44,11 @@ foreach bterm [$block getBTerms] {
     set hold_room [expr {[get_property $endpoint slack_min] - 0.1}]
     set costs {}
     foreach inst $chain {
+        if {[regexp {__buf_[124]$} [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]} {
+            $inst swapMaster [$db findMaster sky130_fd_sc_hd__buf_8]
+            incr resized
+            continue
+        }
         if {![string match hold* [$inst getName]]} continue
         set input [get_pins [$inst getName]/A]
         set output [get_pins [$inst getName]/X]
@@ -59,7 +67,7 @@ foreach bterm [$block getBTerms] {
 if {[llength $trimmed]} {
     remove_buffers {*}$trimmed
 }
-puts "route: [llength $trimmed] hold buffers taken off scan input paths"
+puts "route: [llength $trimmed] hold buffers taken off scan input paths, $resized repeaters there made size 8"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
