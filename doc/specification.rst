@@ -683,16 +683,21 @@ The north row leaves about 300 um between the down odd bank and the message
 store, where the APB slave, the register file and the message loader sit
 under their pins. The channel between the rows is 331 um high.
 
-Each macro has a 10 um keep-out ring, no row runs under a macro, and each
-``addr0`` bit is driven by its own ``inv_16`` within about 14 um of its pin.
+Each macro has a 10 um keep-out ring, no row runs under a macro, each
+``addr0`` bit is driven by its own ``inv_16`` within about 14 um of its pin,
+and the macro's port 0 clock gate stands at its ``clk0`` pin.
 Each bank's read capture flops and write-data group sit beside its data pins,
 and the bus pipe's two stages sit at the west and east pins.
 
-The placed density should stay under about 60% everywhere, because a routed
-density of 68% routed clean on met1 to met4 and 74% did not. The 46% rule
-counts the keep-out rings and the blocked gaps as free area, so the rows that
-cells may use hold about 58% of their area in cells on average, and the
-placer cannot keep every 60 um bin under 60%.
+The placed density must stay at or under 60% in every 60 um bin, because a
+routed density of 68% routed clean on met1 to met4 and 74% did not. The 46%
+rule counts the keep-out rings and the blocked gaps as free area, so the rows
+that cells may use hold about 53% of their area in cells on average. Global
+placement aims at 0.53, and the placer meets that in its own bins, but repair
+then sizes and buffers, so a few 60 um bins still end over 60%. After legal
+placement, the cells at the edge of each bin over 58% move a few microns into
+its least dense neighbour and are legalized again, for up to six rounds.
+``make density-check`` fails on any bin over 60%.
 
 Pins are on the sides of their interfaces: ADC, ``bus_in``, ``clk`` and
 ``rst_n`` on the west, ``bus_out`` and the handoff on the east, APB,
@@ -965,13 +970,38 @@ Neither is a multicycle or false path.
 Clock gating and scan
 =====================
 
-Gated branches come from ``clock_gate`` instances at unit level: each front
-end, each group of eight search correlators, the tracking correlators and each
-aligner. Their test enable is ``scan_en``. A gate is enabled in every cycle in
-which a register behind it can change, so gating never changes the function.
+Gated branches come from ``clock_gate`` instances in the RTL, each with
+``scan_en`` as its test enable. A gate is enabled in every cycle in which a
+register or macro behind it can change, so gating never changes the function.
+
+=================================== ============================================ ==========================
+gate                                enable                                       clocks
+=================================== ============================================ ==========================
+each front end                      a sample in any stage, or a dump             NCO and stage valids
+each front-end stage (five)         that stage's valid                           the stage's data registers
+each group of eight correlators     samples moving, a transfer or a dump         the correlators
+tracking correlators                a correlating channel                        the correlators
+each aligner                        a pass, or the period after an epoch         the soft-symbol registers
+each SRAM, port 0                   the select that drives ``csb0``              the macro's ``clk0``
+each SRAM's read capture            the read one cycle earlier                   ``rdata_q``
+loop filter datapath                an update in progress                        operands, products, sums
+loop filter integrators             an update, or a track start                  integrators, last prompts
+handoff snapshot, differences, word the cycle that loads each                    each stage's registers
+register file                       a common write, a channel write, a response  configuration, response
+=================================== ============================================ ==========================
+
+The SRAMs charge their full internal power on every ``clk0`` edge, selected or
+not, so port 0 sees an edge only in a cycle that presents an access. Its gate
+stands at the ``clk0`` pin and latches the select while the clock is low, so
+the enable has exactly the timing of ``csb0``. The macro still samples at the
+rising edge and reads or writes at the falling edge of the same pulse.
 
 Every flop is a scan flop. The chains are stitched by location after global
-placement, 16 on ``clk`` and one on ``pclk``, each of at most 600 flops. In
+placement, 16 on ``clk`` and one on ``pclk``, each of at most 600 flops. Once the
+clock tree is built, each core chain starts and ends on the flop, among its
+first and last 24, whose clock arrives nearest the mean. The scan port budgets
+count from that mean, and a leaf can come several hundred picoseconds early
+or late against it. In
 revision B the two overflow flags join chain 5, which grows from 568 to 570
 flops. No chain mixes clocks or ends on the first stage of a synchronizer. The
 scan ports stand in the RTL with ``scan_out`` tied low.
