@@ -192,8 +192,11 @@ for {set index 0} {$index < 16} {incr index} {
     # the pin that leads from the last flop towards the scan output
     set tail_net [[[lindex $chain end] findITerm Q] getNet]
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    # The path may move only where it serves the scan output alone.
     set output_pin ""
+    set dedicated 1
     while {$output_pin eq ""} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} { set dedicated 0 }
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
         if {$driver eq [lindex $chain end]} { error "cts: scan chain $index drives its output without a buffer" }
         set output_pin [$driver findITerm A]
@@ -228,7 +231,7 @@ for {set index 0} {$index < 16} {incr index} {
             set best $position
         }
     }
-    if {$best < $last} {
+    if {$best < $last && $dedicated} {
         [[lindex $chain [expr {$best + 1}]] findITerm SCD] connect [lindex $inputs $best]
         [[lindex $chain $best] findITerm SCD] connect $tail_net
         $output_pin connect [lindex $inputs [expr {$best + 1}]]
