@@ -44,3 +44,20 @@ simulate_bench = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY=\#0 --threads $(THREADS)
 
 # Scan shift through every chain: $(call shift_chains,NETLIST,FOLDER)
 shift_chains = python3 scripts/scan_shift_sim.py --netlist $(1) --work $(2) --simulator "$(POPPY) sim"
+
+# Gate-level workload with a SAIF dump of the netlist, for the power report
+# The simulator runs this bench in its slower general form, and the SAIF dump makes it about 18
+# times slower again (247,486 cycles of the registers test: 36 s without the dump, 647 to 707 s
+# with it), so the workload takes hours. A trace depth of 4 gave the same file, because the nets
+# inside the kit's cell models sit at the level of the cell's own pins.
+CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+# $(call activity_sources,TESTBENCH_FOLDER)
+activity_sources = $(CELL_MODELS) $(foreach sram,$(SRAMS),$(1)/$(sram).sv) $(1)/signal_source.sv \
+    $(1)/uplink_sync_tb.sv scripts/activity_tb.sv
+# $(call build_activity_bench,NETLIST,TESTBENCH_FOLDER,FOLDER)
+build_activity_bench = rm -rf $(3) && $(POPPY) verilate --binary --timing --timescale 1ns/1ps \
+    --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -DFUNCTIONAL -DUNIT_DELAY=\#0 --top-module activity_tb -Mdir $(3) -j $(THREADS) -o bench \
+    $(call activity_sources,$(2)) $(1)
+# $(call run_activity_bench,FOLDER,SAIF)
+run_activity_bench = $(1)/bench +test=workload +saif=$(2)
