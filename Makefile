@@ -213,3 +213,68 @@ $(PATH_CLASS_DIR)/%.tsv: FORCE
 path-classes: $(foreach session,$(PATH_CLASS_SESSIONS),$(PATH_CLASS_DIR)/$(session).tsv)
 	python3 scripts/path_classes_table.py --database $(PATH_CLASS_DB) \
         --slow-spef $(PATH_CLASS_SLOW_SPEF) --fast-spef $(PATH_CLASS_FAST_SPEF) --out $(PATH_CLASS_TABLE) $^
+
+# Power on the workload at the typical corner
+# The database and netlist are parameters, so that the report can be made for a layout built in
+# another folder. Revision B gets the same rules with its own patched testbench.
+POWER_DB ?= $(FINAL_DB)
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_DIR ?= $(BUILD)/power
+POWER_DB_B ?= $(REVISION_B_DB)
+POWER_NETLIST_B ?= $(REVISION_B_FINAL_NETLIST)
+POWER_DIR_B ?= $(REVISION_B)/power
+POWER_LIBS := $(TYPICAL_LIB) $(SRAM_LIBS)
+POWER_INPUTS := $(POWER_LIBS) constraints/$(DESIGN)_func.sdc $(FLOW_DIR)/load.tcl scripts/power_report.tcl \
+    scripts/power_table.py signoff/$(DESIGN).limits.toml
+ACTIVITY_SCOPE := activity_tb/bench/dut
+MIN_ANNOTATED := 0.95
+
+# $(call power_report,DATABASE,ACTIVITY,FOLDER)
+power_report = mkdir -p $(3)/logs && INPUT_DB=$(1) LIB_FILES="$(POWER_LIBS)" SDC_FILE=constraints/$(DESIGN)_func.sdc \
+    RCX_RULES=$(RCX_RULES).nom.calibre ACTIVITY=$(2) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+    MIN_ANNOTATED=$(MIN_ANNOTATED) POWER_DIR=$(3) $(call run_layout,scripts/power_report.tcl) 2>&1 | tee $(3)/logs/power.log \
+    && python3 scripts/power_table.py --instances $(3)/instances.tsv --groups $(3)/groups.json \
+        --annotation $(3)/annotation.rpt --limits signoff/$(DESIGN).limits.toml --layout $(1) --activity $(2) \
+        --out $(3)/power.tsv
+
+# $(call power_rules,DATABASE,NETLIST,TESTBENCH_FOLDER,FOLDER,TARGET,TESTBENCH_PREREQUISITES)
+define power_rules
+$(4)/stamps/activity: FORCE $(2) $(6)
+	$$(call stamp,activity,$(2) $$(call activity_sources,$(3)),$$(ACTIVITY_SCOPE),$(4)/stamps)
+
+$(4)/workload.saif: $(4)/stamps/activity
+	@mkdir -p $(4)/logs
+	$$(call build_activity_bench,$(2),$(3),$(4)/bench) 2>&1 | tee $(4)/logs/activity_build.log
+	$$(call run_activity_bench,$(4)/bench,$$@) 2>&1 | tee $(4)/logs/activity.log
+	grep -q '^BENCH PASS' $(4)/logs/activity.log
+
+$(4)/stamps/power: FORCE $(1) $(4)/workload.saif
+	$$(call stamp,power,$(1) $(4)/workload.saif $$(POWER_INPUTS),$$(MIN_ANNOTATED),$(4)/stamps)
+
+$(4)/power.tsv: $(4)/stamps/power
+	$$(call power_report,$(1),$(4)/workload.saif,$(4))
+
+.PHONY: $(5)
+$(5): $(4)/power.tsv
+endef
+$(eval $(call power_rules,$(POWER_DB),$(POWER_NETLIST),tb,$(POWER_DIR),power-report,$(wildcard tb/*.sv)))
+$(eval $(call power_rules,$(POWER_DB_B),$(POWER_NETLIST_B),$(REVISION_B_SOURCES)/tb,$(POWER_DIR_B),power-report-b,\
+    $(REVISION_B_SOURCES)/applied))
+
+# The power report must refuse a missing activity file, one it cannot read, and one that covers
+# too few pins. The placed database serves, because the report checks the activity before it
+# extracts the wires.
+.PHONY: power-activity-check
+POWER_CHECK := $(BUILD)/power_check
+POWER_CHECK_DB ?= $(PLACED)
+power-activity-check: $(POWER_CHECK_DB)
+	rm -rf $(POWER_CHECK)
+	mkdir -p $(POWER_CHECK)
+	! ($(call power_report,$(POWER_CHECK_DB),$(POWER_CHECK)/none.saif,$(POWER_CHECK)/missing))
+	grep -q 'activity file .* is missing or empty' $(POWER_CHECK)/missing/logs/power.log
+	echo 'not an activity file' > $(POWER_CHECK)/garbage.saif
+	! ($(call power_report,$(POWER_CHECK_DB),$(POWER_CHECK)/garbage.saif,$(POWER_CHECK)/garbage))
+	test ! -e $(POWER_CHECK)/garbage/instances.tsv
+	! ($(call power_report,$(POWER_CHECK_DB),tests/cases/power_few_pins.saif,$(POWER_CHECK)/few))
+	grep -q 'of the pins are annotated from' $(POWER_CHECK)/few/logs/power.log
+	@echo "power report: refused all three activity files"

@@ -69,10 +69,11 @@ check revision_b_sources make revision-b-sources
 check signoff_function_b signoff_run signoff/uplink_sync_eco.toml --only lock,design,bench
 check revision_b_broken_flag make revision-b-broken-flag
 
-# Flow through placement, the power grid check, equivalence with the RTL, early sign-off, the
-# floorplan targets and the placed density
+# Flow through placement, the power grid check, the power report's refusal of bad activity files,
+# equivalence with the RTL, early sign-off, the floorplan targets and the placed density
 check place make place
 check power_grid power_grid
+check power_activity make power-activity-check
 check equivalence make equiv
 check signoff_early make early
 check floorplan make floorplan-check

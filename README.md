@@ -95,6 +95,7 @@ a copy.
 | `make views` | hand-off views of both revisions: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make signoff` | both revisions with their own checks, then `signoff run` on `signoff/uplink_sync.toml` and `signoff/uplink_sync_eco.toml` |
 | `make signoff-a`, `make signoff-b` | one revision's sign-off |
+| `make power-report`, `make power-report-b` | one revision's power on the workload at the typical corner, by unit, SRAM and clock-gate domain (`power/power.tsv`) |
 | `make test` | the checks of every landing (see below) |
 | `make reset-check`, `make scan_shift`, `make equiv`, `make early`, `make macro-pin-check`, `make path-classes` | the project's own checks of revision A one by one |
 | `make reset-check-b`, `make scan-shift-b`, `make equiv-b`, `make macro-pin-check-b`, `make grid-check` | those of revision B, and the comparison of the two power grids |
@@ -114,8 +115,10 @@ the saturate run fail on a copy of revision B whose load channel never sets
 its overflow flag, takes the flow through placement, proves the placed
 netlist equal to the RTL, runs `signoff run --early` on the placed DEF, holds
 the placed design to the floorplan and scan targets
-(`scripts/check_floorplan.py`), and sees the power grid comparison fail on a
-moved strap. It ends with a line `tests: N passed, N failed`.
+(`scripts/check_floorplan.py`), sees the power grid comparison fail on a
+moved strap, and sees the power report refuse a missing activity file, one
+that is not SAIF and one that covers too few pins (`make
+power-activity-check`). It ends with a line `tests: N passed, N failed`.
 
 ## Tools
 
