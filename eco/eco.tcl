@@ -100,6 +100,38 @@ if {$hold_cells} {
 }
 puts "eco: $hold_cells delay cells at new endpoints"
 
+# SRAM data drivers
+# The saturation logic adds loads to the bank sum nets, and a slow edge at the size-8 driver of a
+# din0 pin carries through to the pin, which has 0.1 ns. The drivers whose input edge is slowest,
+# over 0.7 ns at the slow corner, get a buffer beside them that takes the sum net's load off the
+# driver, at most 12 of them so that the change order stays within its cell budget.
+set slow_drivers {}
+foreach inst [$block getInsts] {
+    if {![string match sram_input_driver* [$inst getName]]} continue
+    set slew [get_property [get_pins [$inst getName]/A] slew_max]
+    if {$slew > 0.7} { lappend slow_drivers [list $slew $inst] }
+}
+set isolated 0
+foreach entry [lrange [lsort -real -decreasing -index 0 $slow_drivers] 0 11] {
+    set inst [lindex $entry 1]
+    lassign [$inst getLocation] x y
+    unset_dont_touch [get_cells [$inst getName]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [$inst getName]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_sram_isolation -net_name eco_sram_isolation
+    set_dont_touch [get_cells [$inst getName]]
+    incr isolated
+}
+if {$isolated} {
+    foreach inst $original { $inst setPlacementStatus LOCKED }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $original { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+puts "eco: $isolated SRAM data drivers given a buffer of their own, of [llength $slow_drivers] over 0.7 ns"
+
 # Antennas and detailed route
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement
