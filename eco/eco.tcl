@@ -100,6 +100,38 @@ if {$hold_cells} {
 }
 puts "eco: $hold_cells delay cells at new endpoints"
 
+# Heavily loaded changed nets
+# A sum or flag net that the change order taps can end near the slew and capacitance limits of
+# its driver. Where the driver's edge exceeds 1.2 ns at the slow corner, the new cells on the net
+# move behind a buffer of their own.
+set relieved 0
+foreach net $touched {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {[get_property $driver_pin slew_max] <= 1.2} continue
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [lsearch -exact $added [$iterm getInst]] < 0} continue
+        lappend new_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {![llength $new_loads]} continue
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $new_loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_load_relief -net_name eco_load_relief
+    incr relieved
+}
+if {$relieved} {
+    foreach inst $original { $inst setPlacementStatus LOCKED }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $original { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+puts "eco: $relieved changed nets relieved of their new loads"
+
 # SRAM data drivers
 # The saturation logic adds loads to the bank sum nets, and a slow edge at the size-8 driver of a
 # din0 pin carries through to the pin, which has 0.1 ns. The drivers whose input edge is slowest,
