@@ -579,7 +579,11 @@ same bins wrap, and the peak can then lie at a weaker bin.
 
 The layout of revision B is made by an ECO script on revision A's routed
 database. The macros, the clock tree and the power grid are kept, and at most
-200 cells are added or moved.
+200 cells are added or moved. Besides the change order's own logic, the
+script puts a buffer in front of the new cells on a changed net whose driver
+edge exceeds 1.2 ns at ss, and a buffer beside up to twelve SRAM data drivers
+whose input edge exceeds 0.7 ns, because the added loads slow the bank sum
+nets and the ``din0`` pins have 0.1 ns of slew.
 
 Details of operation
 ====================
@@ -1041,3 +1045,23 @@ Changes after the freeze
      - a failing test: the ``review2`` run's strobes one sample into a symbol
        got a symbol field one too low on both channels (the second review's
        case on strobe timing)
+   * - 973b4e2
+     - each SRAM's port 0 clock passes a clock gate opened by the select
+       that drives ``csb0``
+     - the power report of release 1.0: the SRAMs' Liberty took 14.48 mW of
+       the 40.3 mW beside the fixed 35 mW, because every ``clk0`` edge costs
+       the same whether the macro is selected or not
+   * - 6fba6ec
+     - the loop filter's datapath and integrators, the handoff's snapshot,
+       differences and word, the register file's configuration and response,
+       and the front end's data stages each take a gated clock
+     - the power report of release 1.0: these units' flops led the list after
+       the SRAMs (``u_track`` 2.18 mW, ``u_regs`` 1.31 mW, ``u_front_load`` and
+       ``u_front_down`` 1.11 and 1.07 mW, ``u_handoff`` 0.88 mW) while loading
+       in a few cycles in thousands, and the front ends' shared gate was open
+       nearly always
+   * - 4497a46
+     - each SRAM wrapper's read capture takes a clock gated by the pending
+       read
+     - a failing timing class: the capture's hold multiplexer left the
+       half-cycle read at +1.804 ns at ss, against the +3 ns it must keep

@@ -163,3 +163,21 @@ extracted parasitics at every corner. Area is the standard-cell area.
      -
      -
      - ``17_revision_b_saturate.rst``
+   * - 18
+     - power and area recovery: clock gates, density spreading, scan chain ends, with the path classes
+     - +0.009 ns
+     - 0
+     - +0.079 ns
+     - 0
+     - 0
+     - 501,830
+     - ``18_power_and_area_recovery.rst``
+   * - 19
+     - release 1.1 candidate from a clean checkout: A PASS, B misses the ECO cell budget (207 of 200)
+     - +0.009 / +0.009 ns
+     - 0
+     - +0.079 / +0.078 ns
+     - 0
+     - 0
+     - 501,830 / 503,515
+     - ``19_release_1_1_clean.rst``
