@@ -154,6 +154,15 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 506,222 / 507,772
      - ``15_both_revisions_clean.rst``
+   * - 16
+     - power report by unit, SRAM and clock-gate domain on release 1.0's layout, typical corner, from the registers run (the workload's gate-level run did not finish)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``16_power_baseline.rst``
    * - 17
      - revision B's testbench on RTL, both channels saturating and the same-cycle clear timed from the epoch
      -
