@@ -91,7 +91,8 @@ SDCs keep the SRAMs' hold checks at the typical value, and only the layout's
 SDC tightens them. `make power-report` splits the workload's power by unit,
 SRAM and clock-gate domain on the project's own gate-level activity, and
 refuses a missing or thin activity file, but its SAIF run of the workload
-takes hours in the simulator, so no table of it is recorded yet; run 18's
+takes hours in the simulator, so run 16 records it on release 1.0's layout
+from the shorter registers run, not the workload, and run 18's
 tables come from sign-off's own instance report. The thinnest setup margin, +0.009 ns, is on a scan input
 timed in the functional mode, where the chain's first flop sits behind a
 search group's clock gate with a hold buffer that the fast corner needs.
