@@ -581,9 +581,12 @@ The layout of revision B is made by an ECO script on revision A's routed
 database. The macros, the clock tree and the power grid are kept, and at most
 200 cells are added or moved. Besides the change order's own logic, the
 script puts a buffer in front of the new cells on a changed net whose driver
-edge exceeds 1.2 ns at ss, and a buffer beside up to twelve SRAM data drivers
-whose input edge exceeds 0.7 ns, because the added loads slow the bank sum
-nets and the ``din0`` pins have 0.1 ns of slew.
+edge exceeds 1.2 ns at ss, and a buffer beside each SRAM data driver whose
+``din0`` pin reads 0.095 ns or more at ss on the global-route estimate,
+because the added loads slow the bank sum nets and the ``din0`` pins have
+0.1 ns of slew. The flags' four long nets, the clear to each flag and each
+flag's read, get a size-8 buffer at each end and one more every 1,500 um
+between. Antenna repair runs only on the detailed wires.
 
 Details of operation
 ====================

@@ -10,6 +10,7 @@ foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
 }
 remove_fillers
+set start_cells [llength [$block getInsts]]
 
 # Placed cells stay where they are
 set original {}
@@ -67,6 +68,20 @@ foreach inst $added {
 }
 check_placement
 
+# Cells inserted after the first placement: legal places for them alone, and their nets rerouted
+proc place_new_cells {} {
+    foreach inst $::original { $inst setPlacementStatus LOCKED }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $::original { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+proc route_detail {} {
+    detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+
 # Changed nets
 foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -90,14 +105,7 @@ foreach endpoint $endpoints {
         -buffer_name eco_hold -net_name eco_hold
     incr hold_cells
 }
-if {$hold_cells} {
-    foreach inst $original { $inst setPlacementStatus LOCKED }
-    global_route -start_incremental
-    detailed_placement
-    foreach inst $original { $inst setPlacementStatus PLACED }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-}
+if {$hold_cells} { place_new_cells }
 puts "eco: $hold_cells delay cells at new endpoints"
 
 # Heavily loaded changed nets
@@ -122,70 +130,55 @@ foreach net $touched {
         -buffer_name eco_load_relief -net_name eco_load_relief
     incr relieved
 }
-if {$relieved} {
-    foreach inst $original { $inst setPlacementStatus LOCKED }
-    global_route -start_incremental
-    detailed_placement
-    foreach inst $original { $inst setPlacementStatus PLACED }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-}
+if {$relieved} { place_new_cells }
 puts "eco: $relieved changed nets relieved of their new loads"
 
 # SRAM data drivers
 # The saturation logic adds loads to the bank sum nets, and a slow edge at the size-8 driver of a
-# din0 pin carries through to the pin, which has 0.1 ns. The drivers whose input edge is slowest,
-# over 0.7 ns at the slow corner, get a buffer beside them that takes the sum net's load off the
-# driver, at most 12 of them so that the change order stays within its cell budget.
+# din0 pin carries through to the pin, which has 0.1 ns. A driver whose pin reads 0.095 ns or more
+# at the slow corner on the global-route estimate gets a buffer beside it that takes the sum net's
+# load off the driver. Without these buffers the estimate put two pins over 0.1 ns and the routed
+# wires one (0.1001 ns), so the 5% below the limit stands for the estimate's error.
+set isolation_slew 0.095
 set slow_drivers {}
 foreach inst [$block getInsts] {
     if {![string match sram_input_driver* [$inst getName]]} continue
-    set slew [get_property [get_pins [$inst getName]/A] slew_max]
-    if {$slew > 0.7} { lappend slow_drivers [list $slew $inst] }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set pin_slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$pin_slew >= $isolation_slew} { lappend slow_drivers $inst }
+    }
 }
-set isolated 0
-foreach entry [lrange [lsort -real -decreasing -index 0 $slow_drivers] 0 11] {
-    set inst [lindex $entry 1]
+foreach inst $slow_drivers {
     lassign [$inst getLocation] x y
     unset_dont_touch [get_cells [$inst getName]]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [$inst getName]/A] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name eco_sram_isolation -net_name eco_sram_isolation
     set_dont_touch [get_cells [$inst getName]]
-    incr isolated
 }
-if {$isolated} {
-    foreach inst $original { $inst setPlacementStatus LOCKED }
-    global_route -start_incremental
-    detailed_placement
-    foreach inst $original { $inst setPlacementStatus PLACED }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-}
-puts "eco: $isolated SRAM data drivers given a buffer of their own, of [llength $slow_drivers] over 0.7 ns"
+if {[llength $slow_drivers]} { place_new_cells }
+puts "eco: [llength $slow_drivers] SRAM data drivers given a buffer of their own, their pins at $isolation_slew ns or more"
 
 # Antennas and detailed route
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+# Repair waits for the detailed wires: on the global routes it also reads revision A's untouched,
+# routed nets, and gave eight of them a diode or a gate they do not need.
 check_placement
-detailed_route -output_drc $reports/eco_drc.rpt \
-    -bottom_routing_layer met1 \
-    -top_routing_layer met4 \
-    -verbose 1
+route_detail
+# The repair may add gates as well as diodes, so a round counts every new cell.
 for {set round 1} {$round <= 3} {incr round} {
-    set diodes_before [llength [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__diode_2" *]]
+    set cells_before [llength [$block getInsts]]
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    set diodes_added [expr {[llength [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__diode_2" *]] - $diodes_before}]
-    puts "eco: antenna round $round added $diodes_added diodes"
-    if {!$diodes_added} break
+    set antenna_cells [expr {[llength [$block getInsts]] - $cells_before}]
+    puts "eco: antenna round $round added $antenna_cells cells"
+    if {!$antenna_cells} break
     check_placement
-    detailed_route -output_drc $reports/eco_drc.rpt \
-        -bottom_routing_layer met1 \
-        -top_routing_layer met4 \
-        -verbose 1
+    route_detail
 }
 set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
 set drc_markers [regexp -all -line {^violation type} [read [open $reports/eco_drc.rpt]]]
 puts "eco: $drc_markers DRC markers, $antenna_nets nets with antenna violations, $moved new cells moved by legalization"
+puts "eco: [expr {[llength [$block getInsts]] - $start_cells}] cells added in all"
 
 # Fillers, fill and supplies
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -11,7 +11,7 @@ CELL = "sky130_fd_sc_hd__"
 SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
 SEARCH_UM = 300.0
-REPEATER_SPACING_UM = 450.0
+REPEATER_SPACING_UM = 1500.0
 PADDED = {CELL + "conb_1", CELL + "and2_0"}
 CHANNELS = [("down", 0), ("load", 1)]
 BANKS = [("even", 0), ("odd", 1)]
@@ -244,11 +244,16 @@ def channel_overflow(design, channel, carries):
 
 
 def repeated(design, net, source, sink, name):
-    """A strong buffer at the driver, and more along a new net that runs farther than the spacing."""
+    """Strong buffers at both ends of a long new net, and more between them at the spacing.
+
+    The buffer at the far end gives the gates there a driver beside them, so that they are placed
+    by their own inputs rather than pulled towards the other end of the wire.
+    """
     length = abs(sink[0] - source[0]) + abs(sink[1] - source[1])
-    stages = int(math.ceil(length / REPEATER_SPACING_UM))
+    segments = int(math.ceil(length / REPEATER_SPACING_UM))
+    stages = segments + 1
     for stage in range(stages):
-        share = stage / float(stages)
+        share = stage / float(segments)
         point = (source[0] + share * (sink[0] - source[0]), source[1] + share * (sink[1] - source[1]))
         output = design.add_net("%s_repeated_%d" % (name, stage))
         design.add_cell("%s_repeater_%d" % (name, stage), "buf_8", {"A": net, "X": output}, point, "repeater")
