@@ -113,4 +113,4 @@ the change order against the built revision A added E1 and E2.
      - The carry from the load even bank (south-west, ``din0`` face at y = 422 um) to the register file in the north gap runs at least 1,350 um, about 0.18 pF. From a small carry gate at ss that is about 2.3 ns of delay and 2.9 ns of slew, so the electrical check and the 3.57 ns kept on the bank sums both fail. Hold repair with the flow's 0.1 ns margin would also buffer old endpoints (worst hold at ff +0.078 ns), and rerouted long nets need antenna rounds.
      - medium
      - The flags stand beside their channel's banks, so the long wires carry the clear and the read, which have a whole cycle. At 1.0 every new net over 450 um got a size-8 buffer at its driver and one every 450 um (14 in all, on nets of 1,061 to 1,425 um); 183 cells were budgeted and sign-off counted 187 added and none moved. On 1.1's layout the four long nets (1,094 to 1,459 um) get a size-8 buffer at each end and one more every 1,500 um (8 in all), and antenna repair runs only on the detailed wires. Hold is checked only at the new endpoints, with a named delay cell where one misses (none did). Both flags join chain 5, which grows from 568 to 570 flops at 1.0.
-     - revision B's ECO run record (run 14: cells, rerouted nets, slack of the changed paths, new endpoints at +1.073 ns setup and +0.382 ns hold or more) and revision B's sign-off (runs 14 and 15: electrical, slack, antenna and frozen passed)
+     - revision B's ECO run record (run 14: cells, rerouted nets, slack of the changed paths, new endpoints at +1.073 ns setup and +0.382 ns hold or more) and revision B's sign-off (runs 14 and 15: electrical, slack, antenna and frozen passed; run 20 at 1.1: 191 cells added, none moved, new endpoints at +1.102 ns setup and +0.323 ns hold or more)

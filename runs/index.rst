@@ -190,3 +190,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 501,830 / 503,515
      - ``19_release_1_1_clean.rst``
+   * - 20
+     - release 1.1 from a clean checkout of 2024211: both revisions SIGNOFF PASS, 191 ECO cells
+     - +0.009 / +0.009 ns
+     - 0
+     - +0.079 / +0.078 ns
+     - 0
+     - 0
+     - 501,830 / 503,377
+     - ``20_release_1_1.rst``

@@ -20,17 +20,17 @@ uplink_sync_eco,bench_bus_latency_cycles,2
 uplink_sync_eco,bench_cycles,4.99491e+06
 uplink_sync_eco,bench_handoff_cycles,3
 uplink_sync_eco,bench_search_ms_per_bin,31.001
-uplink_sync_eco,cell_area_um2,503515
-uplink_sync_eco,change_order_cells,207
+uplink_sync_eco,cell_area_um2,503377
+uplink_sync_eco,change_order_cells,191
 uplink_sync_eco,core_area_um2,2.84635e+06
 uplink_sync_eco,die_area_um2,2.88559e+06
 uplink_sync_eco,excepted_endpoints,23386
 uplink_sync_eco,exceptions,14
-uplink_sync_eco,hold_slack_ns,0.077779
+uplink_sync_eco,hold_slack_ns,0.077765
 uplink_sync_eco,max_delays_ns,52.219
 uplink_sync_eco,period_ns,12.219
-uplink_sync_eco,power_mw,55.4619
-uplink_sync_eco,setup_slack_ns,0.00886
+uplink_sync_eco,power_mw,55.4609
+uplink_sync_eco,setup_slack_ns,0.009106
 uplink_sync_eco,synth_cells,37288
 uplink_sync_eco,timed_endpoints,50666
-uplink_sync_eco,wire_length_um,2.1131e+06
+uplink_sync_eco,wire_length_um,2.11352e+06

@@ -22,21 +22,18 @@ revision A's routed database.
 | release | commit | runs | revision A | revision B |
 |---|---|---|---|---|
 | 1.0 | 1705064 | 15 | SIGNOFF PASS, 75.3 mW, 506,222 um2, setup +0.113 ns, hold +0.087 ns | SIGNOFF PASS, 75.3 mW, 507,772 um2, 187 ECO cells |
-| 1.1 (not declared) | f3ca8e6 | 18, 19 | SIGNOFF PASS, 55.4 mW, 501,830 um2, setup +0.009 ns, hold +0.079 ns | SIGNOFF FAIL on the change-order goal alone: 207 cells added against 200; 55.5 mW, 503,515 um2, setup +0.009 ns, hold +0.078 ns |
+| 1.1 | 2024211 | 18, 20 | SIGNOFF PASS, 55.4 mW, 501,830 um2, setup +0.009 ns, hold +0.079 ns | SIGNOFF PASS, 55.5 mW, 503,377 um2, setup +0.009 ns, hold +0.078 ns, 191 ECO cells |
 
-Release 1.1 is not declared yet, because revision B misses its cell budget. It gates the SRAMs' port-0 clocks and the
+Release 1.1 is commit 2024211. It gates the SRAMs' port-0 clocks and the
 clocks of the register groups that load in few cycles, and spreads the
-placement so that no 60 um bin is over 60%. A clean checkout of commit c3415d2 with an
-empty `build/` ran `make signoff SIGNOFF_ARGS=--record`, which built revision
-A and signed it off (SIGNOFF PASS, 29 checks, the lock among them). Revision
-B's own pin check then failed on one SRAM data pin, so the ECO script was
-mended, the clone was moved on to f3ca8e6, whose later commits change no
-input of revision A's stages, and `make signoff-b SIGNOFF_ARGS=--record`
-gave SIGNOFF FAIL for revision B on one goal: the ECO added 207 cells
-against the 200 allowed, after its 12 SRAM driver buffers and 4 load-relief
-buffers had mended a pin slew and a net load that had failed before (run 19).
-Every other check of revision B passed. Release 1.0 still builds from its own commit, 1705064, with
-`make signoff` in a checkout of that commit.
+placement so that no 60 um bin is over 60%. A clean checkout of 2024211
+with an empty `build/` ran `make signoff SIGNOFF_ARGS=--record` in 38 min,
+which gave SIGNOFF PASS for `uplink_sync` (29 checks, the lock among them)
+and for `uplink_sync_eco` (30 checks), and `make views` then built the
+hand-off views of both revisions (run 20). Run 19, an earlier clean checkout
+of 1.1, had failed revision B on the change order's cell budget (207 of 200).
+Release 1.0 still builds from its own commit, 1705064, with `make signoff` in
+a checkout of that commit.
 
 Of the power figure, 35 mW in both releases is the fixed 5 mW per SRAM that
 the specification's limits add to each of the seven macros for the IR drop
@@ -46,44 +43,44 @@ against 40.3 mW at release 1.0 (run 18).
 ## Targets and results
 
 The figures come from the runs recorded under `runs/` (`runs/index.rst`
-lists them, with their commits). Run 19 is the clean-checkout sign-off of
+lists them, with their commits). Run 20 is the clean-checkout sign-off of
 both revisions at the release commit, run 18 the power and area recovery
 with the worst path of each timing class, and run 17 revision B's saturate
 run.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.009 ns, a scan input in the functional mode (run 19) | +0.009 ns (run 19) |
-| hold at ff, 50 ps uncertainty | slack >= 0 | +0.079 ns (run 19) | +0.078 ns (run 19) |
+| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.009 ns, a scan input in the functional mode (run 20) | +0.009 ns (run 20) |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.079 ns (run 20) | +0.078 ns (run 20) |
 | half-cycle SRAM read at ss, SRAM derates 2.15 / 0.60 on delays, 2.55 on setup checks | at least +3 ns | +3.909 ns (run 18) | |
 | bank-sum reserve for the change order at ss | at least 3 ns | +3.746 ns (run 18) | spent by the ECO |
 | carrier NCO accumulate | one cycle | single-cycle path with no exception, +0.864 ns (run 18) | unchanged netlist |
-| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period (run 19) | met (run 19) |
-| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met, port registers within 152 ps of the mean arrival (run 19) | met (run 19) |
-| size | about 38,000 cells | 37,186 synthesized (run 19) | 37,288 synthesized (run 19) |
-| change order | at most 200 cells added or moved | | 207 added, none moved (miss, run 19) |
+| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period (run 20) | met (run 20) |
+| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met, port registers within 152 ps of the mean arrival (run 20) | met (run 20) |
+| size | about 38,000 cells | 37,186 synthesized (run 20) | 37,288 synthesized (run 20) |
+| change order | at most 200 cells added or moved | | 191 added, none moved (run 20) |
 | memories | seven SRAMs | 7 macros, 1,829,239 um2 | the same macros |
-| outline | 2:1 rectangle, frozen | die 2,394.76 x 1,204.96 um (run 19) | the same die |
-| standard-cell area | at most 506,222 um2 (release 1.0's revision A) | 501,830 um2 (run 19) | 503,515 um2 (run 19) |
-| placed density | at most 60% in every 60 um bin | 58.3% in the densest bin (run 19) | |
-| SRAM switching inputs, routed slew at ss | 0.1 ns design limit | 0.099 ns worst (run 19) | 0.097 ns (run 19) |
-| routing layers | signals met1 to met4, power met4 and met5 | held (run 19) | held (run 19) |
-| search time per Doppler bin, one sweep | at most 43 ms | 31.0 ms (run 19) | 31.0 ms (run 19) |
-| strobe to handoff word at the pins | at most 5 cycles | 3 cycles (run 19) | 3 cycles (run 19) |
-| pass-through bus latency | exactly 2 cycles | 2 cycles (run 19) | 2 cycles (run 19) |
-| static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.172% (3.09 mV), an estimate on the SRAMs' typical view (run 19) | 0.172% (run 19) |
-| power on the workload, tt | at most 60 mW | 55.4 mW, an estimate on the SRAMs' typical view (run 19) | 55.5 mW (run 19) |
-| DRC and LVS | clean | clean (run 19) | clean (run 19) |
-| power grid of revision B | frozen | | the same wires and vias as revision A (run 19) |
-| testbench, coverage, gate simulation | pass, 90% lines and branches | pass, 99.9% of lines and 98.5% of branches, 20 of 20 (run 19) | pass with the saturate run, 99.9% and 98.7% (run 19) |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 19) | 27 of 30 and 17 of 20 (run 19) |
-| testbench run time | about 40 s | 65 s (run 19, over) | 82 s (run 19, over) |
+| outline | 2:1 rectangle, frozen | die 2,394.76 x 1,204.96 um (run 20) | the same die |
+| standard-cell area | at most 506,222 um2 (release 1.0's revision A) | 501,830 um2 (run 20) | 503,377 um2 (run 20) |
+| placed density | at most 60% in every 60 um bin | 58.3% in the densest bin (run 20) | |
+| SRAM switching inputs, routed slew at ss | 0.1 ns design limit | 0.099 ns worst (run 20) | 0.097 ns (run 20) |
+| routing layers | signals met1 to met4, power met4 and met5 | held (run 20) | held (run 20) |
+| search time per Doppler bin, one sweep | at most 43 ms | 31.0 ms (run 20) | 31.0 ms (run 20) |
+| strobe to handoff word at the pins | at most 5 cycles | 3 cycles (run 20) | 3 cycles (run 20) |
+| pass-through bus latency | exactly 2 cycles | 2 cycles (run 20) | 2 cycles (run 20) |
+| static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.172% (3.09 mV), an estimate on the SRAMs' typical view (run 20) | 0.172% (run 20) |
+| power on the workload, tt | at most 60 mW | 55.4 mW, an estimate on the SRAMs' typical view (run 20) | 55.5 mW (run 20) |
+| DRC and LVS | clean | clean (run 20) | clean (run 20) |
+| power grid of revision B | frozen | | the same wires and vias as revision A (run 20) |
+| testbench, coverage, gate simulation | pass, 90% lines and branches | pass, 99.9% of lines and 98.5% of branches, 20 of 20 (run 20) | pass with the saturate run, 99.9% and 98.7% (run 20) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 20) | 27 of 30 and 17 of 20 (run 20) |
+| testbench run time | about 40 s | 73 s (run 20, over) | 70 s (run 20, over) |
 
 The SRAM-related figures, the IR drop and the power rest on the SRAMs'
 typical view, scaled by the derates that the specification's timing section
 derives from the kit's standard cells.
 
-**Open items.** Revision B adds 207 cells by the ECO against its budget of 200, so it is not signed off and release 1.1 is not declared. `signoff/pending` lists no row of the project's own. The
+**Open items.** `signoff/pending` lists no row of the project's own. The
 testbench's runs take longer than the 40 s that sign-off aims at, which
 sign-off notes and does not fail. Sign-off's constraint check reads an early
 check factor under 1 on the SRAMs as easing their hold checks, so sign-off's
