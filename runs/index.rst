@@ -199,3 +199,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 501,830 / 503,377
      - ``20_release_1_1.rst``
+   * - 21
+     - the power measures laid out one at a time (973b4e2, 17c449f), power and timing classes
+     - +0.025 / +0.183 ns
+     - 0
+     - +0.098 / +0.072 ns
+     - 0
+     -
+     -
+     - ``21_measures.rst``

@@ -38,15 +38,18 @@ a checkout of that commit.
 Of the power figure, 35 mW in both releases is the fixed 5 mW per SRAM that
 the specification's limits add to each of the seven macros for the IR drop
 estimate; no design change moves it. At release 1.1 the rest is 20.4 mW,
-against 40.3 mW at release 1.0 (run 18).
+against 40.3 mW at release 1.0 (run 18). Of the 19.85 mW saved, the SRAM
+clock gates took 14.72 mW, the register clock gates 4.78 mW and the rest of
+1.1 0.35 mW (run 21).
 
 ## Targets and results
 
 The figures come from the runs recorded under `runs/` (`runs/index.rst`
 lists them, with their commits). Run 20 is the clean-checkout sign-off of
 both revisions at the release commit, run 18 the power and area recovery
-with the worst path of each timing class, and run 17 revision B's saturate
-run.
+with the worst path of each timing class, run 21 the same measures laid out
+one at a time with their power and timing classes, and run 17 revision B's
+saturate run.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
