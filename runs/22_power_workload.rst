@@ -9,8 +9,8 @@ the same netlist as run 20's, byte for byte). Each ran as::
     make power-report THREADS=2 POWER_DB=.../uplink_sync/6_final.odb \
         POWER_NETLIST=.../uplink_sync/6_final.v POWER_DIR=...
 
-The two gate-level workload runs with the SAIF dump ran side by side and
-took 4 h 22 min and 4 h 38 min, well over the 3.7 h estimated from the
+The two gate-level workload runs with the SAIF dump ran side by side, and
+each ended with BENCH PASS: 1.0's took 4 h 38 min and 1.1's 4 h 22 min, over the 3.7 h estimated from the
 registers run. ``22_power_workload_1_0.tsv`` and
 ``22_power_workload_1_1.tsv`` are the tables that
 ``scripts/power_table.py`` wrote (generated files, with the generator named

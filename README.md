@@ -90,10 +90,9 @@ check factor under 1 on the SRAMs as easing their hold checks, so sign-off's
 SDCs keep the SRAMs' hold checks at the typical value, and only the layout's
 SDC tightens them. `make power-report` splits the workload's power by unit,
 SRAM and clock-gate domain on the project's own gate-level activity, and
-refuses a missing or thin activity file, but its SAIF run of the workload
-takes hours in the simulator, so run 16 records it on release 1.0's layout
-from the shorter registers run, not the workload, and run 18's
-tables come from sign-off's own instance report. The thinnest setup margin, +0.009 ns, is on a scan input
+refuses a missing or thin activity file, and its SAIF run of the workload
+takes over 4 hours in the simulator. Run 22 records its tables on the
+workload for both releases' revision A; revision B's was not run. The thinnest setup margin, +0.009 ns, is on a scan input
 timed in the functional mode, where the chain's first flop sits behind a
 search group's clock gate with a hold buffer that the fast corner needs.
 
