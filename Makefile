@@ -106,7 +106,7 @@ $(SCAN): $(STAMPS)/scan
 
 # Global placement and scan stitching
 $(STAMPS)/global: FORCE $(SCAN)
-	$(call stamp,global,$(SCAN) $(LAYOUT_COMMON) $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl groups.tcl),$(THREADS))
+	$(call stamp,global,$(SCAN) $(LAYOUT_COMMON) $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl groups.tcl spares.tcl spares.tsv),$(THREADS))
 
 $(GLOBAL): $(STAMPS)/global
 	INPUT_DB=$(SCAN) $(call run_layout,$(FLOW_DIR)/global_place.tcl) 2>&1 | tee $(LOGS)/global.log

@@ -9,8 +9,10 @@ set density 0.53
 
 source $::env(FLOW_DIR)/groups.tcl
 
-# First pass, for the chain order
+# First pass, for the spares' places and the chain order
 global_placement -density $density
+file mkdir $out/reports
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_connect
 

@@ -73,6 +73,17 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 report_slack repaired
 
+# Spare flops
+# The tree, stitching and hold repair have made their connections, so the spare flops are now
+# kept from repair like the spare gates.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    $inst setDoNotTouch 1
+    incr spare_flops
+}
+puts "route: $spare_flops spare flops kept from repair"
+
 # Antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement
