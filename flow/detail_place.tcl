@@ -54,7 +54,7 @@ proc bin_density {block bin_size} {
 }
 
 set limit 0.58
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     set densities [bin_density $block $bin_size]
     set worst 0.0
     set hot {}
@@ -81,11 +81,11 @@ for {set round 1} {$round <= 6} {incr round} {
             set neighbour "[expr {$column + $dx}] [expr {$line + $dy}]"
             if {![dict exists $densities $neighbour]} continue
             set density [dict get $densities $neighbour]
-            if {$density < $limit - 0.03 && ($best eq "" || $density < [lindex $best 0])} { set best [list $density $dx $dy] }
+            if {$density < $limit - 0.015 && ($best eq "" || $density < [lindex $best 0])} { set best [list $density $dx $dy] }
         }
         if {$best eq "" || ![dict exists $members $bin]} continue
         lassign $best density dx dy
-        set excess [expr {([dict get $densities $bin] - $limit + 0.01) * $bin_size * $bin_size}]
+        set excess [expr {min([dict get $densities $bin] - $limit + 0.01, $limit - 0.005 - $density) * $bin_size * $bin_size}]
         set edge_x [expr {$dx > 0 ? ($column + 1) * $bin_size : $column * $bin_size}]
         set edge_y [expr {$dy > 0 ? ($line + 1) * $bin_size : $line * $bin_size}]
         set ranked {}
