@@ -44,7 +44,8 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check density-check macro-pin-check path-classes equiv-1.0 FORCE
+.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check density-check macro-pin-check path-classes equiv-1.0 \
+    spare-check spare-check-fails FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -186,6 +187,28 @@ macro-pin-check: $(FINAL_DB) $(BUILD)/6_route_slow.spef
         REPORT=$(BUILD)/reports/macro_pins.rpt LIB_FILES="$(SLOW_LIB) $(FLOW_SRAM_LIBS)" \
         SDC_FILE=constraints/$(DESIGN)_func.sdc $(call run_layout,scripts/check_macro_pins.tcl) 2>&1 \
         | tee $(LOGS)/macro_pins.log
+
+# Spare cells of the routed base
+spare_check = INPUT_DB=$(1) REPORT=$(2) $(call run_layout,scripts/check_spares.tcl)
+SPARE_CHECK := $(BUILD)/spare_check
+FLOATING_SPARE_PIN := spare_module_0_nand2_1_0/B
+
+spare-check: $(FINAL_DB)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	$(call spare_check,$(FINAL_DB),$(BUILD)/reports/spare_check.rpt) 2>&1 | tee $(LOGS)/spare_check.log
+
+# The check must fail on a copy of the base with one spare gate input left floating, naming that
+# pin and nothing else.
+spare-check-fails: $(FINAL_DB)
+	rm -rf $(SPARE_CHECK)
+	mkdir -p $(SPARE_CHECK)
+	INPUT_DB=$(FINAL_DB) OUTPUT_DB=$(SPARE_CHECK)/floating.odb SPARE_PIN=$(FLOATING_SPARE_PIN) \
+        $(call run_layout,tests/cases/float_spare_input.tcl) 2>&1 | tee $(SPARE_CHECK)/floating.log
+	! ($(call spare_check,$(SPARE_CHECK)/floating.odb,$(SPARE_CHECK)/spare_check.rpt) 2>&1 \
+        | tee $(SPARE_CHECK)/spare_check.log)
+	grep -qxF 'FAIL $(FLOATING_SPARE_PIN): input floating' $(SPARE_CHECK)/spare_check.log
+	grep -qxF 'spare check: 1 item failed' $(SPARE_CHECK)/spare_check.rpt
+	@echo "spare check: refused the copy with $(FLOATING_SPARE_PIN) floating"
 
 # Worst path of each class and the excepted endpoints
 # One session for each mode and corner, setup at ss and hold at ff. The database and the
