@@ -141,5 +141,5 @@ scan_shift: $(FINAL_NETLIST)
 # Sign-off of the whole flow, after the project's own checks
 SIGNOFF_ARGS ?=
 signoff: signoff-a signoff-b
-signoff-a: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) $(SDC_MODES) $(SRAM_ANTENNA_LEFS) $(DESIGN_JSON) scan_shift reset-check floorplan-check density-check macro-pin-check
+signoff-a: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST) $(SDC_MODES) $(SRAM_ANTENNA_LEFS) $(DESIGN_JSON) scan_shift reset-check floorplan-check density-check macro-pin-check spare-check
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
