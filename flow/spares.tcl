@@ -266,6 +266,7 @@ foreach point $module_points {
 
 # Ties
 # Each group's inputs share tie cells, one for about 16 inputs, each beside the spares it ties.
+# The net takes another name than its cell, since a netlist can't hold both under one name.
 proc spare_inputs {inst} {
     lmap iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -288,7 +289,7 @@ dict for {group insts} $spares_by_group {
         set ys [lmap member $members { lindex $member 2 }]
         set cell [place_spare $group conb_1 tie_$tie [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
             [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] 2]
-        set net [odb::dbNet_create $block "${spare_prefix}${group}_tie_$tie"]
+        set net [odb::dbNet_create $block "${spare_prefix}${group}_tied_$tie"]
         [$cell findITerm LO] connect $net
         $cell setDoNotTouch 1
         foreach member $members {

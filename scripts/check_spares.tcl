@@ -166,11 +166,12 @@ dict for {group kind} $groups {
             continue
         }
         set lo [$inst findITerm LO]
-        if {[$lo getNet] eq "NULL" || [[$lo getNet] getName] ne [$inst getName]} {
-            fail [pin_name $lo] "not on net [$inst getName]"
+        set tied_net "spare_${group}_tied_$index"
+        if {[$lo getNet] eq "NULL" || [[$lo getNet] getName] ne $tied_net} {
+            fail [pin_name $lo] "not on net $tied_net"
             continue
         }
-        dict set tie_nets [$inst getName] $group
+        dict set tie_nets $tied_net $group
     }
     dict set complete $group $whole
 }
