@@ -47,6 +47,27 @@ puts "cts: scan_en port drives $direct_loads pins"
 # their pins would otherwise drive the outputs themselves.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+# The clock gates on the scan_en port's net are dont-touch, so buffer_ports leaves that port
+# without a buffer (RSZ-0085). Every load of the port moves behind one buffer, which is kept.
+set port_loads {}
+set held {}
+foreach iterm [$scan_enable getITerms] {
+    set inst [$iterm getInst]
+    lappend port_loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[$inst isDoNotTouch]} {
+        lappend held [get_cells [$inst getName]]
+        unset_dont_touch [get_cells [$inst getName]]
+    }
+}
+if {[llength $port_loads]} {
+    set bterm_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $port_loads \
+        -location [list [expr {[$bterm_box xMin] / double($dbu)}] [expr {[$bterm_box yMin] / double($dbu)}]] \
+        -buffer_name scan_en_port_buffer -net_name scan_en_buffered]
+    set_dont_touch [concat [list $buffer] $held]
+}
+puts "cts: scan_en port buffered in front of [llength $port_loads] pins, [llength $held] of them on dont-touch cells"
+
 # Scan input buffers
 # The first flop of a chain stands in the channel, 400 to 700 um from its pin at the foot of a gap,
 # and repair had sized its port buffer down to a clkbuf_2 that took 0.8 ns over that wire. These
