@@ -68,6 +68,35 @@ if {[llength $trimmed]} {
     remove_buffers {*}$trimmed
 }
 puts "route: [llength $trimmed] hold buffers taken off scan input paths, $resized repeaters there made size 8"
+
+# SRAM data drivers with a slow input
+# The size-8 driver beside each din0 pin passes some of its input edge on: an input at 0.9 ns
+# gave 0.102 ns at the pin, over its 0.1 ns. The cell that drives a slow driver input gets the next
+# drive strength of its kind, up to three times, until that input is under 0.6 ns.
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+    set slow_inputs 0
+    foreach inst [$block getInsts] {
+        if {![string match sram_input_driver* [$inst getName]]} continue
+        if {[get_property [get_pins [$inst getName]/A] slew_max] < 0.6} continue
+        incr slow_inputs
+        set source [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$source eq "NULL"} continue
+        set cell [$source getInst]
+        if {[$cell isDoNotTouch] || ![regexp {^(.*_)(\d+)$} [[$cell getMaster] getName] -> family drive]} continue
+        foreach stronger {2 4 6 8 12 16} {
+            if {$stronger <= $drive} continue
+            set master [$db findMaster $family$stronger]
+            if {$master eq "NULL"} continue
+            $cell swapMaster $master
+            incr upsized
+            break
+        }
+    }
+    if {!$slow_inputs} break
+    estimate_parasitics -global_routing
+}
+puts "route: $upsized cells upsized in front of SRAM data drivers, $slow_inputs inputs still at 0.6 ns or more"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
