@@ -44,7 +44,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan place early equiv picture clean test reset-check floorplan-check density-check macro-pin-check path-classes equiv-1.0 \
+.PHONY: synth floorplan place early equiv picture spares-picture clean test reset-check floorplan-check density-check macro-pin-check path-classes equiv-1.0 \
     spare-check spare-check-fails FORCE
 FORCE:
 
@@ -301,3 +301,10 @@ power-activity-check: $(POWER_CHECK_DB)
 	! ($(call power_report,$(POWER_CHECK_DB),tests/cases/power_few_pins.saif,$(POWER_CHECK)/few))
 	grep -q 'of the pins are annotated from' $(POWER_CHECK)/few/logs/power.log
 	@echo "power report: refused all three activity files"
+
+# The base with its spare cells marked by group
+SPARES_PICTURE := $(BUILD)/$(DESIGN)_spares.png
+spares-picture: $(SPARES_PICTURE)
+$(SPARES_PICTURE): $(FINAL_GDS) $(FINAL_DEF) scripts/spares_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/spares_picture.py --gds $(FINAL_GDS) --def $(FINAL_DEF) \
+        --layer-properties $(PLATFORM_DIR)/sky130hd.lyp --out $@ 2>&1 | tee $(LOGS)/spares_picture.log
