@@ -1,188 +1,270 @@
-# Change order on revision A's routed database
+# Change order on revision A's routed base, in wires and vias alone
 
 source $::env(FLOW_DIR)/route_setup.tcl
 
 # The change order spends the layout constraints' bank-sum reserve.
 unset_path_exceptions -to [get_pins {*u_update_*sum_q*/D}]
 
-# Fill out of the way
+# Base as read
+set start_cells {}
+foreach inst [$block getInsts] {
+    lappend start_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set base_wires [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set base_wires [$net getName] [$wire getLength] }
+}
+
+# Metal fill comes out and goes back once the new wires are in.
 foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
 }
-remove_fillers
-set start_cells [llength [$block getInsts]]
 
-# Placed cells stay where they are
-set original {}
+# Every cell locked, fillers included
+set statuses {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend original $inst
-    }
+    lappend statuses $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus LOCKED }
 }
-global_route -start_incremental
 
-# Netlist edit
-set touched {}
+# Rewiring
+set used [dict create]
+set touched [dict create]
 set endpoints {}
-set added {}
+set long_nets {}
 proc eco_net {name} {
     odb::dbNet_create $::block $name
 }
-proc eco_cell {name master x y pins} {
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    set row_y [expr {round($y * $::dbu)}]
-    foreach row [$::block getRows] {
-        if {[[$row getBBox] yMin] == $row_y} { $inst setOrient [$row getOrient]; break }
-    }
-    $inst setLocation [expr {round($x * $::dbu)}] $row_y
-    $inst setPlacementStatus PLACED
-    foreach {pin net} $pins {
-        [$inst findITerm $pin] connect [$::block findNet $net]
-    }
-    lappend ::added $inst
+proc eco_spare {name role} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no spare $name" }
+    $inst setDoNotTouch 0
+    dict set ::used $name $role
 }
-proc eco_move_pin {name pin net} {
-    set iterm [[$::block findInst $name] findITerm $pin]
-    $iterm disconnect
-    $iterm connect [$::block findNet $net]
+proc touch {net} {
+    if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
+}
+# A tie net or a kept driver refuses connections, so each lift is undone after the change.
+proc rewire {iterm net} {
+    set inst [$iterm getInst]
+    set inst_kept [expr {[$inst isDoNotTouch] && ![dict exists $::used [$inst getName]]}]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set old_kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_kept
+        touch $old
+    }
+    set new_kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $new_kept
+    touch $net
+    $inst setDoNotTouch $inst_kept
+}
+proc eco_connect {name pin net} {
+    set inst [$::block findInst $name]
+    set target [$::block findNet $net]
+    if {$inst eq "NULL" || $target eq "NULL"} { error "eco: no $name or no net $net" }
+    rewire [$inst findITerm $pin] $target
 }
 proc eco_touched {name} {
-    lappend ::touched [$::block findNet $name]
+    touch [$::block findNet $name]
 }
 proc eco_endpoint {name pin} {
     lappend ::endpoints "[[$::block findInst $name] getName]/$pin"
 }
-source $::env(ECO_PLAN)
-global_connect
-puts "eco: [llength $added] cells added, [llength $touched] nets touched"
-
-# Legal places for the new cells only
-detailed_placement
-foreach inst $original {
-    $inst setPlacementStatus PLACED
+proc eco_long_net {name} {
+    lappend ::long_nets $name
 }
-set moved 0
-foreach inst $added {
-    if {[$inst getPlacementStatus] ne "PLACED"} { incr moved }
-}
-check_placement
 
-# Cells inserted after the first placement: legal places for them alone, and their nets rerouted
-proc place_new_cells {} {
-    foreach inst $::original { $inst setPlacementStatus LOCKED }
-    global_route -start_incremental
-    detailed_placement
-    foreach inst $::original { $inst setPlacementStatus PLACED }
-    global_route -end_incremental
+# Changed nets lose their wires, and the router lays them again at the end of the session.
+proc reroute_touched {} {
+    dict for {name net} $::touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        dict set ::rerouted $name 1
+    }
+    set ::touched [dict create]
+    global_route -end_incremental -congestion_report_file $::reports/eco_congestion.rpt
     estimate_parasitics -global_routing
 }
+set rerouted [dict create]
 
-proc route_detail {} {
-    detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-}
-
-# Changed nets
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-estimate_parasitics -global_routing
+global_route -start_incremental
+source $::env(ECO_PLAN)
+puts "eco: [dict size $used] spares taken by the plan, [dict size $touched] nets changed"
+reroute_touched
 report_slack eco_global
 
+# Spares for the repairs
+# A repair takes the nearest spare of a kind whose inputs are all still tied, from the groups that
+# a pattern names.
+proc spare_free {inst} {
+    if {[dict exists $::used [$inst getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} { return 0 }
+    }
+    return 1
+}
+proc nearest_spare {groups kind x y role} {
+    set best ""
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__$kind"} continue
+        if {![regexp "^spare_(${groups})_${kind}_\\d+\$" $name]} continue
+        if {![spare_free $inst]} continue
+        lassign [$inst getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+    if {$best eq ""} { error "eco: no free $kind spare in $groups for $role" }
+    set inst [lindex $best 1]
+    eco_spare [$inst getName] $role
+    puts [format "eco: %s takes %s, %.1f um away" $role [$inst getName] [expr {[lindex $best 0] / double($::dbu)}]]
+    return $inst
+}
+
+# A spare buffer or delay cell in front of some loads of one net
+set spare_nets 0
+proc spare_in_front {spare load_iterms} {
+    set net [[lindex $load_iterms 0] getNet]
+    set output [odb::dbNet_create $::block "eco_[[$spare getMaster] getName]_net_[incr ::spare_nets]"]
+    rewire [$spare findITerm A] $net
+    rewire [$spare findITerm X] $output
+    foreach iterm $load_iterms {
+        rewire $iterm $output
+    }
+}
+
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Hold at the new endpoints only
-# A repair with the flow's margin would also buffer old endpoints, so each new endpoint that
-# misses hold at the fast corner gets a named delay cell, and nothing else changes.
+# A repair with the flow's margin would also pad old endpoints, so each new endpoint that misses
+# hold at the fast corner gets the nearest spare delay cell, and nothing else changes.
+global_route -start_incremental
 set hold_cells 0
 foreach endpoint $endpoints {
-    set sta_pin [get_pins $endpoint]
-    set slack [get_property $sta_pin slack_min]
-    if {$slack >= 0} continue
+    if {[get_property [get_pins $endpoint] slack_min] >= 0} continue
     set iterm [[$block findInst [file dirname $endpoint]] findITerm [file tail $endpoint]]
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $sta_pin \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name eco_hold -net_name eco_hold
+    spare_in_front [nearest_spare {\w+} dlygate4sd3_1 $x $y "hold at $endpoint"] [list $iterm]
     incr hold_cells
 }
-if {$hold_cells} { place_new_cells }
-puts "eco: $hold_cells delay cells at new endpoints"
+reroute_touched
+puts "eco: $hold_cells spare delay cells at new endpoints"
 
 # Heavily loaded changed nets
-# A sum or flag net that the change order taps can end near the slew and capacitance limits of
-# its driver. Where the driver's edge exceeds 1.2 ns at the slow corner, the new cells on the net
-# move behind a buffer of their own.
+# A request or sum net that the change order taps can end near the slew and capacitance limits
+# of its driver. Where the driver's edge exceeds 1.2 ns at the slow corner, the spare gates on the
+# net move behind the nearest spare size-4 buffer.
+global_route -start_incremental
 set relieved 0
-foreach net $touched {
+foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    if {[get_property $driver_pin slew_max] <= 1.2} continue
-    set new_loads {}
+    if {$net eq "NULL" || $driver eq "NULL"} continue
+    if {[get_property [sta_pin $driver] slew_max] <= 1.2} continue
+    set loads {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [lsearch -exact $added [$iterm getInst]] < 0} continue
-        lappend new_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[$iterm isInputSignal] && [dict exists $used [[$iterm getInst] getName]]} { lappend loads $iterm }
     }
-    if {![llength $new_loads]} continue
+    if {![llength $loads]} continue
     lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $new_loads \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name eco_load_relief -net_name eco_load_relief
+    spare_in_front [nearest_spare {\w+} buf_4 $x $y "relief of $name"] $loads
     incr relieved
 }
-if {$relieved} { place_new_cells }
+reroute_touched
 puts "eco: $relieved changed nets relieved of their new loads"
 
 # SRAM data drivers
-# The saturation logic adds loads to the bank sum nets, and a slow edge at the size-8 driver of a
-# din0 pin carries through to the pin, which has 0.1 ns. A driver whose pin reads 0.095 ns or more
-# at the slow corner on the global-route estimate gets a buffer beside it that takes the sum net's
-# load off the driver. Without these buffers the estimate put two pins over 0.1 ns and the routed
-# wires one (0.1001 ns), so the 5% below the limit stands for the estimate's error.
+# A slow edge at the size-8 driver of a din0 pin carries through to the pin, which has 0.1 ns.
+# A driver whose pin reads 0.095 ns or more at the slow corner on the global-route estimate gets a
+# spare size-4 buffer of its bank's island in front, which takes the sum net's load off it. The 5%
+# below the limit stands for the estimate's error.
+global_route -start_incremental
 set isolation_slew 0.095
-set slow_drivers {}
+set isolated 0
 foreach inst [$block getInsts] {
     if {![string match sram_input_driver* [$inst getName]]} continue
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} continue
-        set pin_slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-        if {$pin_slew >= $isolation_slew} { lappend slow_drivers $inst }
+        set macro [$iterm getInst]
+        if {![[$macro getMaster] isBlock]} continue
+        if {[get_property [sta_pin $iterm] slew_max] < $isolation_slew} continue
+        if {![regexp {^u_search_(\w+)\.u_bank_(\w+)\.} [$macro getName] -> channel bank]} {
+            error "eco: the data driver [$inst getName] of [$macro getName] is slow, and no bank island serves it"
+        }
+        lassign [$inst getLocation] x y
+        spare_in_front [nearest_spare "bank_${channel}_$bank" buf_4 $x $y "isolation of [$inst getName]"] \
+            [list [$inst findITerm A]]
+        incr isolated
     }
 }
-foreach inst $slow_drivers {
-    lassign [$inst getLocation] x y
-    unset_dont_touch [get_cells [$inst getName]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins [$inst getName]/A] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name eco_sram_isolation -net_name eco_sram_isolation
-    set_dont_touch [get_cells [$inst getName]]
-}
-if {[llength $slow_drivers]} { place_new_cells }
-puts "eco: [llength $slow_drivers] SRAM data drivers given a buffer of their own, their pins at $isolation_slew ns or more"
+reroute_touched
+puts "eco: $isolated SRAM data drivers behind a spare buffer, their pins at $isolation_slew ns or more"
 
-# Antennas and detailed route
-# Repair waits for the detailed wires: on the global routes it also reads revision A's untouched,
-# routed nets, and gave eight of them a diode or a gate they do not need.
-check_placement
+# Detailed route
+# The router mends antennas by bridges on higher metal alone, so that it adds no cell. A net that
+# still breaks the rule gets the nearest spare diode, and the router runs again.
+proc route_detail {} {
+    detailed_route -bridge_antennas -output_drc $::reports/eco_drc.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
 route_detail
-# The repair may add gates as well as diodes, so a round counts every new cell.
 for {set round 1} {$round <= 3} {incr round} {
-    set cells_before [llength [$block getInsts]]
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    set antenna_cells [expr {[llength [$block getInsts]] - $cells_before}]
-    puts "eco: antenna round $round added $antenna_cells cells"
-    if {!$antenna_cells} break
-    check_placement
+    set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
+    if {!$antenna_nets} break
+    set report [read [open $reports/eco_antenna.rpt]]
+    set diode_nets [lsort -unique [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $report]]
+    global_route -start_incremental
+    set diodes 0
+    foreach {line name} $diode_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set sink $iterm; break }
+        }
+        lassign [[expr {$sink ne "" ? $sink : $driver}] getAvgXY] found x y
+        set diode [nearest_spare {\w+} diode_2 $x $y "antenna of $name"]
+        rewire [$diode findITerm DIODE] $net
+        incr diodes
+    }
+    if {!$diodes} { error "eco: $antenna_nets antenna violations, none of them on a net that the report names" }
+    reroute_touched
     route_detail
 }
 set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
 set drc_markers [regexp -all -line {^violation type} [read [open $reports/eco_drc.rpt]]]
-puts "eco: $drc_markers DRC markers, $antenna_nets nets with antenna violations, $moved new cells moved by legalization"
-puts "eco: [expr {[llength [$block getInsts]] - $start_cells}] cells added in all"
+puts "eco: $drc_markers DRC markers, $antenna_nets nets with antenna violations"
 
-# Fillers, fill and supplies
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose -report_file_name $reports/final_placement.rpt
+# Cells as in the base
+foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
+set cell_changes 0
+if {[llength [$block getInsts]] != [llength $start_cells]} {
+    puts "eco: [llength $start_cells] cells in the base, [llength [$block getInsts]] now"
+    incr cell_changes
+}
+foreach entry $start_cells {
+    lassign $entry name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] \
+        || [$inst getOrient] ne $orient} {
+        puts "eco: $name is not as it was in the base"
+        incr cell_changes
+    }
+}
+
+# Fill and supplies
 density_fill -rules $::env(PLATFORM_DIR)/fill.json
 global_connect
 check_power_grid -net VDD -error_file $reports/final_grid_vdd.rpt
@@ -200,18 +282,96 @@ foreach {corner rules} [list slow $::env(RCX_RULES_MAX) fast $::env(RCX_RULES_MI
 read_spef -corner slow $out/6_route_slow.spef
 read_spef -corner fast $out/6_route_fast.spef
 report_slack eco_routed
-set report [open $reports/eco_endpoints.rpt w]
-foreach endpoint $endpoints {
-    set sta_pin [get_pins $endpoint]
-    puts $report [format "%-70s setup %8.3f hold %8.3f" [get_full_name $sta_pin] \
-        [get_property $sta_pin slack_max] [get_property $sta_pin slack_min]]
+
+# Spares used and left in each group
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\w+)_(tie_\d+)$} [$inst getName]] \
+        && [regexp {^spare_(\w+?)_([a-z0-9]+_\d+)_\d+$} [$inst getName] -> group kind]} {
+        set state [expr {[dict exists $used [$inst getName]] ? "used" : "left"}]
+        dict update groups $group counts { dict incr counts "$kind $state" }
+    }
+}
+set report [open $reports/eco_spares.rpt w]
+puts $report [format "%-16s %-16s %5s %5s" group cell used left]
+set total_used 0
+set total_left 0
+foreach group [lsort [dict keys $groups]] {
+    set counts [dict get $groups $group]
+    set kinds [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]]
+    foreach kind $kinds {
+        set used_count [expr {[dict exists $counts "$kind used"] ? [dict get $counts "$kind used"] : 0}]
+        set left_count [expr {[dict exists $counts "$kind left"] ? [dict get $counts "$kind left"] : 0}]
+        incr total_used $used_count
+        incr total_left $left_count
+        puts $report [format "%-16s %-16s %5d %5d" $group $kind $used_count $left_count]
+    }
+}
+puts $report [format "%-33s %5d %5d" "all groups" $total_used $total_left]
+puts $report "\nuse of each spare taken"
+dict for {name role} $used {
+    puts $report [format "%-44s %s" $name $role]
 }
 close $report
+
+# Nets rerouted and the longest new wire
+set report [open $reports/eco_nets.rpt w]
+set longest {0 ""}
+set moved 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
+    if {[dict exists $rerouted $name]} {
+        if {$length > [lindex $longest 0]} { set longest [list $length $name] }
+        puts $report [format "rerouted %-60s %9.1f um" $name $length]
+    } elseif {[dict exists $base_wires $name] && [dict get $base_wires $name] != ($wire eq "NULL" ? -1 : [$wire getLength])} {
+        puts $report [format "moved    %-60s %9.1f um" $name $length]
+        incr moved
+    }
+}
+foreach name $long_nets {
+    puts $report [format "long     %-60s %9.1f um" $name [expr {[[[$block findNet $name] getWire] getLength] / double($dbu)}]]
+}
+puts $report [format "%d nets rerouted by the change order, %d more moved by the router, longest new wire %.1f um (%s)" \
+    [dict size $rerouted] $moved {*}$longest]
+close $report
+puts [exec tail -1 $reports/eco_nets.rpt]
+
+# New endpoints and electrical figures
+set report [open $reports/eco_endpoints.rpt w]
+puts $report [format "%-70s %14s %13s" endpoint "setup ss (ns)" "hold ff (ns)"]
+foreach endpoint $endpoints {
+    set pin [get_pins $endpoint]
+    puts $report [format "%-70s %14.3f %13.3f" [get_full_name $pin] \
+        [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+close $report
+
+set report [open $reports/eco_slews.rpt w]
+puts $report [format "%-60s %10s" pin "slew ss (ns)"]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_search_\w+\.u_bank_\w+\.u_macro$} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match din0* [[$iterm getMTerm] getName]]} continue
+        puts $report [format "%-60s %10.3f" [get_full_name [sta_pin $iterm]] [get_property [sta_pin $iterm] slew_max]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match u_regs.u_apb.request_* [$inst getName]]} continue
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    puts $report [format "%-60s %10.3f" "[$inst getName]/Q net" $worst]
+}
+close $report
+
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} \
     > $reports/eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 > $reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 
-if {$drc_markers || $antenna_nets} {
-    error "eco: the routed layout is not clean ($reports/eco_drc.rpt, $reports/eco_antenna.rpt)"
+if {$drc_markers || $antenna_nets || $cell_changes} {
+    error "eco: the layout is not clean or not metal-only ($reports/eco_drc.rpt, $reports/eco_antenna.rpt)"
 }
