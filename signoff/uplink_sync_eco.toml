@@ -3,7 +3,7 @@ name = "uplink_sync_eco"
 design = "eco/design.json"
 patience = 2
 
-# Revision B: the change order, made by ECO on revision A's routed database
+# Revision B: the change order, made in wires and vias on revision A's routed base and its spares
 [files]
 synth = "build/uplink_sync_b/synth.v"
 def = "build/uplink_sync_b/6_final.def"
@@ -11,9 +11,7 @@ gds = "build/uplink_sync_b/6_final.gds"
 
 [frozen]
 start = "build/uplink_sync/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_regs.u_file.overflow_q*"]
-reason = "the two overflow flags of the change order are new sinks on an ungated leaf of the core clock"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 # The change order's own bound: the cells it adds and the placed cells it moves
 [[goal]]
