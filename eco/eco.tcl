@@ -107,7 +107,9 @@ proc spare_free {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} { return 0 }
+        if {$net eq "NULL"} { return 0 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^spare_\w+_tie_\d+$} [[$driver getInst] getName]]} { return 0 }
     }
     return 1
 }

@@ -136,6 +136,8 @@ class Design:
         self.inst_pins = {}
         for (inst, pin), net in self.pin_net.items():
             self.inst_pins.setdefault(inst, []).append((pin, net))
+        self.tie_nets = {net for (inst, pin), net in self.pin_net.items()
+                         if pin == "LO" and re.fullmatch(SPARE + r"\w+_tie_\d+", inst)}
         for name, component in self.components.items():
             kind = component["master"][len(CELL):]
             found = re.fullmatch(r"%s(\w+)_%s_(\d+)" % (SPARE, re.escape(kind)), name)
@@ -156,7 +158,7 @@ class Design:
                 return False
             if pin in ("CLK", "RESET_B", "SCD", "SCE"):
                 continue
-            if not re.fullmatch(SPARE + r"\w+_tie_\d+", net):
+            if net not in self.tie_nets:
                 return False
         return True
 
