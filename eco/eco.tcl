@@ -222,24 +222,21 @@ route_detail
 for {set round 1} {$round <= 3} {incr round} {
     set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
     if {!$antenna_nets} break
-    set report [read [open $reports/eco_antenna.rpt]]
-    set diode_nets [lsort -unique [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $report]]
-    global_route -start_incremental
-    set diodes 0
-    foreach {line name} $diode_nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set driver [$net getFirstOutput]
-        set sink ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { set sink $iterm; break }
+    set violations [dict create]
+    set net_name ""
+    foreach line [split [read [open $reports/eco_antenna.rpt]] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
+        if {$net_name ne "" && ![dict exists $violations $net_name] && [regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+            dict set violations $net_name [list $inst_name $pin_name]
         }
-        lassign [[expr {$sink ne "" ? $sink : $driver}] getAvgXY] found x y
-        set diode [nearest_spare {\w+} diode_2 $x $y "antenna of $name"]
-        rewire [$diode findITerm DIODE] $net
-        incr diodes
     }
-    if {!$diodes} { error "eco: $antenna_nets antenna violations, none of them on a net that the report names" }
+    if {![dict size $violations]} { error "eco: $antenna_nets antenna violations, and the report names no net and pin" }
+    global_route -start_incremental
+    dict for {net_name pin} $violations {
+        lassign [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getAvgXY] found x y
+        set diode [nearest_spare {\w+} diode_2 $x $y "antenna of $net_name"]
+        rewire [$diode findITerm DIODE] [$block findNet $net_name]
+    }
     reroute_touched
     route_detail
 }
