@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 # Rewiring
 set used [dict create]
 set touched [dict create]
+set rerouted [dict create]
 set endpoints {}
 set long_nets {}
 proc eco_net {name} {
@@ -91,7 +92,6 @@ proc reroute_touched {} {
     global_route -end_incremental -congestion_report_file $::reports/eco_congestion.rpt
     estimate_parasitics -global_routing
 }
-set rerouted [dict create]
 
 global_route -start_incremental
 source $::env(ECO_PLAN)
@@ -133,9 +133,9 @@ proc nearest_spare {groups kind x y role} {
 
 # A spare buffer or delay cell in front of some loads of one net
 set spare_nets 0
-proc spare_in_front {spare load_iterms} {
+proc spare_in_front {spare load_iterms use} {
     set net [[lindex $load_iterms 0] getNet]
-    set output [odb::dbNet_create $::block "eco_[[$spare getMaster] getName]_net_[incr ::spare_nets]"]
+    set output [odb::dbNet_create $::block "eco_${use}_[incr ::spare_nets]"]
     rewire [$spare findITerm A] $net
     rewire [$spare findITerm X] $output
     foreach iterm $load_iterms {
@@ -156,7 +156,7 @@ foreach endpoint $endpoints {
     if {[get_property [get_pins $endpoint] slack_min] >= 0} continue
     set iterm [[$block findInst [file dirname $endpoint]] findITerm [file tail $endpoint]]
     lassign [$iterm getAvgXY] found x y
-    spare_in_front [nearest_spare {\w+} dlygate4sd3_1 $x $y "hold at $endpoint"] [list $iterm]
+    spare_in_front [nearest_spare {\w+} dlygate4sd3_1 $x $y "hold at $endpoint"] [list $iterm] hold
     incr hold_cells
 }
 reroute_touched
@@ -170,8 +170,8 @@ global_route -start_incremental
 set relieved 0
 foreach name [dict keys $rerouted] {
     set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
     set driver [$net getFirstOutput]
-    if {$net eq "NULL" || $driver eq "NULL"} continue
     if {[get_property [sta_pin $driver] slew_max] <= 1.2} continue
     set loads {}
     foreach iterm [$net getITerms] {
@@ -179,7 +179,7 @@ foreach name [dict keys $rerouted] {
     }
     if {![llength $loads]} continue
     lassign [$driver getAvgXY] found x y
-    spare_in_front [nearest_spare {\w+} buf_4 $x $y "relief of $name"] $loads
+    spare_in_front [nearest_spare {\w+} buf_4 $x $y "relief of $name"] $loads relief
     incr relieved
 }
 reroute_touched
@@ -204,7 +204,7 @@ foreach inst [$block getInsts] {
         }
         lassign [$inst getLocation] x y
         spare_in_front [nearest_spare "bank_${channel}_$bank" buf_4 $x $y "isolation of [$inst getName]"] \
-            [list [$inst findITerm A]]
+            [list [$inst findITerm A]] isolation
         incr isolated
     }
 }

@@ -204,7 +204,7 @@ class Design:
         return self.spares.get((group, kind), [])
 
     def take(self, group, kind, targets, role):
-        """The free spares of a kind in a group nearest the targets, one each, at the least total distance."""
+        """Free spares of a kind in a group, one for each target, at the least total distance."""
         free = self.free(group, kind)
         if len(free) < len(targets):
             fail("group %s has %d free %s for %d gates (%s)" % (group, len(free), kind, len(targets), role))

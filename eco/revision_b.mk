@@ -49,7 +49,7 @@ $(REVISION_B_NETLIST): $(REVISION_B_STAMPS)/synth
 	rm -rf $(REVISION_B)/stages
 	$(call synthesize,$(REVISION_B_RTL),$@,$(REVISION_B)) 2>&1 | tee $(REVISION_B)/logs/synth.log
 
-# ECO on revision A's routed database
+# Metal-only ECO on revision A's routed base and its spare cells
 MERGED_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 REVISION_B_PLAN := $(REVISION_B)/eco_plan.tcl
 REVISION_B_DB := $(REVISION_B)/6_final.odb
