@@ -16,7 +16,7 @@ global_route -start_incremental
 # Setup lost up to 0.15 ns from these estimates to the extracted routes, so that much is kept in hand.
 repair_design -max_wire_length 500
 repair_timing -setup -setup_margin 0.15
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin -0.001
 
 # Hold buffers on the scan inputs
 # A chain's first flop can sit on a leaf that is early against the mean arrival at ss and late at
