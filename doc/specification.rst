@@ -543,8 +543,9 @@ set in either case by a saturation in the same cycle or later.
 
 The two flags are scan flops on an ungated leaf of the ``clk`` tree. A gated
 leaf of a correlator group would stop while the search is idle, and a clear
-written then would never reach the flop. They are stitched into one of the
-existing ``clk`` chains, which holds two more flops in revision B. After a
+written then would never reach the flop. They are two spare scan flops of the
+base, which are already in their chains, so revision B's chains are those of
+revision A. After a
 scan test they hold shifted data like every other flop, until ``rst_n``
 clears them.
 
@@ -578,15 +579,22 @@ For example, if bins 17, 18 and 600 hold 0xFFFF_FFFF after the last sweep,
 same bins wrap, and the peak can then lie at a weaker bin.
 
 The layout of revision B is made by an ECO script on revision A's routed
-database. The macros, the clock tree and the power grid are kept, and at most
-200 cells are added or moved. Besides the change order's own logic, the
-script puts a buffer in front of the new cells on a changed net whose driver
-edge exceeds 1.2 ns at ss, and a buffer beside each SRAM data driver whose
+base, in wires and vias alone. Every cell of revision A, spares and fillers
+included, keeps its master and its place, and the macros, the clock tree and
+the power grid stay as they are. The script maps each gate of the change
+order onto the nearest free spare of its kind in the group meant for it (see
+Spare cells), lifts that spare's dont-touch, cuts its inputs off the tie net
+and connects the change's nets. The two flags are the free spare flops
+between each channel's banks, whose ``D`` leaves its tie for the next state.
+Spare size-4 buffers take the new loads off a changed net whose driver edge
+exceeds 1.2 ns at ss, and stand in front of each SRAM data driver whose
 ``din0`` pin reads 0.095 ns or more at ss on the global-route estimate,
-because the added loads slow the bank sum nets and the ``din0`` pins have
-0.1 ns of slew. The flags' four long nets, the clear to each flag and each
-flag's read, get a size-8 buffer at each end and one more every 1,500 um
-between. Antenna repair runs only on the detailed wires.
+because the ``din0`` pins have 0.1 ns of slew. The flags' four long nets, the
+clear to each flag and each flag's read, get a spare size-8 buffer at each
+end. A new endpoint that misses hold at ff gets a spare delay cell. Only the
+changed nets are routed again, with every cell locked. The router mends
+antennas by changing layers, and a net that still breaks the rule would get
+a spare diode. Metal fill is removed and laid again round the new wires.
 
 Details of operation
 ====================
@@ -1008,10 +1016,91 @@ placement, 16 on ``clk`` and one on ``pclk``, each of at most 600 flops. Once th
 clock tree is built, each core chain starts and ends on the flop, among its
 first and last 24, whose clock arrives nearest the mean. The scan port budgets
 count from that mean, and a leaf can come several hundred picoseconds early
-or late against it. In
-revision B the two overflow flags join chain 5, which grows from 568 to 570
-flops. No chain mixes clocks or ends on the first stage of a synchronizer. The
+or late against it. The
+spare flops are stitched with the rest, and revision B's flags are two of
+them, so both revisions have the same chains. No chain mixes clocks or ends on the first stage of a synchronizer. The
 scan ports stand in the RTL with ``scan_out`` tied low.
+
+Spare cells
+===========
+
+Release 1.2 lays revision A out with spare cells, so that a change order that
+comes after the base masks can be made by changing wires and vias alone. The
+spares are sized from release 1.1's change order, which added 191 cells on
+that base, with at least a quarter more of each kind in each group, and placed
+where that change order put its logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - group
+     - place
+     - cells, each count of a kind
+   * - ``bank_<channel>_<bank>``, four
+     - two rows beside the bank's write-data group, on the channel side, the
+       OR gates evenly along the group in the nearer row
+     - 40 ``or2b_1`` (saturation), 2 ``nand2_1``, 2 ``maj3_1`` and 2
+       ``inv_1`` (carry), 3 ``buf_8`` (carry spread and a repeater), 7
+       ``buf_4`` (SRAM data drivers), 2 ``dlygate4sd3_1``, 3 ``diode_2``
+   * - ``between_<channel>``, two
+     - at the channel mouth of the gap between the channel's two banks
+     - 2 ``mux2i_1``, 2 ``and2_1``, 2 ``a21o_1``, 2 ``sdfrtp_1``, 3 ``buf_8``
+       (the flags' near ends), 3 ``buf_4``, 2 ``dlygate4sd3_1``, 2
+       ``diode_2``
+   * - ``regs_request``
+     - round the APB request flops
+     - 3 ``nor4_1``, 2 ``nor2_1``, 3 ``and3_1``, 2 ``and4b_2``, 2
+       ``and2_1``, 3 ``nand3b_1``, 3 ``and2b_1``, 4 ``buf_4``, 3 ``buf_8``,
+       2 ``dlygate4sd3_1``, 2 ``diode_2``
+   * - ``regs_response``
+     - round ``response_data_q``
+     - 2 ``and2b_1``, 4 ``a21o_1``, 3 ``and3_1``, 2 ``or2_1``, 3 ``buf_8``
+       (the flags' far ends), 2 ``dlygate4sd3_1``, 2 ``diode_2``
+   * - ``module_<n>``, nine
+     - seven along the middle of the channel at a 300 um pitch, two in the
+       north gap
+     - 2 ``inv_1``, 2 ``nand2_1``, 2 ``nor2_1``, ``and2_1``, ``or2_1``,
+       ``xor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``buf_4``,
+       ``dlygate4sd3_1``, ``diode_2``, ``sdfrtp_1``
+
+The counts come from release 1.1's change order as follows. Each bank took
+32 OR gates, one NAND, one majority gate, one inverter and one carry-spread
+buffer, and the busiest bank took five of the nine SRAM data-driver buffers.
+Each channel took one ``mux2i_1``, one ``and2_1``, one ``a21o_1``, one flag and two
+buffers on the taps of its bin count, beside the gap. The register file took
+two ``nor4_1``, one ``nor2_1``, two ``and3_1``, one ``and4b_2``, one ``and2_1``,
+two ``nand3b_1`` and two ``and2b_1`` for the decode and the clear, and one
+``and2b_1``, three ``a21o_1``, two ``and3_1`` and one ``or2_1`` for the read
+and the response's next state. Each of the flags' four long nets had a size-8
+buffer at both ends. That change order needed no delay cell and one diode, so
+each group keeps two of each for hold and antennas.
+
+The decode and clear gates stand beside the request flops, because a gate at
+the status register would load the request address flops with a long wire
+that a metal-only change cannot buffer. Release 1.1's first try broke the
+slew limit on six address flops in that way. Each channel's flag, its next
+state and the channel's set gates stand together between the banks, so the
+set path keeps the slack it had in release 1.1.
+
+Every spare name starts with ``spare_`` and names its group. Each spare gate
+input goes to the ``LO`` output of a ``conb_1`` of its group, one tie cell for
+about 16 inputs, placed among the spares it ties, and every spare output is
+open. Each spare flop has ``D`` tied, its clock from the ``clk`` port before
+the tree is built, so that the tree hangs it on an ungated leaf, the core
+reset of the nearest core flop, ``scan_en``, and ``SCD`` and ``Q`` in the chain
+that stitching gives it by location. The spares are placed FIRM in free sites
+after the first global placement, with a free site on either side (two in
+the clusters), outside the placement groups' regions and 2 um clear of the
+macros. Placement, repair and legalization then flow round them. The spare
+gates and tie cells are dont-touch from insertion. The spare flops become
+dont-touch after the hold repair of the routing stage, because a dont-touch
+cell refuses the connections that stitching and the tree make.
+
+The spares take 3,880 um2 (528 cells, of which 57 are tie cells), counted in
+sign-off's ``cell_area_um2``, which must stay within release 1.0's 506,222
+um2. The general modules take 124 um2 each, so nine of them fit beside the
+islands with a reserve for the relaid base.
 
 RTL freeze
 ==========
