@@ -58,7 +58,7 @@ REVISION_B_FINAL_NETLIST := $(REVISION_B)/6_final.v
 REVISION_B_GDS := $(REVISION_B)/6_final.gds
 REVISION_B_PICTURE := $(REVISION_B)/$(DESIGN).png
 
-.PHONY: eco revision-b signoff-b scan-shift-b reset-check-b equiv-b macro-pin-check-b grid-check
+.PHONY: eco revision-b signoff-b scan-shift-b reset-check-b equiv-b macro-pin-check-b grid-check endpoint-slack-b
 
 $(REVISION_B_STAMPS)/eco: FORCE $(FINAL_DB) $(FINAL_DEF) $(REVISION_B_NETLIST) $(SRAM_ANTENNA_LEFS)
 	$(call stamp,eco,$(FINAL_DB) $(FINAL_DEF) $(REVISION_B_NETLIST) $(LAYOUT_COMMON) $(FAST_LIB) $(SRAM_ANTENNA_LEFS) \
@@ -113,3 +113,13 @@ grid-check: $(FINAL_DEF) $(REVISION_B_DEF)
 signoff-b: $(REVISION_B_DEF) $(REVISION_B_GDS) $(REVISION_B_NETLIST) $(SDC_MODES) $(SRAM_ANTENNA_LEFS) eco/design.json \
         scan-shift-b reset-check-b equiv-b macro-pin-check-b grid-check
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee $(REVISION_B)/logs/signoff.log
+
+# Slack of the new endpoints on sign-off's parasitics, setup at ss and hold at ff
+NEW_ENDPOINTS := $(REVISION_B)/reports/eco_endpoints.rpt
+endpoint-slack-b: $(REVISION_B_DB) $(NEW_ENDPOINTS)
+	CHECK=setup INPUT_DB=$(REVISION_B_DB) SPEF_FILE=build/signoff/$(DESIGN)_eco/parasitics/ss_100C_1v60.spef \
+        ENDPOINTS=$(NEW_ENDPOINTS) LIB_FILES="$(SLOW_LIB) $(FLOW_SRAM_LIBS)" SDC_FILE=constraints/$(DESIGN)_func.sdc \
+        $(call run_layout,scripts/endpoint_slack.tcl) 2>&1 | grep -E '^setup' | tee $(REVISION_B)/reports/endpoint_setup.rpt
+	CHECK=hold INPUT_DB=$(REVISION_B_DB) SPEF_FILE=build/signoff/$(DESIGN)_eco/parasitics/ff_n40C_1v95.spef \
+        ENDPOINTS=$(NEW_ENDPOINTS) LIB_FILES="$(FAST_LIB) $(FLOW_SRAM_LIBS)" SDC_FILE=constraints/$(DESIGN)_func.sdc \
+        $(call run_layout,scripts/endpoint_slack.tcl) 2>&1 | grep -E '^hold' | tee $(REVISION_B)/reports/endpoint_hold.rpt
