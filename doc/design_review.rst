@@ -8,7 +8,8 @@ row below is a fault that was shown with a failing case, except E1, which was
 reported as one and turned out not to be. The plan and the
 specification carry the fix, and the last column names the test or run that
 covers it. A second review of the plan added cases S1 to S5, and a review of
-the change order against the built revision A added E1 and E2.
+the change order against the built revision A added E1 and E2. The review of
+release 1.2's spare cells has a table of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +115,45 @@ the change order against the built revision A added E1 and E2.
      - medium
      - The flags stand beside their channel's banks, so the long wires carry the clear and the read, which have a whole cycle. At 1.0 every new net over 450 um got a size-8 buffer at its driver and one every 450 um (14 in all, on nets of 1,061 to 1,425 um); 183 cells were budgeted and sign-off counted 187 added and none moved. On 1.1's layout the four long nets (1,094 to 1,459 um) get a size-8 buffer at each end and one more every 1,500 um (8 in all), and antenna repair runs only on the detailed wires. Hold is checked only at the new endpoints, with a named delay cell where one misses (none did). Both flags join chain 5, which grows from 568 to 570 flops at 1.0.
      - revision B's ECO run record (run 14: cells, rerouted nets, slack of the changed paths, new endpoints at +1.073 ns setup and +0.382 ns hold or more) and revision B's sign-off (runs 14 and 15: electrical, slack, antenna and frozen passed; run 20 at 1.1: 191 cells added, none moved, new endpoints at +1.102 ns setup and +0.323 ns hold or more)
+
+Spare cells and the metal-only change order
+===========================================
+
+A review of release 1.2's plan, against the requirements, the change order's
+scripts and records of release 1.1, the sign-off configurations and the flow
+scripts, gave five more cases. The case names restart at S1 in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Sign-off counts every placed cell with a signal pin in ``cell_area_um2``, spares, ties and diodes included, and holds it at 506,222 um2 on both revisions. Release 1.1 left 4,392 um2, and spares at about 1% of the cells (some 5,000 um2) would fail both.
+     - high
+     - The islands take 2,765 um2 with their tie cells, and the general modules are cut to nine at a 300 um pitch (124 um2 each), 3,880 um2 in all. Sign-off read 505,617 um2 on both revisions.
+     - sign-off's ``cell_area_um2`` on both revisions, and the spares' area on a line of its own in the spare check (runs 23 and 24)
+   * - S2
+     - The decode gates load the request address flops. Placed at the status register, release 1.1's first try broke the slew limit on six address flops (up to 2.24 ns), and a metal-only change can neither resize those flops nor add a buffer.
+     - high
+     - Decode and clear spares with four spare ``buf_4`` stand beside the request flops, read and next-state spares beside ``response_data_q``, and the change is mapped onto the base, timed and slew-checked before the base is called done.
+     - the trial mapping's record (run 23) and revision B's electrical check (run 24)
+   * - S3
+     - The bank islands lacked the kinds placed between the banks. The nearest ``a21o`` would then be 1,350 um away in the north gap, and the set path, which had +1.07 to +1.33 ns beside the flag, would fail.
+     - medium
+     - Two ``mux2i_1``, two ``and2_1``, two ``a21o_1`` and two spare scan flops stand at the mouth of the gap between each channel's banks.
+     - the new endpoints' setup slack in revision B's record and sign-off (run 24)
+   * - S4
+     - A dont-touch cell refuses connects and disconnects, so stitching, the scan enable tree and the tree builder would fail on dont-touch spare flops, and revision B's tie cuts would fail on every spare.
+     - medium
+     - Spare gates are dont-touch from insertion, spare flops only after the routing stage's hold repair. Revision B's script lifts the dont-touch on each spare it uses.
+     - the base's flow log (13 spare flops kept from repair after hold repair) and the spare check on the routed base (run 23)
+   * - S5
+     - A spare check as first planned would fail on a correct base, since a correct spare flop has its clock, reset, scan enable and scan input connected and its output in a chain.
+     - low
+     - The check is stated by kind: gates with every input tied and the output open, flops with ``D`` tied, the clock on an ungated ``clk`` leaf, reset and scan enable on their nets, and ``SCD`` and ``Q`` in one chain.
+     - ``make spare-check`` on the routed base, and ``make spare-check-fails``, where the check fails on a copy with one spare input floating (run 23)

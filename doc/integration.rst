@@ -111,24 +111,22 @@ from the hand-off netlist, not from the RTL, where ``scan_out`` is tied low.
 No chain mixes clocks or ends on the first flop of a synchronizer. In the
 netlist each ``scan_out`` follows the last flop of its chain in every mode.
 The stitching balances the chains of each clock, so their lengths follow from
-the flop count. The chain report of revision A's placement at commit d316654
-(``build/uplink_sync/scan_chains.rpt``) gives:
+the flop count. The 13 spare flops of the base are stitched with the rest,
+and revision B's two flags are two of them, so both revisions have the same
+chains. The chain report of revision A's placement at release 1.2
+(``build/uplink_sync/scan_chains.rpt``, run 24) gives:
 
-=========== ======== ========== ==========
-chains      clock    revision A revision B
-=========== ======== ========== ==========
-0 to 4      ``clk``  568 each   568 each
-5           ``clk``  568        570
-6 to 14     ``clk``  568 each   568 each
-15          ``clk``  554        554
-16          ``pclk`` 136        136
-all         both     9,210      9,212
-=========== ======== ========== ==========
+=========== ======== ====================
+chains      clock    flops, both revisions
+=========== ======== ====================
+0 to 14     ``clk``  568 each
+15          ``clk``  567
+16          ``pclk`` 136
+all         both     9,223
+=========== ======== ====================
 
-In revision B both overflow flags join chain 5, the down flag after
-``u_search_down.request_select_q[0]`` and the load flag after
-``u_search_load.peak_bin_q[4]``. The scan shift simulation of each
-revision's final netlist passes through all 17 chains (runs 12 and 13).
+The scan shift simulation of each revision's final netlist passes through
+all 17 chains (run 24).
 
 A scan test runs as follows:
 
@@ -208,13 +206,13 @@ The chip's supply ring is expected to meet every met5 strap at both of its
 ends. Sign-off takes the supply at the west end (x = 1.0 um) and near the
 east end (x = 2,370.0 um) of each strap, and the static drop is counted from
 those points. Within the block it must stay within 2% on each rail with each
-SRAM taken at 5 mW. Run 15 measured 0.233% (4.19 mV) in revision A and 4.20 mV in revision B, an estimate, since the
+SRAM taken at 5 mW. Run 24 measured 0.171% (3.08 mV) in both revisions, an estimate, since the
 SRAM power is assumed rather than taken from a view. The drop in the chip
 grid up to the straps adds to it, so the chip must keep its own share small
 enough that the sum still meets its limit.
 
-The power grid is the same in both revisions, because the ECO keeps it
-frozen. ``scripts/compare_power_grid.py`` compares the supply wiring of two
+The power grid is the same in both revisions, because the ECO changes only
+signal wires. ``scripts/compare_power_grid.py`` compares the supply wiring of two
 DEFs and is meant to show this for the routed DEFs of the two revisions.
 
 Signals inside the block use met1 to met4, and power uses met4 and met5.
@@ -261,11 +259,12 @@ wraps, and bit 31 of each channel's ``STATUS`` reads 0. In revision B the
 update in all four search banks saturates at 0xFFFF_FFFF, and that bit
 becomes a sticky overflow flag, cleared by writing 1 or by ``rst_n``.
 
-Revision B is made by an ECO script on revision A's routed database. The
-macros, the clock tree and the power grid are frozen, and at most 200 cells
-are added or moved. The two new flops sit on an ungated ``clk`` leaf,
-because on a gated leaf a clear written while the search is idle would never
-reach them. The outline and the pins are the same in both revisions, so the
+Revision B is made by an ECO script on revision A's routed base, in wires
+and vias alone: every cell of revision A, its spare cells and fillers
+included, keeps its master and its place, and the macros, the clock tree and
+the power grid are the same. The two flags are spare flops of the base on
+an ungated ``clk`` leaf, because on a gated leaf a clear written while the
+search is idle would never reach them. The outline and the pins are the same in both revisions, so the
 chip can swap one for the other without a new floorplan. The other views
 must be taken as a set from the revision that is placed.
 

@@ -208,3 +208,30 @@ extracted parasitics at every corner. Area is the standard-cell area.
      -
      -
      - ``21_measures.rst``
+   * - 22
+     - the project's power report on the workload for 1.0 and 1.1, revision A
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``22_power_workload.rst``
+   * - 23
+     - base with spare cells (abc6c16 to c644d7d), timing classes and the trial mapping of revision B
+     - +0.059 ns
+     - 0
+     - +0.071 ns
+     - 0
+     - 0
+     - 505,617
+     - ``23_base_with_spares.rst``
+   * - 24
+     - release 1.2 from a clean checkout of c644d7d: both revisions SIGNOFF PASS, revision B metal only
+     - +0.059 / +0.058 ns
+     - 0
+     - +0.071 / +0.071 ns
+     - 0
+     - 0
+     - 505,617 / 505,617
+     - ``24_release_1_2.rst``
