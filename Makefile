@@ -124,6 +124,7 @@ $(PLACED) $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place
 # Later stages start from $(PLACED) and reuse the stamps, logs and checks above
 include tools/back_end.mk
 include eco/revision_b.mk
+include eco/revision_c.mk
 
 # Constraints and taps on the placed design
 $(BUILD)/early.done: $(PLACED_DEF) signoff/$(DESIGN).toml $(SDC_MODES) $(SRAM_ANTENNA_LEFS)
