@@ -163,6 +163,10 @@ every cycle after the previous word has left. A refused strobe sets its flag
 within 5 cycles of the sampling edge. Since a search start ends tracking on
 its channel, a strobe during a search is also a strobe before lock.
 
+In revision C a strobe must be sampled high at two successive edges (see
+*Revision C*). The table above then applies to the cycle that holds both
+samples, and the word arrives one cycle later than shown.
+
 APB port
 ========
 
@@ -271,10 +275,12 @@ offset register           bits    field                      access reset
 \                         [3]     locked                     RO     0
 \                         [4]     aligned                    RO     0
 \                         [5]     align_sign                 RO     0
+\                         [6]     reserved, revisions A, B   RO     0
+\                         [6]     lock_lost, revision C      W1C    0
 \                         [13:8]  group in progress          RO     0
 \                         [19:16] sweep in progress          RO     0
 \                         [31]    reserved, revision A       RO     0
-\                         [31]    bank_overflow, revision B  W1C    0
+\                         [31]    bank_overflow, B and C     W1C    0
 0x04   ``SEARCH_CONTROL`` [0]     start                      WP     0
 \                         [7:4]   sweeps                     RW     0
 \                         [15:8]  first_group                RW     0
@@ -363,6 +369,32 @@ channel's ``STATUS`` high, while the other channel's bit 31 stays low. Apart
 from this bit and the saturated words, the two revisions are the same at the
 ports, and ``INFO`` reads the same in both.
 
+Revision C
+----------
+
+Revision C is revision B with two changes (block specification, section
+*Revision C*).
+
+A strobe counts only when ``handoff_strobe`` is sampled high at two successive
+``clk`` edges. A strobe high for one cycle is neither taken nor refused, and
+sets no flag. A taken strobe's word reaches the pins 4 cycles after the edge
+that first samples it, at most 5. A strobe held high is taken every 3 cycles,
+and a refusal also needs two samples::
+
+    clk cycle        0    1    2    3    4    5    6
+    handoff_strobe   1    1    0    0    0    0    0
+    handoff_valid    0    0    0    0    0    1    0
+    handoff_state    old  old  old  old  old  new  new
+
+Bit 6 of each channel's ``STATUS`` is ``lock_lost``, a sticky flag that is set
+when the channel's lock detector clears ``locked`` because its lock count
+fell to 8. A ``STATUS`` read that the core performs after that edge returns
+bit 3 low and bit 6 high, even if the channel has locked again since. A
+tracking start or stop, a new search and ``rst_n`` clear ``locked`` without
+setting the flag. A write of ``STATUS`` with bit 6 high (0x40) clears it, and
+a loss in the clear's core cycle leaves it set. ``rst_n`` clears it, and
+``presetn`` alone leaves it as it is.
+
 Requests that meet
 ==================
 
@@ -387,6 +419,8 @@ tracking stop while not tracking                  no effect
 a search or tracking start, bin in its add stage  that bin is still written, and in revision B sets ``bank_overflow`` if it saturates
 ``BIN_ENERGY`` read of a saturated bin            revision B: 0xFFFF_FFFF, and ``bank_overflow`` is unchanged
 channel ``STATUS`` read, saturating write         revision B: a read in the write's core cycle returns ``bank_overflow`` as it was before the write
+``lock_lost`` clear, loss in the same core cycle  revision C: the bit stays set (set wins)
+channel ``STATUS`` read, loss of lock             revision C: a read in the loss's core cycle returns ``locked`` high and ``lock_lost`` low
 loader write and aligner read of the store        the write goes first, the read waits for a cycle without a write
 loader starts a slot that a pass is reading       the pass uses that slot's old message or leaves the slot out (order free), never a mix
 both aligners read the store                      order free, both passes complete

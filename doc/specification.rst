@@ -456,7 +456,7 @@ The downlink channel's registers start at 0x100 and the load channel's at
 ====== =============== ====== ==================================================
 offset name            access fields
 ====== =============== ====== ==================================================
-0x00   STATUS          RO     [0] search_busy, [1] search_done, [2] tracking, [3] locked, [4] aligned, [5] align_sign (1 negative), [13:8] group in progress, [19:16] sweep in progress, [31] reserved (reads 0) in revision A, bank_overflow (W1C) in revision B
+0x00   STATUS          RO     [0] search_busy, [1] search_done, [2] tracking, [3] locked, [4] aligned, [5] align_sign (1 negative), [13:8] group in progress, [6] reserved (reads 0) in revisions A and B, lock_lost (W1C) in revision C, [19:16] sweep in progress, [31] reserved (reads 0) in revision A, bank_overflow (W1C) in revisions B and C
 0x04   SEARCH_CONTROL  RW     [0] start (write 1), [7:4] sweeps, [15:8] first_group, [23:16] group_count
 0x08   SEARCH_FREQ     RW     carrier frequency word
 0x0C   PRN_G2          RW     [9:0] initial G2 state
@@ -473,7 +473,8 @@ offset name            access fields
 
 The register file calls the channel's ``STATUS`` ``CHANNEL_STATUS``. In
 revision A its bit 31 is reserved, reads 0 and ignores writes. In revision B
-it is ``bank_overflow``, which the next section describes.
+it is ``bank_overflow``, which the next section describes. Bit 6 reads 0 in
+revisions A and B and is ``lock_lost`` in revision C.
 
 Revision B
 ==========
@@ -596,6 +597,109 @@ changed nets are routed again, with every cell locked. The router mends
 antennas by changing layers, and a net that still breaks the rule would get
 a spare diode. Metal fill is removed and laid again round the new wires.
 
+Revision C
+==========
+
+Revision C's RTL is revision B's with a second patch, which make applies
+after revision B's. It adds a filter on ``handoff_strobe`` and one
+``lock_lost`` flag per channel. Everything else, bank saturation and
+``bank_overflow`` included, is as in revision B, and ``INFO`` reads the same.
+
+Strobe filter
+-------------
+
+In revisions A and B every cycle with ``handoff_strobe`` high is a strobe, so
+a one-cycle glitch on the station's strobe line sends a handoff word, and the
+transmit NCO loads it. In revision C a strobe counts only when
+``handoff_strobe`` is sampled high at two successive clock edges. The handoff
+keeps the first sample in ``strobe_q`` as before and the one before it in
+``second_q``, and the take and refuse decisions read ``strobe_q & second_q``
+where revision B read ``strobe_q``.
+
+* A strobe high for one cycle is neither taken nor refused. It sends no word
+  and sets no flag.
+* A strobe high for two cycles is taken or refused at the second sample. The
+  word reaches the pins 4 cycles after the edge that first samples the strobe,
+  one cycle later than in revision B.
+* A strobe held high is taken again after the two busy cycles, as in
+  revision B, so it is taken every 3 cycles.
+* A refusal also needs two samples.
+
+For a strobe held for cycles 0 and 1, with the handoff enabled and both
+channels locked and aligned::
+
+    clk cycle        0    1    2    3    4    5    6
+    handoff_strobe   1    1    0    0    0    0    0
+    strobe_q         0    1    1    0    0    0    0
+    second_q         0    0    1    1    0    0    0
+    handoff_valid    0    0    0    0    0    1    0
+
+The enable and the lock and alignment bits are taken as they stand in the
+cycle that holds both samples. A strobe line that goes high for one cycle,
+low for one and high again gives no strobe, and a station must hold its
+strobe for at least two cycles of ``clk``.
+
+Lock-loss flag
+--------------
+
+``locked`` can fall and come back between two polls of a channel's
+``STATUS``, so software cannot tell from ``locked`` alone that a channel lost
+lock. Each channel has one flag, ``lock_lost`` (``lock_lost_q`` in the
+register file), read as bit 6 of the channel's ``STATUS``.
+
+The flag is set when that channel's lock detector clears ``locked``, which is
+the loop update in which a locked channel's lock count falls to 8. The flag is
+set at the same rising edge at which ``locked_q`` falls, so a ``STATUS`` read
+that the core performs after that edge returns bit 3 low and bit 6 high. The
+lock count also passes 8 on its way up during every acquisition, so the set
+is the detector's clear term gated by ``locked_q``. Only a real loss sets it:
+
+* a tracking start, a tracking stop or a new search ends tracking and clears
+  ``locked`` without setting the flag,
+* a core reset clears both,
+* a channel that has never locked never sets it,
+* one channel's loss sets only that channel's flag.
+
+Software clears the flag by writing the channel's ``STATUS`` with bit 6 set
+(0x0000_0040, for example). The clear is decoded from the core half's
+crossing registers, as every other write. Writing 0 to bit 6 has no effect,
+and a write of 0x8000_0040 clears both flags of the word. If a loss sets the
+flag in the same core cycle as a clear, the flag stays set, as for every W1C
+bit. The flag is reset by the core reset, and ``presetn`` does not reach it.
+
+The two flags are scan flops on an ungated leaf of the ``clk`` tree, which are
+spare scan flops of the base and already in their chains.
+
+Layout of revision C
+--------------------
+
+The layout of revision C is made by a second ECO script on revision B's
+routed layout, in wires and vias alone, with the base's general spare
+modules (see Spare cells). No cell is added, removed, resized or moved
+against revision B, and the macros, the clock tree and the power grid stay
+as they are.
+
+========================== ==================================================
+change                     spares
+========================== ==================================================
+``second_q``               the scan flop of ``module_6``, about 290 um from the east pins
+strobe AND                 the AND2 of ``module_6``
+``lock_lost_q``            the scan flop of each of the two modules in the north gap
+loss set, far and near end a spare ``buf_4`` at each end of each channel's set net
+clear decode               the request group's last ``and3_1``, ``nand3b_1`` and ``and2_1``, and module NAND2 and inverters
+read into bit 6            the response group's spares and module gates
+========================== ==================================================
+
+The set of each flag is taken at the lock flop as ``Q & ~D`` with that
+channel's tracking start, tracking stop and search start masked, since each
+of those forces ``D`` low. The clear is ``and3`` of the ``STATUS`` word access,
+``request_write_q`` and ``request_data_q[6]``, qualified by each channel's
+page. Revision B's clear nets hold bit 31 and cannot serve, and ``pwdata`` is
+on ``pclk``. The filter's AND2 feeds the handoff's take clock gate, so that
+path ends at a clock-gating check. A new endpoint that misses hold at ff gets
+a spare delay cell, and an antenna that a change of layers cannot mend gets a
+spare diode.
+
 Details of operation
 ====================
 
@@ -646,7 +750,8 @@ Handoff
 * Every cycle with ``handoff_strobe`` high counts as a strobe. A strobe in the
   two cycles after one is taken is ignored, and so is a strobe during a core
   reset, which sets no refusal. A word reaches the pins 3 cycles after the
-  edge that samples the strobe.
+  edge that samples the strobe. Revision C counts only a strobe sampled at two
+  successive edges (see Revision C).
 * The channel count moves at the code NCO carry, but the aligner's symbol
   index moves only one cycle after the epoch, several cycles later. From a
   carry that starts a symbol until the index moves, the handoff takes the
