@@ -309,3 +309,19 @@ spares-picture: $(SPARES_PICTURE)
 $(SPARES_PICTURE): $(FINAL_GDS) $(FINAL_DEF) scripts/spares_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/spares_picture.py --gds $(FINAL_GDS) --def $(FINAL_DEF) \
         --layer-properties $(PLATFORM_DIR)/sky130hd.lyp --out $@ 2>&1 | tee $(LOGS)/spares_picture.log
+
+# Release 1.2's layouts
+# Revisions A and B must build to the layouts of release 1.2. The check must also fail on a copy of
+# revision A's DEF with one character changed.
+RELEASE_1_2_HASHES := runs/release_1_2_layouts.sha256
+.PHONY: same-as-1.2 same-as-1.2-fails
+same-as-1.2: $(FINAL_DEF) $(FINAL_GDS) $(REVISION_B_DEF) $(REVISION_B_GDS)
+	python3 scripts/layout_hashes.py --check $(RELEASE_1_2_HASHES) --root build | tee $(LOGS)/same_as_1.2.log
+
+same-as-1.2-fails: $(FINAL_DEF)
+	rm -rf $(BUILD)/hash_check && mkdir -p $(BUILD)/hash_check/uplink_sync
+	sed '0,/^DESIGN uplink_sync ;/s//DESIGN uplink_synd ;/' $(FINAL_DEF) > $(BUILD)/hash_check/uplink_sync/6_final.def
+	grep -F "uplink_sync/6_final.def" $(RELEASE_1_2_HASHES) > $(BUILD)/hash_check/list.sha256
+	! python3 scripts/layout_hashes.py --check $(BUILD)/hash_check/list.sha256 --root $(BUILD)/hash_check \
+        | tee $(BUILD)/hash_check/check.log
+	grep -q "^FAIL uplink_sync/6_final.def" $(BUILD)/hash_check/check.log
