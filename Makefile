@@ -211,31 +211,55 @@ spare-check-fails: $(FINAL_DB)
 	grep -qxF 'spare check: 1 item failed' $(SPARE_CHECK)/spare_check.rpt
 	@echo "spare check: refused the copy with $(FLOATING_SPARE_PIN) floating"
 
+# Own timing of the routed layouts
+# Sign-off's timer and extractor run in OpenROAD on the DEF, one mode and one corner a session. The
+# layout tool's timer takes a port delay's reference pin at its early clock arrival for setup and
+# its late one for hold, the opposite of sign-off, and its extractor gives the wires about a tenth
+# more capacitance. Its figures were up to 0.43 ns from sign-off's (runs/25_own_timing.rst), so
+# the project's own timing runs in OpenROAD too, on the DEF and on its own extraction.
+run_timing = openroad -threads $(THREADS) -no_init -no_splash -exit $(1)
+TIMING_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_ANTENNA_LEFS)
+TIMING_SCRIPTS := scripts/timing_session.tcl
+timing_libs_slow = $(SLOW_LIB) $(SRAM_LIBS)
+timing_libs_fast = $(FAST_LIB) $(SRAM_LIBS)
+timing_rules_slow = $(RCX_RULES).max.calibre
+timing_rules_fast = $(RCX_RULES).min.calibre
+
+# Extraction of a routed layout, max rules at ss and min rules at ff
+# $(call own_parasitics,DEF,FOLDER)
+define own_parasitics
+$(2)/slow.spef $(2)/fast.spef: $(2)/%.spef: $(1) $$(SRAM_ANTENNA_LEFS) scripts/extract.tcl
+	@mkdir -p $(2)
+	DEF_FILE=$(1) LEF_FILES="$$(TIMING_LEFS)" RCX_RULES=$$(timing_rules_$$*) SPEF_FILE=$$@ \
+        $$(call run_timing,scripts/extract.tcl) 2>&1 | tee $(2)/extract_$$*.log
+	test -s $$@
+endef
+OWN_PARASITICS := $(BUILD)/parasitics
+$(eval $(call own_parasitics,$(FINAL_DEF),$(OWN_PARASITICS)))
+
 # Worst path of each class and the excepted endpoints
-# One session for each mode and corner, setup at ss and hold at ff. The database and the
-# parasitics are parameters, so that the table can be made from sign-off's extraction.
-PATH_CLASS_DB ?= $(FINAL_DB)
-PATH_CLASS_SLOW_SPEF ?= build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
-PATH_CLASS_FAST_SPEF ?= build/signoff/$(DESIGN)/parasitics/ff_n40C_1v95.spef
+# One session for each mode and corner, setup at ss and hold at ff. The layout and the parasitics
+# are parameters, so that the table can be made from sign-off's extraction too.
+PATH_CLASS_DEF ?= $(FINAL_DEF)
+PATH_CLASS_SLOW_SPEF ?= $(OWN_PARASITICS)/slow.spef
+PATH_CLASS_FAST_SPEF ?= $(OWN_PARASITICS)/fast.spef
 PATH_CLASS_DIR ?= $(BUILD)/path_classes
 PATH_CLASS_TABLE ?= runs/11_path_classes_table.rst
 PATH_CLASS_SESSIONS := func_slow shift_slow func_fast shift_fast
-path_class_lib_slow = $(SLOW_LIB)
-path_class_lib_fast = $(FAST_LIB)
 path_class_spef_slow = $(PATH_CLASS_SLOW_SPEF)
 path_class_spef_fast = $(PATH_CLASS_FAST_SPEF)
 session_mode = $(word 1,$(subst _, ,$*))
 session_corner = $(word 2,$(subst _, ,$*))
 
-$(PATH_CLASS_DIR)/%.tsv: FORCE
+$(PATH_CLASS_DIR)/%.tsv: FORCE $(PATH_CLASS_SLOW_SPEF) $(PATH_CLASS_FAST_SPEF)
 	@mkdir -p $(@D)
-	INPUT_DB=$(PATH_CLASS_DB) SPEF_FILE=$(path_class_spef_$(session_corner)) \
-        LIB_FILES="$(path_class_lib_$(session_corner)) $(SRAM_LIBS)" SDC_FILE=constraints/$(DESIGN)_$(session_mode).sdc \
+	DEF_FILE=$(PATH_CLASS_DEF) LEF_FILES="$(TIMING_LEFS)" SPEF_FILE=$(path_class_spef_$(session_corner)) \
+        LIB_FILES="$(timing_libs_$(session_corner))" SDC_FILE=constraints/$(DESIGN)_$(session_mode).sdc \
         MODE=$(session_mode) CORNER=$(session_corner) REPORT=$@ \
-        $(call run_layout,scripts/path_classes.tcl) 2>&1 | tee $(PATH_CLASS_DIR)/$*.log
+        $(call run_timing,scripts/path_classes.tcl) 2>&1 | tee $(PATH_CLASS_DIR)/$*.log
 
 path-classes: $(foreach session,$(PATH_CLASS_SESSIONS),$(PATH_CLASS_DIR)/$(session).tsv)
-	python3 scripts/path_classes_table.py --database $(PATH_CLASS_DB) \
+	python3 scripts/path_classes_table.py --database $(PATH_CLASS_DEF) \
         --slow-spef $(PATH_CLASS_SLOW_SPEF) --fast-spef $(PATH_CLASS_FAST_SPEF) --out $(PATH_CLASS_TABLE) $^
 
 # Power on the workload at the typical corner

@@ -1,13 +1,6 @@
 # Worst path of each class and the endpoints under each exception, one corner and one mode
 
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/load.tcl
-read_spef $::env(SPEF_FILE)
-set_propagated_clock [all_clocks]
-
-# Port delays count from the mean clock arrival, which needs the parasitics, so the constraints are
-# read again once they are in, as sign-off reads them.
-read_sdc $::env(SDC_FILE)
+source [file join [file dirname [info script]] timing_session.tcl]
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -124,9 +117,14 @@ foreach class $classes {
     set arguments [path_arguments $from $through $to $exclude]
     set end [worst_path $arguments $delay]
     if {$end ne ""} {
-        puts $report [join [list path $mode $corner $name [check_name $end] \
-            [format %.3f [get_property $end slack]] \
-            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]] \t]
+        set fields [list path $mode $corner $name [check_name $end] [format %.3f [get_property $end slack]] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        # The last field is the worst slack into the endpoint from any start point, which is what
+        # sign-off lists for it. A new search frees the path ends of the last one.
+        set endpoint [get_property $end endpoint]
+        set endpoint_worst [worst_path [list -to $endpoint] $delay]
+        lappend fields [format %.3f [get_property $endpoint_worst slack]]
+        puts $report [join $fields \t]
         continue
     }
     if {$delay eq "min" && [worst_path $arguments max] ne ""} {
@@ -170,7 +168,7 @@ proc path_kind {end} {
     set end_clock [get_property $end endpoint_clock]
     set origin [expr {[$start is_top_level_port] ? "port" : "register"}]
     set target [endpoint_kind [get_property $end endpoint]]
-    if {$start_clock eq "" || $end_clock eq ""} {
+    if {$start_clock in {"" NULL} || $end_clock in {"" NULL}} {
         return "unclocked $origin to $target"
     }
     if {[get_name $start_clock] ne [get_name $end_clock]} {
@@ -249,15 +247,16 @@ foreach command $commands {
 puts $report [join [list inside $mode $corner $inside] \t]
 
 # Carrier NCO
-# The accumulate must be a plain setup check from one clk edge to the next, with no exception on
-# any phase_q endpoint. The launch and capture edges of the worst path are read from its report.
+# The accumulate must be a plain setup check captured by clk, with no exception on any phase_q
+# endpoint. The timer gives a path end's capture clock but not its cycle, so the launch and
+# capture edges of the worst path are read from its report.
 if {$delay eq "max"} {
     set accumulator [objects {pins {u_front_*.phase_q*/D}}]
     set single_cycle 0
     foreach end [find_timing_paths -from [objects {pins {u_front_*.phase_q*/CLK}}] -to $accumulator \
             -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
         if {[$end is_check] && ![$end is_path_delay] && [$end check_role] eq "setup"
-                && abs([$end target_clk_time] * 1e9 - $period) < 1e-6} {
+                && [$end target_clk] ne "NULL" && [get_name [$end target_clk]] eq "clk"} {
             incr single_cycle
         }
     }
