@@ -262,6 +262,8 @@ path-classes: $(foreach session,$(PATH_CLASS_SESSIONS),$(PATH_CLASS_DIR)/$(sessi
 	python3 scripts/path_classes_table.py --database $(PATH_CLASS_DEF) \
         --slow-spef $(PATH_CLASS_SLOW_SPEF) --fast-spef $(PATH_CLASS_FAST_SPEF) --out $(PATH_CLASS_TABLE) $^
 
+include eco/timing.mk
+
 # Power on the workload at the typical corner
 # The database and netlist are parameters, so that the report can be made for a layout built in
 # another folder. Revision B gets the same rules with its own patched testbench.
