@@ -264,6 +264,61 @@ path-classes: $(foreach session,$(PATH_CLASS_SESSIONS),$(PATH_CLASS_DIR)/$(sessi
 
 include eco/timing.mk
 
+# Own timing against sign-off's
+# Revision A's worst path of each class and revision B's endpoints, with the fan-out of the handoff
+# strobe register, which reaches the take gate's clock-gating check. Sign-off's reports of both
+# layouts must stand in build/signoff. A figure more than 20 ps from sign-off's fails the table.
+OWN_TIMING_TABLE := runs/25_own_timing_table.rst
+OWN_TIMING_TOLERANCE := 0.020
+OWN_TIMING_B := $(REVISION_B)/own_timing
+OWN_TIMING_LISTS := $(NEW_ENDPOINTS) tests/cases/handoff_strobe_fanout.txt
+OWN_TIMING_SHOWN := spare_between_down_sdfrtp_1_0/D spare_between_load_sdfrtp_1_0/D
+SIGNOFF_A := build/signoff/$(DESIGN)
+SIGNOFF_B := build/signoff/$(DESIGN)_eco
+PATH_CLASS_REPORTS := $(foreach session,$(PATH_CLASS_SESSIONS),$(PATH_CLASS_DIR)/$(session).tsv)
+$(eval $(call eco_timing_rules,$(REVISION_B_DEF),$(REVISION_B_PARASITICS),$(OWN_TIMING_LISTS),$(OWN_TIMING_B),own-timing-b))
+
+# $(call compare_timing,CLASS_REPORTS,SIGNOFF_A,ENDPOINT_REPORTS,SIGNOFF_B,TABLE)
+compare_timing = python3 scripts/own_timing_table.py --tolerance $(OWN_TIMING_TOLERANCE) \
+    --classes $(1) --classes-signoff $(2)/timing --endpoints $(3) --endpoints-signoff $(4)/timing \
+    $(addprefix --show ,$(OWN_TIMING_SHOWN)) \
+    --parasitics $(OWN_PARASITICS)/slow.spef $(SIGNOFF_A)/parasitics/ss_100C_1v60.spef \
+    --parasitics $(OWN_PARASITICS)/fast.spef $(SIGNOFF_A)/parasitics/ff_n40C_1v95.spef \
+    --parasitics $(REVISION_B_PARASITICS)/slow.spef $(SIGNOFF_B)/parasitics/ss_100C_1v60.spef \
+    --parasitics $(REVISION_B_PARASITICS)/fast.spef $(SIGNOFF_B)/parasitics/ff_n40C_1v95.spef --out $(5)
+
+.PHONY: own-timing-table own-timing-check-fails
+own-timing-table: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv
+	$(call compare_timing,$(PATH_CLASS_REPORTS),$(SIGNOFF_A),$(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv,$(SIGNOFF_B),$(OWN_TIMING_TABLE))
+
+# The comparison must fail on setup figures timed with one net's capacitance doubled, on a missing
+# sign-off report and on an own report with a line that does not parse, and write no table.
+OWN_TIMING_CHECK := $(REVISION_B)/own_timing_check
+SCALED_NET := saturate_down_odd_carry_spread
+SCALED_ENDPOINT := spare_between_down_sdfrtp_1_0/D
+own-timing-check-fails: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv
+	rm -rf $(OWN_TIMING_CHECK)
+	mkdir -p $(OWN_TIMING_CHECK)
+	python3 tests/cases/scale_spef_net.py --net $(SCALED_NET) --factor 2 $(REVISION_B_PARASITICS)/slow.spef \
+        $(OWN_TIMING_CHECK)/scaled.spef
+	DEF_FILE=$(REVISION_B_DEF) LEF_FILES="$(TIMING_LEFS)" LIB_FILES="$(timing_libs_slow)" \
+        SPEF_FILE=$(OWN_TIMING_CHECK)/scaled.spef SDC_FILE=constraints/$(DESIGN)_$(ECO_TIMING_MODE).sdc \
+        MODE=$(ECO_TIMING_MODE) CORNER=slow ENDPOINTS="$(OWN_TIMING_LISTS)" REPORT=$(OWN_TIMING_CHECK)/scaled.tsv \
+        $(call run_timing,scripts/eco_timing.tcl) > $(OWN_TIMING_CHECK)/scaled_session.log 2>&1
+	! $(call compare_timing,$(PATH_CLASS_REPORTS),$(SIGNOFF_A),$(OWN_TIMING_CHECK)/scaled.tsv $(OWN_TIMING_B)/fast.tsv,\
+        $(SIGNOFF_B),$(OWN_TIMING_CHECK)/scaled.rst) > $(OWN_TIMING_CHECK)/scaled.log 2>&1
+	grep -q '^FAIL $(SCALED_ENDPOINT): own ' $(OWN_TIMING_CHECK)/scaled.log
+	! $(call compare_timing,$(PATH_CLASS_REPORTS),$(OWN_TIMING_CHECK)/no_signoff,$(OWN_TIMING_B)/slow.tsv \
+        $(OWN_TIMING_B)/fast.tsv,$(SIGNOFF_B),$(OWN_TIMING_CHECK)/missing.rst) > $(OWN_TIMING_CHECK)/missing.log 2>&1
+	grep -q 'sta.tsv is missing' $(OWN_TIMING_CHECK)/missing.log
+	cp $(OWN_TIMING_B)/fast.tsv $(OWN_TIMING_CHECK)/garbled.tsv
+	echo 'hold func fast not a report line' >> $(OWN_TIMING_CHECK)/garbled.tsv
+	! $(call compare_timing,$(PATH_CLASS_REPORTS),$(SIGNOFF_A),$(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_CHECK)/garbled.tsv,\
+        $(SIGNOFF_B),$(OWN_TIMING_CHECK)/garbled.rst) > $(OWN_TIMING_CHECK)/garbled.log 2>&1
+	grep -q 'cannot read line' $(OWN_TIMING_CHECK)/garbled.log
+	test ! -e $(OWN_TIMING_CHECK)/scaled.rst -a ! -e $(OWN_TIMING_CHECK)/missing.rst -a ! -e $(OWN_TIMING_CHECK)/garbled.rst
+	@echo "own timing: refused the doubled net, the missing report and the unread line"
+
 # Power on the workload at the typical corner
 # The database and netlist are parameters, so that the report can be made for a layout built in
 # another folder. Revision B gets the same rules with its own patched testbench.
