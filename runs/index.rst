@@ -235,3 +235,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 505,617 / 505,617
      - ``24_release_1_2.rst``
+   * - 25
+     - own timing in OpenROAD on the DEF and its own extraction: class table and revision B's endpoints against sign-off
+     - +0.059 / +0.058 ns
+     - 0
+     - +0.071 / +0.071 ns
+     -
+     -
+     -
+     - ``25_own_timing.rst``

@@ -219,13 +219,15 @@ def endpoint_table(rows, shown):
 
 def same_parasitics(pairs):
     """Whether each own extraction equals sign-off's file apart from the header's date line."""
-    sentences = []
+    if not pairs:
+        return []
+    items = ["The own extractions against sign-off's, apart from the date line:", ""]
     for own, signoff in pairs:
         own_lines = [line for line in lines_of(own) if not line.startswith("*DATE")]
         signoff_lines = [line for line in lines_of(signoff) if not line.startswith("*DATE")]
         verdict = "equals" if own_lines == signoff_lines else "differs from"
-        sentences.append(f"``{own}`` {verdict} sign-off's ``{Path(signoff).name}`` apart from its date line.")
-    return sentences
+        items.append(f"* ``{own}`` {verdict} ``{signoff}``")
+    return items
 
 
 def main():

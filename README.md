@@ -117,10 +117,15 @@ workload for releases 1.0 and 1.1's revision A. It was not run on release
 thinnest setup margin, +0.059 ns, is on a scan input timed in the functional
 mode, where the chain's first flop sits behind a search group's clock gate
 and its port path holds two hold cells that the fast corner needs (run 23).
-The project's own timing-class table reads the scan outputs at +0.022 ns
+The project's own timing-class table read the scan outputs at +0.022 ns
 where sign-off reads the same path at +0.359 ns, and revision B's ECO report
-reads the down flag at +0.099 ns where sign-off's parasitics give +0.505 ns.
-Neither gap was traced. The spare check reads connectivity only, and the
+read the down flag at +0.099 ns where sign-off's parasitics give +0.505 ns.
+Run 25 traced the first gap to the layout tool's reading of an output delay
+against its reference register and the second to its extractor, which gives
+the wires about a tenth more capacitance. The own timing now runs in OpenROAD
+on its own extraction and agrees with sign-off within 0.5 ps on every class
+and new endpoint. The ECO's own report and repairs still use the layout
+tool's extraction (tools/README.rst). The spare check reads connectivity only, and the
 ECO's paths for a spare delay cell and a spare diode were not exercised,
 because no new endpoint missed hold and the router left no antenna.
 
@@ -153,6 +158,8 @@ which make applies to a copy.
 | `make spare-check`, `make spare-check-fails` | the spare cells of the routed base by group and kind, and the check seen to fail on a copy with one spare input floating |
 | `make spares-picture` | revision A's layout with its spare cells marked by group |
 | `make endpoint-slack-b` | slack of revision B's new endpoints on sign-off's parasitics, setup at ss and hold at ff |
+| `make eco-timing-b` | revision B's new endpoints on the project's own extraction, setup at ss and hold at ff, clock-gating checks included (`timing/endpoints.rpt`) |
+| `make own-timing-table`, `make own-timing-check-fails` | the project's own class and endpoint timing against sign-off's reports, within 20 ps, and the comparison seen to fail on a doubled net, a missing report and an unread line |
 | `make revision-b-broken-flag` | the saturate run on revision B, which must pass, and on a copy whose load channel never sets its overflow flag, which must fail |
 
 `build/` holds every result, revision A under `build/uplink_sync` and
