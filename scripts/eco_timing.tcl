@@ -49,8 +49,7 @@ proc endpoint_kind {pin} {
         if {[sta::is_clock $output]} { return "clock gating" }
     }
     if {[dict exists $::registers $name]} { return "register [dict get $::registers $name]" }
-    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] ne "NULL"
-            && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { return "macro pin" }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { return "macro pin" }
     return "other check"
 }
 
@@ -84,8 +83,9 @@ foreach pin $listed {
         }
         set role [$end check_role]
         if {[$end is_path_delay]} { set role "[$end min_max] delay ($role)" }
-        puts $report [join [list $check $mode $corner $name [endpoint_kind $end_pin] [format %.3f [get_property $end slack]] \
-            $role [get_full_name [get_property $end startpoint]] $via] \t]
+        set slack [format %.3f [get_property $end slack]]
+        set start [get_full_name [get_property $end startpoint]]
+        puts $report [join [list $check $mode $corner $name [endpoint_kind $end_pin] $slack $role $start $via] \t]
     }
 }
 close $report

@@ -13,6 +13,7 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
+# Each rules file holds the model of one corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(SPEF_FILE)

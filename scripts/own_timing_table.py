@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the project's own slack with sign-off's on the same endpoints and write the RST table.
-
-The own figures come from scripts/path_classes.tcl (the worst path of each class) and from
-scripts/eco_timing.tcl (a change's endpoints). Sign-off's come from the sta.tsv of each mode and
-corner under its timing folder, which lists every endpoint's worst slack. A figure that differs by
-more than the tolerance, an endpoint that sign-off does not time, a missing file and a line that
-does not parse all fail, and the table is then not written.
-"""
+"""Compare the project's own slack with sign-off's on the same endpoints and write the RST table."""
 
 import argparse
 import sys
