@@ -215,8 +215,8 @@ spare-check-fails: $(FINAL_DB)
 # Sign-off's timer and extractor run in OpenROAD on the DEF, one mode and one corner a session. The
 # layout tool's timer takes a port delay's reference pin at its early clock arrival for setup and
 # its late one for hold, the opposite of sign-off, and its extractor gives the wires about a tenth
-# more capacitance. Its figures were up to 0.43 ns from sign-off's (runs/25_own_timing.rst), so
-# the project's own timing runs in OpenROAD too, on the DEF and on its own extraction.
+# more capacitance. Its figures were up to 0.43 ns from sign-off's (run 25), so the project's own
+# timing runs in OpenROAD too, on the DEF and on its own extraction.
 run_timing = openroad -threads $(THREADS) -no_init -no_splash -exit $(1)
 TIMING_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_ANTENNA_LEFS)
 TIMING_SCRIPTS := scripts/timing_session.tcl

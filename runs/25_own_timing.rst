@@ -80,10 +80,11 @@ The whole gap is the extraction. The layout tool's extractor gives revision
 B's nets 436.2 pF at ss with the kit's max rules, where OpenRCX gives
 396.9 pF with the same rules, and its median net reads 22% more. The flag's
 path crosses the channel on long nets (the carry spread with its pins reads
-0.1886 pF against 0.1767 pF), so it lost 0.406 ns. None of the extractor's settings
-that we tried closed the gap, as ``tools/README.rst`` lists. With sign-off's
-SPEF, the ECO's own two-corner session with the layout SDC agreed with
-sign-off within 2.2 ps on all 133 endpoints and on the handoff's take gate,
+0.1886 pF against 0.1767 pF), so it lost 0.406 ns. None of the extractor's
+settings that we tried closed the gap, as the notes on the tools list
+(*Tools of the flow*, section Own timing). With sign-off's SPEF, the ECO's
+own two-corner session with the layout SDC agreed with sign-off within
+2.2 ps on all 133 endpoints and on the handoff's take gate,
 so neither the corners nor the constraints were at fault. The one meant
 difference is the layout SDC's bank-sum bound, which holds the 128 sums
 3.0 ns inside the period for the saturation logic. ``eco.tcl`` takes it off,

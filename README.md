@@ -125,7 +125,7 @@ against its reference register and the second to its extractor, which gives
 the wires about a tenth more capacitance. The own timing now runs in OpenROAD
 on its own extraction and agrees with sign-off within 0.5 ps on every class
 and new endpoint. The ECO's own report and repairs still use the layout
-tool's extraction (tools/README.rst). The spare check reads connectivity only, and the
+tool's extraction (`tools/README.rst`, section Own timing). The spare check reads connectivity only, and the
 ECO's paths for a spare delay cell and a spare diode were not exercised,
 because no new endpoint missed hold and the router left no antenna.
 
