@@ -8,9 +8,10 @@ import numpy as np
 from message_code import encode
 from sbas_code import (SBAS_G2, check_g2_table, chip_signs, code_chips, first_chips_octal, g2_after_delay,
                        gps_chips_from_taps, prn_chips)
-from signal_source import COS_TABLE, SIN_TABLE, noise_bits, noise_bits_slow
-from uplink_model import (CODE_RATE_NOMINAL, CORRELATORS, GROUPS, MASK32, LoopConfig, LoopState, Search, SearchControl,
-                          energy, group_sums, handoff_word, loop_update, split_word)
+from signal_source import COS_TABLE, SIN_TABLE, SourceChannel, noise_bits, noise_bits_slow
+from uplink_model import (BANK_OVERFLOW, CODE_RATE_NOMINAL, CORRELATORS, GROUPS, LOCK_LOST, MASK32, ChannelModel,
+                          HandoffPort, LoopConfig, LoopState, MessageStore, Search, SearchControl, Settings, energy,
+                          group_sums, handoff_word, loop_update, split_word)
 
 # GPS C/A codes: G2 phase selector taps, G2 delay and first ten chips in octal,
 # from IS-GPS-200, Table 3-Ia
@@ -182,6 +183,108 @@ def handoff_borrows_and_sign():
     assert split_word(word) == (0, 0, 0, 0, 0x8000)
     word = handoff_word((3, 0, 1000, 0, 0, 0), (2, 1, 1020, 4000, MASK32, 0))
     assert split_word(word) == (0, 0, 1002, 96, 0)
+
+
+def strobes(*runs):
+    """Pin samples from alternating runs of low and high edges, starting low."""
+    samples = []
+    for number, length in enumerate(runs):
+        samples.extend([number % 2 == 1] * length)
+    return samples
+
+
+@check
+def strobe_filter_only_in_revision_c():
+    # A one-cycle strobe: taken in A and B, neither taken nor refused in C
+    for revision, takes in (("A", [2]), ("B", [2]), ("C", [])):
+        assert HandoffPort(revision).run(strobes(2, 1, 6)) == (takes, [], [edge + 3 for edge in takes])
+        assert HandoffPort(revision).run(strobes(2, 1, 6), ready=False)[1] == takes
+
+    # A two-cycle strobe first sampled at edge 2: the word at edge 5 in B and 6 in C, so 3 and 4
+    # edges after the first sample
+    assert HandoffPort("B").run(strobes(2, 2, 6))[2] == [5]
+    assert HandoffPort("C").run(strobes(2, 2, 6))[2] == [6]
+
+    # A refusal needs both samples in C and makes nothing busy
+    assert HandoffPort("C").run(strobes(2, 2, 6), ready=False)[:2] == ([], [3])
+    assert HandoffPort("C").run(strobes(2, 5, 6), ready=False)[1] == [3, 4, 5, 6]
+
+
+@check
+def held_strobe_every_three_cycles():
+    held = strobes(1, 10, 6)
+    assert HandoffPort("B").run(held)[0] == [1, 4, 7, 10]
+    assert HandoffPort("C").run(held)[0] == [2, 5, 8]
+
+    # Ready rises while the strobe is held: the first take is in the cycle after the rise, and
+    # the word follows three edges later.
+    ready = [edge >= 6 for edge in range(17)]
+    assert HandoffPort("C").run(held, ready) == ([6, 9], [2, 3, 4, 5], [9, 12])
+
+
+def channel(revision):
+    return ChannelModel(SourceChannel(0), Settings(revision=revision), MessageStore())
+
+
+@check
+def lock_lost_on_a_fall_to_eight_only():
+    for revision in ("A", "B", "C"):
+        model = channel(revision)
+        model.tracking = True
+
+        # The count passes 8 on its way up to 24 without setting the flag.
+        for _ in range(24):
+            model.count_lock(True)
+        assert model.locked and not model.status() & LOCK_LOST
+
+        # Fifteen bad periods take it to 9, still locked; the sixteenth clears locked.
+        for _ in range(15):
+            model.count_lock(False)
+        assert model.locked and model.lock_count == 9 and not model.lock_lost
+        model.count_lock(False)
+        assert not model.locked
+        assert bool(model.status() & LOCK_LOST) == (revision == "C")
+
+        # The count falling further or climbing back sets nothing new, and the flag stays.
+        for good in [False] * 3 + [True] * 30:
+            model.count_lock(good)
+        assert model.locked and bool(model.lock_lost) == (revision == "C")
+
+
+@check
+def lock_lost_clear_and_the_ends_of_tracking():
+    model = channel("C")
+    model.start_tracking(100)
+    model.begin_tracking()
+    for _ in range(24):
+        model.count_lock(True)
+
+    # A stop, a search start and a new start each end a locked channel's tracking without the flag.
+    model.stop_tracking()
+    model.start_tracking(100)
+    model.begin_tracking()
+    for _ in range(24):
+        model.count_lock(True)
+    model.start_search(SearchControl())
+    model.start_tracking(100)
+    model.begin_tracking()
+    for _ in range(24):
+        model.count_lock(True)
+    model.start_tracking(200)
+    assert not model.locked and not model.lock_lost
+
+    model.begin_tracking()
+    for good in [True] * 24 + [False] * 16:
+        model.count_lock(good)
+    assert model.lock_lost
+
+    # Only bit 6 clears it.
+    model.write_status(MASK32 ^ LOCK_LOST)
+    assert model.lock_lost
+    model.write_status(BANK_OVERFLOW)
+    assert model.lock_lost and model.status() & LOCK_LOST
+    model.write_status(LOCK_LOST)
+    assert not model.lock_lost and not model.status() & LOCK_LOST
 
 
 def main():

@@ -71,6 +71,7 @@ class SourceChannel:
     noise_amplitude: int = 0
     noise_seed: int = 1
     turn_sample: int = None
+    levels: list = field(default_factory=list)
     messages: dict = field(default_factory=dict)
     starts: list = field(default_factory=lambda: [(0, 0, 0, 0)])
 
@@ -83,6 +84,16 @@ class SourceChannel:
         self.starts = [start for start in self.starts if start[0] != sample]
         self.starts.append((sample, index % MESSAGE_SLOTS, symbol, period))
         self.starts.sort(key=lambda start: start[0])
+
+    def set_level(self, sample, amplitude):
+        """From this sample number on, the signal has this amplitude (the testbench sets signal_level)."""
+        self.levels = sorted([level for level in self.levels if level[0] != sample] + [(sample, amplitude)])
+
+    def amplitudes(self, samples):
+        amplitude = np.full(len(samples), self.amplitude, dtype=np.int64)
+        for sample, level in self.levels:
+            amplitude[samples >= sample] = level
+        return amplitude
 
     def start_position(self):
         """Code position at sample 0 in units of 2^-32 half chip."""
@@ -145,7 +156,7 @@ class SourceChannel:
         chips = self.chips()[((self.positions(samples) >> 32) % HALF_CHIPS) >> 1]
         index, symbol, _ = self.message_state(samples)
         data = self.encoded_symbols()[index, symbol]
-        signed = (1 - 2 * (chips ^ data)) * self.amplitude
+        signed = (1 - 2 * (chips ^ data)) * self.amplitudes(samples)
         table_index = self.carrier(samples) >> 27
         in_phase = (signed * COS_TABLE[table_index]) >> 5
         quadrature = (signed * SIN_TABLE[table_index]) >> 5

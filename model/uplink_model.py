@@ -31,9 +31,14 @@ LOCK_SET = 24
 LOCK_CLEAR = 8
 LOCK_MAX = 31
 
-# Revision B is the change order: saturating bank updates and the bank_overflow flag
-REVISIONS = ("A", "B")
+# Revision B is the change order: saturating bank updates and the bank_overflow flag. Revision C
+# is revision B with the handoff's strobe filter and the lock_lost flag.
+REVISIONS = ("A", "B", "C")
+SATURATING = ("B", "C")
+FILTERED = ("C",)
+REPORTS_LOSS = ("C",)
 BANK_OVERFLOW = 1 << 31
+LOCK_LOST = 1 << 6
 
 
 def signed(value, bits):
@@ -485,6 +490,49 @@ def handoff_word(down, load):
     return (symbol << 39) | (period << 38) | (chip << 28) | (fraction << 16) | (carrier >> 16)
 
 
+class HandoffPort:
+    """Take or refuse of strobes at the handoff port, edge by edge.
+
+    edge() takes the strobe pin as one clock edge samples it and whether the
+    block is ready (handoff enabled, both channels locked and aligned) in the
+    cycle after that edge. Revisions A and B count every sample. Revision C
+    counts a strobe only at the second of two high samples in a row. A taken
+    strobe keeps the port busy for two more edges, during which strobes are
+    ignored, and its word reaches the pins WORD_EDGES edges after the take.
+    """
+
+    WORD_EDGES = 3
+
+    def __init__(self, revision="A"):
+        self.filtered = revision in FILTERED
+        self.previous = False
+        self.busy = 0
+
+    def edge(self, strobe, ready):
+        """'take', 'refuse' or None for the cycle after this edge."""
+        counted = strobe and (self.previous or not self.filtered)
+        self.previous = strobe
+        busy = self.busy > 0
+        self.busy = max(self.busy - 1, 0)
+        if not counted or busy:
+            return None
+        if ready:
+            self.busy = 2
+            return "take"
+        return "refuse"
+
+    def run(self, strobes, ready=True):
+        """Edges of the takes and refusals, and of the handoff_valid pulses, for a list of samples."""
+        takes, refusals = [], []
+        for number, strobe in enumerate(strobes):
+            outcome = self.edge(bool(strobe), ready if isinstance(ready, bool) else ready[number])
+            if outcome == "take":
+                takes.append(number)
+            elif outcome == "refuse":
+                refusals.append(number)
+        return takes, refusals, [number + self.WORD_EDGES for number in takes]
+
+
 def split_word(word):
     return ((word >> 39) & 0x1FF, (word >> 38) & 1, (word >> 28) & 0x3FF, (word >> 16) & 0xFFF,
             word & 0xFFFF)
@@ -549,6 +597,7 @@ class ChannelModel:
         self.signs = None
         self.lock_count = 0
         self.locked = False
+        self.lock_lost = False
         self.aligner = Aligner(settings.align, store)
         self.starts = []
         self.periods = []
@@ -566,12 +615,14 @@ class ChannelModel:
     def start_search(self, control):
         self.stop_tracking("search")
         self.search = None
-        self.search_waiting = Search(control, self.g2_initial, self.banks, self.settings.revision == "B")
+        self.search_waiting = Search(control, self.g2_initial, self.banks, self.settings.revision in SATURATING)
         self.searches.append(self.search_waiting)
 
     def write_status(self, value):
-        if self.settings.revision == "B" and value & BANK_OVERFLOW:
+        if self.settings.revision in SATURATING and value & BANK_OVERFLOW:
             self.bank_overflow = False
+        if self.settings.revision in REPORTS_LOSS and value & LOCK_LOST:
+            self.lock_lost = False
 
     def start_tracking(self, seed):
         self.stop_tracking("start")
@@ -632,6 +683,29 @@ class ChannelModel:
         self.aligner.restart()
         self.starts.append(self.front.sample)
 
+    def count_lock(self, good):
+        """Lock counter of one period. Only the counter's fall to 8 sets lock_lost (revision C).
+
+        A start, a stop or a search clears locked in stop_tracking and
+        begin_tracking, which leave the flag alone.
+        """
+        if good:
+            self.lock_count = min(self.lock_count + 1, LOCK_MAX)
+        else:
+            self.lock_count = max(self.lock_count - 1, 0)
+        if self.lock_count >= LOCK_SET:
+            self.locked = True
+        elif self.lock_count <= LOCK_CLEAR:
+            if self.locked and self.settings.revision in REPORTS_LOSS:
+                self.lock_lost = True
+            self.locked = False
+
+    def next_epoch(self):
+        """Sample count at the channel's next epoch, once the last loop words are in use."""
+        if self.pending is not None or self.track_seed is not None:
+            raise ValueError(f"the next epoch after sample {self.front.sample} depends on a coming change")
+        return self.front.sample + carries_needed(self.front.code_phase, self.rate, HALF_CHIPS - self.h)
+
     def epoch(self):
         samples_i = np.array(self.period_i, dtype=np.int64)
         samples_q = np.array(self.period_q, dtype=np.int64)
@@ -658,14 +732,7 @@ class ChannelModel:
             self.rate, self.frequency, self.pending = rate, frequency, None
 
         prompt_i, prompt_q = sums[2], sums[3]
-        if good_period(prompt_i, prompt_q, self.settings.lock_threshold):
-            self.lock_count = min(self.lock_count + 1, LOCK_MAX)
-        else:
-            self.lock_count = max(self.lock_count - 1, 0)
-        if self.lock_count >= LOCK_SET:
-            self.locked = True
-        elif self.lock_count <= LOCK_CLEAR:
-            self.locked = False
+        self.count_lock(good_period(prompt_i, prompt_q, self.settings.lock_threshold))
 
         ended_parity = self.parity ^ 1
         cuts = len(self.aligner.cuts)
@@ -693,4 +760,4 @@ class ChannelModel:
         tracking = self.tracking or self.track_seed is not None
         return (int(searching) | (int(done) << 1) | (int(tracking) << 2) | (int(self.locked) << 3)
                 | (int(self.aligner.aligned) << 4) | (int(self.aligner.negative) << 5)
-                | (BANK_OVERFLOW if self.bank_overflow else 0))
+                | (LOCK_LOST if self.lock_lost else 0) | (BANK_OVERFLOW if self.bank_overflow else 0))
