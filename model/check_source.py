@@ -14,7 +14,7 @@ from signal_source import SourceChannel
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent
-SOURCE, MESSAGE, START, TURN = 3, 4, 5, 6
+SOURCE, MESSAGE, START, TURN, LEVEL = 3, 4, 5, 6, 13
 WEIGHT_PERIOD = 65521
 MASK32 = 0xFFFFFFFF
 
@@ -32,6 +32,7 @@ def twin_sources(words):
     messages = {0: {}, 1: {}}
     starts = {0: [], 1: []}
     turns = {}
+    levels = {0: [], 1: []}
     for number in range(words[1]):
         kind, sample, channel, first, second, third, _, record = words[words[2] + 8 * number:][:8]
         if kind == SOURCE:
@@ -42,6 +43,8 @@ def twin_sources(words):
             starts[channel].append((sample, first, second, third))
         elif kind == TURN:
             turns[channel] = first
+        elif kind == LEVEL:
+            levels[channel].append((sample, first))
     sources = []
     for channel in (0, 1):
         g2, chip, fraction, rate, frequency, phase, amplitude, noise, seed = setups[channel]
@@ -51,6 +54,8 @@ def twin_sources(words):
             source.set_message(index, bits)
         for start in starts[channel]:
             source.start_message(*start)
+        for level in levels[channel]:
+            source.set_level(*level)
         sources.append(source)
     return sources
 

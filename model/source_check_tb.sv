@@ -6,6 +6,7 @@ module source_check_tb;
   localparam int MESSAGE = 4;
   localparam int START = 5;
   localparam int TURN = 6;
+  localparam int LEVEL = 13;
 
   logic clk = 1'b0;
   logic run = 1'b0;
@@ -88,6 +89,7 @@ module source_check_tb;
         MESSAGE: u_source.set_message(channel, vectors[base + 3], message_bits(vectors[base + 7]));
         START: u_source.start_message(channel, vectors[base + 3], vectors[base + 4], vectors[base + 5]);
         TURN: u_source.turn_carrier(channel, vectors[base + 3]);
+        LEVEL: u_source.signal_level[channel] = int'(vectors[base + 3]);
         default: ;
       endcase
     end

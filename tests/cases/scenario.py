@@ -15,8 +15,8 @@ from message_code import MESSAGE_BITS, MESSAGE_SYMBOLS, encode, words_from_bits 
 from sbas_code import SBAS_G2  # noqa: E402
 from signal_source import SourceChannel  # noqa: E402
 from uplink_model import (BANK_OVERFLOW, BURST_START_CYCLES, CODE_LENGTH, CODE_RATE_NOMINAL, CORRELATORS,  # noqa: E402
-                          GROUPS, HALF_CHIPS, MASK32, SAMPLES_PER_PERIOD, AlignConfig, ChannelModel, LoopConfig,
-                          MessageStore,
+                          GROUPS, HALF_CHIPS, LOCK_LOST, MASK32, REPORTS_LOSS, SAMPLES_PER_PERIOD, SATURATING,
+                          AlignConfig, ChannelModel, LoopConfig, MessageStore,
                           SearchControl, Settings, code_value, handoff_word, split_word)
 
 FORMAT = 0x55530001
@@ -90,6 +90,21 @@ class Kind(IntEnum):
     END = 10
     DROP = 11
     BURST = 12
+    LEVEL = 13
+    EPOCH = 14
+    READY = 15
+
+
+# What the testbench does at an EPOCH event
+class Role(IntEnum):
+    READY_RISE = 1
+    LOCK_LOSS = 2
+
+
+# An EPOCH or READY event keeps this far from every epoch whose lock update it
+# does not expect, so that the other channel's update cannot delay the one it
+# times and no state changes inside a READY window.
+UPDATE_GUARD = 2000
 
 
 def hertz(frequency):
@@ -112,6 +127,19 @@ def next_period(sample):
     while period_start(period) <= sample:
         period += 1
     return period
+
+
+def tracking_epochs(seed, write, count):
+    """Samples of the first count epochs of a channel whose tracking a write starts from a seed.
+
+    The channel must not search, and its code rate must stay nominal, as it
+    does with the code loop's shift at 31, where the rate moves by at most 1.
+    The model's run gives the exact epochs.
+    """
+    target = 2 * ((CODE_LENGTH - seed) % CODE_LENGTH)
+    carries = write * CODE_RATE_NOMINAL >> 32
+    first = carries + ((target - carries) % HALF_CHIPS or HALF_CHIPS)
+    return [-(-((first + HALF_CHIPS * number) << 32) // CODE_RATE_NOMINAL) for number in range(1, count + 1)]
 
 
 def random_bits(seed):
@@ -159,6 +187,7 @@ class Scenario:
         self.source_messages = {channel: {} for channel in CHANNELS}
         self.starts = {channel: [] for channel in CHANNELS}
         self.turns = {}
+        self.levels = {}
         self.loaded = []
         self.filler_requests = []
 
@@ -285,8 +314,11 @@ class Scenario:
         self.write_channel(channel, 0, PRN_G2, SBAS_G2[self.sources[channel].prn][1], "PRN_G2")
 
     def write_status(self, channel, sample, value):
-        """A write of the channel's STATUS, which clears bank_overflow in revision B when bit 31 is set."""
+        """A write of the channel's STATUS, which clears bank_overflow (bit 31) from revision B on and
+        lock_lost (bit 6) in revision C."""
         note = "STATUS, bank_overflow cleared" if value & BANK_OVERFLOW else "STATUS, bank_overflow kept"
+        if self.revision in REPORTS_LOSS:
+            note += ", lock_lost cleared" if value & LOCK_LOST else ", lock_lost kept"
         return self.write_channel(channel, sample, CHANNEL_STATUS, value, note)
 
     def track(self, channel, sample, seed=None):
@@ -300,13 +332,31 @@ class Scenario:
     def strobe(self, sample, expect):
         return self.add(Kind.STROBE, sample, expect=expect, note="handoff strobe")
 
+    def level(self, channel, sample, amplitude):
+        """The channel's signal amplitude from this sample on, noise unchanged."""
+        self.levels.setdefault(channel, []).append((sample, amplitude))
+        return self.add(Kind.LEVEL, sample, channel, [amplitude], note=f"{channel} signal amplitude {amplitude}")
+
+    def epoch(self, channel, sample, role):
+        """The testbench times what the channel's next epoch after this sample does to its lock.
+
+        The record holds that epoch's sample count, which the model run fills in.
+        """
+        return self.add(Kind.EPOCH, sample, channel, [int(role)], expect=role,
+                        note=f"{channel} epoch, {role.name.lower().replace('_', ' ')}")
+
+    def ready(self, sample, last):
+        """A window from sample to last in which the block stays ready for a handoff and the
+        testbench drives its own strobes."""
+        return self.add(Kind.READY, sample, arguments=[last], note=f"ready for handoff up to sample {last}")
+
     def finish(self):
         """Register writes at sample 0 ahead of everything, and the end after the last event.
 
         Fillers are chosen here, so they stay clear of the received symbols up
         to the end of the run.
         """
-        last = max(event.sample for event in self.events)
+        last = max(event.arguments[0] if event.kind == Kind.READY else event.sample for event in self.events)
         for request in self.filler_requests:
             self.choose_fillers(*request, last)
         head = [
@@ -327,6 +377,8 @@ class Scenario:
             source.set_message(index, bits)
         for start in self.starts[channel]:
             source.start_message(*start)
+        for sample, amplitude in self.levels.get(channel, []):
+            source.set_level(sample, amplitude)
         return source
 
     def source_epoch(self, channel, after):
@@ -446,6 +498,8 @@ class Run:
             return self.state_record(channel)
         elif event.kind == Kind.STROBE:
             return self.strobe_record(event)
+        elif event.kind == Kind.EPOCH:
+            return [channel.next_epoch()]
         return None
 
     def resolve(self, address):
@@ -509,8 +563,10 @@ class Run:
         aligner = channel.aligner
         status = channel.status()
         status_mask = STATUS_TRACKING | STATUS_LOCKED | STATUS_ALIGNED | STATUS_SIGN
-        if self.scenario.revision == "B":
+        if self.scenario.revision in SATURATING:
             status_mask |= BANK_OVERFLOW
+        if self.scenario.revision in REPORTS_LOSS:
+            status_mask |= LOCK_LOST
         record = [status_mask, status & status_mask,
                   MAGNITUDE_FIELD | 0x3F | 0xF00,
                   (aligner.best_magnitude << 16) | aligner.matched_slot | (aligner.matched_offset << 8), 0, 0]
@@ -659,6 +715,62 @@ def check_events(run):
             for offset in (-SAMPLES_PER_PERIOD, SAMPLES_PER_PERIOD):
                 around = all(ready_at(channel, event.sample + offset) for channel in run.channels.values())
                 require(around == accepted, f"strobe at {event.sample} is within a period of a change")
+        if event.kind == Kind.EPOCH:
+            check_epoch_event(run, event, record[0])
+        if event.kind == Kind.READY:
+            check_ready_window(run, event.sample, event.arguments[0])
+    check_running_events(run)
+
+
+def block_ready(run, sample):
+    return all(ready_at(channel, sample) for channel in run.channels.values())
+
+
+def check_epoch_event(run, event, epoch):
+    """The epoch changes the channel's lock as the role says and the block's readiness with it, and
+    the other channel's lock updates keep clear of it."""
+    name = CHANNELS[event.channel]
+    channel = run.channels[name]
+    label = f"{name} epoch at {epoch} ({event.expect.name})"
+    require(0 < epoch - event.sample <= SAMPLES_PER_PERIOD // 2, f"{label} is not just after its event at "
+            f"{event.sample}")
+    records = [record for record in channel.periods if record.sample <= epoch]
+    require(len(records) >= 2 and records[-1].sample == epoch, f"{label}: no epoch of the model there")
+    before, after = records[-2], records[-1]
+    rising = event.expect == Role.READY_RISE
+    require(before.locked != rising and after.locked == rising, f"{label}: locked goes from {before.locked} "
+            f"to {after.locked}")
+    require(before.aligned and after.aligned, f"{label}: the channel is not aligned")
+    require(block_ready(run, epoch - 1) != rising and block_ready(run, epoch) == rising,
+            f"{label}: the block's readiness does not change there")
+    if not rising:
+        require(channel.settings.revision not in REPORTS_LOSS or after.lock_count == 8,
+                f"{label}: the count falls to {after.lock_count}")
+    for other_name, other in run.channels.items():
+        if other_name != name:
+            require(nearest_epoch(other, epoch) >= UPDATE_GUARD, f"{label}: the {other_name} epoch is near")
+
+
+def check_ready_window(run, first, last):
+    """Both channels locked and aligned through a window, with no change within UPDATE_GUARD of it."""
+    for channel in run.channels.values():
+        samples = [first - UPDATE_GUARD] + [record.sample for record in channel.periods
+                                             if first - UPDATE_GUARD <= record.sample <= last + UPDATE_GUARD]
+        for sample in samples:
+            require(block_ready(run, sample), f"ready window {first} to {last}: not ready at {sample}")
+
+
+def check_running_events(run):
+    """Each event that runs with the source ends before the next event, with margin."""
+    records = sorted(run.records, key=lambda pair: pair[0].sample)
+    for number, (event, record) in enumerate(records[:-1]):
+        following = records[number + 1][0].sample
+        if event.kind == Kind.READY:
+            require(following >= event.arguments[0], f"event at {following} inside the ready window of "
+                    f"{event.sample}")
+        if event.kind == Kind.EPOCH:
+            require(following > record[0] + UPDATE_GUARD, f"event at {following} too soon after the epoch at "
+                    f"{record[0]}")
 
 
 def compare_runs(primary, other):
@@ -676,7 +788,7 @@ def compare_runs(primary, other):
                 record[3] &= ~MAGNITUDE_FIELD
             other_record = record[:3] + [(other_record[3] & ~MAGNITUDE_FIELD) | (record[3] & MAGNITUDE_FIELD)] \
                 + other_record[4:]
-        if event.kind in (Kind.SEARCH_CHECK, Kind.STATE_CHECK):
+        if event.kind in (Kind.SEARCH_CHECK, Kind.STATE_CHECK, Kind.EPOCH):
             require(record == other_record, f"{event.note} at {event.sample} depends on the loop latency")
         if event.kind == Kind.STROBE:
             require(record[0] == other_record[0], f"strobe at {event.sample} depends on the loop latency")
