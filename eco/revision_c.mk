@@ -27,3 +27,5 @@ $(REVISION_C_NETLIST): $(REVISION_C_STAMPS)/synth
 	@mkdir -p $(REVISION_C)/logs $(REVISION_C)/reports
 	rm -rf $(REVISION_C)/stages
 	$(call synthesize,$(REVISION_C_RTL),$@,$(REVISION_C)) 2>&1 | tee $(REVISION_C)/logs/synth.log
+
+include eco/revision_c_bench.mk
