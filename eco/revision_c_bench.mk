@@ -52,7 +52,7 @@ revision-c-bench: $(REVISION_C_SOURCES)/bench_applied tests/cases/strobe_filter.
 revision-c-filter-fails: $(REVISION_C_SOURCES)/bench_applied tests/cases/strobe_filter.hex \
         tests/cases/no_strobe_filter.patch
 	$(call passes_intact,strobe_filter)
-	$(call fails_on_copy,no_strobe_filter,strobe_filter,words from one-cycle strobes)
+	$(call fails_on_copy,no_strobe_filter,strobe_filter,one-cycle strobes gave words)
 
 # The lock-loss run fails where the flag is never set, where the count passing 8 on its way up
 # sets it, where a clear in the cycle of the loss wins, and where a start, a stop or a search sets

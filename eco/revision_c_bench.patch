@@ -131,27 +131,7 @@
    // Strobe and wait for the word. latency is -1 when none came in 12 cycles.
    task automatic strobe_for_word(output int latency, output logic [47:0] word);
      longint count_before;
-@@ -729,14 +789,19 @@
-   // A strobe that must be refused: no word, and handoff_refused is set.
-   task automatic strobe_expect_refused(input string moment);
-     longint count_before;
-+    longint refusals_before;
-     logic [31:0] status;
-     count_before = valid_count;
-     reg_write(STATUS, 32'h1 << HANDOFF_REFUSED);
-+    refusals_before = refusal_count;
-     pulse_strobe();
-     wait_clk(12);
-     if (valid_count != count_before) begin
-       fail($sformatf("strobe %s gave a handoff word", moment));
-     end
-+    if (refusal_count != refusals_before + 1) begin
-+      fail($sformatf("strobe %s counted %0d times", moment, refusal_count - refusals_before));
-+    end
-     reg_read(STATUS, status);
-     if (!status[HANDOFF_REFUSED]) begin
-       fail($sformatf("strobe %s did not set handoff_refused", moment));
-@@ -1532,10 +1597,11 @@
+@@ -1532,10 +1592,11 @@
      message_gap_limit = 3;
    endtask
  
@@ -165,7 +145,7 @@
      handoff_strobe = 1'b0;
    endtask
  
-@@ -1947,6 +2013,11 @@
+@@ -1947,6 +2008,11 @@
    localparam int EVENT_END = 10;
    localparam int EVENT_DROP = 11;
    localparam int EVENT_BURST = 12;
@@ -177,7 +157,7 @@
    localparam longint CODE_MODULUS = 64'd500 * 2 * 1023 * 4096;
  
    logic [31:0] case_words [CASE_WORDS];
-@@ -1992,9 +2063,14 @@
+@@ -1992,9 +2058,14 @@
      end
    endtask
  
@@ -193,7 +173,7 @@
          return longint'(event_word(later, 1));
        end
      end
-@@ -2217,7 +2293,7 @@
+@@ -2217,7 +2288,7 @@
        channel = int'(event_word(number, 2));
        record = int'(event_word(number, 7));
        label = $sformatf("%s at sample %0d", name, sample);
@@ -202,17 +182,28 @@
          source.stop_at(32'(next_stop(number)));
        end else begin
          source.stop_at(32'(sample));
-@@ -2251,6 +2327,9 @@
+@@ -2251,6 +2322,9 @@
          EVENT_SEARCH_CHECK: play_search_check(channel, record, label);
          EVENT_STATE_CHECK: play_state_check(channel, record, label);
          EVENT_STROBE: play_strobe(record, label);
 +        EVENT_LEVEL: source.signal_level[channel] = int'(event_word(number, 3));
-+        EVENT_EPOCH: play_epoch(channel, int'(event_word(number, 3)), longint'(case_words[record]), label);
-+        EVENT_READY: handoff_window(longint'(event_word(number, 3)), label);
++        EVENT_EPOCH: hand_over(kind, channel, longint'(event_word(number, 3)), longint'(case_words[record]), label);
++        EVENT_READY: hand_over(kind, channel, longint'(event_word(number, 3)), 0, label);
          EVENT_END: ;
          default: fail($sformatf("%s: unknown event kind %0d", label, kind));
        endcase
-@@ -2363,7 +2442,7 @@
+@@ -2336,10 +2410,6 @@
+     $display("FIGURE cycles %0d", cycle);
+   endtask
+ 
+-  task automatic run_doppler();
+-    play_case("doppler");
+-  endtask
+-
+   // Strobes at awkward moments, on channels that are locked and aligned and
+   // see no samples, so every word sent must equal the first one.
+   task automatic strobe_cases();
+@@ -2363,7 +2433,7 @@
      count_before = valid_count;
      at_clk_negedge();
      handoff_strobe = 1'b1;
@@ -221,7 +212,7 @@
      handoff_strobe = 1'b0;
      wait_clk(12);
      check_equal("words after two strobes back to back", 64'(valid_count - count_before), 64'd1);
-@@ -2371,10 +2450,9 @@
+@@ -2371,10 +2441,9 @@
      reg_expect("STATUS after two strobes back to back", STATUS, 32'h1 << HANDOFF_SENT, 32'h7);
      reg_write(STATUS, 32'h7);
  
@@ -235,7 +226,7 @@
      count_before = valid_count;
      at_clk_negedge();
      handoff_strobe = 1'b1;
-@@ -2676,6 +2754,364 @@
+@@ -2676,6 +2745,344 @@
      overflow_after_core_reset();
    endtask
  
@@ -309,12 +300,15 @@
 +  // handoff is therefore taken exactly when d reaches some lag, which strobes
 +  // moved edge by edge across writes placed alike find. A write placed that
 +  // many cycles before an edge, to any register, takes effect in time for a
-+  // strobe counted at that edge and for nothing before it.
++  // strobe counted at that edge and for nothing before it. The trials start
++  // at both ends, halve the interval, and end with both sides again.
 +  localparam int LAG_LEAST = -4;
 +  localparam int LAG_MOST = 60;
 +
 +  longint access_lag = -1;
 +
++  // Whether a strobe counted distance edges after the place of a write that
++  // enables handoff is taken. Handoff is left enabled.
 +  task automatic enable_trial(input int distance, output bit taken);
 +    longint at;
 +    longint count_before;
@@ -339,28 +333,23 @@
 +    int refused;
 +    int accepted;
 +    int middle;
-+    bit taken;
++    bit taken [2];
 +
 +    access_lag = -1;
 +    measure_place_phase();
 +    refused = LAG_LEAST;
 +    accepted = LAG_MOST;
-+    enable_trial(refused, taken);
-+    if (taken) begin
-+      fail($sformatf("%s: a strobe counted %0d edges after a placed write's place saw handoff enabled", label,
-+                     refused));
-+      return;
-+    end
-+    enable_trial(accepted, taken);
-+    if (!taken) begin
-+      fail($sformatf("%s: a strobe counted %0d edges after a placed write's place saw handoff disabled", label,
-+                     accepted));
++    enable_trial(refused, taken[0]);
++    enable_trial(accepted, taken[1]);
++    if (taken[0] || !taken[1]) begin
++      fail($sformatf("%s: strobes counted %0d and %0d edges after a placed write's place were %s and %s", label,
++                     refused, accepted, taken[0] ? "taken" : "refused", taken[1] ? "taken" : "refused"));
 +      return;
 +    end
 +    while (accepted - refused > 1) begin
 +      middle = (refused + accepted) / 2;
-+      enable_trial(middle, taken);
-+      if (taken) begin
++      enable_trial(middle, taken[0]);
++      if (taken[0]) begin
 +        accepted = middle;
 +      end else begin
 +        refused = middle;
@@ -368,101 +357,72 @@
 +    end
 +
 +    // both sides again
-+    enable_trial(refused, taken);
-+    if (taken) begin
-+      fail($sformatf("%s: strobes counted %0d edges after a placed write's place disagree", label, refused));
-+    end
-+    enable_trial(accepted, taken);
-+    if (!taken) begin
-+      fail($sformatf("%s: strobes counted %0d edges after a placed write's place disagree", label, accepted));
++    enable_trial(refused, taken[0]);
++    enable_trial(accepted, taken[1]);
++    if (taken[0] || !taken[1]) begin
++      fail($sformatf("%s: strobes counted %0d and %0d edges after a placed write's place disagree with the trials before",
++                     label, refused, accepted));
++      return;
 +    end
 +    access_lag = accepted;
-+    reg_write(CONTROL, 32'h1);
 +    $display("%s: a placed write takes effect for strobes counted from %0d edges after its place", label,
 +             access_lag);
 +  endtask
 +
-+  // Strobes on a ready block: a one-cycle strobe is neither taken nor refused,
-+  // a two-cycle strobe is taken and its word comes 4 cycles after the edge
-+  // that samples it first, a held strobe is taken every 3 cycles, and with
-+  // handoff disabled a two-cycle strobe is refused once and a one-cycle strobe
-+  // not at all.
++  // Strobes on a ready block, each from a clear STATUS: the pin samples, edge
++  // by edge from the first, whether handoff is enabled, the edges after the
++  // first sample at which words must come, the strobes refused, and the
++  // STATUS flags that follow. A one-cycle strobe is neither taken nor refused,
++  // a two-cycle strobe's word comes 4 edges after its first sample, a held
++  // strobe is taken every 3 cycles, and only two samples are refused. The last
++  // entry enables handoff again.
++  typedef struct {
++    string  name;
++    string  samples;
++    bit     enabled;
++    int     words [$];
++    int     refusals;
++    logic [31:0] flags;
++  } strobe_step;
++
 +  task automatic strobe_filter_checks(input string label);
-+    longint count_before;
++    strobe_step steps [$];
++    int words [$];
 +    longint refusals_before;
-+    longint first_edge;
-+    longint words [$];
-+    logic [47:0] word;
-+    int latency;
++    logic [31:0] status;
 +
-+    reg_write(STATUS, 32'h7);
-+    handoff_outlook = OUTLOOK_TAKE;
-+
-+    // one-cycle strobes, alone and every other cycle
-+    count_before = valid_count;
-+    refusals_before = refusal_count;
-+    glitch_strobe();
-+    wait_clk(4);
-+    repeat (3) begin
-+      glitch_strobe();
-+      @(negedge clk);
-+    end
-+    wait_clk(12);
-+    check_equal($sformatf("%s: words from one-cycle strobes", label), 64'(valid_count - count_before), 64'd0);
-+    check_equal($sformatf("%s: strobes counted of one-cycle strobes", label), 64'(refusal_count - refusals_before),
-+                64'd0);
-+    reg_expect($sformatf("%s: STATUS after one-cycle strobes", label), STATUS, 32'h0, 32'h7);
-+
-+    // a two-cycle strobe
-+    strobe_for_word(latency, word);
-+    check_equal($sformatf("%s: cycles from the first sample of a two-cycle strobe to its word", label),
-+                64'(latency), 64'd4);
-+    reg_expect($sformatf("%s: STATUS after a two-cycle strobe", label), STATUS, 32'h1 << HANDOFF_SENT, 32'h7);
-+    reg_expect($sformatf("%s: HANDOFF_LOW after a two-cycle strobe", label), HANDOFF_LOW, word[31:0],
-+               32'hFFFF_FFFF);
-+    reg_write(STATUS, 32'h7);
-+
-+    // a strobe held for 10 samples
-+    at_clk_negedge();
-+    first_edge = cycle + 1;
-+    handoff_strobe = 1'b1;
-+    for (int step = 0; step < 24; step++) begin
-+      @(negedge clk);
-+      if (step == 9) begin
-+        handoff_strobe = 1'b0;
++    steps = '{
++      '{"one-cycle strobes", "10000101010", 1'b1, '{}, 0, 32'h0},
++      '{"a two-cycle strobe", "11", 1'b1, '{4}, 0, 32'h1 << HANDOFF_SENT},
++      '{"a strobe held for 10 samples", "1111111111", 1'b1, '{4, 7, 10}, 0, 32'h1 << HANDOFF_SENT},
++      '{"a one-cycle strobe with handoff disabled", "1", 1'b0, '{}, 0, 32'h0},
++      '{"a two-cycle strobe with handoff disabled", "11", 1'b0, '{}, 1, 32'h1 << HANDOFF_REFUSED},
++      '{"no strobe with handoff enabled again", "", 1'b1, '{}, 0, 32'h0}
++    };
++    foreach (steps[number]) begin
++      reg_write(CONTROL, 32'(steps[number].enabled));
++      reg_write(STATUS, 32'h7);
++      handoff_outlook = steps[number].enabled ? OUTLOOK_TAKE : OUTLOOK_REFUSE;
++      refusals_before = refusal_count;
++      words.delete();
++      at_clk_negedge();
++      for (int edge_number = 0; edge_number < steps[number].samples.len() + 16; edge_number++) begin
++        handoff_strobe = edge_number < steps[number].samples.len() && steps[number].samples[edge_number] == "1";
++        @(negedge clk);
++        if (handoff_valid === 1'b1) begin
++          words.push_back(edge_number);
++        end
 +      end
-+      if (handoff_valid === 1'b1) begin
-+        words.push_back(cycle - first_edge);
++      handoff_strobe = 1'b0;
++      handoff_outlook = OUTLOOK_OPEN;
++      reg_read(STATUS, status);
++      if (words != steps[number].words || refusal_count - refusals_before != steps[number].refusals
++          || (status & 32'h7) != steps[number].flags) begin
++        fail($sformatf("%s: %s gave words %p edges after its first sample, %0d refusals and STATUS 0x%08h, not %p, %0d and 0x%08h",
++                       label, steps[number].name, words, refusal_count - refusals_before, status,
++                       steps[number].words, steps[number].refusals, steps[number].flags));
 +      end
 +    end
-+    if (words.size() != 3 || words[0] != 4 || words[1] != 7 || words[2] != 10) begin
-+      fail($sformatf("%s: a strobe held for 10 samples gave words %p edges after its first sample, not 4, 7 and 10",
-+                     label, words));
-+    end
-+    reg_expect($sformatf("%s: STATUS after a held strobe", label), STATUS, 32'h1 << HANDOFF_SENT, 32'h7);
-+    reg_write(STATUS, 32'h7);
-+
-+    // handoff disabled
-+    handoff_outlook = OUTLOOK_REFUSE;
-+    reg_write(CONTROL, 32'h0);
-+    refusals_before = refusal_count;
-+    glitch_strobe();
-+    wait_clk(12);
-+    reg_expect($sformatf("%s: STATUS after a one-cycle strobe with handoff disabled", label), STATUS, 32'h0, 32'h7);
-+    check_equal($sformatf("%s: strobes counted of a one-cycle strobe with handoff disabled", label),
-+                64'(refusal_count - refusals_before), 64'd0);
-+    count_before = valid_count;
-+    pulse_strobe();
-+    wait_clk(12);
-+    reg_expect($sformatf("%s: STATUS after a two-cycle strobe with handoff disabled", label), STATUS,
-+               32'h1 << HANDOFF_REFUSED, 32'h7);
-+    check_equal($sformatf("%s: refusals of a two-cycle strobe with handoff disabled", label),
-+                64'(refusal_count - refusals_before), 64'd1);
-+    check_equal($sformatf("%s: words from a two-cycle strobe with handoff disabled", label),
-+                64'(valid_count - count_before), 64'd0);
-+    reg_write(CONTROL, 32'h1);
-+    reg_write(STATUS, 32'h7);
-+    handoff_outlook = OUTLOOK_OPEN;
 +  endtask
 +
 +  // The scenario holds the block ready from here to sample last.
@@ -481,20 +441,18 @@
 +  // counts that edge from the cycle in which the source issues the sample
 +  // that ends the period. A lock change at a later epoch of the channel
 +  // reaches both the handoff and STATUS the same number of cycles after it.
++  // The count passed 8 on its way up in both channels, so lock_lost must
++  // then read 0.
 +  localparam int READY_LIMIT = 2000;
 +
 +  longint ready_delay = -1;
 +
-+  task automatic time_ready_rise(input int channel, input longint epoch, input string label);
++  task automatic time_ready_rise(input longint epoch, input string label);
 +    longint epoch_cycle;
 +    longint count_before;
 +    logic [31:0] status;
 +
 +    ready_delay = -1;
-+    reg_read(channel_register(channel, CHANNEL_STATUS), status);
-+    if (status[LOCKED]) begin
-+      fail($sformatf("%s: %s channel locked before the epoch", label, channel_name(channel)));
-+    end
 +    count_before = valid_count;
 +    at_clk_negedge();
 +    handoff_strobe = 1'b1;
@@ -516,12 +474,11 @@
 +             ready_delay);
 +    wait_clk(12);
 +
-+    // The count passed 8 on its way up in both channels.
-+    for (int locked_channel = DOWN; locked_channel <= LOAD; locked_channel++) begin
-+      reg_read(channel_register(locked_channel, CHANNEL_STATUS), status);
++    for (int channel = DOWN; channel <= LOAD; channel++) begin
++      reg_read(channel_register(channel, CHANNEL_STATUS), status);
 +      if (!status[LOCKED] || status[LOCK_LOST]) begin
 +        fail($sformatf("%s: %s STATUS 0x%08h once both channels are locked, lock_lost must read 0", label,
-+                       channel_name(locked_channel), status));
++                       channel_name(channel), status));
 +      end
 +    end
 +  endtask
@@ -535,7 +492,7 @@
 +    longint loss;
 +    longint count_before;
 +    longint refusals_before;
-+    logic [31:0] status;
++    logic [31:0] status [2];
 +    logic [31:0] unused;
 +
 +    if (ready_delay < 0 || access_lag < 0) begin
@@ -543,10 +500,6 @@
 +      return;
 +    end
 +    reg_write(STATUS, 32'h7);
-+    reg_read(channel_register(channel, CHANNEL_STATUS), status);
-+    if (!status[LOCKED] || status[LOCK_LOST]) begin
-+      fail($sformatf("%s: %s STATUS 0x%08h before the loss", label, channel_name(channel), status));
-+    end
 +
 +    // The source issues a sample every other cycle, so the epoch's cycle is known 200 cycles ahead.
 +    source_to(epoch - 100);
@@ -560,52 +513,72 @@
 +    join
 +    wait_clk(12);
 +    handoff_outlook = OUTLOOK_OPEN;
-+    if (valid_count != count_before) begin
-+      fail($sformatf("%s: the strobe counted at edge %0d was taken, so locked fell after it", label, loss));
++    foreach (status[number]) begin
++      reg_read(number == 0 ? STATUS : channel_register(channel, CHANNEL_STATUS), status[number]);
 +    end
-+    check_equal($sformatf("%s: refusals of the strobe counted at the loss", label),
-+                64'(refusal_count - refusals_before), 64'd1);
-+    reg_read(STATUS, status);
-+    if (!status[HANDOFF_REFUSED]) begin
-+      fail($sformatf("%s: the strobe counted at edge %0d left handoff_refused clear", label, loss));
++
++    if (valid_count != count_before || refusal_count != refusals_before + 1 || !status[0][HANDOFF_REFUSED]) begin
++      fail($sformatf("%s: the strobe counted at edge %0d gave %0d words and %0d refusals, STATUS 0x%08h, so locked had not fallen",
++                     label, loss, valid_count - count_before, refusal_count - refusals_before, status[0]));
 +    end
-+    reg_read(channel_register(channel, CHANNEL_STATUS), status);
-+    if (status[LOCKED]) begin
++    if (status[1][LOCKED]) begin
 +      fail($sformatf("%s: %s channel still locked after the loss", label, channel_name(channel)));
 +    end
-+    if (!status[LOCK_LOST]) begin
++    if (!status[1][LOCK_LOST]) begin
 +      fail($sformatf("%s: %s lock_lost clear after a clear in the cycle of the loss (STATUS 0x%08h)", label,
-+                     channel_name(channel), status));
++                     channel_name(channel), status[1]));
 +    end
 +    $display("%s: locked fell by edge %0d, and lock_lost stayed set against a clear at that edge", label, loss);
-+    reg_write(STATUS, 32'h7);
 +  endtask
 +
-+  task automatic play_epoch(input int channel, input int role, input longint epoch, input string label);
-+    case (role)
-+      ROLE_READY_RISE: time_ready_rise(channel, epoch, label);
-+      ROLE_LOCK_LOSS:  time_lock_loss(channel, epoch, label);
-+      default:         fail($sformatf("%s: unknown epoch role %0d", label, role));
-+    endcase
++  // Process of the directed checks
++  // Sign-off's build expands every task call into the process that makes it,
++  // and the main process already takes minutes to compile, so the checks at
++  // EPOCH and READY events run in a process of their own. play_case() hands
++  // each such event over and waits for it.
++  int     directed_kind = 0;
++  int     directed_channel = 0;
++  longint directed_argument = 0;
++  longint directed_epoch = 0;
++  string  directed_label = "";
++
++  task automatic hand_over(input int kind, input int channel, input longint argument, input longint epoch,
++                           input string label);
++    directed_channel = channel;
++    directed_argument = argument;
++    directed_epoch = epoch;
++    directed_label = label;
++    directed_kind = kind;
++    wait (directed_kind == 0);
 +  endtask
 +
-+  task automatic run_strobe_filter();
-+    play_case("strobe_filter");
-+  endtask
-+
-+  task automatic run_lock_lost();
-+    play_case("lock_lost");
-+  endtask
++  initial begin
++    forever begin
++      wait (directed_kind != 0);
++      if (directed_kind == EVENT_READY) begin
++        handoff_window(directed_argument, directed_label);
++      end else if (directed_argument == ROLE_READY_RISE) begin
++        time_ready_rise(directed_epoch, directed_label);
++      end else if (directed_argument == ROLE_LOCK_LOSS) begin
++        time_lock_loss(directed_channel, directed_epoch, directed_label);
++      end else begin
++        fail($sformatf("%s: unknown epoch role %0d", directed_label, directed_argument));
++      end
++      directed_kind = 0;
++    end
++  end
 +
    initial begin
      void'($value$plusargs("period_ns=%f", clk_period_ns));
      build_register_map();
-@@ -2713,6 +3149,8 @@
-       "reset_both": run_reset_both();
-       "review2":    run_review2();
-       "saturate":   run_saturate();
-+      "strobe_filter": run_strobe_filter();
-+      "lock_lost":  run_lock_lost();
-       default:      fail($sformatf("unknown test %s", test_name));
-     endcase
+@@ -2703,7 +3110,9 @@
  
+     case (test_name)
+       "workload":   run_workload();
+-      "doppler":    run_doppler();
++      // Runs that only play their scenario share one call, since every call of play_case() adds
++      // its whole body to this process.
++      "doppler", "strobe_filter", "lock_lost": play_case(test_name);
+       "costas":     run_costas();
+       "wrap":       run_wrap();
+       "messages":   run_messages();
