@@ -93,6 +93,33 @@ Since these two clears are performed one cycle apart, the first one was
 performed in the cycle of the saturating write, and the run fails when either
 result is missing or wrong.
 
+Revision C is revision B with two changes, and ``Settings.revision = "C"``
+turns both on. ``HandoffPort`` models the take and refusal of strobes edge by
+edge: in revisions A and B every high sample counts, and in revision C a
+strobe counts only at the second of two high samples in a row, so a one-cycle
+strobe is neither taken nor refused and a word comes 4 edges after the first
+sample. A taken strobe keeps the port busy for two more edges in every
+revision, so a held strobe is taken every 3 cycles. The scenarios do not use
+this class, since their strobes are judged by the sample, but the self-test
+checks it and the testbench's handoff monitor follows the same rule. Each
+channel's ``lock_lost`` is set when the lock counter falls to 8 while
+``locked`` is high, which a start, a stop or a search never does, and a write
+of ``STATUS`` with bit 6 set clears it. A state check of a revision C
+scenario also compares bit 6.
+
+The lock_lost run places its own strobes and accesses around two epochs of the
+load channel. With its strobe held over the epoch at which the load channel
+locks second, the first word marks the first edge at which the block is
+ready, 21 cycles after the source issues the epoch's last sample in the RTL.
+In the window that follows, writes of ``CONTROL`` that enable handoff, placed
+as in the saturate run, meet strobes moved edge by edge, which shows how many
+cycles after its place a write takes effect (7 in the RTL). At the epoch of
+the loss the testbench then places a clear of bit 6 to take effect at the
+edge at which the block stops being ready, and counts a strobe at that edge.
+The strobe must be refused, so ``locked`` fell by that edge, and the flag must
+stay set, so the clear did not come after the set. Both hold only if the two
+met in one cycle and the set won.
+
 ``model/self_test.py`` checks the code generator against published GPS C/A
 facts (IS-GPS-200, Table 3-Ia: the first ten chips of PRN 1 are 1440 octal,
 with G2 delay 5) and the other parts against hand-worked cases. It closes with
@@ -117,7 +144,11 @@ that equals the first symbols of a stored message anywhere but at its start),
 an accepted match with less than 3% margin above the threshold or a rejected
 one less than 3% below it, a symbol phase that settles less than a symbol
 before the message boundary, a strobe within one period of a change in lock
-or alignment, or a register read within 2,000 samples of an epoch.
+or alignment, or a register read within 2,000 samples of an epoch. For the
+revision C events it also refuses an EPOCH whose epoch does not change the
+channel's lock and the block's readiness as its role says, or that an epoch
+of the other channel comes within 2,000 samples of, a READY window in which
+either channel's state changes, and any event inside a READY window.
 
 ``model/check_source.py`` builds ``tb/signal_source.sv`` with Verilator and a
 small bench (``model/source_check_tb.sv``) that reads a vector file the way
@@ -222,11 +253,17 @@ kind name         testbench action
 6    TURN         ``turn_carrier(channel, a)``
 7    SEARCH_CHECK wait for ``search_done``, then compare ``PEAK``, ``PEAK_ENERGY`` and bank words
 8    STATE_CHECK  compare the channel's ``STATUS``, ``ALIGN_STATE`` and ``CODE_STATE`` under masks
-9    STROBE       one-cycle ``handoff_strobe``, then the outcome in the record
+9    STROBE       one-cycle ``handoff_strobe`` (two-cycle in revision C), then the outcome in the record
 10   END          the run is over
 11   DROP         the record's first ``a`` words through the message port, ``msg_last`` on the last
 12   BURST        messages of ``b`` words, ``msg_last`` on the last, back to back while the source runs
                   up to sample ``a``, then the outcome in the record
+13   LEVEL        the channel's signal amplitude becomes ``a`` (``signal_level`` of the source)
+14   EPOCH        while the source runs, the testbench times the lock change at the channel's next
+                  epoch, at the sample in the record: ``a`` is 1 for the rise that makes the block
+                  ready and 2 for a loss of lock
+15   READY        while the source runs, the testbench's own strobes and placed writes, which must
+                  end by sample ``a``
 ==== ============ =================================================================================
 
 The records of the checks:
@@ -234,6 +271,7 @@ The records of the checks:
 ============ ============================================================================================
 event        record
 ============ ============================================================================================
+EPOCH        the sample count at the epoch
 SEARCH_CHECK bin count ``n``, first bin ``f``, peak bin, peak energy, then the bank words of bins
              ``(f + k) mod 1023`` for ``k = 0 .. n - 1``, read through ``BIN_SELECT`` and ``BIN_ENERGY``
 STATE_CHECK  three pairs of mask and value for ``STATUS``, ``ALIGN_STATE`` and ``CODE_STATE``
@@ -309,12 +347,23 @@ the source is stopped.
    * - saturate
      - revision B only: chip-aligned signals in bin 71 of the downlink (group 2, one search of 11 sweeps) and bin 350 of the load channel (group 10, two searches of 3 sweeps). The load channel saturates alone in the third sweep of its first search, and the downlink saturates in every sweep from its fourth on, while the other channel's flag stays clear. On each channel, writing 0 to bit 31 or 1 to the other channel's bit keeps the flag, and writing 1 clears it. The saturated word reads 0xFFFF_FFFF and ``PEAK`` names its bin. A new load search leaves the flag set, writes its first sweep over the saturated word without a carry and saturates again in its third sweep, and that flag then stays set to the end and through the downlink's clears. The downlink's flag is cleared before each of its saturating epochs, where the testbench probes it (above), and ``BIN_ENERGY`` reads of the saturated word after the last clear leave it clear. A core reset at the end clears the load channel's flag
      - 984,080
+   * - strobe_filter
+     - revision C only: chip-aligned signals at the carrier NCO's frequency (PRN 129 on both, chips 761 and 250, amplitude 20, no noise on the load channel), so that both channels lock at their 24th epoch and align on slot 1 before that. In a window of 30,000 samples once both are locked the testbench drives one-cycle strobes, a two-cycle strobe, a strobe held for 10 samples and, with handoff disabled, a one-cycle and a two-cycle strobe, and finds the lag of a placed write (above)
+     - 2,100,000
+   * - lock_lost
+     - revision C only: the strobe_filter scenario, with the load channel's lock timed. Its signal goes 3,000 samples after it locks, its count falls to 8 at the 16th epoch after, and the testbench clears bit 6 in the cycle of the loss. The load flag alone is then set, and writes of 0xFFFF_FFBF and 0x8000_0000 to it and of 0x40 to the downlink leave it set, and 0x40 clears it. A start on the locked downlink (seed 0, so that it starts again at its next epoch in step with the source), a stop on the load channel once its signal is back and it has locked again, and a search on the downlink once it has locked again set neither flag
+     - 5,354,560
 
 In every scenario the match length is 8, the persistence 2 and the symbol
 shift 12. The match threshold is fifteen sixteenths of a full match at the
-settled soft symbol level (488 or 495), so only a window in which all eight
-symbols agree is taken. The loop shifts are 2 (code), 4 (proportional), 7
-(integral) and 10 (frequency), and the lock threshold is 200.
+settled soft symbol level (488 or 495, and 690 and 682 in the two revision C
+scenarios), so only a window in which all eight symbols agree is taken. The
+loop shifts are 2 (code), 4 (proportional), 7 (integral) and 10 (frequency),
+and the lock threshold is 200. The revision C scenarios hold the code loop at
+its nominal rate with a code shift of 31, so that the epochs stay where the
+scenario places its events, and use a lock threshold of 300. A prompt sum is
+then about 190,000 with the signal and 0 on the noiseless load channel
+without it, against 76,800 for a good period.
 
 Bin 1,023 is never written, so the testbench can read it before and after the
 wrap scenario and expect no change.
