@@ -1,20 +1,8 @@
 # Revision C's own testbench runs: the strobe filter and lock_lost on the patched sources, and on
 # copies that each lack part of the change
 
-# Until its hunks join eco/revision_c.patch, the testbench change is a patch of its own, applied
-# to the patched copy after revision C's RTL patch.
-REVISION_C_BENCH_PATCH := $(wildcard eco/revision_c_bench.patch)
 REVISION_C_TB := $(REVISION_C_SOURCES)/tb
 REVISION_C_RUNS := $(REVISION_C)/runs
-
-$(REVISION_C_SOURCES)/applied: $(REVISION_C_BENCH_PATCH)
-
-$(REVISION_C_SOURCES)/bench_applied: $(REVISION_C_SOURCES)/applied
-	$(if $(REVISION_C_BENCH_PATCH),patch -p0 --batch --no-backup-if-mismatch -d $(REVISION_C_SOURCES) \
-        < $(REVISION_C_BENCH_PATCH))
-	touch $@
-
-revision-c-sources: $(REVISION_C_SOURCES)/bench_applied
 
 # $(call run_c_bench,RTL,TEST,LOG) runs one test and prints its run time
 run_c_bench = start=$$(date +%s); status=0; \
@@ -44,12 +32,12 @@ endef
 
 .PHONY: revision-c-bench revision-c-filter-fails revision-c-lock-lost-fails
 
-revision-c-bench: $(REVISION_C_SOURCES)/bench_applied tests/cases/strobe_filter.hex tests/cases/lock_lost.hex
+revision-c-bench: $(REVISION_C_SOURCES)/applied tests/cases/strobe_filter.hex tests/cases/lock_lost.hex
 	$(call passes_intact,strobe_filter)
 	$(call passes_intact,lock_lost)
 
 # The filter run fails where a one-cycle strobe gives a word.
-revision-c-filter-fails: $(REVISION_C_SOURCES)/bench_applied tests/cases/strobe_filter.hex \
+revision-c-filter-fails: $(REVISION_C_SOURCES)/applied tests/cases/strobe_filter.hex \
         tests/cases/no_strobe_filter.patch
 	$(call passes_intact,strobe_filter)
 	$(call fails_on_copy,no_strobe_filter,strobe_filter,one-cycle strobes gave words)
@@ -59,7 +47,7 @@ revision-c-filter-fails: $(REVISION_C_SOURCES)/bench_applied tests/cases/strobe_
 # it.
 LOCK_LOST_COPIES := no_lock_lost lock_lost_without_locked lock_lost_clear_wins lock_lost_on_every_fall
 
-revision-c-lock-lost-fails: $(REVISION_C_SOURCES)/bench_applied tests/cases/lock_lost.hex \
+revision-c-lock-lost-fails: $(REVISION_C_SOURCES)/applied tests/cases/lock_lost.hex \
         $(LOCK_LOST_COPIES:%=tests/cases/%.patch)
 	$(call passes_intact,lock_lost)
 	$(call fails_on_copy,no_lock_lost,lock_lost,lock_lost clear after a clear in the cycle of the loss)
