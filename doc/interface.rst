@@ -136,8 +136,8 @@ high for one cycle, at most 5 cycles after that edge, with the word on
     handoff_state    old  old  old  old  new  new  new
 
 The word stays on ``handoff_state`` until the next one is sent.
-``HANDOFF_LOW`` and ``HANDOFF_HIGH`` take it, and ``handoff_sent`` is set, at
-the same edge at which ``handoff_valid`` rises.
+``HANDOFF_LOW`` and ``HANDOFF_HIGH`` read it from the edge at which
+``handoff_valid`` rises, and ``handoff_sent`` is set one edge later.
 
 ``CONTROL.handoff_enable`` and the lock and alignment bits are taken as they
 stand in the cycle that samples the strobe. The outcome of a strobe depends
