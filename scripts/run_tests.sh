@@ -69,6 +69,13 @@ check revision_b_sources make revision-b-sources
 check signoff_function_b signoff_run signoff/uplink_sync_eco.toml --only lock,design,bench
 check revision_b_broken_flag make revision-b-broken-flag
 
+# Revision C: both patches apply, its testbench passes, and its directed runs fail on copies that
+# lack part of the change
+check revision_c_sources make revision-c-sources
+check signoff_function_c signoff_run signoff/uplink_sync_c.toml --only lock,design,bench
+check revision_c_filter_fails make revision-c-filter-fails
+check revision_c_lock_lost_fails make revision-c-lock-lost-fails
+
 # Flow through placement, the power grid check, the power report's refusal of bad activity files,
 # equivalence with the RTL, early sign-off, the floorplan targets and the placed density
 check place make place
