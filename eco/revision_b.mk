@@ -50,6 +50,7 @@ $(REVISION_B_NETLIST): $(REVISION_B_STAMPS)/synth
 	$(call synthesize,$(REVISION_B_RTL),$@,$(REVISION_B)) 2>&1 | tee $(REVISION_B)/logs/synth.log
 
 # Metal-only ECO on revision A's routed base and its spare cells
+ECO_PLANNER := eco/plan.py eco/spares.py
 MERGED_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 REVISION_B_PLAN := $(REVISION_B)/eco_plan.tcl
 REVISION_B_DB := $(REVISION_B)/6_final.odb
@@ -62,11 +63,11 @@ REVISION_B_PICTURE := $(REVISION_B)/$(DESIGN).png
 
 $(REVISION_B_STAMPS)/eco: FORCE $(FINAL_DB) $(FINAL_DEF) $(REVISION_B_NETLIST) $(SRAM_ANTENNA_LEFS)
 	$(call stamp,eco,$(FINAL_DB) $(FINAL_DEF) $(REVISION_B_NETLIST) $(LAYOUT_COMMON) $(FAST_LIB) $(SRAM_ANTENNA_LEFS) \
-        eco/plan.py eco/eco.tcl $(FLOW_DIR)/route_setup.tcl,$(THREADS),$(REVISION_B_STAMPS))
+        $(ECO_PLANNER) eco/revision_b.py eco/eco.tcl $(FLOW_DIR)/route_setup.tcl,$(THREADS),$(REVISION_B_STAMPS))
 
 $(REVISION_B_DB) $(REVISION_B_DEF) $(REVISION_B_FINAL_NETLIST) &: $(REVISION_B_STAMPS)/eco
 	@mkdir -p $(REVISION_B)/logs $(REVISION_B)/reports
-	python3 eco/plan.py --def $(FINAL_DEF) --lef $(MERGED_LEF) --synth $(REVISION_B_NETLIST) \
+	python3 eco/plan.py --change revision_b --def $(FINAL_DEF) --lef $(MERGED_LEF) --synth $(REVISION_B_NETLIST) \
         --tcl $(REVISION_B_PLAN) --report $(REVISION_B)/reports/eco_plan.json | tee $(REVISION_B)/logs/eco_plan.log
 	INPUT_DB=$(FINAL_DB) STAGE_DIR=$(REVISION_B) ECO_PLAN=$(REVISION_B_PLAN) SRAM_ANTENNA_LEFS="$(SRAM_ANTENNA_LEFS)" \
         RCX_RULES_MAX=$(RCX_RULES).max.calibre RCX_RULES_MIN=$(RCX_RULES).min.calibre $(two_corners) \
