@@ -33,6 +33,7 @@ set used [dict create]
 set touched [dict create]
 set rerouted [dict create]
 set endpoints {}
+set reconnected [dict create]
 set long_nets {}
 proc eco_net {name} {
     odb::dbNet_create $::block $name
@@ -65,6 +66,7 @@ proc rewire {iterm net} {
     $net setDoNotTouch $new_kept
     touch $net
     $inst setDoNotTouch $inst_kept
+    if {[$iterm isInputSignal]} { dict set ::reconnected [$iterm getName] 1 }
 }
 proc eco_connect {name pin net} {
     set inst [$::block findInst $name]
@@ -93,11 +95,51 @@ proc reroute_touched {} {
     estimate_parasitics -global_routing
 }
 
+# Endpoints in the fan-out of every reconnected input
+# The timer walks from each input that the change wired to the timing checks that it reaches: flop
+# data and scan pins, clock-gate enables, macro pins and output ports. They join the flop pins that
+# the plan names.
+proc check_pin {pin} {
+    if {[get_property $pin direction] ne "input"} { return 0 }
+    foreach edge [get_timing_edges -to $pin] {
+        set from [get_property $edge from_pin]
+        if {$from eq $pin || [get_property $from is_port]} continue
+        if {[get_property $from instance] eq [get_property $pin instance]} { return 1 }
+    }
+    return 0
+}
+proc fanout_endpoints {known} {
+    set names [dict create]
+    foreach endpoint $known {
+        dict set names [get_full_name [endpoint_pin $endpoint]] 1
+    }
+    set found {}
+    foreach pin [get_fanout -from [get_pins [dict keys $::reconnected]] -endpoints_only] {
+        if {[get_property $pin is_port]} {
+            if {[get_property $pin direction] ne "output"} continue
+            set name [get_full_name $pin]
+        } elseif {[check_pin $pin]} {
+            set name [[sta::sta_to_db_pin $pin] getName]
+        } else {
+            continue
+        }
+        if {![dict exists $names [get_full_name $pin]]} { lappend found $name }
+    }
+    concat $known [lsort $found]
+}
+proc endpoint_pin {endpoint} {
+    if {[string first / $endpoint] < 0} { return [get_ports $endpoint] }
+    get_pins $endpoint
+}
+
 global_route -start_incremental
 source $::env(ECO_PLAN)
 puts "eco: [dict size $used] spares taken by the plan, [dict size $touched] nets changed"
 reroute_touched
 report_slack eco_global
+set wired [llength $endpoints]
+set endpoints [fanout_endpoints $endpoints]
+puts "eco: [llength $endpoints] new endpoints, [expr {[llength $endpoints] - $wired}] of them beyond the pins that the plan wires"
 
 # Spares for the repairs
 # A repair takes the nearest spare of a kind whose inputs are all still tied, from the groups that
@@ -153,7 +195,7 @@ proc sta_pin {iterm} {
 global_route -start_incremental
 set hold_cells 0
 foreach endpoint $endpoints {
-    if {[get_property [get_pins $endpoint] slack_min] >= 0} continue
+    if {[string first / $endpoint] < 0 || [get_property [get_pins $endpoint] slack_min] >= 0} continue
     set iterm [[$block findInst [file dirname $endpoint]] findITerm [file tail $endpoint]]
     lassign [$iterm getAvgXY] found x y
     spare_in_front [nearest_spare {\w+} dlygate4sd3_1 $x $y "hold at $endpoint"] [list $iterm] hold
@@ -338,12 +380,20 @@ close $report
 puts [exec tail -1 $reports/eco_nets.rpt]
 
 # New endpoints and electrical figures
+# The list is taken again, with the inputs that the repairs wired.
+proc check_kind {pin} {
+    if {[get_property $pin is_port]} { return port }
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock]} { return macro }
+    if {[string match *dlclkp* [$master getName]]} { return "clock gate" }
+    return register
+}
 set report [open $reports/eco_endpoints.rpt w]
-puts $report [format "%-70s %14s %13s" endpoint "setup ss (ns)" "hold ff (ns)"]
-foreach endpoint $endpoints {
-    set pin [get_pins $endpoint]
-    puts $report [format "%-70s %14.3f %13.3f" [get_full_name $pin] \
-        [get_property $pin slack_max] [get_property $pin slack_min]]
+puts $report [format "%-70s %14s %13s  %s" endpoint "setup ss (ns)" "hold ff (ns)" check]
+foreach endpoint [fanout_endpoints $endpoints] {
+    set pin [endpoint_pin $endpoint]
+    puts $report [format "%-70s %14.3f %13.3f  %s" [get_full_name $pin] \
+        [get_property $pin slack_max] [get_property $pin slack_min] [check_kind $pin]]
 }
 close $report
 
