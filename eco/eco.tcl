@@ -177,7 +177,12 @@ proc nearest_spare {groups kind x y role} {
 set spare_nets 0
 proc spare_in_front {spare load_iterms use} {
     set net [[lindex $load_iterms 0] getNet]
-    set output [odb::dbNet_create $::block "eco_${use}_[incr ::spare_nets]"]
+    # A layout that an earlier change made has nets of these names already.
+    set name "eco_${use}_[incr ::spare_nets]"
+    while {[$::block findNet $name] ne "NULL"} {
+        set name "eco_${use}_[incr ::spare_nets]"
+    }
+    set output [odb::dbNet_create $::block $name]
     rewire [$spare findITerm A] $net
     rewire [$spare findITerm X] $output
     foreach iterm $load_iterms {
@@ -207,10 +212,12 @@ puts "eco: $hold_cells spare delay cells at new endpoints"
 # Heavily loaded changed nets
 # A request or sum net that the change order taps can end near the slew and capacitance limits
 # of its driver. Where the driver's edge exceeds 1.2 ns at the slow corner, the spare gates on the
-# net move behind the nearest spare size-4 buffer.
+# net move behind the nearest spare size-4 buffer. The long nets that the plan buffers itself are
+# left as it made them.
 global_route -start_incremental
 set relieved 0
 foreach name [dict keys $rerouted] {
+    if {$name in $long_nets} continue
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
     set driver [$net getFirstOutput]

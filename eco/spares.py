@@ -1,5 +1,6 @@
 """Spare cells of a routed layout, and the rewiring of a metal-only change onto them."""
 
+import itertools
 import json
 import re
 import sys
@@ -146,6 +147,8 @@ class Design:
         if not self.spares:
             fail("the base has no free spare cells")
         self.free_before = {key: len(names) for key, names in self.spares.items()}
+        self.free_before_names = {key: list(names) for key, names in self.spares.items()}
+        self.functions = {}
 
     def spare_is_free(self, name):
         """Every logic input on a tie net of the spares, and no output on a net."""
@@ -202,17 +205,28 @@ class Design:
         return self.spares.get((group, kind), [])
 
     def take(self, group, kind, targets, role):
-        """Free spares of a kind in a group, one for each target, at the least total distance."""
-        free = self.free(group, kind)
+        """Free spares of a kind, one for each target, at the least total distance. The group is a
+        name or a pattern of names."""
+        pools = [names for (found, spare_kind), names in self.spares.items()
+                 if spare_kind == kind and re.fullmatch(group, found)]
+        free = [name for names in pools for name in names]
         if len(free) < len(targets):
             fail("group %s has %d free %s for %d gates (%s)" % (group, len(free), kind, len(targets), role))
         costs = [[distance(target, self.center(name)) for name in free] for target in targets]
         chosen = [free[column] for column in cheapest_assignment(costs)]
         for name in chosen:
-            free.remove(name)
+            for names in pools:
+                if name in names:
+                    names.remove(name)
             self.used.append(name)
             self.roles[name] = role
         return chosen
+
+    def group_of(self, spare):
+        for (group, _), names in self.free_before_names.items():
+            if spare in names:
+                return group
+        fail("%s is no spare" % spare)
 
     def gate(self, group, kind, role, inputs, output_pin, output, target=None):
         """One spare gate: inputs from copies of their nets beside it, output on a new net."""
@@ -275,6 +289,152 @@ def driver_point(design, net):
         if inst in design.components and pin in OUTPUT_PINS:
             return design.center(inst)
     fail("net %s has no driver" % net)
+
+
+def reset_root(design, flop):
+    """The driver behind the buffers and inverters of a flop's reset, with the parity on the way."""
+    net, inverted = design.net(flop, "RESET_B"), False
+    while True:
+        driver = next(((inst, pin) for inst, pin in design.nets[net]
+                       if inst in design.components and pin in OUTPUT_PINS), None)
+        if driver is None:
+            return net, inverted
+        master = design.components[driver[0]]["master"]
+        if not re.match(CELL + r"(buf|clkbuf|inv|clkinv)_\d+$", master):
+            return driver[0], inverted
+        inverted = inverted != ("inv" in master)
+        net = design.net(driver[0], "A")
+
+
+# Functions of nets
+# A net can be found by what it computes from a few registers, so that a change taps the flow's
+# own gates rather than a net name that synthesis chose.
+
+def group_body(text, start):
+    """The text inside the braces that open at or after a position, and the position after them."""
+    opening = text.index("{", start)
+    depth = 0
+    for position in range(opening, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if not depth:
+                return text[opening + 1:position], position + 1
+    fail("unbalanced braces in Liberty")
+
+
+def top_level(body):
+    """A group's own attributes, without the groups nested in it."""
+    kept = []
+    depth = 0
+    for character in body:
+        if character == "{":
+            depth += 1
+        elif character == "}":
+            depth -= 1
+        elif not depth:
+            kept.append(character)
+    return "".join(kept)
+
+
+def read_functions(path):
+    """Output functions of the Liberty cells, as Python expressions of their input pins. A cell
+    whose outputs hold state (flops, latches, clock gates) gets None."""
+    text = open(path).read()
+    functions = {}
+    for cell in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)', text):
+        body, _ = group_body(text, cell.end())
+        inputs = set()
+        outputs = {}
+        for pin in re.finditer(r'\n\s*pin\s*\(\s*"?(\w+)"?\s*\)', body):
+            attributes = top_level(group_body(body, pin.end())[0])
+            direction = re.search(r"direction\s*:\s*\"?(\w+)", attributes)
+            function = re.search(r'function\s*:\s*"([^"]*)"', attributes)
+            if direction and direction.group(1) == "input":
+                inputs.add(pin.group(1))
+            elif direction and direction.group(1) == "output":
+                outputs[pin.group(1)] = function.group(1) if function else None
+        if not outputs or None in outputs.values():
+            functions[cell.group(1)] = None
+            continue
+        for pin, expression in outputs.items():
+            python = expression.replace("!", " not ").replace("&", " and ").replace("*", " and ")
+            python = python.replace("|", " or ").replace("+", " or ").replace("^", " != ")
+            names = set(re.findall(r"[A-Za-z_]\w*", python)) - {"not", "and", "or"}
+            if not names <= inputs:
+                outputs = None
+                break
+            outputs[pin] = python
+        functions[cell.group(1)] = outputs
+    return functions
+
+
+def combinational(design, inst):
+    return inst in design.components and design.functions.get(design.components[inst]["master"]) is not None
+
+
+def driver_of(design, net):
+    return next(((inst, pin) for inst, pin in design.nets[net] if inst in design.components and pin in OUTPUT_PINS),
+                (None, None))
+
+
+def support(design, net, limit, memo):
+    if net in memo:
+        return memo[net]
+    inst, _ = driver_of(design, net)
+    found = {net}
+    if inst is not None and combinational(design, inst):
+        found = set()
+        for pin, input_net in design.inst_pins[inst]:
+            if pin not in OUTPUT_PINS:
+                found |= support(design, input_net, limit, memo)
+                if len(found) > limit:
+                    break
+    memo[net] = found
+    return found
+
+
+def evaluate(design, net, values):
+    if net in values:
+        return values[net]
+    inst, output = driver_of(design, net)
+    inputs = {pin: evaluate(design, input_net, values) for pin, input_net in design.inst_pins[inst]
+              if pin not in OUTPUT_PINS}
+    values[net] = bool(eval(design.functions[design.components[inst]["master"]][output], {}, inputs))
+    return values[net]
+
+
+def function_net(design, sources, function, target, levels=4):
+    """The net nearest a point that computes a function of the source nets, within a few cells of
+    them. The function takes one truth value for each source."""
+    reached = []
+    frontier = list(sources)
+    seen = set(frontier)
+    for _ in range(levels):
+        following = []
+        for net in frontier:
+            for inst, pin in design.nets[net]:
+                if pin in OUTPUT_PINS or inst.startswith(SPARE) or not combinational(design, inst):
+                    continue
+                for output_pin, output in design.inst_pins[inst]:
+                    if output_pin in OUTPUT_PINS and output not in seen:
+                        seen.add(output)
+                        following.append(output)
+        reached += following
+        frontier = following
+    memo = {}
+    matches = []
+    for net in reached:
+        if not support(design, net, len(sources), memo) <= set(sources):
+            continue
+        table = [evaluate(design, net, dict(zip(sources, values))) == bool(function(*values))
+                 for values in itertools.product([False, True], repeat=len(sources))]
+        if all(table):
+            matches.append((distance(driver_point(design, net), target), net))
+    if not matches:
+        fail("no net within %d cells of %s computes the function sought" % (levels, ", ".join(sources)))
+    return min(matches)[1]
 
 
 def group_center(design, group):
