@@ -92,7 +92,8 @@ def long_net(design, net, flop, name, long_nets):
     driver still has one."""
     start = driver_point(design, net)
     near = [names[0] for (group, kind), names in design.spares.items()
-            if kind == "buf_4" and names and group.startswith("module_") and distance(design.center(names[0]), start) < NEAR_BUFFER_UM]
+            if kind == "buf_4" and names and re.fullmatch(MODULES, group)
+            and distance(design.center(names[0]), start) < NEAR_BUFFER_UM]
     if near:
         net, _ = design.gate(design.group_of(near[0]), "buf_4", "repeater", {"A": net}, "X", name + "_repeated_0", start)
     far, spare = design.gate(design.group_of(flop), "buf_4", "repeater", {"A": net}, "X", name + "_repeated_1",
