@@ -33,10 +33,12 @@ set used [dict create]
 set touched [dict create]
 set rerouted [dict create]
 set endpoints {}
+set created {}
 set reconnected [dict create]
 set long_nets {}
 proc eco_net {name} {
     odb::dbNet_create $::block $name
+    lappend ::created $name
 }
 proc eco_spare {name role} {
     set inst [$::block findInst $name]
@@ -332,30 +334,39 @@ read_spef -corner fast $out/6_route_fast.spef
 report_slack eco_routed
 
 # Spares used and left in each group
+# A spare that an earlier change wired counts as taken before, and only spares with every input
+# still tied count as left.
 set groups [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\w+)_(tie_\d+)$} [$inst getName]] \
         && [regexp {^spare_(\w+?)_([a-z0-9]+_\d+)_\d+$} [$inst getName] -> group kind]} {
-        set state [expr {[dict exists $used [$inst getName]] ? "used" : "left"}]
+        if {[dict exists $used [$inst getName]]} {
+            set state used
+        } elseif {[spare_free $inst]} {
+            set state left
+        } else {
+            set state before
+        }
         dict update groups $group counts { dict incr counts "$kind $state" }
     }
 }
 set report [open $reports/eco_spares.rpt w]
-puts $report [format "%-16s %-16s %5s %5s" group cell used left]
-set total_used 0
-set total_left 0
+puts $report [format "%-16s %-16s %6s %5s %5s" group cell before used left]
+set totals {before 0 used 0 left 0}
 foreach group [lsort [dict keys $groups]] {
     set counts [dict get $groups $group]
     set kinds [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]]
     foreach kind $kinds {
-        set used_count [expr {[dict exists $counts "$kind used"] ? [dict get $counts "$kind used"] : 0}]
-        set left_count [expr {[dict exists $counts "$kind left"] ? [dict get $counts "$kind left"] : 0}]
-        incr total_used $used_count
-        incr total_left $left_count
-        puts $report [format "%-16s %-16s %5d %5d" $group $kind $used_count $left_count]
+        set figures {}
+        foreach state {before used left} {
+            set count [expr {[dict exists $counts "$kind $state"] ? [dict get $counts "$kind $state"] : 0}]
+            dict incr totals $state $count
+            lappend figures $count
+        }
+        puts $report [format "%-16s %-16s %6d %5d %5d" $group $kind {*}$figures]
     }
 }
-puts $report [format "%-33s %5d %5d" "all groups" $total_used $total_left]
+puts $report [format "%-33s %6d %5d %5d" "all groups" {*}[dict values $totals]]
 puts $report "\nuse of each spare taken"
 dict for {name role} $used {
     puts $report [format "%-44s %s" $name $role]
@@ -381,6 +392,14 @@ foreach net [$block getNets] {
 foreach name $long_nets {
     puts $report [format "long     %-60s %9.1f um" $name [expr {[[[$block findNet $name] getWire] getLength] / double($dbu)}]]
 }
+set longest_created {0 ""}
+foreach name $created {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} { error "eco: the new net $name has no wire" }
+    set length [expr {[$wire getLength] / double($dbu)}]
+    if {$length > [lindex $longest_created 0]} { set longest_created [list $length $name] }
+}
+puts $report [format "longest net that the plan created %.1f um (%s)" {*}$longest_created]
 puts $report [format "%d nets rerouted by the change order, %d more moved by the router, longest new wire %.1f um (%s)" \
     [dict size $rerouted] $moved {*}$longest]
 close $report
@@ -420,6 +439,13 @@ foreach inst [$block getInsts] {
         set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
     }
     puts $report [format "%-60s %10.3f" "[$inst getName]/Q net" $worst]
+}
+foreach name $long_nets {
+    set worst 0.0
+    foreach iterm [[$block findNet $name] getITerms] {
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    puts $report [format "%-60s %10.3f" "$name long net" $worst]
 }
 close $report
 

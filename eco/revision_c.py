@@ -136,7 +136,7 @@ def plan(design, netlist):
                             "C": flop_net(design, r"%s\.request_data_q\[6\]\$_\w+" % apb)},
                            "X", "lock_lost_clear_write")
     for channel, flag in enumerate(flags):
-        group = "regs_request" if design.free("regs_request", "and2_1") else design.group_of(flag)
+        group = "regs_request" if design.free("regs_request", "and2_1") else MODULES
         cleared, _ = design.gate(group, "and2_1", "lock_lost clear",
                                  {"A": clear, "B": "status_page_%d" % channel}, "X", "lock_lost_%d_clear" % channel)
 
