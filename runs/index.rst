@@ -235,3 +235,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 505,617 / 505,617
      - ``24_release_1_2.rst``
+   * - 26
+     - revision C on revision B's layout and general spares, metal only: 26 spares, sign-off's frozen, equiv, rtl, electrical, slack, antenna and drc pass
+     - +0.057 ns
+     - 0
+     - +0.071 ns
+     - 0
+     - 0
+     - 505,617
+     - ``26_revision_c_eco.rst``
