@@ -128,7 +128,7 @@ inputs that follow the three spare flops in their chains, and three that the
 timer found in the fan-out of the reconnected inputs (the take gate's enable,
 ``snapshot_valid_q`` and ``refused_q``). Timed on sign-off's parasitics with
 the functional SDC, one corner in each session (``make endpoint-slack-c
-REVISION_C_SIGNOFF=/tmp/h_eco_signoff_c``), beside the ECO's own report:
+REVISION_C_SIGNOFF=DIR`` with that run's folder), beside the ECO's own report:
 
 ============================================= ========= ========= ========= =========
 endpoint                                      setup ss  hold ff   own setup own hold
@@ -153,8 +153,8 @@ Sign-off
 --------
 
 ``signoff run signoff/uplink_sync_c.toml --only
-frozen,equiv,rtl,electrical,slack,antenna,drc --out /tmp/h_eco_signoff_c -j
-4`` on this layout::
+frozen,equiv,rtl,electrical,slack,antenna,drc --out DIR -j 4`` on this
+layout::
 
     PASS  antenna      1 of 1 items passed, 66 s
     PASS  equiv        6 of 6 items passed, 130 s
