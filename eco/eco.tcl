@@ -33,9 +33,12 @@ set used [dict create]
 set touched [dict create]
 set rerouted [dict create]
 set endpoints {}
+set created {}
+set reconnected [dict create]
 set long_nets {}
 proc eco_net {name} {
     odb::dbNet_create $::block $name
+    lappend ::created $name
 }
 proc eco_spare {name role} {
     set inst [$::block findInst $name]
@@ -65,6 +68,7 @@ proc rewire {iterm net} {
     $net setDoNotTouch $new_kept
     touch $net
     $inst setDoNotTouch $inst_kept
+    if {[$iterm isInputSignal]} { dict set ::reconnected [$iterm getName] 1 }
 }
 proc eco_connect {name pin net} {
     set inst [$::block findInst $name]
@@ -93,11 +97,51 @@ proc reroute_touched {} {
     estimate_parasitics -global_routing
 }
 
+# Endpoints in the fan-out of every reconnected input
+# The timer walks from each input that the change wired to the timing checks that it reaches: flop
+# data and scan pins, clock-gate enables, macro pins and output ports. They join the flop pins that
+# the plan names.
+proc check_pin {pin} {
+    if {[get_property $pin direction] ne "input"} { return 0 }
+    foreach edge [get_timing_edges -to $pin] {
+        set from [get_property $edge from_pin]
+        if {$from eq $pin || [get_property $from is_port]} continue
+        if {[get_property $from instance] eq [get_property $pin instance]} { return 1 }
+    }
+    return 0
+}
+proc fanout_endpoints {known} {
+    set names [dict create]
+    foreach endpoint $known {
+        dict set names [get_full_name [endpoint_pin $endpoint]] 1
+    }
+    set found {}
+    foreach pin [get_fanout -from [get_pins [dict keys $::reconnected]] -endpoints_only] {
+        if {[get_property $pin is_port]} {
+            if {[get_property $pin direction] ne "output"} continue
+            set name [get_full_name $pin]
+        } elseif {[check_pin $pin]} {
+            set name [[sta::sta_to_db_pin $pin] getName]
+        } else {
+            continue
+        }
+        if {![dict exists $names [get_full_name $pin]]} { lappend found $name }
+    }
+    concat $known [lsort $found]
+}
+proc endpoint_pin {endpoint} {
+    if {[string first / $endpoint] < 0} { return [get_ports $endpoint] }
+    get_pins $endpoint
+}
+
 global_route -start_incremental
 source $::env(ECO_PLAN)
 puts "eco: [dict size $used] spares taken by the plan, [dict size $touched] nets changed"
 reroute_touched
 report_slack eco_global
+set wired [llength $endpoints]
+set endpoints [fanout_endpoints $endpoints]
+puts "eco: [llength $endpoints] new endpoints, [expr {[llength $endpoints] - $wired}] of them beyond the pins that the plan wires"
 
 # Spares for the repairs
 # A repair takes the nearest spare of a kind whose inputs are all still tied, from the groups that
@@ -135,7 +179,12 @@ proc nearest_spare {groups kind x y role} {
 set spare_nets 0
 proc spare_in_front {spare load_iterms use} {
     set net [[lindex $load_iterms 0] getNet]
-    set output [odb::dbNet_create $::block "eco_${use}_[incr ::spare_nets]"]
+    # A layout that an earlier change made has nets of these names already.
+    set name "eco_${use}_[incr ::spare_nets]"
+    while {[$::block findNet $name] ne "NULL"} {
+        set name "eco_${use}_[incr ::spare_nets]"
+    }
+    set output [odb::dbNet_create $::block $name]
     rewire [$spare findITerm A] $net
     rewire [$spare findITerm X] $output
     foreach iterm $load_iterms {
@@ -153,7 +202,7 @@ proc sta_pin {iterm} {
 global_route -start_incremental
 set hold_cells 0
 foreach endpoint $endpoints {
-    if {[get_property [get_pins $endpoint] slack_min] >= 0} continue
+    if {[string first / $endpoint] < 0 || [get_property [get_pins $endpoint] slack_min] >= 0} continue
     set iterm [[$block findInst [file dirname $endpoint]] findITerm [file tail $endpoint]]
     lassign [$iterm getAvgXY] found x y
     spare_in_front [nearest_spare {\w+} dlygate4sd3_1 $x $y "hold at $endpoint"] [list $iterm] hold
@@ -165,10 +214,12 @@ puts "eco: $hold_cells spare delay cells at new endpoints"
 # Heavily loaded changed nets
 # A request or sum net that the change order taps can end near the slew and capacitance limits
 # of its driver. Where the driver's edge exceeds 1.2 ns at the slow corner, the spare gates on the
-# net move behind the nearest spare size-4 buffer.
+# net move behind the nearest spare size-4 buffer. The long nets that the plan buffers itself are
+# left as it made them.
 global_route -start_incremental
 set relieved 0
 foreach name [dict keys $rerouted] {
+    if {$name in $long_nets} continue
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
     set driver [$net getFirstOutput]
@@ -283,30 +334,39 @@ read_spef -corner fast $out/6_route_fast.spef
 report_slack eco_routed
 
 # Spares used and left in each group
+# A spare that an earlier change wired counts as taken before, and only spares with every input
+# still tied count as left.
 set groups [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\w+)_(tie_\d+)$} [$inst getName]] \
         && [regexp {^spare_(\w+?)_([a-z0-9]+_\d+)_\d+$} [$inst getName] -> group kind]} {
-        set state [expr {[dict exists $used [$inst getName]] ? "used" : "left"}]
+        if {[dict exists $used [$inst getName]]} {
+            set state used
+        } elseif {[spare_free $inst]} {
+            set state left
+        } else {
+            set state before
+        }
         dict update groups $group counts { dict incr counts "$kind $state" }
     }
 }
 set report [open $reports/eco_spares.rpt w]
-puts $report [format "%-16s %-16s %5s %5s" group cell used left]
-set total_used 0
-set total_left 0
+puts $report [format "%-16s %-16s %6s %5s %5s" group cell before used left]
+set totals {before 0 used 0 left 0}
 foreach group [lsort [dict keys $groups]] {
     set counts [dict get $groups $group]
     set kinds [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]]
     foreach kind $kinds {
-        set used_count [expr {[dict exists $counts "$kind used"] ? [dict get $counts "$kind used"] : 0}]
-        set left_count [expr {[dict exists $counts "$kind left"] ? [dict get $counts "$kind left"] : 0}]
-        incr total_used $used_count
-        incr total_left $left_count
-        puts $report [format "%-16s %-16s %5d %5d" $group $kind $used_count $left_count]
+        set figures {}
+        foreach state {before used left} {
+            set count [expr {[dict exists $counts "$kind $state"] ? [dict get $counts "$kind $state"] : 0}]
+            dict incr totals $state $count
+            lappend figures $count
+        }
+        puts $report [format "%-16s %-16s %6d %5d %5d" $group $kind {*}$figures]
     }
 }
-puts $report [format "%-33s %5d %5d" "all groups" $total_used $total_left]
+puts $report [format "%-33s %6d %5d %5d" "all groups" {*}[dict values $totals]]
 puts $report "\nuse of each spare taken"
 dict for {name role} $used {
     puts $report [format "%-44s %s" $name $role]
@@ -332,18 +392,34 @@ foreach net [$block getNets] {
 foreach name $long_nets {
     puts $report [format "long     %-60s %9.1f um" $name [expr {[[[$block findNet $name] getWire] getLength] / double($dbu)}]]
 }
+set longest_created {0 ""}
+foreach name $created {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} { error "eco: the new net $name has no wire" }
+    set length [expr {[$wire getLength] / double($dbu)}]
+    if {$length > [lindex $longest_created 0]} { set longest_created [list $length $name] }
+}
+puts $report [format "longest net that the plan created %.1f um (%s)" {*}$longest_created]
 puts $report [format "%d nets rerouted by the change order, %d more moved by the router, longest new wire %.1f um (%s)" \
     [dict size $rerouted] $moved {*}$longest]
 close $report
 puts [exec tail -1 $reports/eco_nets.rpt]
 
 # New endpoints and electrical figures
+# The list is taken again, with the inputs that the repairs wired.
+proc check_kind {pin} {
+    if {[get_property $pin is_port]} { return port }
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock]} { return macro }
+    if {[string match *dlclkp* [$master getName]]} { return "clock gate" }
+    return register
+}
 set report [open $reports/eco_endpoints.rpt w]
-puts $report [format "%-70s %14s %13s" endpoint "setup ss (ns)" "hold ff (ns)"]
-foreach endpoint $endpoints {
-    set pin [get_pins $endpoint]
-    puts $report [format "%-70s %14.3f %13.3f" [get_full_name $pin] \
-        [get_property $pin slack_max] [get_property $pin slack_min]]
+puts $report [format "%-70s %14s %13s  %s" endpoint "setup ss (ns)" "hold ff (ns)" check]
+foreach endpoint [fanout_endpoints $endpoints] {
+    set pin [endpoint_pin $endpoint]
+    puts $report [format "%-70s %14.3f %13.3f  %s" [get_full_name $pin] \
+        [get_property $pin slack_max] [get_property $pin slack_min] [check_kind $pin]]
 }
 close $report
 
@@ -363,6 +439,13 @@ foreach inst [$block getInsts] {
         set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
     }
     puts $report [format "%-60s %10.3f" "[$inst getName]/Q net" $worst]
+}
+foreach name $long_nets {
+    set worst 0.0
+    foreach iterm [[$block findNet $name] getITerms] {
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    puts $report [format "%-60s %10.3f" "$name long net" $worst]
 }
 close $report
 

@@ -50,6 +50,7 @@ $(REVISION_B_NETLIST): $(REVISION_B_STAMPS)/synth
 	$(call synthesize,$(REVISION_B_RTL),$@,$(REVISION_B)) 2>&1 | tee $(REVISION_B)/logs/synth.log
 
 # Metal-only ECO on revision A's routed base and its spare cells
+ECO_PLANNER := eco/plan.py eco/spares.py
 MERGED_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 REVISION_B_PLAN := $(REVISION_B)/eco_plan.tcl
 REVISION_B_DB := $(REVISION_B)/6_final.odb
@@ -62,11 +63,11 @@ REVISION_B_PICTURE := $(REVISION_B)/$(DESIGN).png
 
 $(REVISION_B_STAMPS)/eco: FORCE $(FINAL_DB) $(FINAL_DEF) $(REVISION_B_NETLIST) $(SRAM_ANTENNA_LEFS)
 	$(call stamp,eco,$(FINAL_DB) $(FINAL_DEF) $(REVISION_B_NETLIST) $(LAYOUT_COMMON) $(FAST_LIB) $(SRAM_ANTENNA_LEFS) \
-        eco/plan.py eco/eco.tcl $(FLOW_DIR)/route_setup.tcl,$(THREADS),$(REVISION_B_STAMPS))
+        $(ECO_PLANNER) eco/revision_b.py eco/eco.tcl $(FLOW_DIR)/route_setup.tcl,$(THREADS),$(REVISION_B_STAMPS))
 
-$(REVISION_B_DB) $(REVISION_B_DEF) $(REVISION_B_FINAL_NETLIST) &: $(REVISION_B_STAMPS)/eco
+$(REVISION_B_DB) $(REVISION_B_DEF) $(REVISION_B_FINAL_NETLIST) $(REVISION_B)/reports/eco_endpoints.rpt &: $(REVISION_B_STAMPS)/eco
 	@mkdir -p $(REVISION_B)/logs $(REVISION_B)/reports
-	python3 eco/plan.py --def $(FINAL_DEF) --lef $(MERGED_LEF) --synth $(REVISION_B_NETLIST) \
+	python3 eco/plan.py --change revision_b --def $(FINAL_DEF) --lef $(MERGED_LEF) --synth $(REVISION_B_NETLIST) \
         --tcl $(REVISION_B_PLAN) --report $(REVISION_B)/reports/eco_plan.json | tee $(REVISION_B)/logs/eco_plan.log
 	INPUT_DB=$(FINAL_DB) STAGE_DIR=$(REVISION_B) ECO_PLAN=$(REVISION_B_PLAN) SRAM_ANTENNA_LEFS="$(SRAM_ANTENNA_LEFS)" \
         RCX_RULES_MAX=$(RCX_RULES).max.calibre RCX_RULES_MIN=$(RCX_RULES).min.calibre $(two_corners) \
@@ -111,7 +112,7 @@ grid-check: $(FINAL_DEF) $(REVISION_B_DEF)
 
 # Sign-off of revision B, after its own checks
 signoff-b: $(REVISION_B_DEF) $(REVISION_B_GDS) $(REVISION_B_NETLIST) $(SDC_MODES) $(SRAM_ANTENNA_LEFS) eco/design.json \
-        scan-shift-b reset-check-b equiv-b macro-pin-check-b grid-check
+        scan-shift-b reset-check-b equiv-b macro-pin-check-b grid-check $(REVISION_B)/timing/endpoints.rpt
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee $(REVISION_B)/logs/signoff.log
 
 # Slack of the new endpoints on sign-off's parasitics, setup at ss and hold at ff
@@ -123,3 +124,15 @@ endpoint-slack-b: $(REVISION_B_DB) $(NEW_ENDPOINTS)
 	CHECK=hold INPUT_DB=$(REVISION_B_DB) SPEF_FILE=build/signoff/$(DESIGN)_eco/parasitics/ff_n40C_1v95.spef \
         ENDPOINTS=$(NEW_ENDPOINTS) LIB_FILES="$(FAST_LIB) $(FLOW_SRAM_LIBS)" SDC_FILE=constraints/$(DESIGN)_func.sdc \
         $(call run_layout,scripts/endpoint_slack.tcl) 2>&1 | grep -E '^hold' | tee $(REVISION_B)/reports/endpoint_hold.rpt
+
+# Revision B against a released build of it: the plan and DEF byte for byte, and the GDS apart from
+# the dates that the stream writer puts into its library and cell headers
+RELEASED_B ?=
+.PHONY: compare-release-b
+compare-release-b: $(REVISION_B_PLAN) $(REVISION_B_DEF) $(REVISION_B_GDS)
+	test -d "$(RELEASED_B)"
+	sha256sum $(REVISION_B_PLAN) $(RELEASED_B)/eco_plan.tcl $(REVISION_B_DEF) $(RELEASED_B)/6_final.def
+	cmp $(REVISION_B_PLAN) $(RELEASED_B)/eco_plan.tcl
+	cmp $(REVISION_B_DEF) $(RELEASED_B)/6_final.def
+	python3 scripts/gds_digest.py $(REVISION_B_GDS) $(RELEASED_B)/6_final.gds | tee $(REVISION_B)/logs/compare_release.log
+	test $$(cut -d' ' -f1 $(REVISION_B)/logs/compare_release.log | sort -u | wc -l) -eq 1

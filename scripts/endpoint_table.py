@@ -29,11 +29,16 @@ def read_session(path, check):
     return rows
 
 
+def rows_of(setup, hold, check):
+    return setup if check == "setup" else hold
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--setup", required=True)
     parser.add_argument("--hold", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--positive", action="store_true", help="fail where an endpoint has no positive slack")
     arguments = parser.parse_args()
 
     setup = read_session(arguments.setup, "setup")
@@ -55,6 +60,13 @@ def main():
     lines.append(f"{len(setup)} endpoints, worst setup {worst_setup[0]:.3f} ns at {worst_setup[1]}"
                  + (f", worst hold {min(held)[0]:.3f} ns at {min(held)[1]}" if held else ", no hold check"))
     Path(arguments.out).write_text("\n".join(lines) + "\n")
+    if arguments.positive:
+        missed = [(check, name) for check, rows in (("setup", setup), ("hold", hold))
+                  for name, row in rows.items() if row["slack"] != "cut" and float(row["slack"]) <= 0.0]
+        for check, name in missed:
+            print(f"FAIL {name}: {check} slack {rows_of(setup, hold, check)[name]['slack']} ns")
+        if missed:
+            sys.exit(f"endpoint table: {len(missed)} checks without positive slack")
 
 
 if __name__ == "__main__":

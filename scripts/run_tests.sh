@@ -76,6 +76,9 @@ check signoff_function_c signoff_run signoff/uplink_sync_c.toml --only lock,desi
 check revision_c_filter_fails make revision-c-filter-fails
 check revision_c_lock_lost_fails make revision-c-lock-lost-fails
 
+# The own endpoint table must fail where a new endpoint misses setup
+check eco_timing_fails make eco-timing-fails
+
 # Flow through placement, the power grid check, the power report's refusal of bad activity files,
 # equivalence with the RTL, early sign-off, the floorplan targets and the placed density
 check place make place
