@@ -124,15 +124,3 @@ endpoint-slack-b: $(REVISION_B_DB) $(NEW_ENDPOINTS)
 	CHECK=hold INPUT_DB=$(REVISION_B_DB) SPEF_FILE=build/signoff/$(DESIGN)_eco/parasitics/ff_n40C_1v95.spef \
         ENDPOINTS=$(NEW_ENDPOINTS) LIB_FILES="$(FAST_LIB) $(FLOW_SRAM_LIBS)" SDC_FILE=constraints/$(DESIGN)_func.sdc \
         $(call run_layout,scripts/endpoint_slack.tcl) 2>&1 | grep -E '^hold' | tee $(REVISION_B)/reports/endpoint_hold.rpt
-
-# Revision B against a released build of it: the plan and DEF byte for byte, and the GDS apart from
-# the dates that the stream writer puts into its library and cell headers
-RELEASED_B ?=
-.PHONY: compare-release-b
-compare-release-b: $(REVISION_B_PLAN) $(REVISION_B_DEF) $(REVISION_B_GDS)
-	test -d "$(RELEASED_B)"
-	sha256sum $(REVISION_B_PLAN) $(RELEASED_B)/eco_plan.tcl $(REVISION_B_DEF) $(RELEASED_B)/6_final.def
-	cmp $(REVISION_B_PLAN) $(RELEASED_B)/eco_plan.tcl
-	cmp $(REVISION_B_DEF) $(RELEASED_B)/6_final.def
-	python3 scripts/gds_digest.py $(REVISION_B_GDS) $(RELEASED_B)/6_final.gds | tee $(REVISION_B)/logs/compare_release.log
-	test $$(cut -d' ' -f1 $(REVISION_B)/logs/compare_release.log | sort -u | wc -l) -eq 1

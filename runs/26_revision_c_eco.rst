@@ -183,9 +183,8 @@ Revision B unchanged
 --------------------
 
 The planner is now split into ``eco/spares.py``, which every change uses,
-and one file of logic per change. ``make compare-release-b
-RELEASED_B=/var/cache/uplink_sync/release12/uplink_sync_b`` after the last
-change to the scripts gave the same digest for both builds::
+and one file of logic per change. ``make same-as-1.2`` after the last change
+to the scripts gave release 1.2's hashes for revision B's files::
 
     1a7637ce547d21446db86ad5be4d1a11f524c746a06352e05919ad1a3631bef9  eco_plan.tcl
     cc04e2d0cd11fa5da376b4a984f9b6b9203160945eeb5cf989e862cdf312585e  6_final.def
@@ -193,7 +192,7 @@ change to the scripts gave the same digest for both builds::
 
 The GDS writer stamps the time of writing into the library and cell headers,
 so the two GDS files differ in those dates and nowhere else.
-``scripts/gds_digest.py`` clears them before hashing. Revision B's ECO also
+``scripts/layout_hashes.py`` zeroes them before hashing. Revision B's ECO also
 wrote the same ``6_final.odb`` and ``6_final.v`` as release 1.2. Its fan-out
 of reconnected inputs reaches no endpoint beyond the 133 that its plan names.
 
