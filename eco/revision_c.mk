@@ -108,3 +108,12 @@ endpoint-slack-c: $(REVISION_C_DB) $(REVISION_C_ENDPOINTS)
 	CHECK=hold INPUT_DB=$(REVISION_C_DB) SPEF_FILE=$(REVISION_C_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
         ENDPOINTS=$(REVISION_C_ENDPOINTS) LIB_FILES="$(FAST_LIB) $(FLOW_SRAM_LIBS)" SDC_FILE=constraints/$(DESIGN)_func.sdc \
         $(call run_layout,scripts/endpoint_slack.tcl) 2>&1 | grep -E '^hold' | tee $(REVISION_C)/reports/endpoint_hold.rpt
+
+# Picture of revision C with its rerouted nets and the spares it took marked
+REVISION_C_CHANGE_PICTURE := $(REVISION_C)/$(DESIGN)_change.png
+.PHONY: change-picture-c
+change-picture-c: $(REVISION_C_CHANGE_PICTURE)
+$(REVISION_C_CHANGE_PICTURE): $(REVISION_C_GDS) $(REVISION_C_DEF) $(REVISION_C)/reports/eco_endpoints.rpt scripts/change_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/change_picture.py --gds $(REVISION_C_GDS) --def $(REVISION_C_DEF) \
+        --spares $(REVISION_C)/reports/eco_spares.rpt --nets $(REVISION_C)/reports/eco_nets.rpt \
+        --layer-properties $(PLATFORM_DIR)/sky130hd.lyp --out $@ 2>&1 | tee $(REVISION_C)/logs/change_picture.log
