@@ -113,7 +113,8 @@ endpoint-slack-c: $(REVISION_C_DB) $(REVISION_C_ENDPOINTS)
 REVISION_C_CHANGE_PICTURE := $(REVISION_C)/$(DESIGN)_change.png
 .PHONY: change-picture-c
 change-picture-c: $(REVISION_C_CHANGE_PICTURE)
-$(REVISION_C_CHANGE_PICTURE): $(REVISION_C_GDS) $(REVISION_C_DEF) $(REVISION_C)/reports/eco_endpoints.rpt scripts/change_picture.py
+$(REVISION_C_CHANGE_PICTURE): $(REVISION_C_GDS) $(REVISION_C_DEF) $(REVISION_C)/reports/eco_endpoints.rpt scripts/change_picture.py \
+        scripts/spares_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/change_picture.py --gds $(REVISION_C_GDS) --def $(REVISION_C_DEF) \
         --spares $(REVISION_C)/reports/eco_spares.rpt --nets $(REVISION_C)/reports/eco_nets.rpt \
         --layer-properties $(PLATFORM_DIR)/sky130hd.lyp --out $@ 2>&1 | tee $(REVISION_C)/logs/change_picture.log

@@ -6,11 +6,11 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from spares_picture import marker_layer, outline_view, save_picture
 
 MARK_UM = 8.0
 WIRE_UM = 2.0
-OUTLINE = (235, 4)
 SPARE_COLOUR = 0xff2020
 WIRE_COLOUR = 0x20e0ff
 
@@ -69,18 +69,6 @@ def read_def(path, spares, nets):
     return [places[name] for name in spares], segments
 
 
-def marker_layer(view, layout, index, number, colour, name):
-    layer = layout.layer(1000 + number, 0)
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{1000 + number}/0@{index + 1}"
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 0
-    properties.name = name
-    view.insert_layer(view.end_layers(), properties)
-    return layer
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -95,17 +83,7 @@ def main():
     spares = used_spares(args.spares)
     places, segments = read_def(args.def_path, spares, rerouted_nets(args.nets))
 
-    view = lay.LayoutView()
-    index = view.load_layout(args.gds, True)
-    layout = view.cellview(index).layout()
-    top = layout.top_cell()
-    view.load_layer_props(args.layer_properties)
-    layers = view.begin_layers()
-    while not layers.at_end():
-        properties = layers.current()
-        properties.visible = (properties.source_layer, properties.source_datatype) == OUTLINE
-        layers.next()
-
+    view, layout, top, index = outline_view(args.gds, args.layer_properties)
     wires = top.shapes(marker_layer(view, layout, index, 0, WIRE_COLOUR, "rerouted nets"))
     for x1, y1, x2, y2 in segments:
         wires.insert(db.DPath([db.DPoint(x1, y1), db.DPoint(x2, y2)], WIRE_UM))
@@ -113,10 +91,7 @@ def main():
     for x, y in places:
         marks.insert(db.DBox(x - MARK_UM / 2, y - MARK_UM / 2, x + MARK_UM / 2, y + MARK_UM / 2))
 
-    view.max_hier()
-    view.zoom_fit()
-    height = round(args.width * top.bbox().height() / top.bbox().width())
-    view.save_image(args.out, args.width, height)
+    height = save_picture(view, top, args.out, args.width)
     print(f"change_picture: {args.out}, {args.width} x {height} px, {len(places)} spares, {len(segments)} wire segments")
 
 

@@ -31,6 +31,40 @@ def spares(def_path):
     return found
 
 
+def outline_view(gds, layer_properties):
+    """A view of a GDS that shows the cell outlines alone."""
+    view = lay.LayoutView()
+    index = view.load_layout(gds, True)
+    layout = view.cellview(index).layout()
+    view.load_layer_props(layer_properties)
+    layers = view.begin_layers()
+    while not layers.at_end():
+        properties = layers.current()
+        properties.visible = (properties.source_layer, properties.source_datatype) == OUTLINE
+        layers.next()
+    return view, layout, layout.top_cell(), index
+
+
+def marker_layer(view, layout, index, number, colour, name):
+    layer = layout.layer(1000 + number, 0)
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{1000 + number}/0@{index + 1}"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    properties.name = name
+    view.insert_layer(view.end_layers(), properties)
+    return layer
+
+
+def save_picture(view, top, out, width):
+    view.max_hier()
+    view.zoom_fit()
+    height = round(width * top.bbox().height() / top.bbox().width())
+    view.save_image(out, width, height)
+    return height
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -41,36 +75,13 @@ def main():
     args = parser.parse_args()
 
     marks = spares(args.def_path)
-    view = lay.LayoutView()
-    index = view.load_layout(args.gds, True)
-    layout = view.cellview(index).layout()
-    top = layout.top_cell()
-    view.load_layer_props(args.layer_properties)
-
-    # Cell outlines only, with a marker layer for each group kind
-    layers = view.begin_layers()
-    while not layers.at_end():
-        properties = layers.current()
-        properties.visible = (properties.source_layer, properties.source_datatype) == OUTLINE
-        layers.next()
+    view, layout, top, index = outline_view(args.gds, args.layer_properties)
     for number, (kind, colour) in enumerate(COLOURS.items()):
-        layer = layout.layer(1000 + number, 0)
-        shapes = top.shapes(layer)
+        shapes = top.shapes(marker_layer(view, layout, index, number, colour, kind))
         for mark_kind, x, y in marks:
             if mark_kind == kind:
                 shapes.insert(db.DBox(x - MARK_UM / 2, y - MARK_UM / 2, x + MARK_UM / 2, y + MARK_UM / 2))
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{1000 + number}/0@{index + 1}"
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.dither_pattern = 0
-        properties.name = kind
-        view.insert_layer(view.end_layers(), properties)
-
-    view.max_hier()
-    view.zoom_fit()
-    height = round(args.width * top.bbox().height() / top.bbox().width())
-    view.save_image(args.out, args.width, height)
+    height = save_picture(view, top, args.out, args.width)
     counts = {kind: sum(1 for mark in marks if mark[0] == kind) for kind in COLOURS}
     print(f"spares_picture: {args.out}, {args.width} x {height} px, {counts}")
 
