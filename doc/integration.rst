@@ -7,10 +7,12 @@ tracks the primary's signal from the satellite and the backup's own signal
 from the dummy load, hands their relative phases to the transmit NCO on the
 switchover strobe, and passes the 68-bit transmit sample bus from its west
 edge to its east edge. It is built in sky130A from sky130_fd_sc_hd cells and
-seven sky130_sram_macros, as one flat level in a 2:1 rectangle. Two
-revisions ship: revision A, frozen with the RTL, and revision B, which adds
-the change order's saturating bank update and overflow flag. These notes
-cover what the chip needs to place and wire either of them. What is seen at
+seven sky130_sram_macros, as one flat level in a 2:1 rectangle. Three
+revisions ship: revision A, frozen with the RTL, revision B, which adds
+the change order's saturating bank update and overflow flag, and revision
+C, which adds a filter on the handoff strobe and a lock-loss flag to
+revision B. These notes cover what the chip needs to place and wire any of
+them. What is seen at
 each port is in the port interface document.
 
 Clocks
@@ -63,10 +65,11 @@ These effects of a core reset matter at chip level:
   messages again.
 * An APB access in flight ends with ``pslverr`` high, or normally if the core
   had already answered.
-* In revision B the overflow flags of both channels are cleared.
+* In revisions B and C the overflow flags of both channels are cleared, and
+  in revision C the lock-loss flags too.
 
 ``presetn`` alone affects only an APB access in flight and leaves every
-register and core function running, the overflow flags of revision B
+register and core function running, the flags of revisions B and C
 included. The outcome for each access is in the port interface document,
 section *Resets*.
 
@@ -112,12 +115,12 @@ No chain mixes clocks or ends on the first flop of a synchronizer. In the
 netlist each ``scan_out`` follows the last flop of its chain in every mode.
 The stitching balances the chains of each clock, so their lengths follow from
 the flop count. The 13 spare flops of the base are stitched with the rest,
-and revision B's two flags are two of them, so both revisions have the same
-chains. The chain report of revision A's placement at release 1.2
+and revision B's two flags and revision C's three flops are five of them,
+so all three revisions have the same chains. The chain report of revision A's placement at release 1.2
 (``build/uplink_sync/scan_chains.rpt``, run 24) gives:
 
 =========== ======== ====================
-chains      clock    flops, both revisions
+chains      clock    flops, every revision
 =========== ======== ====================
 0 to 14     ``clk``  568 each
 15          ``clk``  567
@@ -141,8 +144,8 @@ A scan test runs as follows:
 
 The SRAMs are not in the chains, and the block has no memory self-test. The
 pattern generator must treat their read data as unknown. Patterns must be
-made for each revision from its own netlist, because revision B's chain is
-longer.
+made for each revision from its own netlist, because the spare flops that a
+revision uses capture its own logic.
 
 Port budgets
 ============
@@ -170,7 +173,7 @@ Floorplan and pins
 ==================
 
 The outline is a 2:1 rectangle whose size was fixed at RTL freeze: the die
-is 2,394.76 x 1,204.96 um, the same in both revisions, and the LEF view gives
+is 2,394.76 x 1,204.96 um, the same in every revision, and the LEF view gives
 it. The pins are placed by interface:
 
 ====== ===== ================================ ==========================================================
@@ -211,9 +214,9 @@ SRAM power is assumed rather than taken from a view. The drop in the chip
 grid up to the straps adds to it, so the chip must keep its own share small
 enough that the sum still meets its limit.
 
-The power grid is the same in both revisions, because the ECO changes only
+The power grid is the same in every revision, because the ECOs change only
 signal wires. ``scripts/compare_power_grid.py`` compares the supply wiring of two
-DEFs and is meant to show this for the routed DEFs of the two revisions.
+DEFs and is meant to show this for the routed DEFs of the revisions.
 
 Signals inside the block use met1 to met4, and power uses met4 and met5.
 met5 is the top metal of sky130A, so no chip routing can cross the block.
@@ -225,8 +228,9 @@ Hand-off views
 ==============
 
 ``make views`` builds the hand-off views of revision A from its routed
-database into ``build/uplink_sync/views/``, and the same set of revision B
-from its ECO database into ``build/uplink_sync_b/views/``.
+database into ``build/uplink_sync/views/``, and the same set of revisions B
+and C from their ECO databases into ``build/uplink_sync_b/views/`` and
+``build/uplink_sync_c/views/``.
 
 ============== ============================ ======================== ======== ==============================================================
 view           file                         corner                   mode     contents
@@ -250,10 +254,10 @@ with ``scan_en`` and ``test_mode`` at 0. Timing the shift mode at chip level
 needs the netlist, the SPEF and the shift SDC, because no Liberty view models
 it.
 
-Two revisions
-=============
+Three revisions
+===============
 
-Two revisions ship, because the change order still waits for the service
+Three revisions ship, because the change order still waits for the service
 provider's approval. In revision A the energy update of the search banks
 wraps, and bit 31 of each channel's ``STATUS`` reads 0. In revision B the
 update in all four search banks saturates at 0xFFFF_FFFF, and that bit
@@ -264,12 +268,22 @@ and vias alone: every cell of revision A, its spare cells and fillers
 included, keeps its master and its place, and the macros, the clock tree and
 the power grid are the same. The two flags are spare flops of the base on
 an ungated ``clk`` leaf, because on a gated leaf a clear written while the
-search is idle would never reach them. The outline and the pins are the same in both revisions, so the
+search is idle would never reach them. The outline and the pins are the same in every revision, so the
 chip can swap one for the other without a new floorplan. The other views
 must be taken as a set from the revision that is placed.
 
+Revision C is revision B with two changes. A strobe counts only when
+``handoff_strobe`` is sampled high at two successive edges, so the station
+must hold its strobe for at least two ``clk`` cycles, and a taken strobe's
+word reaches the pins 4 cycles after the first sampling edge, one cycle later
+than in revisions A and B. Bit 6 of each channel's ``STATUS`` is
+``lock_lost``, set when the channel's lock detector drops ``locked`` and
+cleared by writing 1 or by ``rst_n``. Revision C is made on revision B's
+routed layout in wires and vias alone, with the base's general spares, so
+it keeps revision B's cells, outline, pins, clock tree and grid.
+
 Software cannot tell the revisions apart by ``INFO``, which reads the same in
-both. The chip should record which one it carries in its own identification.
+all three. The chip should record which one it carries in its own identification.
 
 Figures that rest on the SRAM views
 ===================================
