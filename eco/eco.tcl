@@ -199,10 +199,12 @@ proc sta_pin {iterm} {
 # Hold at the new endpoints only
 # A repair with the flow's margin would also pad old endpoints, so each new endpoint that misses
 # hold at the fast corner gets the nearest spare delay cell, and nothing else changes.
+# A trial of this repair sets ECO_HOLD_TARGET above 0, so that endpoints which meet hold get cells too.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
 global_route -start_incremental
 set hold_cells 0
 foreach endpoint $endpoints {
-    if {[string first / $endpoint] < 0 || [get_property [get_pins $endpoint] slack_min] >= 0} continue
+    if {[string first / $endpoint] < 0 || [get_property [get_pins $endpoint] slack_min] >= $hold_target} continue
     set iterm [[$block findInst [file dirname $endpoint]] findITerm [file tail $endpoint]]
     lassign [$iterm getAvgXY] found x y
     spare_in_front [nearest_spare {\w+} dlygate4sd3_1 $x $y "hold at $endpoint"] [list $iterm] hold
@@ -270,6 +272,26 @@ proc route_detail {} {
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
 route_detail
+
+# A trial of the diode repair names nets in ECO_DIODE_NETS, which get the nearest spare diode to
+# their first load whether or not they break the rule.
+if {[info exists ::env(ECO_DIODE_NETS)] && [llength $::env(ECO_DIODE_NETS)]} {
+    global_route -start_incremental
+    foreach net_name $::env(ECO_DIODE_NETS) {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { error "eco: no net $net_name for a diode trial" }
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set load $iterm; break }
+        }
+        if {$load eq ""} { error "eco: net $net_name has no load for a diode trial" }
+        lassign [$load getAvgXY] found x y
+        rewire [[nearest_spare {\w+} diode_2 $x $y "diode trial on $net_name"] findITerm DIODE] $net
+    }
+    reroute_touched
+    route_detail
+}
+
 for {set round 1} {$round <= 3} {incr round} {
     set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
     if {!$antenna_nets} break

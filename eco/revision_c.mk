@@ -118,3 +118,24 @@ $(REVISION_C_CHANGE_PICTURE): $(REVISION_C_GDS) $(REVISION_C_DEF) $(REVISION_C)/
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/change_picture.py --gds $(REVISION_C_GDS) --def $(REVISION_C_DEF) \
         --spares $(REVISION_C)/reports/eco_spares.rpt --nets $(REVISION_C)/reports/eco_nets.rpt \
         --layer-properties $(PLATFORM_DIR)/sky130hd.lyp --out $@ 2>&1 | tee $(REVISION_C)/logs/change_picture.log
+
+# Trial of the ECO's hold and antenna repairs, which revision C itself does not need
+# The same plan on revision B's layout, in a folder of its own, with every new endpoint under
+# 0.35 ns of hold at ff taken as missing it and a spare diode forced onto the filtered strobe. The
+# trial must use delay cells and the diode, route clean and stay equal to revision C's RTL.
+REPAIR_TRIAL := $(REVISION_C)/repair_trial
+REPAIR_TRIAL_HOLD := 0.35
+REPAIR_TRIAL_DIODE_NET := handoff_strobe_filtered
+.PHONY: eco-repair-trial-c
+eco-repair-trial-c: $(REVISION_C_DEF) $(REVISION_C_NETLIST)
+	rm -rf $(REPAIR_TRIAL)
+	mkdir -p $(REPAIR_TRIAL)/logs $(REPAIR_TRIAL)/reports
+	INPUT_DB=$(REVISION_B_DB) STAGE_DIR=$(REPAIR_TRIAL) ECO_PLAN=$(REVISION_C_PLAN) SRAM_ANTENNA_LEFS="$(SRAM_ANTENNA_LEFS)" \
+        RCX_RULES_MAX=$(RCX_RULES).max.calibre RCX_RULES_MIN=$(RCX_RULES).min.calibre $(two_corners) \
+        ECO_HOLD_TARGET=$(REPAIR_TRIAL_HOLD) ECO_DIODE_NETS=$(REPAIR_TRIAL_DIODE_NET) \
+        $(call run_layout,eco/eco.tcl) 2>&1 | tee $(REPAIR_TRIAL)/logs/eco.log
+	grep -E "^eco: [1-9][0-9]* spare delay cells at new endpoints" $(REPAIR_TRIAL)/logs/eco.log
+	grep -E "^eco: diode trial on $(REPAIR_TRIAL_DIODE_NET) takes spare_\w+_diode_2_[0-9]+" $(REPAIR_TRIAL)/logs/eco.log
+	grep -x "eco: 0 DRC markers, 0 nets with antenna violations" $(REPAIR_TRIAL)/logs/eco.log
+	($(call prove_equal,$(REVISION_C_RTL),$(REVISION_C),$(REPAIR_TRIAL)/6_final.v,$(REPAIR_TRIAL)/equiv)) 2>&1 \
+        | tee $(REPAIR_TRIAL)/logs/equiv.log
