@@ -126,28 +126,48 @@ New endpoints
 The ECO lists 10 new endpoints: the flop pins that the plan wires, the scan
 inputs that follow the three spare flops in their chains, and three that the
 timer found in the fan-out of the reconnected inputs (the take gate's enable,
-``snapshot_valid_q`` and ``refused_q``). Timed on sign-off's parasitics with
-the functional SDC, one corner in each session (``make endpoint-slack-c
-REVISION_C_SIGNOFF=DIR`` with that run's folder), beside the ECO's own report:
+``snapshot_valid_q`` and ``refused_q``). The table gives them on sign-off's
+parasitics with the functional SDC, one corner in each session (``make
+endpoint-slack-c REVISION_C_SIGNOFF=DIR`` with that run's folder), on the
+project's own extraction (``make eco-timing-c``, run 25's method), and in the
+ECO's own session:
 
-============================================= ========= ========= ========= =========
-endpoint                                      setup ss  hold ff   own setup own hold
-============================================= ========= ========= ========= =========
-load channel flag (``module_7`` flop, D)      +0.913    +0.451    +0.525    +0.449
-downlink flag (``module_8`` flop, D)          +1.703    +0.430    +1.352    +0.431
-``response_data_q[6]``, D                     +2.348    +0.542    +2.147    +0.538
-take gate enable (clock-gating check, GATE)   +5.669    +0.812    +5.633    +0.827
-``refused_q``, D                              +7.003    +0.348    +6.820    +0.356
-``snapshot_valid_q``, D                       +7.013    +0.430    +6.985    +0.440
-second strobe sample (``module_4`` flop, D)   +9.602    +0.329    +9.601    +0.322
-worst of the three chain successors, SCD      +9.867    +0.243    +9.879    +0.247
-============================================= ========= ========= ========= =========
+============================================= ========= ========= ========= ========= ========= =========
+endpoint, setup at ss and hold at ff (ns)     sign-off  sign-off  own       own       session   session
+                                              setup     hold      setup     hold      setup     hold
+============================================= ========= ========= ========= ========= ========= =========
+load channel flag (``module_7`` flop, D)      +0.913    +0.451    +0.913    +0.451    +0.525    +0.449
+downlink flag (``module_8`` flop, D)          +1.703    +0.430    +1.704    +0.430    +1.352    +0.431
+``response_data_q[6]``, D                     +2.348    +0.542    +2.349    +0.542    +2.147    +0.538
+take gate enable (clock-gating check, GATE)   +5.669    +0.812    +5.670    +0.812    +5.633    +0.827
+``refused_q``, D                              +7.003    +0.348    +7.003    +0.348    +6.820    +0.356
+``snapshot_valid_q``, D                       +7.013    +0.430    +7.013    +0.430    +6.985    +0.440
+second strobe sample (``module_4`` flop, D)   +9.602    +0.329    +9.602    +0.329    +9.601    +0.322
+worst of the three chain successors, SCD      +9.867    +0.243    +9.867    +0.243    +9.879    +0.247
+============================================= ========= ========= ========= ========= ========= =========
 
-The ECO's own figures come from one session with both corners, on the flow's
-extraction and the layout SDC. They read the load channel flag 0.39 ns under
-sign-off's parasitics, as they read revision B's down flag 0.41 ns under. No
-new endpoint missed hold, so no spare delay cell was used, and the router left
-no antenna, so no spare diode was used.
+The own timing agrees with sign-off's parasitics within 1 ps. The ECO's own
+session uses the layout tool's extraction and the layout SDC, and reads the
+load channel flag 0.39 ns under, as it read revision B's down flag 0.41 ns
+under (run 25). Its figures only steer the ECO's repairs. No new endpoint
+missed hold, so no spare delay cell was used, and the router left no
+antenna, so no spare diode was used.
+
+Repairs that the change did not need
+------------------------------------
+
+``make eco-repair-trial-c`` runs the same plan on revision B's layout in a
+folder of its own, with every new endpoint under 0.35 ns of hold at ff taken
+as missing it and a spare diode forced onto the filtered strobe::
+
+    eco: hold at u_track.gen_channel\[1\].u_timebase.u_replica.g1_q\[4\]$_DFFE_PP1P_/SCD takes spare_module_4_dlygate4sd3_1_0, 31.9 um away
+    eco: 1 spare delay cells at new endpoints
+    eco: diode trial on handoff_strobe_filtered takes spare_module_4_diode_2_0, 191.5 um away
+    eco: 0 DRC markers, 0 nets with antenna violations
+
+Its netlist is equal to revision C's RTL (eqcheck, EQUIVALENT, exit 0). Only
+one endpoint read under 0.35 ns in the ECO's session, so one delay cell was
+taken. The trial layout was not signed off.
 
 Sign-off
 --------
