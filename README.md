@@ -148,22 +148,29 @@ which make applies to a copy.
 | `make finish` | clock trees, routing, fill, final DEF, netlist, GDS and the layout picture of revision A |
 | `make eco` | revision B: the patched sources, their synthesis and the metal-only ECO on revision A's routed base and its spares |
 | `make revision-b` | revision B's final DEF and GDS |
-| `make views` | hand-off views of both revisions: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
-| `make signoff` | both revisions with their own checks, then `signoff run` on `signoff/uplink_sync.toml` and `signoff/uplink_sync_eco.toml` |
-| `make signoff-a`, `make signoff-b` | one revision's sign-off |
+| `make eco-c`, `make revision-c` | revision C: both patches, their synthesis and the metal-only ECO on revision B's routed layout, then its final DEF and GDS |
+| `make views` | hand-off views of the three revisions: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `make signoff` | the three revisions with their own checks, then `signoff run` on `signoff/uplink_sync.toml`, `signoff/uplink_sync_eco.toml` and `signoff/uplink_sync_c.toml` |
+| `make signoff-a`, `make signoff-b`, `make signoff-c` | one revision's sign-off |
+| `make same-as-1.2`, `make same-as-1.2-fails` | revision A's and B's DEF and GDS and B's layout commands against release 1.2's hashes (`runs/release_1_2_layouts.sha256`), and the check seen to fail on a changed DEF |
 | `make power-report`, `make power-report-b` | one revision's power on the workload at the typical corner, by unit, SRAM and clock-gate domain (`power/power.tsv`) |
 | `make test` | the checks of every landing (see below) |
 | `make reset-check`, `make scan_shift`, `make equiv`, `make early`, `make macro-pin-check`, `make path-classes` | the project's own checks of revision A one by one |
 | `make reset-check-b`, `make scan-shift-b`, `make equiv-b`, `make macro-pin-check-b`, `make grid-check` | those of revision B, and the comparison of the two power grids |
 | `make spare-check`, `make spare-check-fails` | the spare cells of the routed base by group and kind, and the check seen to fail on a copy with one spare input floating |
 | `make spares-picture` | revision A's layout with its spare cells marked by group |
-| `make endpoint-slack-b` | slack of revision B's new endpoints on sign-off's parasitics, setup at ss and hold at ff |
-| `make eco-timing-b` | revision B's new endpoints on the project's own extraction, setup at ss and hold at ff, clock-gating checks included (`timing/endpoints.rpt`) |
-| `make own-timing-table`, `make own-timing-check-fails` | the project's own class and endpoint timing against sign-off's reports, within 20 ps, and the comparison seen to fail on a doubled net, a missing report and an unread line |
+| `make endpoint-slack-b`, `make endpoint-slack-c` | slack of a revision's new endpoints on sign-off's parasitics, setup at ss and hold at ff |
+| `make eco-timing-b`, `make eco-timing-c`, `make eco-timing-fails` | the same endpoints on the project's own extraction, failing where one has no positive slack, and that check seen to fail |
+| `make own-timing-table`, `make own-timing-check-fails` | the own timing of each timing class and of revision B's endpoints against sign-off's reports (run 25), and the comparison seen to fail |
+| `make reset-check-c`, `make scan-shift-c`, `make equiv-c`, `make macro-pin-check-c`, `make grid-check-c` | revision C's own checks |
+| `make revision-c-bench`, `make revision-c-filter-fails`, `make revision-c-lock-lost-fails` | revision C's strobe filter and lock-loss runs, and each seen to fail on copies that lack part of the change |
+| `make change-picture-c` | revision C's layout with its rerouted nets and the spares it took |
+| `make eco-repair-trial-c` | revision C's plan with the hold and antenna repairs forced, in a folder of its own |
 | `make revision-b-broken-flag` | the saturate run on revision B, which must pass, and on a copy whose load channel never sets its overflow flag, which must fail |
 
-`build/` holds every result, revision A under `build/uplink_sync` and
-revision B under `build/uplink_sync_b`. Stages run again when the content of
+`build/` holds every result, revision A under `build/uplink_sync`,
+revision B under `build/uplink_sync_b` and revision C under
+`build/uplink_sync_c`. Stages run again when the content of
 their inputs changes. `make signoff` rebuilds everything from a clean
 checkout.
 
@@ -173,7 +180,11 @@ signoff/uplink_sync.toml --only lock,design,bench,mutants` (testbench and
 mutants on the RTL), applies revision B's patch and runs its testbench
 (`signoff run signoff/uplink_sync_eco.toml --only lock,design,bench`), sees
 the saturate run fail on a copy of revision B whose load channel never sets
-its overflow flag, takes the flow through placement, proves the placed
+its overflow flag, applies revision C's patch and runs its testbench
+(`signoff run signoff/uplink_sync_c.toml --only lock,design,bench`), sees
+the strobe filter and lock-loss runs fail on copies of revision C that lack
+part of the change, sees the own endpoint table fail on a missed setup,
+takes the flow through placement, proves the placed
 netlist equal to the RTL, runs `signoff run --early` on the placed DEF, holds
 the placed design to the floorplan and scan targets
 (`scripts/check_floorplan.py`), sees the power grid comparison fail on a
@@ -196,10 +207,10 @@ views do, without their delays and messages.
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | the block and both revisions: clocks, resets, units, arithmetic, register map, timing |
+| `doc/specification.rst` | the block and its three revisions: clocks, resets, units, arithmetic, register map, timing |
 | `doc/interface.rst` | ports, protocols, registers and the outcome of colliding requests |
-| `doc/integration.rst` | notes for chip integration: clocks, modes, scan, supplies, views of both revisions |
+| `doc/integration.rst` | notes for chip integration: clocks, modes, scan, supplies, views of the revisions |
 | `doc/design_review.rst` | faults found in the plan and the test or run that covers each |
 | `doc/model.rst` | the reference model, the signal source and the test scenarios |
-| `eco/` | revision B's patch, its design file, the mapping of the change order onto the spares and the ECO's layout script |
+| `eco/` | revision B's and C's patches and design files, the planner that maps a change onto the spares (`spares.py`, with one file of logic per revision), the ECO's layout script and their make rules |
 | `runs/` | the run table and a record of each run that decided something |
