@@ -22,7 +22,7 @@ LOCK_THRESHOLD = 300
 WINDOW = 30000
 
 
-def acquire(name):
+def acquire(name, down_noise=48):
     """A scenario in which both channels lock and align, and the epochs of each, as tracking_epochs()
     gives them."""
     case = Scenario(name, revision="C")
@@ -34,7 +34,7 @@ def acquire(name):
     case.lock_threshold = LOCK_THRESHOLD
 
     case.source("down", SourceSetup(prn=129, chip=DOWN_CHIP, fraction=0, frequency=0, phase=degrees(10),
-                                    amplitude=AMPLITUDE, seed=0x10C101))
+                                    amplitude=AMPLITUDE, noise=down_noise, seed=0x10C101))
     case.source("load", SourceSetup(prn=129, chip=LOAD_CHIP, fraction=0, frequency=0, phase=degrees(-20),
                                     amplitude=AMPLITUDE, noise=0, seed=0x10C102))
     # Slot 1's message starts three symbols in, once the symbol phase has settled.
@@ -45,8 +45,8 @@ def acquire(name):
         case.prepare(channel, 0)
     case.track("down", TRACK_WRITE, seed=DOWN_CHIP)
     case.track("load", TRACK_WRITE, seed=LOAD_CHIP)
-    epochs = {"down": tracking_epochs(DOWN_CHIP, TRACK_WRITE, 3 * LOCK_EPOCH),
-              "load": tracking_epochs(LOAD_CHIP, TRACK_WRITE, 3 * LOCK_EPOCH)}
+    epochs = {"down": tracking_epochs(DOWN_CHIP, TRACK_WRITE, 4 * LOCK_EPOCH),
+              "load": tracking_epochs(LOAD_CHIP, TRACK_WRITE, 4 * LOCK_EPOCH)}
     return case, epochs
 
 
