@@ -43,9 +43,10 @@ revision-c-filter-fails: $(REVISION_C_SOURCES)/applied tests/cases/strobe_filter
 	$(call fails_on_copy,no_strobe_filter,strobe_filter,one-cycle strobes gave words)
 
 # The lock-loss run fails where the flag is never set, where the count passing 8 on its way up
-# sets it, where a clear in the cycle of the loss wins, and where a start, a stop or a search sets
-# it.
-LOCK_LOST_COPIES := no_lock_lost lock_lost_without_locked lock_lost_clear_wins lock_lost_on_every_fall
+# sets it, where a clear in the cycle of the loss wins, where a start, a stop or a search sets it,
+# and where a write of bit 6 never clears the downlink's flag.
+LOCK_LOST_COPIES := no_lock_lost lock_lost_without_locked lock_lost_clear_wins lock_lost_on_every_fall \
+    lock_lost_down_clear_stuck
 
 revision-c-lock-lost-fails: $(REVISION_C_SOURCES)/applied tests/cases/lock_lost.hex \
         $(LOCK_LOST_COPIES:%=tests/cases/%.patch)
@@ -53,4 +54,5 @@ revision-c-lock-lost-fails: $(REVISION_C_SOURCES)/applied tests/cases/lock_lost.
 	$(call fails_on_copy,no_lock_lost,lock_lost,lock_lost clear after a clear in the cycle of the loss)
 	$(call fails_on_copy,lock_lost_without_locked,lock_lost,lock_lost must read 0)
 	$(call fails_on_copy,lock_lost_clear_wins,lock_lost,lock_lost clear after a clear in the cycle of the loss)
-	$(call fails_on_copy,lock_lost_on_every_fall,lock_lost,down STATUS (0x100) read 0x00000044)
+	$(call fails_on_copy,lock_lost_on_every_fall,lock_lost,load STATUS (0x200) read 0x00000044)
+	$(call fails_on_copy,lock_lost_down_clear_stuck,lock_lost,down STATUS (0x100) read 0x00000054)
