@@ -119,6 +119,9 @@ edge at which the block stops being ready, and counts a strobe at that edge.
 The strobe must be refused, so ``locked`` fell by that edge, and the flag must
 stay set, so the clear did not come after the set. Both hold only if the two
 met in one cycle and the set won.
+The downlink's loss later in the run is not timed. State checks just after
+it, and after each write to its ``STATUS``, show its flag set by the loss and
+cleared only by a write of bit 6 to its own page.
 
 ``model/self_test.py`` checks the code generator against published GPS C/A
 facts (IS-GPS-200, Table 3-Ia: the first ten chips of PRN 1 are 1440 octal,
@@ -351,19 +354,22 @@ the source is stopped.
      - revision C only: chip-aligned signals at the carrier NCO's frequency (PRN 129 on both, chips 761 and 250, amplitude 20, no noise on the load channel), so that both channels lock at their 24th epoch and align on slot 1 before that. In a window of 30,000 samples once both are locked the testbench drives one-cycle strobes, a two-cycle strobe, a strobe held for 10 samples and, with handoff disabled, a one-cycle and a two-cycle strobe, and finds the lag of a placed write (above)
      - 2,100,000
    * - lock_lost
-     - revision C only: the strobe_filter scenario, with the load channel's lock timed. Its signal goes 3,000 samples after it locks, its count falls to 8 at the 16th epoch after, and the testbench clears bit 6 in the cycle of the loss. The load flag alone is then set, and writes of 0xFFFF_FFBF and 0x8000_0000 to it and of 0x40 to the downlink leave it set, and 0x40 clears it. A start on the locked downlink (seed 0, so that it starts again at its next epoch in step with the source), a stop on the load channel once its signal is back and it has locked again, and a search on the downlink once it has locked again set neither flag
-     - 5,354,560
+     - revision C only: the strobe_filter scenario without noise on the downlink, with the load channel's lock timed. Both signals go 3,000 samples after the load channel locks. Its count falls to 8 at the 16th epoch after, and the testbench clears bit 6 in the cycle of the loss. The load flag alone is then set, and writes of 0xFFFF_FFBF and 0x8000_0000 to it and of 0x40 to the downlink leave it set, and 0x40 clears it. The downlink, whose count had risen to 25, reaches 8 a period and a half later and sets its own flag alone, which the same writes with the channels swapped leave set and 0x40 clears. A start on the load channel once its signal is back and it has locked again (seed 0, so that it starts again at its next epoch in step with the source), a stop on the downlink once it has locked again, and a search on the load channel once it has locked after its start set neither flag
+     - 6,704,880
 
 In every scenario the match length is 8, the persistence 2 and the symbol
 shift 12. The match threshold is fifteen sixteenths of a full match at the
-settled soft symbol level (488 or 495, and 690 and 682 in the two revision C
+settled soft symbol level (488 or 495, and 690 and 705 in the two revision C
 scenarios), so only a window in which all eight symbols agree is taken. The
 loop shifts are 2 (code), 4 (proportional), 7 (integral) and 10 (frequency),
 and the lock threshold is 200. The revision C scenarios hold the code loop at
 its nominal rate with a code shift of 31, so that the epochs stay where the
 scenario places its events, and use a lock threshold of 300. A prompt sum is
-then about 190,000 with the signal and 0 on the noiseless load channel
-without it, against 76,800 for a good period.
+then about 190,000 with the signal and 0 without it on a channel without
+noise, against 76,800 for a good period. The load channel has no noise in
+both scenarios, and the downlink none in lock_lost, because noise alone moves
+the symbol phase of a channel that has lost its signal, and its aligner then
+matches at the wrong symbol.
 
 Bin 1,023 is never written, so the testbench can read it before and after the
 wrap scenario and expect no change.

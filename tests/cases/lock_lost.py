@@ -7,7 +7,8 @@ from strobe_filter import AMPLITUDE, LOCK_EPOCH, WINDOW, acquire
 # The lock counter falls by one a period from 24, so the load channel's loss
 # comes at the 16th epoch after its signal goes. The downlink locked half a
 # period earlier and counts the part of a period that still had its signal as
-# good, so its count falls from 25 and its loss comes two epochs after that.
+# good, so its count falls from 25 and its loss comes at the 18th epoch after
+# its lock, a period and a half after the load channel's.
 LOSS_EPOCHS = 16
 DOWN_LOSS_EPOCHS = 18
 
@@ -21,6 +22,8 @@ LEAD = 3000
 
 
 def build():
+    # Noise alone would move the downlink's symbol phase while its signal is gone, and its aligner
+    # would then match at the wrong symbol.
     case, epochs = acquire("lock_lost", down_noise=0)
     locked = epochs["load"][LOCK_EPOCH - 1]
     lost = epochs["load"][LOCK_EPOCH - 1 + LOSS_EPOCHS]
