@@ -184,7 +184,7 @@ cases. The case names restart at C1 in this table.
      - Revision B's clear nets hold ``request_data_q[31]``, so a tap on them would clear bit 6 only on a write of 0x8000_0040, which also clears ``bank_overflow``. ``pwdata[6]`` is the APB pin on ``pclk``, an unregistered crossing that the crossing check and the equivalence proof reject.
      - high
      - A new ``and3`` of the ``STATUS`` word access, ``request_write_q`` and ``request_data_q[6]``, then an ``and2`` with each channel's page net, on the request group's last ``and3_1`` and ``and2_1`` and a north-gap module's ``and2_1``.
-     - the ``lock_lost`` run's clear by a write of 0x40, and sign-off's ``crossings`` and ``equiv`` on revision C (run 27)
+     - the ``lock_lost`` run's clear by a write of 0x40 on each channel, and its failing copy ``lock_lost_down_clear_stuck`` (``make revision-c-lock-lost-fails``), and sign-off's ``crossings`` and ``equiv`` on revision C (run 27)
    * - C3
      - Revision B's planner listed as new endpoints only the flop pins that the change wires. The take gate's enable, ``snapshot_valid_q`` and ``refused_q``, which the filter's AND2 feeds, would get no slack line and no hold repair.
      - medium
