@@ -179,14 +179,14 @@ cases. The case names restart at C1 in this table.
      - The ``lock_lost`` set taken as the lock detector's clear term (``step_q == 9`` with a next count of 8) fires when the count climbs through 8 about 8 ms after every track start, so the flag reads 1 on every channel that has just locked. Read as ``Q & ~D`` of ``locked_q`` alone, it fires on a start, a stop or a search of a locked channel.
      - high
      - The set is the clear term gated by ``locked_q`` in the patch, and ``Q & ~D`` of ``locked_q`` with tracking start, tracking stop and search start masked in the map. Sign-off proves the two equal.
-     - the ``lock_lost`` run, which reads bit 6 as 0 after each channel locks and sees a start, a stop and a search set nothing, and its failing copies ``lock_lost_without_locked`` and ``lock_lost_on_every_fall`` (``make revision-c-lock-lost-fails``), and sign-off's ``equiv`` and ``rtl`` on revision C (runs 26 and 27)
+     - the ``lock_lost`` run, which reads bit 6 as 0 after each channel locks and sees a start, a stop and a search set nothing, and its failing copies ``lock_lost_without_locked`` and ``lock_lost_on_every_fall`` (``make revision-c-lock-lost-fails``), and sign-off's ``equiv`` and ``rtl`` on revision C (runs 26 and 28)
    * - C2
      - Revision B's clear nets hold ``request_data_q[31]``, so a tap on them would clear bit 6 only on a write of 0x8000_0040, which also clears ``bank_overflow``. ``pwdata[6]`` is the APB pin on ``pclk``, an unregistered crossing that the crossing check and the equivalence proof reject.
      - high
      - A new ``and3`` of the ``STATUS`` word access, ``request_write_q`` and ``request_data_q[6]``, then an ``and2`` with each channel's page net, on the request group's last ``and3_1`` and ``and2_1`` and a north-gap module's ``and2_1``.
-     - the ``lock_lost`` run's clear by a write of 0x40 on each channel, and its failing copy ``lock_lost_down_clear_stuck`` (``make revision-c-lock-lost-fails``), and sign-off's ``crossings`` and ``equiv`` on revision C (run 27)
+     - the ``lock_lost`` run's clear by a write of 0x40 on each channel, and its failing copy ``lock_lost_down_clear_stuck`` (``make revision-c-lock-lost-fails``), and sign-off's ``crossings`` and ``equiv`` on revision C (run 28)
    * - C3
      - Revision B's planner listed as new endpoints only the flop pins that the change wires. The take gate's enable, ``snapshot_valid_q`` and ``refused_q``, which the filter's AND2 feeds, would get no slack line and no hold repair.
      - medium
      - The ECO lists every timing check that the timer finds in the fan-out of a reconnected input, clock-gating checks included, and ``make eco-timing-c`` times each at ss and ff on the own extraction, failing where one has no positive slack.
-     - revision C's endpoint table (10 endpoints, 3 of them found in the fan-out) against sign-off's parasitics, and revision C's sign-off (runs 26 and 27)
+     - revision C's endpoint table (10 endpoints, 3 of them found in the fan-out) against sign-off's parasitics, and revision C's sign-off (runs 26 and 28)

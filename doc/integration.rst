@@ -209,8 +209,9 @@ The chip's supply ring is expected to meet every met5 strap at both of its
 ends. Sign-off takes the supply at the west end (x = 1.0 um) and near the
 east end (x = 2,370.0 um) of each strap, and the static drop is counted from
 those points. Within the block it must stay within 2% on each rail with each
-SRAM taken at 5 mW. Run 24 measured 0.171% (3.08 mV) in both revisions, an estimate, since the
-SRAM power is assumed rather than taken from a view. The drop in the chip
+SRAM taken at 5 mW. Run 28 measured 0.171% (3.08 mV) in all three
+revisions, an estimate, since the SRAM power is assumed rather than taken
+from a view. The drop in the chip
 grid up to the straps adds to it, so the chip must keep its own share small
 enough that the sum still meets its limit.
 

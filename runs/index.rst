@@ -253,3 +253,30 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 505,617
      - ``26_revision_c_eco.rst``
+   * - 27
+     - clean checkout of 5a274a2: all three revisions SIGNOFF PASS, one mutant in revision C's clear survived
+     - +0.059 / +0.058 / +0.057 ns
+     - 0
+     - +0.071 ns
+     - 0
+     - 0
+     - 505,617
+     - ``28_release_1_3.rst``
+   * - 28
+     - release 1.3 from a clean checkout of e565cc5: A, B and C SIGNOFF PASS, C metal only on B, A and B equal to 1.2 by hash
+     - +0.059 / +0.058 / +0.057 ns
+     - 0
+     - +0.071 / +0.071 / +0.071 ns
+     - 0
+     - 0
+     - 505,617 / 505,617 / 505,617
+     - ``28_release_1_3.rst``
+   * - 29
+     - power report on the workload for the layout of revision A in releases 1.2 and 1.3
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``29_power_workload_1_3.rst``

@@ -16,6 +16,24 @@ uplink_sync,setup_slack_ns,0.05887
 uplink_sync,synth_cells,37186
 uplink_sync,timed_endpoints,50717
 uplink_sync,wire_length_um,2.0415e+06
+uplink_sync_c,bench_bus_latency_cycles,2
+uplink_sync_c,bench_cycles,4.99491e+06
+uplink_sync_c,bench_handoff_cycles,4
+uplink_sync_c,bench_search_ms_per_bin,31.001
+uplink_sync_c,cell_area_um2,505617
+uplink_sync_c,change_order_cells,0
+uplink_sync_c,core_area_um2,2.84635e+06
+uplink_sync_c,die_area_um2,2.88559e+06
+uplink_sync_c,excepted_endpoints,23438
+uplink_sync_c,exceptions,14
+uplink_sync_c,hold_slack_ns,0.070954
+uplink_sync_c,max_delays_ns,52.219
+uplink_sync_c,period_ns,12.219
+uplink_sync_c,power_mw,55.2662
+uplink_sync_c,setup_slack_ns,0.056948
+uplink_sync_c,synth_cells,37328
+uplink_sync_c,timed_endpoints,50727
+uplink_sync_c,wire_length_um,2.06489e+06
 uplink_sync_eco,bench_bus_latency_cycles,2
 uplink_sync_eco,bench_cycles,4.99491e+06
 uplink_sync_eco,bench_handoff_cycles,3
