@@ -9,23 +9,46 @@ sample bus passes through it in two register stages. The block is built in
 sky130 (sky130_fd_sc_hd and the kit's SRAM macros) at 81.84 MHz, with about
 38,000 cells and seven SRAMs.
 
-Two revisions ship. Revision A is the design frozen with the RTL. Revision B
+Three revisions ship. Revision A is the design frozen with the RTL. Revision B
 carries the change order: the energy update of the four search banks
 saturates at 0xFFFF_FFFF instead of wrapping, and bit 31 of each channel's
-`STATUS` is a sticky overflow flag. Since release 1.2 revision A's layout
-holds spare cells, and revision B is made by a scripted ECO on that routed
-base in wires and vias alone, so that the change order can follow the base
-masks.
+`STATUS` is a sticky overflow flag. Revision C is revision B with two fixes:
+a handoff strobe counts only when it is sampled high at two successive
+edges, and bit 6 of each channel's `STATUS` is a sticky `lock_lost` flag.
+Since release 1.2 revision A's layout holds spare cells. Revision B is made
+by a scripted ECO on that routed base, and revision C by a second one on
+revision B's routed layout, both in wires and vias alone, so that each can
+follow the base masks.
 
 ![Routed layout of revision A](runs/uplink_sync.png)
 
 ## Releases
 
-| release | commit | runs | revision A | revision B |
-|---|---|---|---|---|
-| 1.0 | 1705064 | 15 | SIGNOFF PASS, 75.3 mW, 506,222 um2, setup +0.113 ns, hold +0.087 ns | SIGNOFF PASS, 75.3 mW, 507,772 um2, 187 ECO cells |
-| 1.1 | 2024211 | 18, 20 | SIGNOFF PASS, 55.4 mW, 501,830 um2, setup +0.009 ns, hold +0.079 ns | SIGNOFF PASS, 55.5 mW, 503,377 um2, setup +0.009 ns, hold +0.078 ns, 191 ECO cells |
-| 1.2 | c644d7d | 23, 24 | SIGNOFF PASS, 55.3 mW, 505,617 um2 with 3,880 um2 of spares, setup +0.059 ns, hold +0.071 ns | SIGNOFF PASS, 55.3 mW, 505,617 um2, setup +0.058 ns, hold +0.071 ns, metal only: 0 cells added, removed, resized or moved |
+| release | commit | runs | revision A | revision B | revision C |
+|---|---|---|---|---|---|
+| 1.0 | 1705064 | 15 | SIGNOFF PASS, 75.3 mW, 506,222 um2, setup +0.113 ns, hold +0.087 ns | SIGNOFF PASS, 75.3 mW, 507,772 um2, 187 ECO cells | |
+| 1.1 | 2024211 | 18, 20 | SIGNOFF PASS, 55.4 mW, 501,830 um2, setup +0.009 ns, hold +0.079 ns | SIGNOFF PASS, 55.5 mW, 503,377 um2, setup +0.009 ns, hold +0.078 ns, 191 ECO cells | |
+| 1.2 | c644d7d | 23, 24 | SIGNOFF PASS, 55.3 mW, 505,617 um2 with 3,880 um2 of spares, setup +0.059 ns, hold +0.071 ns | SIGNOFF PASS, 55.3 mW, 505,617 um2, setup +0.058 ns, hold +0.071 ns, metal only: 0 cells added, removed, resized or moved | |
+| 1.3 | e565cc5 | 25 to 29 | the layout of 1.2, SIGNOFF PASS, 55.3 mW, setup +0.059 ns, hold +0.071 ns | the layout of 1.2, SIGNOFF PASS, 55.3 mW, setup +0.058 ns, hold +0.071 ns | SIGNOFF PASS, 55.3 mW, 505,617 um2, setup +0.057 ns, hold +0.071 ns, metal only on B: 0 cells added, removed, resized or moved, 26 spares used |
+
+Release 1.3 is commit e565cc5. It adds revision C, made on revision B's
+routed layout by changing wires and vias alone, with 3 spare flops and 23
+spare gates and buffers, most of them from three general modules. A clean
+checkout of e565cc5 with an empty `build/` ran `make signoff
+SIGNOFF_ARGS=--record` in 84 min, which gave SIGNOFF PASS for
+`uplink_sync` (29 checks), `uplink_sync_eco` (30 checks) and `uplink_sync_c`
+(30 checks, the frozen check against revision B with no exception among
+them), and `make views` then built the hand-off views of the three
+revisions (run 28). Revisions A and B built to release 1.2's layouts, shown
+by hash (`make same-as-1.2`). Run 25 brought the project's own timing into
+line with sign-off's, run 26 made revision C, and run 27 was a clean
+checkout of an earlier commit whose mutants check found a gap in the
+lock-loss run. Run 29 is the power report on the workload for revision A's
+layout, which 1.2 and 1.3 share. Releases 1.0, 1.1 and 1.2 build from their own commits,
+1705064, 2024211 and c644d7d, with `make signoff` in a checkout of that
+commit.
+
+![Revision C with its rerouted nets and the spares it took](runs/uplink_sync_c_change.png)
 
 Release 1.2 is commit c644d7d. It lays revision A out again with 528 spare
 cells (3,880 um2 with their tie cells) in islands beside the four banks'
@@ -39,9 +62,8 @@ checks, the frozen check of ports, pins, pin order, outline, clock tree and
 base layers with no exception), and `make views` then built the hand-off
 views of both revisions (run 24). Revision B used 186 of the 471 spare gates
 and flops. Run 23 records the base, the faults met on the way and the trial
-mapping of the change order. Releases 1.0 and 1.1 build from their own
-commits, 1705064 and 2024211, with `make signoff` in a checkout of that
-commit; 1.1's revision B is its all-layer ECO of 191 cells.
+mapping of the change order. 1.1's revision B is its all-layer ECO of 191
+cells.
 
 ![Revision A with its spare cells marked by group](runs/uplink_sync_spares.png)
 
@@ -64,40 +86,44 @@ clock gates took 14.72 mW, the register clock gates 4.78 mW and the rest of
 ## Targets and results
 
 The figures come from the runs recorded under `runs/` (`runs/index.rst`
-lists them, with their commits). Run 24 is the clean-checkout sign-off of
-both revisions at release 1.2's commit, and run 23 the base with spares,
-its worst path of each timing class and the trial mapping of the change
-order. Release 1.1's figures are those of run 20 (its clean checkout) and run
-18 (its timing classes), run 21 the power measures laid out one at a time,
-and run 17 revision B's saturate run.
+lists them, with their commits). Run 28 is the clean-checkout sign-off of
+the three revisions at release 1.3's commit, run 26 revision C's ECO, run 25
+the own timing against sign-off's, and run 29 the power report on the
+workload. Run 23 is the base with spares, its worst path of each timing
+class and the trial mapping of the change order. Release 1.1's figures are
+those of run 20 (its clean checkout) and run 18 (its timing classes), run 21
+the power measures laid out one at a time, and run 17 revision B's saturate
+run.
 
-| target | specification | revision A | revision B |
-|---|---|---|---|
-| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.059 ns, a scan input in the functional mode (run 24) | +0.058 ns (run 24) |
-| hold at ff, 50 ps uncertainty | slack >= 0 | +0.071 ns (run 24) | +0.071 ns (run 24) |
-| half-cycle SRAM read at ss, SRAM derates 2.15 / 0.60 on delays, 2.55 on setup checks | at least +3 ns | +3.888 ns (run 23) | |
-| bank-sum reserve for the change order at ss | at least 3 ns | +3.391 ns (run 23) | spent by the ECO, worst new sum +0.592 ns (run 24) |
-| carrier NCO accumulate | one cycle | single-cycle path with no exception, +2.084 ns (run 23) | unchanged netlist |
-| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period (run 24) | met (run 24) |
-| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met, port registers within 176 ps of the mean arrival (run 24) | met (run 24) |
-| size | about 38,000 cells | 37,186 synthesized (run 24) | 37,288 synthesized (run 24) |
-| change order | at most 200 cells added or moved | | metal only: 0 added, removed, resized or moved, 186 spares used, 630 nets rerouted (run 24) |
-| memories | seven SRAMs | 7 macros, 1,829,239 um2 | the same macros |
-| outline | 2:1 rectangle, frozen | die 2,394.76 x 1,204.96 um (run 24) | the same die |
-| standard-cell area | at most 506,222 um2 (release 1.0's revision A) | 505,617 um2, of which 3,880 um2 are spares and their tie cells (run 24) | 505,617 um2, the same cells (run 24) |
-| placed density | at most 60% in every 60 um bin | 59.2% in the densest bin, spares counted (run 23) | the same placement |
-| SRAM switching inputs, routed slew at ss | 0.1 ns design limit | 0.092 ns worst (run 24) | 0.093 ns (run 24) |
-| routing layers | signals met1 to met4, power met4 and met5 | held (run 24) | held (run 24) |
-| search time per Doppler bin, one sweep | at most 43 ms | 31.0 ms (run 24) | 31.0 ms (run 24) |
-| strobe to handoff word at the pins | at most 5 cycles | 3 cycles (run 24) | 3 cycles (run 24) |
-| pass-through bus latency | exactly 2 cycles | 2 cycles (run 24) | 2 cycles (run 24) |
-| static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.171% (3.08 mV), an estimate on the SRAMs' typical view (run 24) | 0.171% (run 24) |
-| power on the workload, tt | at most 60 mW | 55.3 mW, an estimate on the SRAMs' typical view (run 24) | 55.3 mW (run 24) |
-| DRC and LVS | clean | clean (run 24) | clean (run 24) |
-| power grid and cells of revision B | frozen | | the same wires and vias of the grid, and every cell of A, fillers included, in its place (run 24) |
-| testbench, coverage, gate simulation | pass, 90% lines and branches | pass, 99.9% of lines and 98.5% of branches, 20 of 20 (run 24) | pass with the saturate run, 99.9% and 98.7% (run 24) |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 24) | 27 of 30 and 17 of 20 (run 24) |
-| testbench run time | about 40 s | 74 s (run 24, over) | 83 s (run 24, over) |
+| target | specification | revision A | revision B | revision C |
+|---|---|---|---|---|
+| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.059 ns, a scan input in the functional mode (run 28) | +0.058 ns (run 28) | +0.057 ns (run 28) |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.071 ns (run 28) | +0.071 ns (run 28) | +0.071 ns (run 28) |
+| new endpoints of the change, clock-gating checks included, on sign-off's parasitics | setup and hold positive | | worst setup +0.505 ns, hold +0.265 ns (run 24) | 10 endpoints, worst setup +0.913 ns, hold +0.243 ns (run 28) |
+| half-cycle SRAM read at ss, SRAM derates 2.15 / 0.60 on delays, 2.55 on setup checks | at least +3 ns | +3.888 ns (run 23) | | |
+| bank-sum reserve for the change order at ss | at least 3 ns | +3.391 ns (run 23) | spent by the ECO, worst new sum +0.592 ns (run 24) | unchanged paths |
+| carrier NCO accumulate | one cycle | single-cycle path with no exception, +2.084 ns (run 23) | unchanged netlist | unchanged netlist |
+| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period (run 28) | met (run 28) | met (run 28) |
+| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met, port registers within 176 ps of the mean arrival (run 28) | met (run 28) | met (run 28) |
+| size | about 38,000 cells | 37,186 synthesized (run 28) | 37,288 synthesized (run 28) | 37,328 synthesized (run 28) |
+| change order | at most 200 cells added or moved | | metal only: 0 added, removed, resized or moved, 186 spares used, 630 nets rerouted (run 28) | metal only on B: 0 added, removed, resized or moved, 26 spares used, 63 nets rerouted (run 28) |
+| memories | seven SRAMs | 7 macros, 1,829,239 um2 | the same macros | the same macros |
+| outline | 2:1 rectangle, frozen | die 2,394.76 x 1,204.96 um (run 28) | the same die | the same die |
+| standard-cell area | at most 506,222 um2 (release 1.0's revision A) | 505,617 um2, of which 3,880 um2 are spares and their tie cells (run 28) | 505,617 um2, the same cells (run 28) | 505,617 um2, the same cells (run 28) |
+| placed density | at most 60% in every 60 um bin | 59.2% in the densest bin, spares counted (run 23) | the same placement | the same placement |
+| SRAM switching inputs, routed slew at ss | 0.1 ns design limit | 0.093 ns worst (run 28) | 0.093 ns (run 28) | 0.093 ns (run 28) |
+| routing layers | signals met1 to met4, power met4 and met5 | held (run 28) | held (run 28) | held (run 28) |
+| search time per Doppler bin, one sweep | at most 43 ms | 31.0 ms (run 28) | 31.0 ms (run 28) | 31.0 ms (run 28) |
+| strobe to handoff word at the pins | at most 5 cycles | 3 cycles (run 28) | 3 cycles (run 28) | 4 cycles, the strobe sampled at two edges (run 28) |
+| pass-through bus latency | exactly 2 cycles | 2 cycles (run 28) | 2 cycles (run 28) | 2 cycles (run 28) |
+| static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.171% (3.08 mV), an estimate on the SRAMs' typical view (run 28) | 0.171% (run 28) | 0.171% (run 28) |
+| power on the workload, tt | at most 60 mW | 55.3 mW, an estimate on the SRAMs' typical view (run 28), 55.4 mW on the own report (run 29) | 55.3 mW (run 28) | 55.3 mW (run 28) |
+| DRC and LVS | clean | clean (run 28) | clean (run 28) | clean (run 28) |
+| power grid and cells of the ECO revisions | frozen | | the same wires and vias of the grid, and every cell of A, fillers included, in its place (run 28) | the same grid as A, and every cell of B in its place (run 28) |
+| own timing against sign-off's | within about 20 ps, or each difference named | | class table and new endpoints within 0.5 ps (run 25) | new endpoints within 1 ps (run 28) |
+| testbench, coverage, gate simulation | pass, 90% lines and branches | pass, 99.9% of lines and 98.5% of branches (run 28) | pass with the saturate run, 99.9% and 98.7% (run 28) | pass with the strobe filter and lock-loss runs, 99.9% and 98.9% (run 28) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 28) | 27 of 30 and 17 of 20 (run 28) | 27 of 30 and 15 of 20 (run 28) |
+| testbench run time | about 40 s | 88 s (run 28, over) | 110 s (run 28, over) | 154 s (run 28, over) |
 
 The SRAM-related figures, the IR drop and the power rest on the SRAMs'
 typical view, scaled by the derates that the specification's timing section
@@ -110,24 +136,40 @@ check factor under 1 on the SRAMs as easing their hold checks, so sign-off's
 SDCs keep the SRAMs' hold checks at the typical value, and only the layout's
 SDC tightens them. `make power-report` splits the workload's power by unit,
 SRAM and clock-gate domain on the project's own gate-level activity, and
-refuses a missing or thin activity file, and its SAIF run of the workload
-takes over 4 hours in the simulator. Run 22 records its tables on the
-workload for releases 1.0 and 1.1's revision A. It was not run on release
-1.2, whose power figures are sign-off's own, on its run of the workload. The
-thinnest setup margin, +0.059 ns, is on a scan input timed in the functional
+refuses a missing or thin activity file. Its SAIF run of the workload takes
+about 7 hours in the simulator, so it is not part of `make signoff`. Run 29
+gives its tables for the layout of revision A in releases 1.2 and 1.3
+(55.4 mW, 0.3% over sign-off's). It was not run on revisions B and C, whose
+layouts differ from A's only in wires. The thinnest setup margin, +0.057 ns
+in revision C and +0.059 ns in A, is on a scan input timed in the functional
 mode, where the chain's first flop sits behind a search group's clock gate
 and its port path holds two hold cells that the fast corner needs (run 23).
-The project's own timing-class table read the scan outputs at +0.022 ns
-where sign-off reads the same path at +0.359 ns, and revision B's ECO report
-read the down flag at +0.099 ns where sign-off's parasitics give +0.505 ns.
-Run 25 traced the first gap to the layout tool's reading of an output delay
-against its reference register and the second to its extractor, which gives
-the wires about a tenth more capacitance. The own timing now runs in OpenROAD
-on its own extraction and agrees with sign-off within 0.5 ps on every class
-and new endpoint. The ECO's own report and repairs still use the layout
-tool's extraction (`tools/README.rst`, section Own timing). The spare check reads connectivity only, and the
-ECO's paths for a spare delay cell and a spare diode were not exercised,
-because no new endpoint missed hold and the router left no antenna.
+
+Run 25 traced the two gaps between the own timing and sign-off's to the
+layout tool's reading of an output delay against its reference register
+(scan outputs at +0.022 ns against +0.359 ns) and to its extractor, which
+gives the wires about a tenth more capacitance (revision B's down flag at
++0.099 ns against +0.505 ns). The own timing now runs in OpenROAD on its own
+extraction and agrees with sign-off within 0.5 ps on every class and new
+endpoint. The ECO's own session and its repairs still use the layout tool's
+extraction (`tools/README.rst`, section Own timing), so its figures read
+low by up to 0.4 ns, on the safe side.
+
+Revision C departs from the plan in three places (run 26). The strobe
+filter is built in `module_4`, near the strobe register, instead of
+`module_6`, 640 um away. The load channel's set rebuilds the lock flop's
+next-state gate in `module_4` instead of tapping its D pin, whose net would
+have carried 1.6 to 1.7 ns of slew. The change takes 23 gates and buffers
+against the plan's 10 to 20. The load channel's set net (369.3 um, 1.11 ns
+of slew against the 1.5 ns limit) has no buffer at its near end, because
+`module_4` had one `buf_4` and the plan asks for both ends only above
+500 um. The ECO's repairs with a spare delay cell and a spare diode were
+tried on revision C's plan in a folder of their own (`make
+eco-repair-trial-c`, run 26: one of each, no DRC or antenna fault, equal to
+the RTL), but no released layout needed them, and that trial layout was not
+signed off. The spare check reads connectivity only. Sign-off leaves
+mutants 0, 6, 18, 91, 96 and 107 alive in every revision, and 97 and 102 in
+revision C (run 28), none of them in revision C's logic.
 
 **RTL freeze** was declared at commit 7c57aa0, with 34 correlators: 464,984
 um2 of synthesized cells give a core of 2,383.72 x 1,194.08 um and a die of
