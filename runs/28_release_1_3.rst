@@ -91,7 +91,7 @@ Revision A and B leave mutants 0, 6 and 18 of the draw over all modules and
 91, 96 and 107 of the control draw. Revision C leaves the same six and also
 97 and 102, which sign-off proved equivalent (97) or set aside by its rule
 (102) on revision A's draw and set aside on B's. None of them is in revision
-C's own logic.
+C's own logic. Run 30 works them through.
 
 Revisions A and B against release 1.2
 -------------------------------------

@@ -280,3 +280,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      -
      -
      - ``29_power_workload_1_3.rst``
+   * - 30
+     - release 1.3 rebuilt from an empty build folder at 64633a4: A, B and C SIGNOFF PASS, A and B equal to 1.2 by hash; the surviving mutants worked through
+     - +0.059 / +0.058 / +0.057 ns
+     - 0
+     - +0.071 / +0.071 / +0.071 ns
+     - 0
+     - 0
+     - 505,617 / 505,617 / 505,617
+     - ``30_mutant_survivors_1_3.rst``

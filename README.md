@@ -122,7 +122,7 @@ run.
 | power grid and cells of the ECO revisions | frozen | | the same wires and vias of the grid, and every cell of A, fillers included, in its place (run 28) | the same grid as A, and every cell of B in its place (run 28) |
 | own timing against sign-off's | within about 20 ps, or each difference named | | class table and new endpoints within 0.5 ps (run 25) | new endpoints within 1 ps (run 28) |
 | testbench, coverage, gate simulation | pass, 90% lines and branches | pass, 99.9% of lines and 98.5% of branches (run 28) | pass with the saturate run, 99.9% and 98.7% (run 28) | pass with the strobe filter and lock-loss runs, 99.9% and 98.9% (run 28) |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 28) | 27 of 30 and 17 of 20 (run 28) | 27 of 30 and 15 of 20 (run 28) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 28) | 27 of 30 and 17 of 20 (run 28) | 27 of 30 and 15 of 20 (run 28), 16 of 20 (run 30) |
 | testbench run time | about 40 s | 88 s (run 28, over) | 110 s (run 28, over) | 154 s (run 28, over) |
 
 The SRAM-related figures, the IR drop and the power rest on the SRAMs'
@@ -169,7 +169,10 @@ eco-repair-trial-c`, run 26: one of each, no DRC or antenna fault, equal to
 the RTL), but no released layout needed them, and that trial layout was not
 signed off. The spare check reads connectivity only. Sign-off leaves
 mutants 0, 6, 18, 91, 96 and 107 alive in every revision, and 97 and 102 in
-revision C (run 28), none of them in revision C's logic.
+revision C (run 28), none of them in revision C's logic. Run 30 works them
+through. None changes what a port or register shows. 97 and 102 survive in C
+only because sign-off's proof is still undecided there after its time limit.
+No run resets the core while a search is reading or writing its banks.
 
 **RTL freeze** was declared at commit 7c57aa0, with 34 correlators: 464,984
 um2 of synthesized cells give a core of 2,383.72 x 1,194.08 um and a die of
