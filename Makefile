@@ -406,3 +406,6 @@ same-as-1.2-fails: $(FINAL_DEF)
 	! python3 scripts/layout_hashes.py --check $(BUILD)/hash_check/list.sha256 --root $(BUILD)/hash_check \
         | tee $(BUILD)/hash_check/check.log
 	grep -q "^FAIL uplink_sync/6_final.def" $(BUILD)/hash_check/check.log
+
+# Integration trial of the hand-off views
+include tools/integration.mk

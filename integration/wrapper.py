@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "flow"))
-from pins import SIDES  # noqa: E402
+from pins import SIDES, TRACK  # noqa: E402
 
 EDGE = {"west": "left", "east": "right", "north": "top", "south": "bottom"}
 
@@ -90,6 +90,19 @@ def main():
         sides[drawn].append(name)
     if misplaced:
         sys.exit("wrapper: pins off their planned side: " + "; ".join(misplaced[:10]))
+
+    # Tracks of every pin
+    # The router reaches a pin between tracks too, so a pin that left its track is caught here.
+    off_track = []
+    for side, names in sides.items():
+        for name in names:
+            _, layer, (x0, y0, x1, y1) = pins[name]
+            centre = (y0 + y1) / 2 if side in ("west", "east") else (x0 + x1) / 2
+            offset, pitch = TRACK.get(layer, (None, None))
+            if pitch is None or abs((centre - offset) / pitch - round((centre - offset) / pitch)) > 1e-3:
+                off_track.append(f"{name} on {layer} at {centre:.3f}")
+    if off_track:
+        sys.exit("wrapper: pins off the routing tracks: " + "; ".join(off_track[:10]))
 
     # Ports, with buses gathered in the order of the abstract
     ports = {}
