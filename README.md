@@ -211,6 +211,7 @@ which make applies to a copy.
 | `make revision-c-bench`, `make revision-c-filter-fails`, `make revision-c-lock-lost-fails` | revision C's strobe filter and lock-loss runs, and each seen to fail on copies that lack part of the change |
 | `make change-picture-c` | revision C's layout with its rerouted nets and the spares it took |
 | `make eco-repair-trial-c` | revision C's plan with the hold and antenna repairs forced, in a folder of its own |
+| `make integration-trial`, `make integration-trial-fails` | the block's LEF placed in a wrapper die, every pin routed out on met1 to met4 and the wrapper timed on the Liberty models at ss and ff, from `build/NAME/views` (NAME `uplink_sync` unless given), and the trial seen to fail on a wrapper without one pin and on a pin off its track (run 31) |
 | `make revision-b-broken-flag` | the saturate run on revision B, which must pass, and on a copy whose load channel never sets its overflow flag, which must fail |
 
 `build/` holds every result, revision A under `build/uplink_sync`,
