@@ -4,7 +4,7 @@
 # the abstract in a wrapper die with laypnr and routes every pin out, then times the wrapper in
 # OpenROAD on the Liberty models at ss and ff. It fails on an unreached pin, a routing violation,
 # an open in check_wiring, wire inside the block beyond its pins, or a port without a timed path.
-NAME ?= $(DESIGN)
+NAME := $(DESIGN)
 TRIAL_VIEWS ?= build/$(NAME)/views
 TRIAL_DIR ?= build/$(NAME)/integration
 TRIAL_FILES := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
