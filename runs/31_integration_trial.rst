@@ -21,7 +21,10 @@ min rules, on the trial's own extraction of its wires.
 layout tool's views of release 1.3, with the old names (``_slow`` and ``_fast``)
 copied into ``build/uplink_sync/views/`` under the new names. The trial reads
 the LEF and the ss and ff models through their lines in ``manifest.sha256``.
-The whole trial takes about 4 s.
+The whole trial takes about 4 s. The picture of the routed wrapper
+(``runs/31_integration_trial.png``) is the trial's own
+``build/uplink_sync/integration/wrapper.png``, drawn in OpenROAD from the
+wrapper's DEF.
 
 Routing
 -------
