@@ -110,7 +110,12 @@ What the trial does not show
 ----------------------------
 
 * The supplies are left out. The block's ``VDD`` and ``VSS`` pins (met5
-  straps) are not connected, and the wrapper has no grid.
+  straps) are not connected, and the wrapper has no grid. A first try with
+  the grid generator, a met4 and met5 ring with met5 straps out to the
+  block's straps, did not connect them. The generator stopped every strap
+  3.2 um short of the block's west and east edges, since the abstract's met5
+  obstruction covers the whole outline, the ends of its supply pins
+  included. That try is not part of the committed trial.
 * The router's antenna repair is left out, because the wrapper's ports have
   no driver and every net would count as a floating gate. With the repair,
   148 nets broke the ratio and the router put 118 jumpers and 30 diodes into
