@@ -406,3 +406,50 @@ same-as-1.2-fails: $(FINAL_DEF)
 	! python3 scripts/layout_hashes.py --check $(BUILD)/hash_check/list.sha256 --root $(BUILD)/hash_check \
         | tee $(BUILD)/hash_check/check.log
 	grep -q "^FAIL uplink_sync/6_final.def" $(BUILD)/hash_check/check.log
+
+# Liberty models against the flat netlist
+# Each revision's model at each corner is timed in a wrapper that holds one instance of it, and the
+# routed netlist on its SPEF in a second session, both under the port constraints of the functional
+# SDC. A figure more than 10 ps or 1% from the flat netlist's fails unless scripts/model_differences.tsv
+# names it with its cause. MODEL_VIEWS names another views folder under each revision's build.
+MODEL_CHECK_NAMES := $(DESIGN) $(DESIGN)_b $(DESIGN)_c
+MODEL_CHECK_CORNERS := ss tt ff
+MODEL_VIEWS ?= views
+MODEL_DIFFERENCES := scripts/model_differences.tsv
+MODEL_CHECK_INPUTS := scripts/model_check.py scripts/model_arcs.tcl constraints/$(DESIGN)_func.sdc $(MODEL_DIFFERENCES)
+MODEL_CHECK_SUMMARY := runs/31_model_check_table.rst
+model_check_table = runs/31_model_check_$(1)_$(2).tsv
+MODEL_CHECK_TABLES := $(foreach name,$(MODEL_CHECK_NAMES),$(foreach corner,$(MODEL_CHECK_CORNERS),\
+    $(call model_check_table,$(name),$(corner))))
+
+# $(call compare_model,NAME,CORNER,WORK) followed by further options
+compare_model = python3 scripts/model_check.py compare --views build/$(1)/$(MODEL_VIEWS) --corner $(2) --name $(1) \
+    --sdc constraints/$(DESIGN)_func.sdc --differences $(MODEL_DIFFERENCES) --work $(3) --threads $(THREADS)
+
+# $(call model_check_rules,NAME,CORNER)
+define model_check_rules
+$(call model_check_table,$(1),$(2)): $(addprefix build/$(1)/$(MODEL_VIEWS)/$(DESIGN),.v _$(2).spef _$(2).lib) $(MODEL_CHECK_INPUTS)
+	@mkdir -p build/$(1)/model_check
+	$$(call compare_model,$(1),$(2),build/$(1)/model_check) --table $$@ 2>&1 | tee build/$(1)/model_check/check_$(2).log
+endef
+$(foreach name,$(MODEL_CHECK_NAMES),$(foreach corner,$(MODEL_CHECK_CORNERS),\
+    $(eval $(call model_check_rules,$(name),$(corner)))))
+
+.PHONY: model-check model-check-fails
+model-check: $(MODEL_CHECK_TABLES)
+	python3 scripts/model_check.py summary --out $(MODEL_CHECK_SUMMARY) $^
+
+# The comparison must fail on a copy of revision A's slow model whose rising arc to handoff_valid is
+# 5% slower, naming that arc's latest and earliest figures and nothing else.
+MODEL_FAULT := build/$(DESIGN)/model_check_fails
+MODEL_FAULT_PIN := handoff_valid
+model-check-fails: $(addprefix build/$(DESIGN)/$(MODEL_VIEWS)/$(DESIGN),.v _ss.spef _ss.lib) $(MODEL_CHECK_INPUTS)
+	rm -rf $(MODEL_FAULT)
+	mkdir -p $(MODEL_FAULT)
+	python3 tests/cases/scale_model_arc.py --pin $(MODEL_FAULT_PIN) --timing-type rising_edge --table cell_rise \
+        --factor 1.05 build/$(DESIGN)/$(MODEL_VIEWS)/$(DESIGN)_ss.lib $(MODEL_FAULT)/$(DESIGN)_ss.lib
+	! $(call compare_model,$(DESIGN),ss,$(MODEL_FAULT)) --model $(MODEL_FAULT)/$(DESIGN)_ss.lib > $(MODEL_FAULT)/check.log 2>&1
+	grep -q '^FAIL output_max $(MODEL_FAULT_PIN) rise clk^: model ' $(MODEL_FAULT)/check.log
+	grep -q '^FAIL output_min $(MODEL_FAULT_PIN) rise clk^: model ' $(MODEL_FAULT)/check.log
+	test $$(grep -c '^FAIL' $(MODEL_FAULT)/check.log) -eq 2
+	@echo "model check: refused the model with $(MODEL_FAULT_PIN)'s rising arc scaled"
