@@ -453,3 +453,38 @@ model-check-fails: $(addprefix build/$(DESIGN)/$(MODEL_VIEWS)/$(DESIGN),.v _ss.s
 	grep -q '^FAIL output_min $(MODEL_FAULT_PIN) rise clk^: model ' $(MODEL_FAULT)/check.log
 	test $$(grep -c '^FAIL' $(MODEL_FAULT)/check.log) -eq 2
 	@echo "model check: refused the model with $(MODEL_FAULT_PIN)'s rising arc scaled"
+
+# Scan outputs read from the reference register and from the clock ports
+# Setup at ss and hold at ff of the scan outputs on sign-off's extraction, once with the functional SDC
+# as sign-off reads it and once with its port delays counted from the clk and pclk ports, as in the models.
+OUTPUT_READINGS := build/output_readings
+OUTPUT_READING_SDC := $(OUTPUT_READINGS)/clock_ports.sdc
+reading_sdc_register := constraints/$(DESIGN)_func.sdc
+reading_sdc_clock := $(OUTPUT_READING_SDC)
+reading_config_$(DESIGN) := $(DESIGN)
+reading_config_$(DESIGN)_b := $(DESIGN)_eco
+reading_config_$(DESIGN)_c := $(DESIGN)_c
+reading_spef_slow := ss_100C_1v60
+reading_spef_fast := ff_n40C_1v95
+
+$(OUTPUT_READING_SDC): constraints/$(DESIGN)_func.sdc
+	@mkdir -p $(@D)
+	sed -E 's/\[at_mean_arrival (\w+)\]/[list -clock \1]/' $< > $@
+	grep -q 'list -clock clk' $@
+
+# $(call output_reading_rules,NAME,DEF)
+define output_reading_rules
+$(OUTPUT_READINGS)/$(1)_%.tsv: $(2) $(OUTPUT_READING_SDC) scripts/output_reading.tcl $(TIMING_SCRIPTS)
+	DEF_FILE=$(2) LEF_FILES="$$(TIMING_LEFS)" LIB_FILES="$$(timing_libs_$$(lastword $$(subst _, ,$$*)))" \
+        SPEF_FILE=build/signoff/$$(reading_config_$(1))/parasitics/$$(reading_spef_$$(lastword $$(subst _, ,$$*))).spef \
+        SDC_FILE=$$(reading_sdc_$$(firstword $$(subst _, ,$$*))) REPORT=$$@ \
+        $$(call run_timing,scripts/output_reading.tcl) > $(OUTPUT_READINGS)/$(1)_$$*.log 2>&1
+endef
+$(eval $(call output_reading_rules,$(DESIGN),$(FINAL_DEF)))
+$(eval $(call output_reading_rules,$(DESIGN)_b,$(REVISION_B_DEF)))
+$(eval $(call output_reading_rules,$(DESIGN)_c,$(REVISION_C_DEF)))
+
+.PHONY: output-readings
+output-readings: $(foreach name,$(MODEL_CHECK_NAMES),$(foreach reading,register_slow register_fast clock_slow clock_fast,\
+    $(OUTPUT_READINGS)/$(name)_$(reading).tsv))
+	@for report in $^; do sed "s|^|$$(basename $$report .tsv)\t|" $$report; done

@@ -169,6 +169,50 @@ clock pins and include the insertion delay, so to balance the clock, the
 block's ``clk`` pin should get its edge earlier than the neighbouring chip
 registers by that delay.
 
+Output delays read two ways
+---------------------------
+
+In the SDC an output budget counts from a reference register, the one whose
+clock arrives closest to the mean. Timers read such a delay differently.
+For setup, OpenROAD takes the reference register's late clock arrival as the
+capture edge and credits no pessimism that it shares with the launching
+register. The layout tool takes the early arrival and credits the shared
+pessimism. For hold the two swap roles. At ss the two readings of a ``clk``
+output lie 0.336 ns apart, and at ff 0.123 ns (run 25). Sign-off times in
+OpenROAD and takes its reading, which is the more optimistic one for setup.
+
+The models use neither. Their arcs count from the ``clk`` and ``pclk`` pins
+and include the insertion delay, so no reference register enters the chip's
+timing. Read from the clock pins with the budgets unchanged, an output
+loses about the insertion delay, which the chip gets back by giving the
+block's clock pin its edge that much earlier, as above. The scan outputs
+read as follows:
+
+================================ ============ =========================== ============ ============
+reading                          check        revision A                  revision B   revision C
+================================ ============ =========================== ============ ============
+OpenROAD, from the reference     setup at ss  +0.359 (``scan_out[7]``)    +0.353       +0.354
+(sign-off)                       hold at ff   +0.322 (``scan_out[1]``)    +0.325       +0.325
+layout tool, from the reference  setup at ss  +0.022 (``scan_out[7]``)    not timed    not timed
+                                 hold at ff   +0.199 (``scan_out[1]``)    not timed    not timed
+OpenROAD, from the clock pins    setup at ss  -4.303 (``scan_out[7]``)    -4.312       -4.312
+(the models' count)              hold at ff   +1.192 (``scan_out[16]``)   +1.195       +1.195
+================================ ============ =========================== ============ ============
+
+The figures are worst slacks in ns in the functional mode, on sign-off's
+extraction. The layout tool's are those of run 25 on revision A's layout,
+which release 1.3 keeps. The others are from run 31, and the first two
+rows equal sign-off's own reports. ``make output-readings`` times them.
+
+The models also leave out on-chip variation. They are written at nominal
+delays for their corner, and the chip's own derates reach only their
+clock-to-output arcs. With the SDC's 5% derates, the flat netlist of
+revision A at ss reads input setup and hold constraints up to 0.40 ns worse
+than the model, and the ``clk`` insertion delay 0.21 ns earlier and 0.22 ns
+later (run 31). A chip team that times from the models should keep that
+much margin at the block's inputs, or time the block from its netlist and
+SPEF.
+
 Floorplan and pins
 ==================
 
