@@ -19,3 +19,14 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 figure = "change_order_cells"
 value = "cells_added + cells_moved"
 max = 200
+
+# Model comparison
+# The build step slows one arc of the built slow model by 5%, and the comparison of that model with the
+# flat netlist must then name it.
+[[fault]]
+name = "model_arc_scaled"
+build = "python3 tests/cases/scale_model_arc.py --pin handoff_valid --timing-type rising_edge --table cell_rise --factor 1.05 build/uplink_sync_c/views/uplink_sync_ss.lib build/uplink_sync_c/views/uplink_sync_ss.lib"
+command = "python3 scripts/model_check.py compare --views build/uplink_sync_c/views --corner ss --name uplink_sync_c --sdc constraints/uplink_sync_func.sdc --differences scripts/model_differences.tsv --work build/uplink_sync_c/model_check_fault"
+says = "FAIL output_max handoff_valid rise clk^: model"
+needs = ["build/uplink_sync_c/views/uplink_sync.v", "build/uplink_sync_c/views/uplink_sync_ss.spef", "build/uplink_sync_c/views/uplink_sync_ss.lib"]
+release = true
