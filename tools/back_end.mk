@@ -7,7 +7,6 @@ FINAL_DEF := $(BUILD)/6_final.def
 FINAL_NETLIST := $(BUILD)/6_final.v
 FINAL_GDS := $(BUILD)/6_final.gds
 FINAL_PICTURE := $(BUILD)/$(DESIGN).png
-VIEWS := $(BUILD)/views
 
 FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -28,7 +27,7 @@ two_corners = LIB_FILES= \
     SLOW_LIB_FILES="$(SLOW_LIB) $(FLOW_SRAM_LIBS)" \
     FAST_LIB_FILES="$(FAST_LIB) $(FLOW_SRAM_LIBS)"
 
-.PHONY: cts route finish views signoff signoff-a scan_shift
+.PHONY: cts route finish signoff signoff-a scan_shift
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -83,56 +82,20 @@ $(FINAL_GDS) $(FINAL_PICTURE) &: $(STAMPS)/gds
         --technology $(PLATFORM_DIR)/sky130hd.lyt --layer-properties $(PLATFORM_DIR)/sky130hd.lyp \
         --out $(FINAL_GDS) --picture $(FINAL_PICTURE) 2>&1 | tee $(LOGS)/gds.log
 
-# Hand-off views
-# Each Liberty view is written in a session with its corner alone, from an SDC without the driving
-# cells of the slow library, so that the fast view keeps its own clock-to-output times.
-VIEW_CORNERS := slow typical fast
-view_lib_slow := $(SLOW_LIB)
-view_lib_typical := $(TYPICAL_LIB)
-view_lib_fast := $(FAST_LIB)
-view_rules_slow := max
-view_rules_typical := nom
-view_rules_fast := min
-VIEW_MODES := func shift
-view_files = $(addprefix $(1)/$(DESIGN),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
-    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-VIEW_FILES := $(call view_files,$(VIEWS))
+# Abstract of the routed block for the hand-off views
+# The other views are written in OpenROAD (flow/views.mk). The writer's header line gives way to
+# the views' own, so that the abstract names no tool and a rebuild gives the same bytes.
+# $(call abstract_rules,DATABASE,VIEWS,STAMPS,LOGS)
+define abstract_rules
+$(3)/view_abstract: FORCE $(1)
+	$$(call stamp,view_abstract,$(1) $$(LAYOUT_COMMON) $$(FLOW_DIR)/views.tcl scripts/view_header.py,,$(3))
 
-views: $(VIEW_FILES)
-
-# $(call view_rules,DATABASE,GDS,NETLIST,VIEWS,STAMPS,LOGS)
-define view_rules
-$(4)/model.sdc: constraints/$(DESIGN)_func.sdc
-	@mkdir -p $$(@D)
-	grep -v '^\s*set_driving_cell' $$< > $$@
-
-$(4)/$(DESIGN).gds: $(2)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(4)/$(DESIGN).v: $(3)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(5)/views: FORCE $(1)
-	$$(call stamp,views,$(1) $$(LAYOUT_COMMON) $$(SDC_MODES) $$(FLOW_DIR)/views.tcl,$$(VIEW_CORNERS),$(5))
-
-$(4)/$(DESIGN).lef: $(5)/views
-	@mkdir -p $$(@D)
-	INPUT_DB=$(1) SDC_FILE=constraints/$(DESIGN)_func.sdc VIEWS=$(4) \
-        $$(call run_layout,$$(FLOW_DIR)/views.tcl) 2>&1 | tee $(6)/views.log
-
-$(4)/$(DESIGN)_%.sdc: $(5)/views
-	@mkdir -p $$(@D)
-	INPUT_DB=$(1) SDC_FILE=constraints/$(DESIGN)_$$*.sdc VIEWS=$(4) VIEW_MODE=$$* \
-        $$(call run_layout,$$(FLOW_DIR)/views.tcl) 2>&1 | tee $(6)/views_$$*_sdc.log
-
-$(4)/$(DESIGN)_%.lib $(4)/$(DESIGN)_%.spef: $(5)/views $(4)/model.sdc
-	INPUT_DB=$(1) SDC_FILE=$(4)/model.sdc VIEWS=$(4) VIEW_CORNER=$$* \
-        LIB_FILES="$$(view_lib_$$*) $$(FLOW_SRAM_LIBS)" RCX_RULES=$$(RCX_RULES).$$(view_rules_$$*).calibre \
-        $$(call run_layout,$$(FLOW_DIR)/views.tcl) 2>&1 | tee $(6)/views_$$*.log
+$(2)/$(DESIGN).lef: $(3)/view_abstract
+	@mkdir -p $$(@D) $(2)_raw $(4)
+	INPUT_DB=$(1) SDC_FILE=constraints/$(DESIGN)_func.sdc VIEW_LEF=$(2)_raw/$(DESIGN).lef \
+        $$(call run_layout,$$(FLOW_DIR)/views.tcl) 2>&1 | tee $(4)/views_abstract.log
+	python3 scripts/view_header.py lef $(2)_raw/$(DESIGN).lef $$@
 endef
-$(eval $(call view_rules,$(FINAL_DB),$(FINAL_GDS),$(FINAL_NETLIST),$(VIEWS),$(STAMPS),$(LOGS)))
 
 # Scan shift through every chain of the final netlist
 scan_shift: $(FINAL_NETLIST)
