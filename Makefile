@@ -263,6 +263,7 @@ path-classes: $(foreach session,$(PATH_CLASS_SESSIONS),$(PATH_CLASS_DIR)/$(sessi
         --slow-spef $(PATH_CLASS_SLOW_SPEF) --fast-spef $(PATH_CLASS_FAST_SPEF) --out $(PATH_CLASS_TABLE) $^
 
 include eco/timing.mk
+include flow/views.mk
 
 # Own timing against sign-off's
 # Revision A's worst path of each class and revision B's endpoints, with the fan-out of the handoff

@@ -84,11 +84,6 @@ $(REVISION_B_GDS) $(REVISION_B_PICTURE) &: $(REVISION_B_DEF) $(SRAM_ANTENNA_LEFS
 eco: $(REVISION_B_DEF)
 revision-b: $(REVISION_B_DEF) $(REVISION_B_GDS)
 
-# Hand-off views of revision B
-REVISION_B_VIEWS := $(REVISION_B)/views
-$(eval $(call view_rules,$(REVISION_B_DB),$(REVISION_B_GDS),$(REVISION_B_FINAL_NETLIST),$(REVISION_B_VIEWS),$(REVISION_B_STAMPS),$(REVISION_B)/logs))
-views: $(call view_files,$(REVISION_B_VIEWS))
-
 # Own checks of revision B
 scan-shift-b: $(REVISION_B_FINAL_NETLIST)
 	$(call shift_chains,$(REVISION_B_FINAL_NETLIST),$(REVISION_B)/scan_shift) 2>&1 | tee $(REVISION_B)/logs/scan_shift.log

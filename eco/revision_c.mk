@@ -64,11 +64,6 @@ $(REVISION_C_GDS) $(REVISION_C_PICTURE) &: $(REVISION_C_DEF) $(SRAM_ANTENNA_LEFS
 eco-c: $(REVISION_C_DEF)
 revision-c: $(REVISION_C_DEF) $(REVISION_C_GDS)
 
-# Hand-off views of revision C
-REVISION_C_VIEWS := $(REVISION_C)/views
-$(eval $(call view_rules,$(REVISION_C_DB),$(REVISION_C_GDS),$(REVISION_C_FINAL_NETLIST),$(REVISION_C_VIEWS),$(REVISION_C_STAMPS),$(REVISION_C)/logs))
-views: $(call view_files,$(REVISION_C_VIEWS))
-
 # Own checks of revision C
 # The chains are revision A's, since every spare flop was stitched into them in the base.
 scan-shift-c: $(REVISION_C_FINAL_NETLIST)
