@@ -19,3 +19,33 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 figure = "change_order_cells"
 value = "cells_added + cells_moved"
 max = 200
+
+# Hand-off views, against the ones that make views has just built. The manifest holds the hashes
+# of the netlist, the GDS and the SPEFs, which are not kept.
+[[rebuilt]]
+committed = "views/uplink_sync_c/uplink_sync.lef"
+built = "build/uplink_sync_c/views/uplink_sync.lef"
+
+[[rebuilt]]
+committed = "views/uplink_sync_c/uplink_sync_ss.lib"
+built = "build/uplink_sync_c/views/uplink_sync_ss.lib"
+
+[[rebuilt]]
+committed = "views/uplink_sync_c/uplink_sync_tt.lib"
+built = "build/uplink_sync_c/views/uplink_sync_tt.lib"
+
+[[rebuilt]]
+committed = "views/uplink_sync_c/uplink_sync_ff.lib"
+built = "build/uplink_sync_c/views/uplink_sync_ff.lib"
+
+[[rebuilt]]
+committed = "views/uplink_sync_c/uplink_sync_func.sdc"
+built = "build/uplink_sync_c/views/uplink_sync_func.sdc"
+
+[[rebuilt]]
+committed = "views/uplink_sync_c/uplink_sync_shift.sdc"
+built = "build/uplink_sync_c/views/uplink_sync_shift.sdc"
+
+[[rebuilt]]
+committed = "views/uplink_sync_c/manifest.sha256"
+built = "build/uplink_sync_c/views/manifest.sha256"
