@@ -49,3 +49,34 @@ built = "build/uplink_sync_c/views/uplink_sync_shift.sdc"
 [[rebuilt]]
 committed = "views/uplink_sync_c/manifest.sha256"
 built = "build/uplink_sync_c/views/manifest.sha256"
+
+# Faults of the kept hand-off views
+[[fault]]
+name = "views_edited_lef"
+patch = "tests/faults/views_c_edited_lef.patch"
+fails = "rebuilt"
+release = true
+needs = [
+    "build/uplink_sync_c/views/uplink_sync.lef",
+    "build/uplink_sync_c/views/uplink_sync_ss.lib",
+    "build/uplink_sync_c/views/uplink_sync_tt.lib",
+    "build/uplink_sync_c/views/uplink_sync_ff.lib",
+    "build/uplink_sync_c/views/uplink_sync_func.sdc",
+    "build/uplink_sync_c/views/uplink_sync_shift.sdc",
+    "build/uplink_sync_c/views/manifest.sha256",
+]
+
+[[fault]]
+name = "views_edited_manifest"
+patch = "tests/faults/views_c_edited_manifest.patch"
+fails = "rebuilt"
+release = true
+needs = [
+    "build/uplink_sync_c/views/uplink_sync.lef",
+    "build/uplink_sync_c/views/uplink_sync_ss.lib",
+    "build/uplink_sync_c/views/uplink_sync_tt.lib",
+    "build/uplink_sync_c/views/uplink_sync_ff.lib",
+    "build/uplink_sync_c/views/uplink_sync_func.sdc",
+    "build/uplink_sync_c/views/uplink_sync_shift.sdc",
+    "build/uplink_sync_c/views/manifest.sha256",
+]
