@@ -228,32 +228,40 @@ as on the pin datatype, so that a chip wire that ends on a pin connects.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views of revision A from its routed
-database into ``build/uplink_sync/views/``, and the same set of revisions B
-and C from their ECO databases into ``build/uplink_sync_b/views/`` and
-``build/uplink_sync_c/views/``.
+``make views`` builds the hand-off views of each revision into
+``build/uplink_sync/views/``, ``build/uplink_sync_b/views/`` and
+``build/uplink_sync_c/views/``, and ``make views-release`` copies the LEF, the
+Liberty models, the SDCs and the manifest into ``views/NAME/``. The GDS, the
+netlist and the SPEFs are kept by their SHA-256 line in ``manifest.sha256``
+alone. A rebuild gives the same bytes, and sign-off compares the kept files
+with the ones just built.
 
 ============== ============================ ======================== ======== ==============================================================
 view           file                         corner                   mode     contents
 ============== ============================ ======================== ======== ==============================================================
-GDS            ``uplink_sync.gds``                                            full layout, with the cells and SRAM macros merged in
+GDS            ``uplink_sync.gds``                                            full layout, with the cells and SRAM macros merged in, dates zeroed
 LEF            ``uplink_sync.lef``                                            outline, pins and routing obstructions
-Liberty        ``uplink_sync_slow.lib``     ss, 1.60 V, 100 C        func     timing model of the routed block
-Liberty        ``uplink_sync_typical.lib``  tt, 1.80 V, 25 C         func     timing model of the routed block
-Liberty        ``uplink_sync_fast.lib``     ff, 1.95 V, -40 C        func     timing model of the routed block
+Liberty        ``uplink_sync_ss.lib``       ss, 1.60 V, 100 C        func     timing model of the routed block, library ``uplink_sync_ss``
+Liberty        ``uplink_sync_tt.lib``       tt, 1.80 V, 25 C         func     timing model of the routed block, library ``uplink_sync_tt``
+Liberty        ``uplink_sync_ff.lib``       ff, 1.95 V, -40 C        func     timing model of the routed block, library ``uplink_sync_ff``
 netlist        ``uplink_sync.v``                                     both     routed gate-level netlist with the scan chains stitched
-SPEF           ``uplink_sync_slow.spef``    maximum RC                        parasitics of the routed block, for the ss corner
-SPEF           ``uplink_sync_typical.spef`` nominal RC                        parasitics of the routed block, for the tt corner
-SPEF           ``uplink_sync_fast.spef``    minimum RC                        parasitics of the routed block, for the ff corner
-SDC            ``uplink_sync_func.sdc``                              func     the functional constraints, as the timer reads them back
-SDC            ``uplink_sync_shift.sdc``                             shift    the scan shift constraints, as the timer reads them back
+SPEF           ``uplink_sync_ss.spef``      maximum RC                        parasitics of the routed block, for the ss corner
+SPEF           ``uplink_sync_tt.spef``      nominal RC                        parasitics of the routed block, for the tt corner
+SPEF           ``uplink_sync_ff.spef``      minimum RC                        parasitics of the routed block, for the ff corner
+SDC            ``uplink_sync_func.sdc``                              func     the functional constraints, read back on the ss parasitics
+SDC            ``uplink_sync_shift.sdc``                             shift    the scan shift constraints, read back on the ss parasitics
 ============== ============================ ======================== ======== ==============================================================
 
-Each Liberty view is written in a session that holds its corner alone, with
-the functional constraints less their driving cells, so it models the block
-with ``scan_en`` and ``test_mode`` at 0. Timing the shift mode at chip level
-needs the netlist, the SPEF and the shift SDC, because no Liberty view models
-it.
+The SPEFs are extracted in OpenROAD with the kit's OpenRCX rules, as sign-off
+extracts them, and agree with sign-off's own extraction (``make spef-check``).
+Each Liberty model is written in a session that holds its corner alone, from
+``constraints/uplink_sync_model.sdc``. That SDC has ``scan_en`` and
+``test_mode`` at 0, no driving cells and no clock uncertainty, and it sets the
+port delays at the ``clk`` and ``pclk`` ports, so the model's arcs count from
+its clock pins. The chip adds its own uncertainty. In the mode SDCs the port
+budgets count from the register nearest the mean clock arrival at ss, which is
+named there. Timing the shift mode at chip level needs the netlist, the SPEF
+and the shift SDC, because no Liberty view models it.
 
 Three revisions
 ===============

@@ -195,7 +195,9 @@ which make applies to a copy.
 | `make revision-b` | revision B's final DEF and GDS |
 | `make eco-c`, `make revision-c` | revision C: both patches, their synthesis and the metal-only ECO on revision B's routed layout, then its final DEF and GDS |
 | `make views` | hand-off views of the three revisions: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
-| `make signoff` | the three revisions with their own checks, then `signoff run` on `signoff/uplink_sync.toml`, `signoff/uplink_sync_eco.toml` and `signoff/uplink_sync_c.toml` |
+| `make views-release` | the kept views (LEF, Liberty, SDC and the manifest) copied into `views/NAME/` |
+| `make spef-check`, `make spef-check-fails` | each view SPEF against sign-off's extraction of the same layout, and the check seen to fail on a scaled net |
+| `make signoff` | the three revisions with their own checks and views, then `signoff run` on `signoff/uplink_sync.toml`, `signoff/uplink_sync_eco.toml` and `signoff/uplink_sync_c.toml` |
 | `make signoff-a`, `make signoff-b`, `make signoff-c` | one revision's sign-off |
 | `make same-as-1.2`, `make same-as-1.2-fails` | revision A's and B's DEF and GDS and B's layout commands against release 1.2's hashes (`runs/release_1_2_layouts.sha256`), and the check seen to fail on a changed DEF |
 | `make power-report`, `make power-report-b` | one revision's power on the workload at the typical corner, by unit, SRAM and clock-gate domain (`power/power.tsv`) |
