@@ -19,6 +19,67 @@ figure = "change_order_cells"
 value = "cells_added + cells_moved"
 max = 200
 
+# Hand-off views, against the ones that make views has just built. The manifest holds the hashes
+# of the netlist, the GDS and the SPEFs, which are not kept.
+[[rebuilt]]
+committed = "views/uplink_sync_b/uplink_sync.lef"
+built = "build/uplink_sync_b/views/uplink_sync.lef"
+
+[[rebuilt]]
+committed = "views/uplink_sync_b/uplink_sync_ss.lib"
+built = "build/uplink_sync_b/views/uplink_sync_ss.lib"
+
+[[rebuilt]]
+committed = "views/uplink_sync_b/uplink_sync_tt.lib"
+built = "build/uplink_sync_b/views/uplink_sync_tt.lib"
+
+[[rebuilt]]
+committed = "views/uplink_sync_b/uplink_sync_ff.lib"
+built = "build/uplink_sync_b/views/uplink_sync_ff.lib"
+
+[[rebuilt]]
+committed = "views/uplink_sync_b/uplink_sync_func.sdc"
+built = "build/uplink_sync_b/views/uplink_sync_func.sdc"
+
+[[rebuilt]]
+committed = "views/uplink_sync_b/uplink_sync_shift.sdc"
+built = "build/uplink_sync_b/views/uplink_sync_shift.sdc"
+
+[[rebuilt]]
+committed = "views/uplink_sync_b/manifest.sha256"
+built = "build/uplink_sync_b/views/manifest.sha256"
+
+# Faults of the kept hand-off views
+[[fault]]
+name = "views_edited_lef"
+patch = "tests/faults/views_b_edited_lef.patch"
+fails = "rebuilt"
+release = true
+needs = [
+    "build/uplink_sync_b/views/uplink_sync.lef",
+    "build/uplink_sync_b/views/uplink_sync_ss.lib",
+    "build/uplink_sync_b/views/uplink_sync_tt.lib",
+    "build/uplink_sync_b/views/uplink_sync_ff.lib",
+    "build/uplink_sync_b/views/uplink_sync_func.sdc",
+    "build/uplink_sync_b/views/uplink_sync_shift.sdc",
+    "build/uplink_sync_b/views/manifest.sha256",
+]
+
+[[fault]]
+name = "views_edited_manifest"
+patch = "tests/faults/views_b_edited_manifest.patch"
+fails = "rebuilt"
+release = true
+needs = [
+    "build/uplink_sync_b/views/uplink_sync.lef",
+    "build/uplink_sync_b/views/uplink_sync_ss.lib",
+    "build/uplink_sync_b/views/uplink_sync_tt.lib",
+    "build/uplink_sync_b/views/uplink_sync_ff.lib",
+    "build/uplink_sync_b/views/uplink_sync_func.sdc",
+    "build/uplink_sync_b/views/uplink_sync_shift.sdc",
+    "build/uplink_sync_b/views/manifest.sha256",
+]
+
 # Model comparison
 # The build step slows one arc of the built slow model by 5%, and the comparison of that model with the
 # flat netlist must then name it.
