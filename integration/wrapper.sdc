@@ -54,3 +54,8 @@ set_input_delay -clock pclk_chip -max $apb_budget $apb_inputs
 set_input_delay -clock pclk_chip -min 0.0 $apb_inputs
 set_output_delay -clock pclk_chip -max $apb_budget $apb_outputs
 set_output_delay -clock pclk_chip -min 0.0 $apb_outputs
+
+# Asynchronous resets
+# The block releases both resets through its own synchronizers, so a reset pin has no hold
+# relation to either clock, as in the block's own constraints.
+set_false_path -hold -from [get_ports {rst_n presetn}]
