@@ -65,6 +65,12 @@ define stamp
 	@rm -f $(or $(4),$(STAMPS))/$(1).new
 endef
 
+# Prerequisites of a check on built files
+# Sign-off's faults run such checks with AS_BUILT=1 in a copy of the project whose build holds only
+# the large files that the check reads. The check then has no prerequisites, so a file left out of
+# the copy fails it instead of starting a rebuild.
+as_built = $(if $(AS_BUILT),,$(1))
+
 # A constraint whose object list matched nothing fails the stage.
 define unmatched_constraints
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.|does nothing)' $(1)
@@ -194,13 +200,13 @@ spare_check = INPUT_DB=$(1) REPORT=$(2) $(call run_layout,scripts/check_spares.t
 SPARE_CHECK := $(BUILD)/spare_check
 FLOATING_SPARE_PIN := spare_module_0_nand2_1_0/B
 
-spare-check: $(FINAL_DB)
+spare-check: $(call as_built,$(FINAL_DB))
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	$(call spare_check,$(FINAL_DB),$(BUILD)/reports/spare_check.rpt) 2>&1 | tee $(LOGS)/spare_check.log
 
 # The check must fail on a copy of the base with one spare gate input left floating, naming that
 # pin and nothing else.
-spare-check-fails: $(FINAL_DB)
+spare-check-fails: $(call as_built,$(FINAL_DB))
 	rm -rf $(SPARE_CHECK)
 	mkdir -p $(SPARE_CHECK)
 	INPUT_DB=$(FINAL_DB) OUTPUT_DB=$(SPARE_CHECK)/floating.odb SPARE_PIN=$(FLOATING_SPARE_PIN) \
@@ -210,6 +216,15 @@ spare-check-fails: $(FINAL_DB)
 	grep -qxF 'FAIL $(FLOATING_SPARE_PIN): input floating' $(SPARE_CHECK)/spare_check.log
 	grep -qxF 'spare check: 1 item failed' $(SPARE_CHECK)/spare_check.rpt
 	@echo "spare check: refused the copy with $(FLOATING_SPARE_PIN) floating"
+
+# The same floating input planted in a database in place, for sign-off's fault run on its own copy
+# of the build. The database must be named on the command line, so that no plain make call damages
+# a layout.
+.PHONY: float-spare-input
+float-spare-input:
+	test -n "$(FLOAT_SPARE_DB)"
+	INPUT_DB=$(FLOAT_SPARE_DB) OUTPUT_DB=$(FLOAT_SPARE_DB) SPARE_PIN=$(FLOATING_SPARE_PIN) \
+        $(call run_layout,tests/cases/float_spare_input.tcl)
 
 # Own timing of the routed layouts
 # Sign-off's timer and extractor run in OpenROAD on the DEF, one mode and one corner a session. The
@@ -391,18 +406,35 @@ $(SPARES_PICTURE): $(FINAL_GDS) $(FINAL_DEF) scripts/spares_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/spares_picture.py --gds $(FINAL_GDS) --def $(FINAL_DEF) \
         --layer-properties $(PLATFORM_DIR)/sky130hd.lyp --out $@ 2>&1 | tee $(LOGS)/spares_picture.log
 
-# Release 1.2's layouts
-# Revisions A and B must build to the layouts of release 1.2. The check must also fail on a copy of
-# revision A's DEF with one character changed.
+# Layouts of earlier releases
+# Revisions A and B must build to the layouts of release 1.2, and all three revisions to those of
+# release 1.3. Each check must also fail on a copy of one DEF with one character changed.
 RELEASE_1_2_HASHES := runs/release_1_2_layouts.sha256
-.PHONY: same-as-1.2 same-as-1.2-fails
-same-as-1.2: $(FINAL_DEF) $(FINAL_GDS) $(REVISION_B_DEF) $(REVISION_B_GDS)
-	python3 scripts/layout_hashes.py --check $(RELEASE_1_2_HASHES) --root build | tee $(LOGS)/same_as_1.2.log
+RELEASE_1_3_HASHES := runs/release_1_3_layouts.sha256
+HASH_CHECK := $(BUILD)/hash_check
+.PHONY: same-as-1.2 same-as-1.2-fails same-as-1.3 same-as-1.3-fails
 
-same-as-1.2-fails: $(FINAL_DEF)
-	rm -rf $(BUILD)/hash_check && mkdir -p $(BUILD)/hash_check/uplink_sync
-	sed '0,/^DESIGN uplink_sync ;/s//DESIGN uplink_synd ;/' $(FINAL_DEF) > $(BUILD)/hash_check/uplink_sync/6_final.def
-	grep -F "uplink_sync/6_final.def" $(RELEASE_1_2_HASHES) > $(BUILD)/hash_check/list.sha256
-	! python3 scripts/layout_hashes.py --check $(BUILD)/hash_check/list.sha256 --root $(BUILD)/hash_check \
-        | tee $(BUILD)/hash_check/check.log
-	grep -q "^FAIL uplink_sync/6_final.def" $(BUILD)/hash_check/check.log
+# $(call layout_hashes,LIST,LOG)
+layout_hashes = mkdir -p $(LOGS) && python3 scripts/layout_hashes.py --check $(1) --root build | tee $(2)
+
+# $(call changed_layout,LIST,FILE) with FILE relative to build/
+define changed_layout
+	rm -rf $(HASH_CHECK) && mkdir -p $(HASH_CHECK)/$(dir $(2))
+	sed '0,/^DESIGN uplink_sync ;/s//DESIGN uplink_synd ;/' build/$(2) > $(HASH_CHECK)/$(2)
+	grep -F "$(2)" $(1) > $(HASH_CHECK)/list.sha256
+	! python3 scripts/layout_hashes.py --check $(HASH_CHECK)/list.sha256 --root $(HASH_CHECK) \
+        | tee $(HASH_CHECK)/check.log
+	grep -q "^FAIL $(2)" $(HASH_CHECK)/check.log
+endef
+
+same-as-1.2: $(call as_built,$(FINAL_DEF) $(FINAL_GDS) $(REVISION_B_DEF) $(REVISION_B_GDS))
+	$(call layout_hashes,$(RELEASE_1_2_HASHES),$(LOGS)/same_as_1.2.log)
+
+same-as-1.2-fails: $(call as_built,$(FINAL_DEF))
+	$(call changed_layout,$(RELEASE_1_2_HASHES),$(DESIGN)/6_final.def)
+
+same-as-1.3: $(call as_built,$(FINAL_DEF) $(FINAL_GDS) $(REVISION_B_DEF) $(REVISION_B_GDS) $(REVISION_C_DEF) $(REVISION_C_GDS))
+	$(call layout_hashes,$(RELEASE_1_3_HASHES),$(LOGS)/same_as_1.3.log)
+
+same-as-1.3-fails: $(call as_built,$(REVISION_C_DEF))
+	$(call changed_layout,$(RELEASE_1_3_HASHES),$(DESIGN)_c/6_final.def)

@@ -107,7 +107,7 @@ macro-pin-check-b: $(REVISION_B_DB)
         | tee $(REVISION_B)/logs/macro_pins.log
 
 # The grid is frozen, and sign-off's frozen check does not compare it where cells are placed.
-grid-check: $(FINAL_DEF) $(REVISION_B_DEF)
+grid-check: $(call as_built,$(FINAL_DEF) $(REVISION_B_DEF))
 	python3 scripts/compare_power_grid.py $(FINAL_DEF) $(REVISION_B_DEF) 2>&1 | tee $(REVISION_B)/logs/grid_check.log
 
 # Sign-off of revision B, after its own checks

@@ -88,7 +88,7 @@ macro-pin-check-c: $(REVISION_C_DB)
         SDC_FILE=constraints/$(DESIGN)_func.sdc $(call run_layout,scripts/check_macro_pins.tcl) 2>&1 \
         | tee $(REVISION_C)/logs/macro_pins.log
 
-grid-check-c: $(FINAL_DEF) $(REVISION_C_DEF)
+grid-check-c: $(call as_built,$(FINAL_DEF) $(REVISION_C_DEF))
 	python3 scripts/compare_power_grid.py $(FINAL_DEF) $(REVISION_C_DEF) 2>&1 | tee $(REVISION_C)/logs/grid_check.log
 
 # Sign-off of revision C, after its own checks
