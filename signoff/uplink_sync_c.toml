@@ -19,3 +19,55 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 figure = "change_order_cells"
 value = "cells_added + cells_moved"
 max = 200
+
+# Own checks under planted faults
+# The failing copies are patches against the patched sources under build/, so each is applied there
+# with -p0. The lock_lost run also drives the strobe filter's steps in its ready window. The others
+# damage a built file in sign-off's copy of the build and run the check with AS_BUILT=1, so that
+# make remakes nothing there.
+[[fault]]
+name = "no_strobe_filter"
+build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/no_strobe_filter.patch'"
+fails = "bench:run/test=lock_lost"
+
+[[fault]]
+name = "no_lock_lost"
+build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/no_lock_lost.patch'"
+fails = "bench:run/test=lock_lost"
+
+[[fault]]
+name = "lock_lost_without_locked"
+build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_without_locked.patch'"
+fails = "bench:run/test=lock_lost"
+
+[[fault]]
+name = "lock_lost_clear_wins"
+build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_clear_wins.patch'"
+fails = "bench:run/test=lock_lost"
+
+[[fault]]
+name = "lock_lost_on_every_fall"
+build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_on_every_fall.patch'"
+fails = "bench:run/test=lock_lost"
+
+[[fault]]
+name = "lock_lost_down_clear_stuck"
+build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_down_clear_stuck.patch'"
+fails = "bench:run/test=lock_lost"
+
+[[fault]]
+name = "moved_strap_c"
+build = "sh -c 'python3 tests/cases/moved_strap.py build/uplink_sync_c/6_final.def build/uplink_sync_c/moved.def && mv build/uplink_sync_c/moved.def build/uplink_sync_c/6_final.def'"
+command = "make grid-check-c AS_BUILT=1 THREADS=2"
+says = "only in B: ROUTED met5"
+needs = ["build/uplink_sync/6_final.def", "build/uplink_sync_c/6_final.def"]
+release = true
+
+[[fault]]
+name = "changed_def_1_3"
+build = "sed -i '0,/^DESIGN uplink_sync ;/s//DESIGN uplink_synd ;/' build/uplink_sync_c/6_final.def"
+command = "make same-as-1.3 AS_BUILT=1 THREADS=2"
+says = "FAIL uplink_sync_c/6_final.def"
+needs = ["build/uplink_sync/6_final.def", "build/uplink_sync/6_final.gds", "build/uplink_sync_b/6_final.def",
+    "build/uplink_sync_b/6_final.gds", "build/uplink_sync_c/6_final.def", "build/uplink_sync_c/6_final.gds"]
+release = true
