@@ -27,37 +27,37 @@ max = 200
 # make remakes nothing there.
 [[fault]]
 name = "no_strobe_filter"
-build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/no_strobe_filter.patch'"
+build = "patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/no_strobe_filter.patch"
 fails = "bench:run/test=lock_lost"
 
 [[fault]]
 name = "no_lock_lost"
-build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/no_lock_lost.patch'"
+build = "patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/no_lock_lost.patch"
 fails = "bench:run/test=lock_lost"
 
 [[fault]]
 name = "lock_lost_without_locked"
-build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_without_locked.patch'"
+build = "patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_without_locked.patch"
 fails = "bench:run/test=lock_lost"
 
 [[fault]]
 name = "lock_lost_clear_wins"
-build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_clear_wins.patch'"
+build = "patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_clear_wins.patch"
 fails = "bench:run/test=lock_lost"
 
 [[fault]]
 name = "lock_lost_on_every_fall"
-build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_on_every_fall.patch'"
+build = "patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_on_every_fall.patch"
 fails = "bench:run/test=lock_lost"
 
 [[fault]]
 name = "lock_lost_down_clear_stuck"
-build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_down_clear_stuck.patch'"
+build = "patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_c/src < tests/cases/lock_lost_down_clear_stuck.patch"
 fails = "bench:run/test=lock_lost"
 
 [[fault]]
 name = "moved_strap_c"
-build = "sh -c 'python3 tests/cases/moved_strap.py build/uplink_sync_c/6_final.def build/uplink_sync_c/moved.def && mv build/uplink_sync_c/moved.def build/uplink_sync_c/6_final.def'"
+build = "python3 tests/cases/moved_strap.py build/uplink_sync_c/6_final.def build/uplink_sync_c/moved.def && mv build/uplink_sync_c/moved.def build/uplink_sync_c/6_final.def"
 command = "make grid-check-c AS_BUILT=1 THREADS=2"
 says = "only in B: ROUTED met5"
 needs = ["build/uplink_sync/6_final.def", "build/uplink_sync_c/6_final.def"]

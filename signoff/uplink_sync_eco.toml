@@ -25,12 +25,12 @@ max = 200
 # AS_BUILT=1 or its script, so that make remakes nothing there.
 [[fault]]
 name = "broken_load_flag"
-build = "sh -c 'patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_b/src < tests/cases/broken_load_flag.patch'"
+build = "patch -p0 --batch --no-backup-if-mismatch -d build/uplink_sync_b/src < tests/cases/broken_load_flag.patch"
 fails = "bench:run/test=saturate"
 
 [[fault]]
 name = "moved_strap_b"
-build = "sh -c 'python3 tests/cases/moved_strap.py build/uplink_sync_b/6_final.def build/uplink_sync_b/moved.def && mv build/uplink_sync_b/moved.def build/uplink_sync_b/6_final.def'"
+build = "python3 tests/cases/moved_strap.py build/uplink_sync_b/6_final.def build/uplink_sync_b/moved.def && mv build/uplink_sync_b/moved.def build/uplink_sync_b/6_final.def"
 command = "make grid-check AS_BUILT=1 THREADS=2"
 says = "only in B: ROUTED met5"
 needs = ["build/uplink_sync/6_final.def", "build/uplink_sync_b/6_final.def"]
@@ -38,7 +38,7 @@ release = true
 
 [[fault]]
 name = "endpoint_setup_missed"
-build = "sh -c 'cp tests/cases/endpoints_setup_missed.tsv build/uplink_sync_b/timing/slow.tsv && cp tests/cases/endpoints_hold_met.tsv build/uplink_sync_b/timing/fast.tsv'"
+build = "cp tests/cases/endpoints_setup_missed.tsv build/uplink_sync_b/timing/slow.tsv && cp tests/cases/endpoints_hold_met.tsv build/uplink_sync_b/timing/fast.tsv"
 command = "python3 scripts/endpoint_table.py --setup build/uplink_sync_b/timing/slow.tsv --hold build/uplink_sync_b/timing/fast.tsv --positive --out build/uplink_sync_b/timing/endpoints.rpt"
 says = "FAIL u_search_down.u_update_even.sum_q[1]$_DFF_P_/D: setup slack -0.012 ns"
 release = true
