@@ -243,7 +243,7 @@ timing_rules_fast = $(RCX_RULES).min.calibre
 # Extraction of a routed layout, max rules at ss and min rules at ff
 # $(call own_parasitics,DEF,FOLDER)
 define own_parasitics
-$(2)/slow.spef $(2)/fast.spef: $(2)/%.spef: $(1) $$(SRAM_ANTENNA_LEFS) scripts/extract.tcl
+$(2)/slow.spef $(2)/fast.spef: $(2)/%.spef: $$(call as_built,$(1) $$(SRAM_ANTENNA_LEFS)) scripts/extract.tcl
 	@mkdir -p $(2)
 	DEF_FILE=$(1) LEF_FILES="$$(TIMING_LEFS)" RCX_RULES=$$(timing_rules_$$*) SPEF_FILE=$$@ \
         $$(call run_timing,scripts/extract.tcl) 2>&1 | tee $(2)/extract_$$*.log
@@ -266,7 +266,7 @@ path_class_spef_fast = $(PATH_CLASS_FAST_SPEF)
 session_mode = $(word 1,$(subst _, ,$*))
 session_corner = $(word 2,$(subst _, ,$*))
 
-$(PATH_CLASS_DIR)/%.tsv: FORCE $(PATH_CLASS_SLOW_SPEF) $(PATH_CLASS_FAST_SPEF)
+$(PATH_CLASS_DIR)/%.tsv: FORCE $(call as_built,$(PATH_CLASS_SLOW_SPEF) $(PATH_CLASS_FAST_SPEF))
 	@mkdir -p $(@D)
 	DEF_FILE=$(PATH_CLASS_DEF) LEF_FILES="$(TIMING_LEFS)" SPEF_FILE=$(path_class_spef_$(session_corner)) \
         LIB_FILES="$(timing_libs_$(session_corner))" SDC_FILE=constraints/$(DESIGN)_$(session_mode).sdc \
@@ -303,7 +303,7 @@ compare_timing = python3 scripts/own_timing_table.py --tolerance $(OWN_TIMING_TO
     --parasitics $(REVISION_B_PARASITICS)/fast.spef $(SIGNOFF_B)/parasitics/ff_n40C_1v95.spef --out $(5)
 
 .PHONY: own-timing-table own-timing-check-fails
-own-timing-table: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv
+own-timing-table: $(call as_built,$(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv)
 	$(call compare_timing,$(PATH_CLASS_REPORTS),$(SIGNOFF_A),$(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv,$(SIGNOFF_B),$(OWN_TIMING_TABLE))
 
 # The comparison must fail on setup figures timed with one net's capacitance doubled, on a missing
@@ -311,7 +311,7 @@ own-timing-table: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)
 OWN_TIMING_CHECK := $(REVISION_B)/own_timing_check
 SCALED_NET := saturate_down_odd_carry_spread
 SCALED_ENDPOINT := spare_between_down_sdfrtp_1_0/D
-own-timing-check-fails: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv
+own-timing-check-fails: $(call as_built,$(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv)
 	rm -rf $(OWN_TIMING_CHECK)
 	mkdir -p $(OWN_TIMING_CHECK)
 	python3 tests/cases/scale_spef_net.py --net $(SCALED_NET) --factor 2 $(REVISION_B_PARASITICS)/slow.spef \
@@ -333,6 +333,10 @@ own-timing-check-fails: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIM
 	grep -q 'cannot read line' $(OWN_TIMING_CHECK)/garbled.log
 	test ! -e $(OWN_TIMING_CHECK)/scaled.rst -a ! -e $(OWN_TIMING_CHECK)/missing.rst -a ! -e $(OWN_TIMING_CHECK)/garbled.rst
 	@echo "own timing: refused the doubled net, the missing report and the unread line"
+
+# Revision B's sign-off plants a doubled net in a copy of these sessions, so they must stand before it.
+# Its comparison also reads revision A's sign-off reports, which signoff-a writes first.
+signoff-b: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv
 
 # Power on the workload at the typical corner
 # The database and netlist are parameters, so that the report can be made for a layout built in

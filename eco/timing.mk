@@ -7,7 +7,7 @@ ECO_TIMING_INPUTS := scripts/eco_timing.tcl $(TIMING_SCRIPTS) constraints/$(DESI
 # extraction of the DEF
 # $(call eco_timing_rules,DEF,PARASITICS_FOLDER,ENDPOINT_LISTS,FOLDER,TARGET)
 define eco_timing_rules
-$(4)/slow.tsv $(4)/fast.tsv: $(4)/%.tsv: $(1) $(2)/%.spef $(3) $$(ECO_TIMING_INPUTS)
+$(4)/slow.tsv $(4)/fast.tsv: $(4)/%.tsv: $$(call as_built,$(1) $(2)/%.spef $(3)) $$(ECO_TIMING_INPUTS)
 	@mkdir -p $(4)
 	DEF_FILE=$(1) LEF_FILES="$$(TIMING_LEFS)" LIB_FILES="$$(timing_libs_$$*)" SPEF_FILE=$(2)/$$*.spef \
         SDC_FILE=constraints/$$(DESIGN)_$$(ECO_TIMING_MODE).sdc MODE=$$(ECO_TIMING_MODE) CORNER=$$* \

@@ -17,12 +17,3 @@ command = "make spare-check AS_BUILT=1 THREADS=2"
 says = "FAIL spare_module_0_nand2_1_0/B: input floating"
 needs = ["build/uplink_sync/6_final.odb"]
 release = true
-
-[[fault]]
-name = "changed_def_1_2"
-build = "sed -i '0,/^DESIGN uplink_sync ;/s//DESIGN uplink_synd ;/' build/uplink_sync/6_final.def"
-command = "make same-as-1.2 AS_BUILT=1 THREADS=2"
-says = "FAIL uplink_sync/6_final.def"
-needs = ["build/uplink_sync/6_final.def", "build/uplink_sync/6_final.gds", "build/uplink_sync_b/6_final.def",
-    "build/uplink_sync_b/6_final.gds"]
-release = true

@@ -198,6 +198,7 @@ which make applies to a copy.
 | `make signoff` | the three revisions with their own checks, then `signoff run` on `signoff/uplink_sync.toml`, `signoff/uplink_sync_eco.toml` and `signoff/uplink_sync_c.toml` |
 | `make signoff-a`, `make signoff-b`, `make signoff-c` | one revision's sign-off |
 | `make same-as-1.2`, `make same-as-1.2-fails` | revision A's and B's DEF and GDS and B's layout commands against release 1.2's hashes (`runs/release_1_2_layouts.sha256`), and the check seen to fail on a changed DEF |
+| `make same-as-1.3`, `make same-as-1.3-fails` | the DEF and GDS of all three revisions and B's and C's layout commands against release 1.3's hashes (`runs/release_1_3_layouts.sha256`), and the check seen to fail on a changed DEF of revision C |
 | `make power-report`, `make power-report-b` | one revision's power on the workload at the typical corner, by unit, SRAM and clock-gate domain (`power/power.tsv`) |
 | `make test` | the checks of every landing (see below) |
 | `make reset-check`, `make scan_shift`, `make equiv`, `make early`, `make macro-pin-check`, `make path-classes` | the project's own checks of revision A one by one |
@@ -218,6 +219,13 @@ revision B under `build/uplink_sync_b` and revision C under
 `build/uplink_sync_c`. Stages run again when the content of
 their inputs changes. `make signoff` rebuilds everything from a clean
 checkout.
+
+The stamps of the layout stages hold the thread count, so a `THREADS` other
+than the one the build was made with starts the layouts again. The grid,
+spare, same-layout and own timing targets take `AS_BUILT=1`, which drops
+their prerequisites and runs them on the built files as they stand. Sign-off's
+planted faults use it in their copy of the build, where a file left out then
+fails the check rather than starting a rebuild.
 
 `make test` runs the model's self-test, checks that the test vectors match
 their generator, runs the four-state reset check, runs `signoff run
