@@ -334,9 +334,19 @@ own-timing-check-fails: $(call as_built,$(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/sl
 	test ! -e $(OWN_TIMING_CHECK)/scaled.rst -a ! -e $(OWN_TIMING_CHECK)/missing.rst -a ! -e $(OWN_TIMING_CHECK)/garbled.rst
 	@echo "own timing: refused the doubled net, the missing report and the unread line"
 
-# Revision B's sign-off plants a doubled net in a copy of these sessions, so they must stand before it.
-# Its comparison also reads revision A's sign-off reports, which signoff-a writes first.
-signoff-b: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv
+# Sign-off's reports that the comparison reads, linked beside the own sessions
+# Sign-off's copy of the build for its faults leaves build/signoff empty, so revision C's sign-off
+# plants the doubled net against these links, made once A's and B's sign-off have run.
+OWN_TIMING_REPORTS := $(OWN_TIMING_B)/signoff
+SIGNOFF_REPORT_FILES := $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,timing/$(mode)/$(corner)/sta.tsv)) \
+    parasitics/ss_100C_1v60.spef parasitics/ff_n40C_1v95.spef
+.PHONY: own-timing-reports
+own-timing-reports:
+	rm -rf $(OWN_TIMING_REPORTS)
+	$(foreach name,$(DESIGN) $(DESIGN)_eco,$(foreach file,$(SIGNOFF_REPORT_FILES),\
+        mkdir -p $(dir $(OWN_TIMING_REPORTS)/$(name)/$(file)) && cp -l build/signoff/$(name)/$(file) $(OWN_TIMING_REPORTS)/$(name)/$(file) &&)) true
+
+signoff-c: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv own-timing-reports
 
 # Power on the workload at the typical corner
 # The database and netlist are parameters, so that the report can be made for a layout built in

@@ -71,3 +71,27 @@ says = "FAIL uplink_sync_c/6_final.def"
 needs = ["build/uplink_sync/6_final.def", "build/uplink_sync/6_final.gds", "build/uplink_sync_b/6_final.def",
     "build/uplink_sync_b/6_final.gds", "build/uplink_sync_c/6_final.def", "build/uplink_sync_c/6_final.gds"]
 release = true
+
+# Revision B's endpoints timed again on the own extraction with one net's capacitance doubled. The
+# comparison reads revision A's class sessions and the links to A's and B's sign-off reports.
+[[fault]]
+name = "scaled_spef_net"
+build = "python3 tests/cases/scale_spef_net.py --net saturate_down_odd_carry_spread --factor 2 build/uplink_sync_b/parasitics/slow.spef build/uplink_sync_b/parasitics/scaled.spef && mv build/uplink_sync_b/parasitics/scaled.spef build/uplink_sync_b/parasitics/slow.spef && rm build/uplink_sync_b/own_timing/slow.tsv && make build/uplink_sync_b/own_timing/slow.tsv AS_BUILT=1 THREADS=2"
+command = "make own-timing-table AS_BUILT=1 THREADS=2 SIGNOFF_A=build/uplink_sync_b/own_timing/signoff/uplink_sync SIGNOFF_B=build/uplink_sync_b/own_timing/signoff/uplink_sync_eco OWN_TIMING_TABLE=build/uplink_sync_b/own_timing/table.rst"
+says = "FAIL spare_between_down_sdfrtp_1_0/D: own "
+needs = ["build/uplink_sync_b/6_final.def", "build/uplink_sync/parasitics/slow.spef",
+    "build/uplink_sync/parasitics/fast.spef", "build/uplink_sync_b/parasitics/slow.spef",
+    "build/uplink_sync_b/parasitics/fast.spef",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync/parasitics/ss_100C_1v60.spef",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync/parasitics/ff_n40C_1v95.spef",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync/timing/func/ss_100C_1v60/sta.tsv",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync/timing/func/ff_n40C_1v95/sta.tsv",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync/timing/shift/ss_100C_1v60/sta.tsv",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync/timing/shift/ff_n40C_1v95/sta.tsv",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync_eco/parasitics/ss_100C_1v60.spef",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync_eco/parasitics/ff_n40C_1v95.spef",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync_eco/timing/func/ss_100C_1v60/sta.tsv",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync_eco/timing/func/ff_n40C_1v95/sta.tsv",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync_eco/timing/shift/ss_100C_1v60/sta.tsv",
+    "build/uplink_sync_b/own_timing/signoff/uplink_sync_eco/timing/shift/ff_n40C_1v95/sta.tsv"]
+release = true

@@ -51,15 +51,3 @@ says = "FAIL uplink_sync_b/6_final.def"
 needs = ["build/uplink_sync/6_final.def", "build/uplink_sync/6_final.gds", "build/uplink_sync_b/6_final.def",
     "build/uplink_sync_b/6_final.gds"]
 release = true
-
-# Revision B's endpoints timed again on the own extraction with one net's capacitance doubled. The
-# comparison reads revision A's class sessions and sign-off's reports of both revisions.
-[[fault]]
-name = "scaled_spef_net"
-build = "python3 tests/cases/scale_spef_net.py --net saturate_down_odd_carry_spread --factor 2 build/uplink_sync_b/parasitics/slow.spef build/uplink_sync_b/parasitics/scaled.spef && mv build/uplink_sync_b/parasitics/scaled.spef build/uplink_sync_b/parasitics/slow.spef && rm build/uplink_sync_b/own_timing/slow.tsv && make build/uplink_sync_b/own_timing/slow.tsv AS_BUILT=1 THREADS=2"
-command = "make own-timing-table AS_BUILT=1 THREADS=2 OWN_TIMING_TABLE=build/uplink_sync_b/own_timing/table.rst"
-says = "FAIL spare_between_down_sdfrtp_1_0/D: own "
-needs = ["build/uplink_sync_b/6_final.def", "build/uplink_sync/parasitics/*.spef", "build/uplink_sync_b/parasitics/*.spef",
-    "build/signoff/uplink_sync/parasitics/*.spef", "build/signoff/uplink_sync_eco/parasitics/*.spef",
-    "build/signoff/uplink_sync/timing/*/*/sta.tsv", "build/signoff/uplink_sync_eco/timing/*/*/sta.tsv"]
-release = true
