@@ -290,7 +290,7 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 505,617 / 505,617 / 505,617
      - ``30_mutant_survivors_1_3.rst``
    * - 31
-     - the own checks as sign-off faults of the three revisions: 15 entries, each caught (the release entries on trial copies)
+     - the own checks as sign-off faults of the three revisions: 14 entries, each caught (the release entries on trial copies)
      -
      -
      -

@@ -208,6 +208,7 @@ which make applies to a copy.
 | `make endpoint-slack-b`, `make endpoint-slack-c` | slack of a revision's new endpoints on sign-off's parasitics, setup at ss and hold at ff |
 | `make eco-timing-b`, `make eco-timing-c`, `make eco-timing-fails` | the same endpoints on the project's own extraction, failing where one has no positive slack, and that check seen to fail |
 | `make own-timing-table`, `make own-timing-check-fails` | the own timing of each timing class and of revision B's endpoints against sign-off's reports (run 25), and the comparison seen to fail |
+| `make own-timing-reports` | links to A's and B's sign-off timing reports and extraction beside the own sessions, which revision C's planted doubled net is compared against (run 31) |
 | `make reset-check-c`, `make scan-shift-c`, `make equiv-c`, `make macro-pin-check-c`, `make grid-check-c` | revision C's own checks |
 | `make revision-c-bench`, `make revision-c-filter-fails`, `make revision-c-lock-lost-fails` | revision C's strobe filter and lock-loss runs, and each seen to fail on copies that lack part of the change |
 | `make change-picture-c` | revision C's layout with its rerouted nets and the spares it took |
