@@ -65,6 +65,12 @@ define stamp
 	@rm -f $(or $(4),$(STAMPS))/$(1).new
 endef
 
+# Prerequisites of a check on built files
+# Sign-off's faults run such checks with AS_BUILT=1 in a copy of the project whose build holds only
+# the large files that the check reads. The check then has no prerequisites, so a file left out of
+# the copy fails it instead of starting a rebuild.
+as_built = $(if $(AS_BUILT),,$(1))
+
 # A constraint whose object list matched nothing fails the stage.
 define unmatched_constraints
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.|does nothing)' $(1)
@@ -194,13 +200,13 @@ spare_check = INPUT_DB=$(1) REPORT=$(2) $(call run_layout,scripts/check_spares.t
 SPARE_CHECK := $(BUILD)/spare_check
 FLOATING_SPARE_PIN := spare_module_0_nand2_1_0/B
 
-spare-check: $(FINAL_DB)
+spare-check: $(call as_built,$(FINAL_DB))
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	$(call spare_check,$(FINAL_DB),$(BUILD)/reports/spare_check.rpt) 2>&1 | tee $(LOGS)/spare_check.log
 
 # The check must fail on a copy of the base with one spare gate input left floating, naming that
 # pin and nothing else.
-spare-check-fails: $(FINAL_DB)
+spare-check-fails: $(call as_built,$(FINAL_DB))
 	rm -rf $(SPARE_CHECK)
 	mkdir -p $(SPARE_CHECK)
 	INPUT_DB=$(FINAL_DB) OUTPUT_DB=$(SPARE_CHECK)/floating.odb SPARE_PIN=$(FLOATING_SPARE_PIN) \
@@ -210,6 +216,15 @@ spare-check-fails: $(FINAL_DB)
 	grep -qxF 'FAIL $(FLOATING_SPARE_PIN): input floating' $(SPARE_CHECK)/spare_check.log
 	grep -qxF 'spare check: 1 item failed' $(SPARE_CHECK)/spare_check.rpt
 	@echo "spare check: refused the copy with $(FLOATING_SPARE_PIN) floating"
+
+# The same floating input planted in a database in place, for sign-off's fault run on its own copy
+# of the build. The database must be named on the command line, so that no plain make call damages
+# a layout.
+.PHONY: float-spare-input
+float-spare-input:
+	test -n "$(FLOAT_SPARE_DB)"
+	INPUT_DB=$(FLOAT_SPARE_DB) OUTPUT_DB=$(FLOAT_SPARE_DB) SPARE_PIN=$(FLOATING_SPARE_PIN) \
+        $(call run_layout,tests/cases/float_spare_input.tcl)
 
 # Own timing of the routed layouts
 # Sign-off's timer and extractor run in OpenROAD on the DEF, one mode and one corner a session. The
@@ -228,7 +243,7 @@ timing_rules_fast = $(RCX_RULES).min.calibre
 # Extraction of a routed layout, max rules at ss and min rules at ff
 # $(call own_parasitics,DEF,FOLDER)
 define own_parasitics
-$(2)/slow.spef $(2)/fast.spef: $(2)/%.spef: $(1) $$(SRAM_ANTENNA_LEFS) scripts/extract.tcl
+$(2)/slow.spef $(2)/fast.spef: $(2)/%.spef: $$(call as_built,$(1) $$(SRAM_ANTENNA_LEFS)) scripts/extract.tcl
 	@mkdir -p $(2)
 	DEF_FILE=$(1) LEF_FILES="$$(TIMING_LEFS)" RCX_RULES=$$(timing_rules_$$*) SPEF_FILE=$$@ \
         $$(call run_timing,scripts/extract.tcl) 2>&1 | tee $(2)/extract_$$*.log
@@ -251,7 +266,7 @@ path_class_spef_fast = $(PATH_CLASS_FAST_SPEF)
 session_mode = $(word 1,$(subst _, ,$*))
 session_corner = $(word 2,$(subst _, ,$*))
 
-$(PATH_CLASS_DIR)/%.tsv: FORCE $(PATH_CLASS_SLOW_SPEF) $(PATH_CLASS_FAST_SPEF)
+$(PATH_CLASS_DIR)/%.tsv: FORCE $(call as_built,$(PATH_CLASS_SLOW_SPEF) $(PATH_CLASS_FAST_SPEF))
 	@mkdir -p $(@D)
 	DEF_FILE=$(PATH_CLASS_DEF) LEF_FILES="$(TIMING_LEFS)" SPEF_FILE=$(path_class_spef_$(session_corner)) \
         LIB_FILES="$(timing_libs_$(session_corner))" SDC_FILE=constraints/$(DESIGN)_$(session_mode).sdc \
@@ -289,7 +304,7 @@ compare_timing = python3 scripts/own_timing_table.py --tolerance $(OWN_TIMING_TO
     --parasitics $(REVISION_B_PARASITICS)/fast.spef $(SIGNOFF_B)/parasitics/ff_n40C_1v95.spef --out $(5)
 
 .PHONY: own-timing-table own-timing-check-fails
-own-timing-table: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv
+own-timing-table: $(call as_built,$(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv)
 	$(call compare_timing,$(PATH_CLASS_REPORTS),$(SIGNOFF_A),$(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv,$(SIGNOFF_B),$(OWN_TIMING_TABLE))
 
 # The comparison must fail on setup figures timed with one net's capacitance doubled, on a missing
@@ -297,7 +312,7 @@ own-timing-table: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)
 OWN_TIMING_CHECK := $(REVISION_B)/own_timing_check
 SCALED_NET := saturate_down_odd_carry_spread
 SCALED_ENDPOINT := spare_between_down_sdfrtp_1_0/D
-own-timing-check-fails: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv
+own-timing-check-fails: $(call as_built,$(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv)
 	rm -rf $(OWN_TIMING_CHECK)
 	mkdir -p $(OWN_TIMING_CHECK)
 	python3 tests/cases/scale_spef_net.py --net $(SCALED_NET) --factor 2 $(REVISION_B_PARASITICS)/slow.spef \
@@ -319,6 +334,20 @@ own-timing-check-fails: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIM
 	grep -q 'cannot read line' $(OWN_TIMING_CHECK)/garbled.log
 	test ! -e $(OWN_TIMING_CHECK)/scaled.rst -a ! -e $(OWN_TIMING_CHECK)/missing.rst -a ! -e $(OWN_TIMING_CHECK)/garbled.rst
 	@echo "own timing: refused the doubled net, the missing report and the unread line"
+
+# Sign-off's reports that the comparison reads, linked beside the own sessions
+# Sign-off's copy of the build for its faults leaves build/signoff empty, so revision C's sign-off
+# plants the doubled net against these links, made once A's and B's sign-off have run.
+OWN_TIMING_REPORTS := $(OWN_TIMING_B)/signoff
+SIGNOFF_REPORT_FILES := $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,timing/$(mode)/$(corner)/sta.tsv)) \
+    parasitics/ss_100C_1v60.spef parasitics/ff_n40C_1v95.spef
+.PHONY: own-timing-reports
+own-timing-reports:
+	rm -rf $(OWN_TIMING_REPORTS)
+	$(foreach name,$(DESIGN) $(DESIGN)_eco,$(foreach file,$(SIGNOFF_REPORT_FILES),\
+        mkdir -p $(dir $(OWN_TIMING_REPORTS)/$(name)/$(file)) && cp -l build/signoff/$(name)/$(file) $(OWN_TIMING_REPORTS)/$(name)/$(file) &&)) true
+
+signoff-c: $(PATH_CLASS_REPORTS) $(OWN_TIMING_B)/slow.tsv $(OWN_TIMING_B)/fast.tsv own-timing-reports
 
 # Power on the workload at the typical corner
 # The database and netlist are parameters, so that the report can be made for a layout built in
@@ -392,21 +421,38 @@ $(SPARES_PICTURE): $(FINAL_GDS) $(FINAL_DEF) scripts/spares_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/spares_picture.py --gds $(FINAL_GDS) --def $(FINAL_DEF) \
         --layer-properties $(PLATFORM_DIR)/sky130hd.lyp --out $@ 2>&1 | tee $(LOGS)/spares_picture.log
 
-# Release 1.2's layouts
-# Revisions A and B must build to the layouts of release 1.2. The check must also fail on a copy of
-# revision A's DEF with one character changed.
+# Layouts of earlier releases
+# Revisions A and B must build to the layouts of release 1.2, and all three revisions to those of
+# release 1.3. Each check must also fail on a copy of one DEF with one character changed.
 RELEASE_1_2_HASHES := runs/release_1_2_layouts.sha256
-.PHONY: same-as-1.2 same-as-1.2-fails
-same-as-1.2: $(FINAL_DEF) $(FINAL_GDS) $(REVISION_B_DEF) $(REVISION_B_GDS)
-	python3 scripts/layout_hashes.py --check $(RELEASE_1_2_HASHES) --root build | tee $(LOGS)/same_as_1.2.log
+RELEASE_1_3_HASHES := runs/release_1_3_layouts.sha256
+HASH_CHECK := $(BUILD)/hash_check
+.PHONY: same-as-1.2 same-as-1.2-fails same-as-1.3 same-as-1.3-fails
 
-same-as-1.2-fails: $(FINAL_DEF)
-	rm -rf $(BUILD)/hash_check && mkdir -p $(BUILD)/hash_check/uplink_sync
-	sed '0,/^DESIGN uplink_sync ;/s//DESIGN uplink_synd ;/' $(FINAL_DEF) > $(BUILD)/hash_check/uplink_sync/6_final.def
-	grep -F "uplink_sync/6_final.def" $(RELEASE_1_2_HASHES) > $(BUILD)/hash_check/list.sha256
-	! python3 scripts/layout_hashes.py --check $(BUILD)/hash_check/list.sha256 --root $(BUILD)/hash_check \
-        | tee $(BUILD)/hash_check/check.log
-	grep -q "^FAIL uplink_sync/6_final.def" $(BUILD)/hash_check/check.log
+# $(call layout_hashes,LIST,LOG)
+layout_hashes = mkdir -p $(LOGS) && python3 scripts/layout_hashes.py --check $(1) --root build | tee $(2)
+
+# $(call changed_layout,LIST,FILE) with FILE relative to build/
+define changed_layout
+	rm -rf $(HASH_CHECK) && mkdir -p $(HASH_CHECK)/$(dir $(2))
+	sed '0,/^DESIGN uplink_sync ;/s//DESIGN uplink_synd ;/' build/$(2) > $(HASH_CHECK)/$(2)
+	grep -F "$(2)" $(1) > $(HASH_CHECK)/list.sha256
+	! python3 scripts/layout_hashes.py --check $(HASH_CHECK)/list.sha256 --root $(HASH_CHECK) \
+        | tee $(HASH_CHECK)/check.log
+	grep -q "^FAIL $(2)" $(HASH_CHECK)/check.log
+endef
+
+same-as-1.2: $(call as_built,$(FINAL_DEF) $(FINAL_GDS) $(REVISION_B_DEF) $(REVISION_B_GDS))
+	$(call layout_hashes,$(RELEASE_1_2_HASHES),$(LOGS)/same_as_1.2.log)
+
+same-as-1.2-fails: $(call as_built,$(FINAL_DEF))
+	$(call changed_layout,$(RELEASE_1_2_HASHES),$(DESIGN)/6_final.def)
+
+same-as-1.3: $(call as_built,$(FINAL_DEF) $(FINAL_GDS) $(REVISION_B_DEF) $(REVISION_B_GDS) $(REVISION_C_DEF) $(REVISION_C_GDS))
+	$(call layout_hashes,$(RELEASE_1_3_HASHES),$(LOGS)/same_as_1.3.log)
+
+same-as-1.3-fails: $(call as_built,$(REVISION_C_DEF))
+	$(call changed_layout,$(RELEASE_1_3_HASHES),$(DESIGN)_c/6_final.def)
 
 # Liberty models against the flat netlist
 # Each revision's model at each corner is timed in a wrapper that holds one instance of it, and the

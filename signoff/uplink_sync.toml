@@ -77,4 +77,14 @@ build = "python3 tests/cases/scale_model_arc.py --pin handoff_valid --timing-typ
 command = "python3 scripts/model_check.py compare --views build/uplink_sync/views --corner ss --name uplink_sync --sdc constraints/uplink_sync_func.sdc --differences scripts/model_differences.tsv --work build/uplink_sync/model_check_fault"
 says = "FAIL output_max handoff_valid rise clk^: model"
 needs = ["build/uplink_sync/views/uplink_sync.v", "build/uplink_sync/views/uplink_sync_ss.spef", "build/uplink_sync/views/uplink_sync_ss.lib"]
+
+# Own checks under planted faults
+# Each damages a built file in sign-off's copy of the build and runs the check with AS_BUILT=1, so
+# that make remakes nothing there.
+[[fault]]
+name = "floating_spare_input"
+build = "make float-spare-input FLOAT_SPARE_DB=build/uplink_sync/6_final.odb THREADS=2"
+command = "make spare-check AS_BUILT=1 THREADS=2"
+says = "FAIL spare_module_0_nand2_1_0/B: input floating"
+needs = ["build/uplink_sync/6_final.odb"]
 release = true
