@@ -38,6 +38,7 @@ module signal_source (
   int message_period [2] = '{default: 0};
   bit [31:0] turn_sample [2] = '{default: '1};
   bit [31:0] issued = '0;
+  bit [31:0] origin = '0;
   bit [31:0] stop_sample = '1;
   bit strobe_q = 1'b0;
   bit [7:0] sample_out [4] = '{default: '0};
@@ -94,18 +95,25 @@ module signal_source (
     turn_sample[channel] = sample;
   endtask
 
+  // Count samples from zero again, as at the release of a core reset. The
+  // testbench configures the channels again with it.
+  task automatic restart_count();
+    origin = issued;
+  endtask
+
   // Issue no sample numbered sample or later until a later stop is set ('1 runs on).
   task automatic stop_at(input bit [31:0] sample);
     stop_sample = sample;
   endtask
 
-  // Samples issued so far, which is also the number of the next sample.
+  // Samples issued since the start or the last restart, which is also the
+  // number of the next sample.
   function automatic bit [31:0] sample_count();
-    return issued;
+    return issued - origin;
   endfunction
 
   task automatic wait_count(input bit [31:0] count);
-    while (issued < count) begin
+    while (sample_count() < count) begin
       @(posedge clk);
     end
   endtask
@@ -162,7 +170,7 @@ module signal_source (
       signed_amplitude = -signed_amplitude;
     end
     phase = carrier_accumulator[channel];
-    if (issued >= turn_sample[channel]) begin
+    if (sample_count() >= turn_sample[channel]) begin
       phase = phase + 32'h8000_0000;
     end
     table_index = phase[31:27];
@@ -205,7 +213,7 @@ module signal_source (
     bit [7:0] sample_i [2];
     bit [7:0] sample_q [2];
 
-    if (run && !strobe_q && issued < stop_sample) begin
+    if (run && !strobe_q && sample_count() < stop_sample) begin
       for (int channel = 0; channel < 2; channel++) begin
         next_sample(channel, sample_i[channel], sample_q[channel]);
       end

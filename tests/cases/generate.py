@@ -13,7 +13,8 @@ from scenario import (EVENT_START, EVENT_WORDS, FILE_WORDS, FORMAT, LATENCIES, K
                       ScenarioError, check_events, check_false_matches, check_passes, compare_runs)
 from sbas_code import check_g2_table  # noqa: E402
 
-SCENARIOS = ("workload", "doppler", "costas", "wrap", "review2", "saturate", "strobe_filter", "lock_lost")
+SCENARIOS = ("workload", "doppler", "costas", "wrap", "review2", "saturate", "strobe_filter", "lock_lost",
+             "reset_during_access")
 PROBE_THRESHOLD = (1 << 13) - 1
 
 
