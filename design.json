@@ -66,7 +66,8 @@
       "tests/cases/doppler.hex",
       "tests/cases/costas.hex",
       "tests/cases/wrap.hex",
-      "tests/cases/review2.hex"
+      "tests/cases/review2.hex",
+      "tests/cases/reset_during_access.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -79,7 +80,8 @@
       "+test=doppler",
       "+test=costas",
       "+test=review2",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_during_access"
     ],
     "timescale": "1ns/1ps"
   },

@@ -67,7 +67,8 @@
       "tests/cases/costas.hex",
       "tests/cases/wrap.hex",
       "tests/cases/review2.hex",
-      "tests/cases/saturate.hex"
+      "tests/cases/saturate.hex",
+      "tests/cases/reset_during_access.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -81,7 +82,8 @@
       "+test=costas",
       "+test=review2",
       "+test=workload",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=reset_during_access"
     ],
     "timescale": "1ns/1ps"
   },

@@ -68,13 +68,14 @@
       "tests/cases/wrap.hex",
       "tests/cases/review2.hex",
       "tests/cases/saturate.hex",
-      "tests/cases/lock_lost.hex"
+      "tests/cases/lock_lost.hex",
+      "tests/cases/reset_during_access.hex"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=registers",
       "+test=messages",
-      "+test=reset_core",
+      "+test=reset_core +then=reset_during_access",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=wrap",

@@ -135,6 +135,7 @@ module uplink_sync_tb;
 
   // bench state
   string   test_name;
+  string   second_test;
   int      failures = 0;
   longint  cycle = 0;
   longint  pclk_cycle = 0;
@@ -1936,6 +1937,7 @@ module uplink_sync_tb;
   logic [31:0] case_words [CASE_WORDS];
   int          case_events;
   int          case_first_event;
+  longint      case_cycle_base = 0;
   int          handoff_latency = -1;
   longint      search_start_cycle = -1;
 
@@ -1950,7 +1952,7 @@ module uplink_sync_tb;
     end
     case_events = int'(case_words[1]);
     case_first_event = int'(case_words[2]);
-    cycle_limit = 2 * longint'(case_words[3]) + 600_000;
+    cycle_limit = case_cycle_base + 2 * longint'(case_words[3]) + 600_000;
     $display("scenario %s: %0d events up to sample %0d", name, case_events, case_words[3]);
   endtask
 
@@ -2422,6 +2424,279 @@ module uplink_sync_tb;
     end
   endtask
 
+  //--------------------------------------------------------------------------
+  // Core reset during bank and message store accesses
+  //--------------------------------------------------------------------------
+
+  // reset_during_access: rst_n alone in the dump of a later sweep, with bank
+  // reads and writes in flight, and in a message load, asserted in each half
+  // of the clk cycle while the APB half goes on. The word addressed in the
+  // cycle of the assertion is undefined, so each check of the memories below
+  // lets that one word hold anything. From each release the source starts
+  // again from sample 0, as the model's does from reset, and the search of the
+  // scenario must then give the model's words exactly.
+  localparam int ACCESS_FIRST_GROUP = 2;
+  localparam int ACCESS_START = 1000;
+
+  // Falling clk edges from the one after the last sample of a period to the
+  // reset, which then falls in the middle of that period's dump
+  localparam int DUMP_RESET_EDGES = 32;
+
+  logic [31:0] access_words [2][2 * CORRELATORS];
+  logic [31:0] stored_message [8];
+  longint      stored_messages = 0;
+
+  // First sample of a code period at the nominal code rate (0x0CCC_CCCD),
+  // counted from the release
+  function automatic longint access_epoch(input int period);
+    return ((64'd2046 * period << 32) + 64'h0CCC_CCCC) / 64'h0CCC_CCCD;
+  endfunction
+
+  // The case's source channels, as they stand at sample 0
+  task automatic start_case_sources();
+    int record;
+    source.restart_count();
+    source.stop_at(32'd0);
+    for (int number = 0; number < case_events; number++) begin
+      if (event_word(number, 0) == EVENT_SOURCE) begin
+        record = int'(event_word(number, 7));
+        source.configure_channel(int'(event_word(number, 2)), case_words[record][9:0], int'(case_words[record + 1]),
+                                 int'(case_words[record + 2]), case_words[record + 3], case_words[record + 4],
+                                 case_words[record + 5], int'(case_words[record + 6]),
+                                 int'(case_words[record + 7]), case_words[record + 8]);
+      end
+    end
+  endtask
+
+  // The model's bank words of the window, from the case's search checks
+  task automatic take_case_words();
+    int record;
+    int channel;
+    for (int number = 0; number < case_events; number++) begin
+      if (event_word(number, 0) == EVENT_SEARCH_CHECK) begin
+        channel = int'(event_word(number, 2));
+        record = int'(event_word(number, 7));
+        check_equal("window of the case", {case_words[record], case_words[record + 1]},
+                    {32'(2 * CORRELATORS), 32'(ACCESS_FIRST_GROUP * CORRELATORS)});
+        for (int k = 0; k < 2 * CORRELATORS; k++) begin
+          access_words[channel][k] = case_words[record + 4 + k];
+        end
+      end
+    end
+  endtask
+
+  // The case's writes at its start sample, with the window's sweeps and group
+  // count changed
+  task automatic start_access_search(input int sweeps, input int groups);
+    logic [11:0] address;
+    logic [31:0] value;
+    source.stop_at(32'(ACCESS_START));
+    source_to(ACCESS_START);
+    for (int number = 0; number < case_events; number++) begin
+      if (event_word(number, 0) == EVENT_WRITE && event_word(number, 1) == 32'(ACCESS_START)) begin
+        address = 12'(event_word(number, 3));
+        value = event_word(number, 4);
+        for (int channel = DOWN; channel <= LOAD; channel++) begin
+          if (address == channel_register(channel, SEARCH_CONTROL)) begin
+            value = search_control(sweeps, ACCESS_FIRST_GROUP, groups, 1'b1);
+            search_setting[channel] = value;
+          end
+        end
+        reg_write(address, value);
+      end
+    end
+  endtask
+
+  // Asserts rst_n 1 to 5 ns into the high half of the next cycle, or into
+  // the low half of this one, from a falling edge of clk.
+  task automatic assert_core_reset(input bit high_half);
+    if (high_half) begin
+      @(posedge clk);
+    end
+    #(real'($urandom_range(1000, 5000)) / 1000.0);
+    rst_n = 1'b0;
+  endtask
+
+  // The reset is held for its minimum length with the APB traffic going on,
+  // which stops before the release, so every register keeps its reset value.
+  // The source starts again from sample 0 at the release.
+  task automatic hold_and_release(input string when);
+    logic [31:0] data;
+    #(RESET_MINIMUM_NS);
+    stop_apb_traffic();
+    @(negedge clk);
+    rst_n = 1'b1;
+    start_case_sources();
+    wait_core_ready();
+    check_reset_values(when);
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      reg_expect($sformatf("%s CODE_STATE %s, before any sample", channel_name(channel), when),
+                 channel_register(channel, CODE_STATE), 32'h0, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // Runs the source to the end of a period and resets the core in that
+  // period's dump.
+  task automatic reset_in_dump(input int period, input bit high_half);
+    longint last;
+    last = access_epoch(period);
+    source.stop_at(32'(last - 400));
+    source_to(last - 400);
+    apb_traffic_run = 1'b1;
+    fork
+      apb_traffic();
+    join_none
+    source.stop_at(32'(last));
+    source_to(last);
+    repeat (DUMP_RESET_EDGES) @(negedge clk);
+    assert_core_reset(high_half);
+  endtask
+
+  // Bins of the first group after a reset in its dump. A word the dump wrote
+  // holds the model's word plus that sweep's energy, and the others still
+  // hold the model's word. The written words come first in bin order, and the
+  // reset must have fallen among them. On the downlink, whose source has no
+  // noise, every sweep adds the same energy, so a written word is exactly
+  // twice the model's.
+  task automatic check_dump_words(input string when, input int channel, input bit exact);
+    logic [31:0] data;
+    logic [31:0] model_word;
+    bit written [CORRELATORS];
+    bit kept [CORRELATORS];
+    int misfits;
+    int best_misfits;
+    int best_split;
+    string name;
+
+    name = channel_name(channel);
+    for (int k = 0; k < CORRELATORS; k++) begin
+      read_bin(channel, ACCESS_FIRST_GROUP * CORRELATORS + k, data);
+      model_word = access_words[channel][k];
+      kept[k] = data === model_word;
+      written[k] = exact ? data === model_word + model_word : data !== model_word;
+    end
+    best_misfits = CORRELATORS + 1;
+    best_split = 0;
+    for (int split = 0; split <= CORRELATORS; split++) begin
+      misfits = 0;
+      for (int k = 0; k < CORRELATORS; k++) begin
+        misfits += (k < split ? !written[k] : !kept[k]) ? 1 : 0;
+      end
+      if (misfits < best_misfits) begin
+        best_misfits = misfits;
+        best_split = split;
+      end
+    end
+    $display("%s %s: the dump had written %0d of %0d bins, %0d word(s) off the pattern", when, name, best_split,
+             CORRELATORS, best_misfits);
+    if (best_misfits > 1) begin
+      fail($sformatf("%s %s: %0d bank words are neither the written nor the kept value", when, name, best_misfits));
+    end
+    if (best_split < 2 || best_split > CORRELATORS - 2) begin
+      fail($sformatf("%s %s: the reset did not fall in the dump (%0d of %0d bins written)", when, name, best_split,
+                     CORRELATORS));
+    end
+  endtask
+
+  // Bins of the second group, which the interrupted sweep had not reached
+  task automatic check_untouched_words(input string when, input int channel);
+    logic [31:0] data;
+    int bin;
+    for (int k = CORRELATORS; k < 2 * CORRELATORS; k++) begin
+      bin = ACCESS_FIRST_GROUP * CORRELATORS + k;
+      read_bin(channel, bin, data);
+      check_equal($sformatf("%s %s bin %0d", when, channel_name(channel), bin), 64'(data),
+                  64'(access_words[channel][k]));
+    end
+  endtask
+
+  // Five words back to back, the reset as the fourth is written, and a whole
+  // message after the release
+  task automatic reset_in_message(input bit high_half);
+    logic [31:0] words [8];
+    logic [31:0] data;
+    bit complete;
+    string when;
+
+    when = $sformatf("after a core reset in a message load, %s half", high_half ? "high" : "low");
+    apb_traffic_run = 1'b1;
+    fork
+      apb_traffic();
+    join_none
+    random_message(words);
+    wait_clk(20);
+    at_clk_negedge();
+    for (int i = 0; i < 5; i++) begin
+      if (msg_ready !== 1'b1) begin
+        fail("msg_ready low before the reset in a message load");
+      end
+      msg_valid = 1'b1;
+      msg_data = words[i];
+      msg_last = 1'b0;
+      if (i < 4) begin
+        @(negedge clk);
+      end
+    end
+
+    // The rising edge after this falling edge takes the write of the fourth
+    // word, so a reset in the high half comes after it and one in the low
+    // half before it.
+    assert_core_reset(high_half);
+    msg_valid = 1'b0;
+    msg_data = $urandom;
+    msg_last = $urandom;
+    hold_and_release(when);
+
+    random_message(stored_message);
+    message_send(stored_message, 8, 8, complete);
+    wait_clk(4);
+    if (!complete) begin
+      fail($sformatf("message %s not taken", when));
+    end
+    stored_messages++;
+    reg_expect($sformatf("MSG_STATUS with one message %s", when), MSG_STATUS, 32'h0000_0101, 32'hFFFF_FFFF);
+    reg_expect($sformatf("STATUS with one message %s", when), STATUS, 32'h0, 32'h1 << MESSAGE_ERROR);
+  endtask
+
+  task automatic run_reset_during_access();
+    case_cycle_base = cycle;
+    load_case("reset_during_access");
+    cycle_limit = cycle + 1_200_000;
+    take_case_words();
+
+    // a reset of its own first, so that the timebase and the source start
+    // together even after another test
+    @(negedge clk);
+    rst_n = 1'b0;
+    hold_and_release("after the run's first core reset");
+
+    // one group over two sweeps, reset in the low half of a cycle of the
+    // second dump
+    start_access_search(2, 1);
+    reset_in_dump(3, 1'b0);
+    hold_and_release("after a core reset in a dump, low half");
+    check_dump_words("after a core reset in a dump, low half", DOWN, 1'b1);
+    check_dump_words("after a core reset in a dump, low half", LOAD, 1'b0);
+
+    // both groups over two sweeps, reset in the high half of a cycle of the
+    // first group's second dump, after its rising edge took a read and a write
+    start_access_search(2, 2);
+    reset_in_dump(5, 1'b1);
+    hold_and_release("after a core reset in a dump, high half");
+    check_dump_words("after a core reset in a dump, high half", DOWN, 1'b1);
+    check_dump_words("after a core reset in a dump, high half", LOAD, 1'b0);
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      check_untouched_words("after a core reset in a dump, high half", channel);
+    end
+
+    // one sweep over both groups from the release, against the model
+    case_cycle_base = cycle;
+    play_case("reset_during_access");
+
+    reset_in_message(1'b1);
+    reset_in_message(1'b0);
+  endtask
+
   task automatic run_review2();
     play_case("review2");
   endtask
@@ -2459,11 +2734,23 @@ module uplink_sync_tb;
       "messages":   run_messages();
       "registers":  run_registers();
       "reset_core": run_reset_core();
+      "reset_during_access": run_reset_during_access();
       "reset_apb":  run_reset_apb();
       "reset_both": run_reset_both();
       "review2":    run_review2();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // A second test in the same run, for a revision whose bench already has
+    // the twelve runs that sign-off allows
+    if ($value$plusargs("then=%s", second_test)) begin
+      test_name = {test_name, " then ", second_test};
+      if (second_test == "reset_during_access") begin
+        run_reset_during_access();
+      end else begin
+        fail($sformatf("unknown test %s", second_test));
+      end
+    end
 
     if (checks_armed && bus_compares == 0) begin
       fail("the bus pipe was never compared");
