@@ -406,3 +406,55 @@ same-as-1.2-fails: $(FINAL_DEF)
 	! python3 scripts/layout_hashes.py --check $(BUILD)/hash_check/list.sha256 --root $(BUILD)/hash_check \
         | tee $(BUILD)/hash_check/check.log
 	grep -q "^FAIL uplink_sync/6_final.def" $(BUILD)/hash_check/check.log
+
+# Core reset during bank and message store accesses
+# The reset run on each revision's sources with a watch on the SRAM models' port 0
+# (tb/sram_watch.sv): no access at a rising edge while rst_n is low, what was in flight when it
+# fell, and the message loaded after each reset. Sign-off's bench cannot hold the watch, because
+# it reaches inside the design, so it runs here alone.
+RESET_RUN := build/reset_run
+RESET_RUN_C := reset_core +then=reset_during_access
+
+# $(call reset_run,RTL,BENCH_FOLDER,TEST,LOG) runs one test and prints its run time
+reset_run = start=$$(date +%s); status=0; \
+    $(call simulate_bench,$(1),$(2),$(3)) tb/sram_watch.sv > $(4) 2>&1 || status=$$?; \
+    echo "$(3) on $(4): $$(( $$(date +%s) - start )) s, $$(grep -E '^(BENCH|cycles run)' $(4) | tr '\n' ' ')"; \
+    exit $$status
+
+# $(call reset_run_passes,RTL,BENCH_FOLDER,TEST,NAME)
+define reset_run_passes
+	$(call reset_run,$(1),$(2),$(3),$(RESET_RUN)/$(4).log)
+	grep -qx "BENCH PASS" $(RESET_RUN)/$(4).log
+	test $$(grep -c "^sram watch: rst_n fell .* in .*u_bank_" $(RESET_RUN)/$(4).log) -ge 8
+	grep -q "^sram watch: message 2 after a reset checked" $(RESET_RUN)/$(4).log
+endef
+
+.PHONY: reset-run reset-run-fails
+reset-run: tests/cases/reset_during_access.hex $(REVISION_B_SOURCES)/applied $(REVISION_C_SOURCES)/applied
+	@mkdir -p $(RESET_RUN)
+	$(call reset_run_passes,$(RTL_FILES),tb,reset_during_access,a)
+	$(call reset_run_passes,$(REVISION_B_RTL),$(REVISION_B_SOURCES)/tb,reset_during_access,b)
+	$(call reset_run_passes,$(REVISION_C_RTL),$(REVISION_C_SOURCES)/tb,$(RESET_RUN_C),c)
+
+# $(call reset_run_fails_on,COPY,ERROR): the run must fail on the RTL with tests/cases/COPY.patch
+# applied, with an error line that matches ERROR
+define reset_run_fails_on
+	rm -rf $(RESET_RUN)/$(1)
+	mkdir -p $(RESET_RUN)/$(1)
+	cp -r rtl $(RESET_RUN)/$(1)/
+	patch -p0 --batch --no-backup-if-mismatch -d $(RESET_RUN)/$(1) < tests/cases/$(1).patch
+	if ($(call reset_run,$(addprefix $(RESET_RUN)/$(1)/,$(RTL_FILES)),tb,reset_during_access,$(RESET_RUN)/$(1)/run.log)); \
+        then echo "the reset_during_access run passed on $(1)"; exit 1; fi
+	grep -q "^BENCH FAIL" $(RESET_RUN)/$(1)/run.log
+	grep -m 3 "$(2)" $(RESET_RUN)/$(1)/run.log
+endef
+
+# The run must fail where the search remembers a later sweep through the reset and adds onto the
+# banks in the next first sweep, at the comparison with the model, and the watch must refuse a
+# message store that is written while rst_n is low.
+RESET_COPIES := reset_keeps_adding store_write_in_reset
+reset-run-fails: tests/cases/reset_during_access.hex $(RESET_COPIES:%=tests/cases/%.patch)
+	@mkdir -p $(RESET_RUN)
+	$(call reset_run_passes,$(RTL_FILES),tb,reset_during_access,a)
+	$(call reset_run_fails_on,reset_keeps_adding,^ERROR.*reset_during_access at sample [0-9]* down PEAK_ENERGY)
+	$(call reset_run_fails_on,store_write_in_reset,^ERROR: .*u_msg_store.* taken at a rising edge while rst_n is low)

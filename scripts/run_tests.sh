@@ -76,6 +76,11 @@ check signoff_function_c signoff_run signoff/uplink_sync_c.toml --only lock,desi
 check revision_c_filter_fails make revision-c-filter-fails
 check revision_c_lock_lost_fails make revision-c-lock-lost-fails
 
+# The reset run with the SRAM watch on every revision, and seen to fail on copies that add onto stale
+# bank words or write the message store in reset
+check reset_run make reset-run
+check reset_run_fails make reset-run-fails
+
 # The own endpoint table must fail where a new endpoint misses setup
 check eco_timing_fails make eco-timing-fails
 
