@@ -6,3 +6,8 @@ patience = 2
 synth = "build/uplink_sync/synth.v"
 def = "build/uplink_sync/6_final.def"
 gds = "build/uplink_sync/6_final.gds"
+
+# Core reset during bank accesses
+[[fault]]
+patch = "tests/faults/reset_keeps_adding.patch"
+fails = "bench:run/test=reset_during_access"
