@@ -206,7 +206,10 @@ task                  arguments and effect
 ``start_message``     channel, slot, symbol and period of the next sample
 ``turn_carrier``      channel, the sample from which half a cycle is added to the carrier
 ``stop_at``           no sample of this number or later is issued
-``sample_count``      samples issued so far, which is also the number of the next sample
+``restart_count``     counts samples from 0 again, as the model does from reset (the reset run calls it at
+                      each release of ``rst_n`` and configures the channels again)
+``sample_count``      samples issued since the start or the last restart, which is also the number of the
+                      next sample
 ``wait_count``        waits until ``sample_count()`` reaches the count
 ===================== =================================================================================
 
@@ -356,6 +359,9 @@ the source is stopped.
    * - lock_lost
      - revision C only: the strobe_filter scenario without noise on the downlink, with the load channel's lock timed. Both signals go 3,000 samples after the load channel locks. Its count falls to 8 at the 16th epoch after, and the testbench clears bit 6 in the cycle of the loss. The load flag alone is then set, and writes of 0xFFFF_FFBF and 0x8000_0000 to it and of 0x40 to the downlink leave it set, and 0x40 clears it. The downlink, whose count had risen to 25, reaches 8 a period and a half later and sets its own flag alone, which the same writes with the channels swapped leave set and 0x40 clears. A start on the load channel once its signal is back and it has locked again (seed 0, so that it starts again at its next epoch in step with the source), a stop on the downlink once it has locked again, and a search on the load channel once it has locked after its start set neither flag
      - 6,704,880
+   * - reset_during_access
+     - one sweep over groups 2 and 3 from sample 1,000, with the downlink (PRN 126, chip 120.24) free of noise and carrier offset and the load channel (PRN 131, chip 80.44, 1.5 kHz) with noise. The testbench plays it after a core reset and a restart of the source, and first resets the core twice in later sweeps of the same window with the source started as here, so the words that those sweeps had written would show in the comparison if the first sweep added onto them. Because every period gives the downlink the same energy, a word that a second sweep wrote holds exactly twice the model's word
+     - 247,520
 
 In every scenario the match length is 8, the persistence 2 and the symbol
 shift 12. The match threshold is fifteen sixteenths of a full match at the

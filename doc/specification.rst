@@ -77,6 +77,17 @@ While the core is in reset:
 While the APB half is in reset, ``pready`` is low, so an access that is
 presented then waits and is served once that half leaves reset.
 
+A core reset keeps the contents of the SRAMs, except that the word addressed
+in the cycle in which ``rst_n`` falls is undefined. The macros take an access
+at the rising edge of ``clk`` and write it at the falling edge, and the reset
+reaches their control pins asynchronously, so a reset in the high half of a
+cycle comes after the access of that cycle was taken but before its write.
+No access is taken at a rising edge while the core is in reset. The undefined
+word is harmless, because the first sweep of every search writes each bin it
+covers instead of adding to it, and the reset leaves no message slot valid.
+Until the next search writes it, a bank word read through ``BIN_ENERGY`` may
+hold anything in that one bin.
+
 Front end
 =========
 
