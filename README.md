@@ -172,7 +172,12 @@ mutants 0, 6, 18, 91, 96 and 107 alive in every revision, and 97 and 102 in
 revision C (run 28), none of them in revision C's logic. Run 30 works them
 through. None changes what a port or register shows. 97 and 102 survive in C
 only because sign-off's proof is still undecided there after its time limit.
-No run resets the core while a search is reading or writing its banks.
+The reset_during_access run (run 31) resets the core while a search reads and
+writes its banks and while a message is loaded. Revision C's bench already
+has the twelve runs that sign-off allows, so there it follows reset_core in
+one run (`+test=reset_core +then=reset_during_access`). Sign-off's bench may
+not look inside the design, so the watch on the SRAMs' chip selects runs only
+in `make reset-run`.
 
 **RTL freeze** was declared at commit 7c57aa0, with 34 correlators: 464,984
 um2 of synthesized cells give a core of 2,383.72 x 1,194.08 um and a die of
@@ -212,6 +217,7 @@ which make applies to a copy.
 | `make change-picture-c` | revision C's layout with its rerouted nets and the spares it took |
 | `make eco-repair-trial-c` | revision C's plan with the hold and antenna repairs forced, in a folder of its own |
 | `make revision-b-broken-flag` | the saturate run on revision B, which must pass, and on a copy whose load channel never sets its overflow flag, which must fail |
+| `make reset-run`, `make reset-run-fails` | the core reset run on A, B and C with a watch on the SRAM models' port 0, and the run seen to fail on copies that add onto stale bank words or write the message store in reset |
 
 `build/` holds every result, revision A under `build/uplink_sync`,
 revision B under `build/uplink_sync_b` and revision C under
@@ -228,7 +234,9 @@ the saturate run fail on a copy of revision B whose load channel never sets
 its overflow flag, applies revision C's patch and runs its testbench
 (`signoff run signoff/uplink_sync_c.toml --only lock,design,bench`), sees
 the strobe filter and lock-loss runs fail on copies of revision C that lack
-part of the change, sees the own endpoint table fail on a missed setup,
+part of the change, runs the core reset run on the three revisions with the
+SRAM watch and sees it fail on its two copies (`make reset-run`, `make
+reset-run-fails`), sees the own endpoint table fail on a missed setup,
 takes the flow through placement, proves the placed
 netlist equal to the RTL, runs `signoff run --early` on the placed DEF, holds
 the placed design to the floorplan and scan targets
