@@ -289,3 +289,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 505,617 / 505,617 / 505,617
      - ``30_mutant_survivors_1_3.rst``
+   * - 31
+     - testbench on the RTL of A, B and C: the core reset during bank and message store accesses, its failing copies, and sign-off's function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``31_reset_during_access.rst``
