@@ -98,6 +98,17 @@ C          12             12             167 s
 Run 28 gave 88, 110 and 154 s on another machine load. Alone in the
 simulator the new run takes 917,717 cycles and about 10 s on each revision.
 
+``--only coverage,mutants`` on revision A took 841 s::
+
+    PASS  coverage     3 of 3 items passed, 463 s
+    PASS  mutants      2 of 2 items passed, 840 s
+
+Lines stay at 99.9% (1,128 of 1,129) and branches rise from run 28's 98.5% to
+98.7% (515 of 522). The mutants check caught 27 of 30 and 17 of 20, with the
+survivors of run 30 (0, 6, 18, 91, 96 and 107, and 102 set aside). The new
+run catches none of the three that drop a reset (18, 91, 96), because each of
+those flops is loaded again before anything reads it after a release.
+
 Failing copies
 --------------
 
@@ -113,7 +124,11 @@ fails at the comparison with the model::
 In ``store_write_in_reset`` the message store keeps its accepted flag through
 the reset, and the watch refuses the store's accesses while ``rst_n`` is low.
 The same fault as ``tests/faults/reset_keeps_adding.patch`` is a ``[[fault]]``
-of revision A's sign-off configuration.
+of revision A's sign-off configuration. ``signoff run signoff/uplink_sync.toml
+--only faults`` took 853 s::
+
+    PASS  faults       1 of 1 items passed, 852 s
+    reset_keeps_adding pass caught by bench:run/test=reset_during_access: BENCH FAIL: 20 check(s) failed in reset_during_access
 
 What was not checked
 --------------------
