@@ -106,8 +106,8 @@ simulator the new run takes 917,717 cycles and about 10 s on each revision.
 Lines stay at 99.9% (1,128 of 1,129) and branches rise from run 28's 98.5% to
 98.7% (515 of 522). The mutants check caught 27 of 30 and 17 of 20, with the
 survivors of run 30 (0, 6, 18, 91, 96 and 107, and 102 set aside). The new
-run catches none of the three that drop a reset (18, 91, 96), because each of
-those flops is loaded again before anything reads it after a release.
+run catches none of the three that drop a reset (18, 91, 96). Why it does not
+was not examined.
 
 Failing copies
 --------------
