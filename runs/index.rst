@@ -290,11 +290,11 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 505,617 / 505,617 / 505,617
      - ``30_mutant_survivors_1_3.rst``
    * - 31
-     - the own checks as sign-off faults of the three revisions: 14 entries, each caught (the release entries on trial copies)
-     -
-     -
-     -
-     -
-     -
-     -
-     - ``31_faults.rst``
+     - release 1.4's parts on run 30's layouts: views built in OpenROAD and kept, SPEFs and models against sign-off's extraction and the flat netlist, the integration trial, the own checks as sign-off faults, the core reset during bank accesses, and the trace of mutants 97 and 102
+     - +0.059 / +0.058 / +0.057 ns
+     - 0
+     - +0.071 / +0.071 / +0.071 ns
+     - 0
+     - 0
+     - 505,617 / 505,617 / 505,617
+     - ``31_handoff_views.rst``, ``31_model_check.rst``, ``31_integration_trial.rst``, ``31_faults.rst``, ``31_reset_during_access.rst``, ``31_mutants_97_102.rst``

@@ -88,3 +88,8 @@ command = "make spare-check AS_BUILT=1 THREADS=2"
 says = "FAIL spare_module_0_nand2_1_0/B: input floating"
 needs = ["build/uplink_sync/6_final.odb"]
 release = true
+
+# Core reset during bank accesses
+[[fault]]
+patch = "tests/faults/reset_keeps_adding.patch"
+fails = "bench:run/test=reset_during_access"
