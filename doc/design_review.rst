@@ -190,3 +190,45 @@ cases. The case names restart at C1 in this table.
      - medium
      - The ECO lists every timing check that the timer finds in the fan-out of a reconnected input, clock-gating checks included, and ``make eco-timing-c`` times each at ss and ff on the own extraction, failing where one has no positive slack.
      - revision C's endpoint table (10 endpoints, 3 of them found in the fan-out) against sign-off's parasitics, and revision C's sign-off (runs 26 and 28)
+
+Hand-off package (release 1.4)
+==============================
+
+A review of release 1.4's plan for the hand-off package, against the built
+release 1.3 and its run records, gave five cases. The case names restart at
+H1 in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The views came from the layout tool, whose extraction reads about a tenth heavier than sign-off's (run 25) and whose output delays from a reference register read 0.336 ns away. A model compared with the flat netlist on that SPEF agrees by construction, and the chip would time another block than the one signed off.
+     - high
+     - SPEFs extracted in OpenROAD with the kit's OpenRCX rules, Liberty models written in OpenROAD from them one corner a session, with the port delays at the ``clk`` and ``pclk`` ports.
+     - ``make spef-check`` (every revision and corner at +0.0000% in total and on the 500 largest nets), ``make model-check`` (1,486 figures a corner, all within 1.0 ps) and their failing twins (run 31)
+   * - H2
+     - A manifest written into ``views/`` before sign-off always matches, one kept only under ``build/`` is compared with nothing, and a kept GDS would copy the kit's layouts.
+     - high
+     - Views and manifest built under ``build/NAME/views``, the kept files copied into ``views/NAME/`` by ``make views-release``, the GDS, netlist and SPEFs kept by their manifest line, and ``[[rebuilt]]`` naming the kept files and the manifest.
+     - sign-off's ``rebuilt`` on each revision, and its faults ``views_edited_lef`` and ``views_edited_manifest`` (runs 31 and 32)
+   * - H3
+     - The fault entries as first listed would not catch or would crash. The failing copies are ``-p0`` patches against the patched sources under ``build/``, the ``*-fails`` targets plant their damage in private folders, and a check that reads ``6_final.odb`` would start a rebuild in sign-off's copy.
+     - high
+     - Each entry damages the file that the ordinary check reads, lists the built files it reads in ``needs``, and runs the check with ``AS_BUILT=1`` or its script directly.
+     - ``signoff run --release`` of each revision with ``faults`` judged (run 32)
+   * - H4
+     - The SRAMs write at the falling edge, which can come after a core reset's assertion, and the reset reaches their control pins asynchronously, so "no write after the reset" fails on half the trials.
+     - medium
+     - The specification makes the word addressed in the cycle of the assertion undefined, and the run checks that no access is taken at a rising edge in reset, with reset edges in both halves of the cycle.
+     - the ``reset_during_access`` run in A, B and C with the SRAM watch (``make reset-run``), and its failing copies (``make reset-run-fails``, run 31)
+   * - H5
+     - The signal source ran on through the core reset while the block's timebase restarted, so the search after the reset could not match a reference exactly.
+     - medium
+     - The source starts again at the release with the same arguments and seed, and a one-sweep search over two groups that the interrupted sweep had written is compared exactly with the model.
+     - the ``reset_during_access`` run's comparison of ``PEAK``, ``PEAK_ENERGY`` and all 68 bins of each channel, and the fault ``reset_keeps_adding`` of revision A's sign-off (runs 31 and 32)

@@ -17,12 +17,13 @@ obstructions are in force throughout. The wrapper is then timed in OpenROAD
 on the block's Liberty model, at ss with the max RC rules and at ff with the
 min rules, on the trial's own extraction of its wires.
 
-``make integration-trial THREADS=2`` ran on revision A's prototype views, the
-layout tool's views of release 1.3, with the old names (``_slow`` and ``_fast``)
-copied into ``build/uplink_sync/views/`` under the new names. The trial reads
-the LEF and the ss and ff models through their lines in ``manifest.sha256``.
-The whole trial takes about 4 s. The picture of the routed wrapper
-(``runs/31_integration_trial.png``) is the trial's own
+``make integration-trial THREADS=2 NAME=...`` ran on the views that ``make
+views`` wrote for each revision (LEF from the layout tool, SPEF and Liberty
+from OpenROAD). The trial reads the LEF and the ss and ff models through
+their lines in ``manifest.sha256``, and takes about 4 s. The first tries ran
+on the layout tool's views of release 1.3 under the new names, and gave the
+same routing. The picture of the routed wrapper
+(``runs/31_integration_trial.png``) is revision A's
 ``build/uplink_sync/integration/wrapper.png``, drawn in OpenROAD from the
 wrapper's DEF.
 
@@ -38,7 +39,7 @@ north    met2  118   APB, message port
 south    met2  36    ``scan_en``, ``test_mode``, scan chains
 ======== ===== ===== ===================================================
 
-The trial's summary (``build/uplink_sync/integration/trial.rpt``)::
+The trial's summary, the same in all three revisions (``build/NAME/integration/trial.rpt``)::
 
     pins reached: 375 of 375
     wire inside the block beyond its pins: 0 shapes
@@ -69,28 +70,33 @@ We timed each corner twice. In the first case the chip's registers see the
 edge at the wrapper's pins. In the second they are balanced to the block's
 registers, as the integration notes ask. The virtual clocks then take the
 latency that the model gives the block's clock pins, with the wrapper's wire
-included, as ``report_clock_latency -include_internal_latency`` reads it:
+included, as ``report_clock_latency -include_internal_latency`` reads it.
+The reset pins get no hold relation, as in the block's own constraints,
+because the block releases them through its synchronizers. The first try,
+without that line, read the models' removal arcs on ``rst_n`` and
+``presetn`` as hold checks (-0.469 ns at ss, balanced).
 
-====== ========================= ============================== ==========================
-corner chip clocks               worst setup (ns)               worst hold (ns)
-====== ========================= ============================== ==========================
-ss     at the wrapper's pins     +0.283 ``handoff_state[10]``   -3.856 ``scan_in[0]``
-ss     balanced: ``clk`` 4.253   +4.228 ``adc_load_i[1]``       +0.397 ``scan_in[0]``
-       to 4.464, ``pclk`` 0.726
-       to 0.733
-ff     at the wrapper's pins     +5.925 ``handoff_state[10]``   -1.444 ``scan_in[7]``
-ff     balanced: ``clk`` 1.527   +7.417 ``adc_load_i[1]``       +0.083 ``scan_in[7]``
-       to 1.628, ``pclk`` 0.293
-       to 0.298
-====== ========================= ============================== ==========================
+====== ========== ========================= =========================== ==========================
+corner revision   chip clocks               worst setup (ns)            worst hold (ns)
+====== ========== ========================= =========================== ==========================
+ss     A          at the wrapper's pins     +0.428 ``handoff_state[0]`` -3.612 ``scan_in[0]``
+ss     A          balanced: ``clk`` 4.193   +4.621 ``handoff_state[0]`` +0.488 ``pwdata[0]``
+                  to 4.463
+ss     B          balanced                  +4.612                      +0.498 ``paddr[2]``
+ss     C          balanced: ``clk`` 4.195   +4.610 ``handoff_state[1]`` +0.499 ``paddr[2]``
+                  to 4.469
+ff     A          at the wrapper's pins     +5.916 ``handoff_state[0]`` -1.367 ``scan_in[7]``
+ff     A          balanced: ``clk`` 1.532   +7.448                      +0.116 ``pwdata[0]``
+                  to 1.630
+ff     B          balanced                  +7.449                      +0.118 ``paddr[2]``
+ff     C          balanced                  +7.448                      +0.117 ``paddr[2]``
+====== ========== ========================= =========================== ==========================
 
 The hold misses of the first case are the block's own clock insertion, which
-the model carries in its arcs. At ss the model asks for 3.809 ns of hold at
-``scan_in[0]`` against an edge at its ``clk`` pin, and ``clk`` takes 4.25 to
-4.46 ns to reach the block's registers. A chip that launches its ports from
-an unbalanced clock therefore misses hold by about that delay. Once the
-chip's registers are balanced, the worst hold is +0.083 ns at ff, on a scan
-input in the functional mode.
+the model carries in its arcs. ``clk`` takes 4.19 to 4.47 ns to reach the
+block's registers at ss, so a chip that launches its ports from an
+unbalanced clock misses hold by about that delay. Once the chip's registers
+are balanced, the worst hold is +0.116 ns at ff, on an APB input.
 
 Fault cases
 -----------
@@ -124,9 +130,5 @@ What the trial does not show
 * The wrapper has no cells, so there is no chip clock tree, no OCV on the
   trial's wires and no port register of the chip. The shift mode, which no
   model covers, is not timed.
-* The figures rest on the prototype views of revision A, whose SPEF and
-  Liberty come from the layout tool's extraction. They must be taken again on
-  the views that ``make views`` writes to the release's names, for each of
-  the three revisions. Revisions B and C were not run.
 * The trial does not check the GDS or run DRC on the wrapper. It is our own
   trial of the views and not a sign-off check.

@@ -83,6 +83,65 @@ against 40.3 mW at release 1.0 (run 18). Of the 19.85 mW saved, the SRAM
 clock gates took 14.72 mW, the register clock gates 4.78 mW and the rest of
 1.1 0.35 mW (run 21).
 
+## Hand-off package
+
+A chip team takes the block as a hard macro. For each revision `views/NAME/`
+holds what it reads directly, and `make views` rebuilds the rest from the
+committed sources with the same bytes. NAME is `uplink_sync` for revision A,
+`uplink_sync_b` for B and `uplink_sync_c` for C. Every view names the block
+`uplink_sync`, and `doc/integration.rst` describes each one.
+
+| view | kept as | written by | checked by | result |
+|---|---|---|---|---|
+| LEF abstract `uplink_sync.lef` | file | the layout tool | integration trial, sign-off's `rebuilt` | 375 of 375 pins routed out on met1 to met4 with no router violation in each revision (run 31) |
+| Liberty `uplink_sync_ss.lib`, `_tt.lib`, `_ff.lib` | file | OpenROAD, one corner a session, from the view SPEF | `make model-check` against the flat routed netlist on its SPEF, sign-off's `rebuilt` | 1,486 figures a corner, every one within 1.0 ps, in A, B and C at ss, tt and ff (run 31) |
+| SDC `uplink_sync_func.sdc`, `uplink_sync_shift.sdc` | file | OpenROAD, read back on the ss parasitics | sign-off's `rebuilt` | equal on rebuild (run 31) |
+| SPEF at ss, tt and ff | manifest line | OpenROAD with the kit's OpenRCX rules | `make spef-check` against sign-off's extraction | +0.0000% in total and on each of the 500 largest nets, every revision and corner (run 31) |
+| routed netlist `uplink_sync.v` | manifest line | the layout tool's final netlist | sign-off's `equiv`, `rtl` and `gatesim` on the same netlist | see the release runs |
+| GDS `uplink_sync.gds` | manifest line | KLayout's merge, dates zeroed | sign-off's `drc` and `lvs` on the same layout, `make same-as-1.3` | see the release runs |
+| `manifest.sha256` | file | `make views` | sign-off's `rebuilt` | equal on rebuild (run 31) |
+
+The netlist, the GDS and the SPEFs are kept by their manifest line alone. The
+requirements forbid committing netlists, GDS and SPEF, and the merged GDS
+holds the kit's cell and SRAM layouts. Sign-off's `rebuilt` compares every
+kept file and the manifest with the ones just built, and two planted faults
+per revision (an edited abstract, an edited manifest line) show it failing.
+
+The integration trial (`make integration-trial`, run 31) places the block
+from its LEF in a 2,707.56 x 1,517.76 um wrapper with each pin on its
+group's side, routes every pin out, and times the wrapper on the models.
+With the chip's clocks balanced to the insertion delay that the models give
+the clock pins, as `doc/integration.rst` asks, the wrapper's worst setup is
++4.610 ns at ss and its worst hold +0.117 ns at ff in revision C (A and B
+within 11 ps). It is an own trial of the views, not a sign-off check.
+
+The models count their arcs from the `clk` and `pclk` pins and include the
+insertion delay, which is 4.46 ns for `clk` at ss. The SDC's port budgets
+count instead from the register nearest the mean clock arrival, and timers
+read such a budget in two ways. Sign-off times in OpenROAD, which gives the
+scan outputs of revision A +0.359 ns of setup at ss and +0.322 ns of hold at
+ff (run 31, equal to sign-off's own reports). The layout tool reads +0.022 ns
+and +0.199 ns on the same layout (run 25). Sign-off's figures are the
+signed-off ones, and the models use neither reading.
+
+Not checked, and why:
+
+- The models carry no on-chip variation, because OpenROAD's model writer
+  leaves the derates out. With the SDC's 5% derates, the flat netlist of
+  revision A at ss reads input constraints up to 0.40 ns worse than the
+  model (run 31). A chip timed from the models should keep that margin at
+  the block's inputs, or time the block from its netlist and SPEF.
+- Setup, hold and insertion arcs are single values, taken at the session's
+  input transition, so a slower driver at the chip is not modelled.
+- The resets appear as recovery and removal arcs, without the functional
+  mode's one-period bound, and no model covers the shift mode, which the chip
+  times from the netlist, the SPEF and the shift SDC.
+- The trial leaves the supplies out. The grid generator stopped every strap
+  3.2 um short of the block's edge, where the abstract's met5 obstruction
+  starts. The trial has no chip clock tree and no GDS or DRC check.
+- The plan keeps the routed netlist in `views/NAME/`. It stays out of the
+  repository, as above, and is kept by its manifest line.
+
 ## Targets and results
 
 The figures come from the runs recorded under `runs/` (`runs/index.rst`
