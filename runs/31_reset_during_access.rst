@@ -109,6 +109,16 @@ survivors of run 30 (0, 6, 18, 91, 96 and 107, and 102 set aside). The new
 run catches none of the three that drop a reset (18, 91, 96). Why it does not
 was not examined.
 
+The same checks on revision C took 1,150 s::
+
+    PASS  coverage     3 of 3 items passed, 634 s
+    PASS  mutants      2 of 2 items passed, 1149 s
+
+Lines are at 99.9% (1,144 of 1,145) and branches at 98.9% (524 of 530), as in
+run 28. The mutants check caught 27 of 30 and 17 of 20, against 16 of 20 in run
+30, with 97 and 102 set aside by sign-off's rule this time and the same six
+survivors as in A. Revision B's coverage and mutants were not run.
+
 Failing copies
 --------------
 
