@@ -55,7 +55,18 @@ the loop filter, handoff and register file, so the model that sign-off builds an
 for every proof orders the same cone differently, and the prover needs more
 clauses and time on it (750 against 557 for 102). Mutant 102 now finishes
 2.2 s inside its limit, and run 28, on the machine of the day before, did not
-finish it at all. Mutant 97's proof does not converge in C within the limit.
+finish it at all. Mutant 97's proof in C needs nearly the whole limit.
+
+The reset run's mutants check on revision C (run 31, ``--only
+coverage,mutants``, on today's tree with the new run) finished mutant 97's
+proof with 2.8 s to spare, on a cone of the same 459 flops as B's, but 317
+frames deep against B's 86::
+
+    Invariant F[317] : 12 clauses with 0 flops (out of 459) (cex = 0, ave = 47.67)
+    Property proved.  Time =    12.24 sec
+
+That run set both mutants aside and counted 17 of 20 control mutants caught
+in C.
 
 So the two verdicts follow the prover's time limit and the host's speed, not
 the testbench or the RTL. Nothing was changed for them. They stay in the
