@@ -66,7 +66,7 @@ frames deep against B's 86::
     Property proved.  Time =    12.24 sec
 
 That run set both mutants aside and counted 17 of 20 control mutants caught
-in C.
+in C. Release 1.4's sign-off of C (run 32) counted 16 of 20 again.
 
 So the two verdicts follow the prover's time limit and the host's speed, not
 the testbench or the RTL. Nothing was changed for them. They stay in the

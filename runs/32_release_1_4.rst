@@ -43,7 +43,7 @@ configuration   verdict                                 rebuilt    faults      r
 =============== ======================================= ========== =========== ==============
 uplink_sync     SIGNOFF PASS, 32 passed                 7 of 7     5 of 5      37 min
 uplink_sync_eco SIGNOFF PASS, 33 passed                 7 of 7     7 of 7      57.5 min
-uplink_sync_c   not finished at this commit                                              
+uplink_sync_c   SIGNOFF PASS, 33 passed                 7 of 7     12 of 12    67 min
 =============== ======================================= ========== =========== ==============
 
 Only ``levels`` (no hardened block inside) and, for A, ``frozen`` are not
@@ -70,6 +70,18 @@ each turned a passing item into a failing one. Its lines for each revision:
     B  changed_def_1_2              pass  the command exited with 2 and printed 'FAIL uplink_sync_b/6_final.def'
     B  model_arc_scaled             pass  the command exited with 1 and printed 'FAIL output_max handoff_valid rise clk^: model'
     B  broken_load_flag             pass  caught by bench:run/test=saturate: BENCH FAIL: 6 check(s) failed in saturate, after: ERROR at 4492323.7 ns, cy
+    C  views_edited_lef             pass  caught by rebuilt:views/uplink_sync_c/uplink_sync.lef: differs from build/uplink_sync_c/views/uplink_sync.lef
+    C  views_edited_manifest        pass  caught by rebuilt:views/uplink_sync_c/manifest.sha256: differs from build/uplink_sync_c/views/manifest.sha256
+    C  moved_strap_c                pass  the command exited with 2 and printed 'only in B: ROUTED met5'
+    C  scaled_spef_net              pass  the command exited with 2 and printed 'FAIL spare_between_down_sdfrtp_1_0/D: own '
+    C  changed_def_1_3              pass  the command exited with 2 and printed 'FAIL uplink_sync_c/6_final.def'
+    C  model_arc_scaled             pass  the command exited with 1 and printed 'FAIL output_max handoff_valid rise clk^: model'
+    C  lock_lost_down_clear_stuck   pass  caught by bench:run/test=lock_lost: BENCH FAIL: 3 check(s) failed in lock_lost, after: ERROR at 42391876.0 ns,
+    C  lock_lost_without_locked     pass  caught by bench:run/test=lock_lost: BENCH FAIL: 7 check(s) failed in lock_lost, after: ERROR at 24760943.7 ns,
+    C  lock_lost_clear_wins         pass  caught by bench:run/test=lock_lost: BENCH FAIL: 3 check(s) failed in lock_lost, after: ERROR at 40763556.0 ns,
+    C  no_strobe_filter             pass  caught by bench:run/test=lock_lost: BENCH FAIL: 16 check(s) failed in lock_lost, after: ERROR at 24932857.0 ns
+    C  lock_lost_on_every_fall      pass  caught by bench:run/test=lock_lost: BENCH FAIL: 4 check(s) failed in lock_lost, after: ERROR at 56942636.0 ns,
+    C  no_lock_lost                 pass  caught by bench:run/test=lock_lost: BENCH FAIL: 5 check(s) failed in lock_lost, after: ERROR at 40763556.0 ns,
 
 Figures
 =======
@@ -77,13 +89,13 @@ Figures
 ==================================== ============ ============ ============
 figure                               A            B            C
 ==================================== ============ ============ ============
-setup at ss (ns)                     +0.0589      +0.0575      
-hold at ff (ns)                      +0.0706      +0.0710      
-power on the workload (mW)           55.25        55.26        
-wire length (um)                     2,041,503    2,061,207    
-lines / branches (%)                 99.9 / 98.7  99.9 / 98.7  
-mutants caught                       27/30, 17/20 27/30, 17/20 17 of 20 in run 31
-bench run time (s)                   107          131          
+setup at ss (ns)                     +0.0589      +0.0575      +0.0569
+hold at ff (ns)                      +0.0706      +0.0710      +0.0710
+power on the workload (mW)           55.25        55.26        55.27
+wire length (um)                     2,041,503    2,061,207    2,064,885
+lines / branches (%)                 99.9 / 98.7  99.9 / 98.7  99.9 / 98.9
+mutants caught                       27/30, 17/20 27/30, 17/20 27/30, 16/20
+bench run time (s)                   107          131          182
 ==================================== ============ ============ ============
 
 Setup, hold, power and wire length equal run 28's, as the layouts do. The

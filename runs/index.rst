@@ -299,7 +299,7 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 505,617 / 505,617 / 505,617
      - ``31_handoff_views.rst``, ``31_model_check.rst``, ``31_integration_trial.rst``, ``31_faults.rst``, ``31_reset_during_access.rst``, ``31_mutants_97_102.rst``
    * - 32
-     - release 1.4's parts: an empty build folder rebuilt the three layouts equal to 1.3 and every kept view with the same bytes; on run 30's layouts ``--release`` gave A and B SIGNOFF PASS with rebuilt and faults judged, C still running at this commit
+     - release 1.4's parts: an empty build folder rebuilt the three layouts equal to 1.3 and every kept view with the same bytes; on run 30's layouts ``--release`` gave A and B SIGNOFF PASS with rebuilt and faults judged, C SIGNOFF PASS, 33 passed with both judged
      - +0.059 / +0.058 / +0.057 ns
      - 0
      - +0.071 / +0.071 / +0.071 ns

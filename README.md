@@ -40,7 +40,7 @@ that resets the core during bank and message store accesses. A fresh clone
 of 29120ef with an empty `build/` rebuilt the three layouts equal to
 release 1.3's by hash (`make same-as-1.3`, 8 same) and every kept view with
 the same bytes, in 19 min (run 32). `make signoff SIGNOFF_ARGS=--release` on
-run 30's layouts gave SIGNOFF PASS for A (32 checks) and B (33 checks), with `rebuilt` and `faults` judged, while revision C's release run was still going at this commit (run 32). The release still needs
+run 30's layouts gave SIGNOFF PASS for A (32 checks), B (33 checks) and C (33 checks), with `rebuilt` and `faults` judged (run 32). The release still needs
 `make signoff SIGNOFF_ARGS=--record` and the three release runs in one clean
 checkout with an empty `build/`.
 
@@ -110,7 +110,7 @@ committed sources with the same bytes. NAME is `uplink_sync` for revision A,
 | Liberty `uplink_sync_ss.lib`, `_tt.lib`, `_ff.lib` | file | OpenROAD, one corner a session, from the view SPEF | `make model-check` against the flat routed netlist on its SPEF, sign-off's `rebuilt` | 1,486 figures a corner, every one within 1.0 ps, in A, B and C at ss, tt and ff (run 31) |
 | SDC `uplink_sync_func.sdc`, `uplink_sync_shift.sdc` | file | OpenROAD, read back on the ss parasitics | sign-off's `rebuilt` | equal on rebuild (run 31) |
 | SPEF at ss, tt and ff | manifest line | OpenROAD with the kit's OpenRCX rules | `make spef-check` against sign-off's extraction | +0.0000% in total and on each of the 500 largest nets, every revision and corner (run 31) |
-| routed netlist `uplink_sync.v` | manifest line | the layout tool's final netlist | sign-off's `equiv`, `rtl` and `gatesim` on the same netlist | pass in every revision (A and B run 32, C run 30) |
+| routed netlist `uplink_sync.v` | manifest line | the layout tool's final netlist | sign-off's `equiv`, `rtl` and `gatesim` on the same netlist | pass in every revision (run 32) |
 | GDS `uplink_sync.gds` | manifest line | KLayout's merge, dates zeroed | sign-off's `drc` and `lvs` on the same layout, `make same-as-1.3` | clean in every revision, 8 of 8 hashes equal to release 1.3 from an empty build (run 32) |
 | `manifest.sha256` | file | `make views` | sign-off's `rebuilt` | equal on rebuild (run 31) |
 
@@ -195,9 +195,9 @@ run.
 | DRC and LVS | clean | clean (run 28) | clean (run 28) | clean (run 28) |
 | power grid and cells of the ECO revisions | frozen | | the same wires and vias of the grid, and every cell of A, fillers included, in its place (run 28) | the same grid as A, and every cell of B in its place (run 28) |
 | own timing against sign-off's | within about 20 ps, or each difference named | | class table and new endpoints within 0.5 ps (run 25) | new endpoints within 1 ps (run 28) |
-| testbench, coverage, gate simulation | pass, 90% lines and branches | pass with the reset run, 99.9% of lines and 98.7% of branches (run 32) | pass with the saturate and reset runs, 99.9% and 98.7% (run 32) | pass with the strobe filter, lock-loss and reset runs, 99.9% and 98.9% (run 28) (run 32) |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 32) | 27 of 30 and 17 of 20 (run 32) | 17 of 20 in run 31 (run 32), 15 of 20 in run 28 and 16 of 20 in run 30 |
-| testbench run time | about 40 s | 107 s (run 32, over) | 131 s (run 32, over) | 167 (run 31) s (run 32, over) |
+| testbench, coverage, gate simulation | pass, 90% lines and branches | pass with the reset run, 99.9% of lines and 98.7% of branches (run 32) | pass with the saturate and reset runs, 99.9% and 98.7% (run 32) | pass with the strobe filter, lock-loss and reset runs, 99.9% and 98.9% (run 32) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 32) | 27 of 30 and 17 of 20 (run 32) | 27/30, 16/20 (run 32), 15 of 20 in run 28 and 16 of 20 in run 30 |
+| testbench run time | about 40 s | 107 s (run 32, over) | 131 s (run 32, over) | 182 s (run 32, over) |
 
 The SRAM-related figures, the IR drop and the power rest on the SRAMs'
 typical view, scaled by the derates that the specification's timing section
