@@ -216,12 +216,12 @@ H1 in this table.
      - A manifest written into ``views/`` before sign-off always matches, one kept only under ``build/`` is compared with nothing, and a kept GDS would copy the kit's layouts.
      - high
      - Views and manifest built under ``build/NAME/views``, the kept files copied into ``views/NAME/`` by ``make views-release``, the GDS, netlist and SPEFs kept by their manifest line, and ``[[rebuilt]]`` naming the kept files and the manifest.
-     - sign-off's ``rebuilt`` on each revision, and its faults ``views_edited_lef`` and ``views_edited_manifest`` (runs 31 and 32)
+     - sign-off's ``rebuilt`` on each revision, and its faults ``views_edited_lef`` and ``views_edited_manifest`` (runs 31 to 33)
    * - H3
      - The fault entries as first listed would not catch or would crash. The failing copies are ``-p0`` patches against the patched sources under ``build/``, the ``*-fails`` targets plant their damage in private folders, and a check that reads ``6_final.odb`` would start a rebuild in sign-off's copy.
      - high
      - Each entry damages the file that the ordinary check reads, lists the built files it reads in ``needs``, and runs the check with ``AS_BUILT=1`` or its script directly.
-     - ``signoff run --release`` of each revision with ``faults`` judged (run 32)
+     - ``signoff run --release`` of each revision with ``faults`` judged (runs 32 and 33)
    * - H4
      - The SRAMs write at the falling edge, which can come after a core reset's assertion, and the reset reaches their control pins asynchronously, so "no write after the reset" fails on half the trials.
      - medium
@@ -231,4 +231,4 @@ H1 in this table.
      - The signal source ran on through the core reset while the block's timebase restarted, so the search after the reset could not match a reference exactly.
      - medium
      - The source starts again at the release with the same arguments and seed, and a one-sweep search over two groups that the interrupted sweep had written is compared exactly with the model.
-     - the ``reset_during_access`` run's comparison of ``PEAK``, ``PEAK_ENERGY`` and all 68 bins of each channel, and the fault ``reset_keeps_adding`` of revision A's sign-off (runs 31 and 32)
+     - the ``reset_during_access`` run's comparison of ``PEAK``, ``PEAK_ENERGY`` and all 68 bins of each channel, and the fault ``reset_keeps_adding`` of revision A's sign-off (runs 31 to 33)

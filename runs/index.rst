@@ -307,3 +307,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 505,617 / 505,617 / 505,617
      - ``32_release_1_4.rst``
+   * - 33
+     - release 1.4 from a clean checkout of 1ae450b with an empty build folder: the record run and the three release runs gave A, B and C SIGNOFF PASS with rebuilt and faults judged, layouts equal to 1.3 and views rebuilt with the same bytes
+     - +0.059 / +0.058 / +0.057 ns
+     - 0
+     - +0.071 / +0.071 / +0.071 ns
+     - 0
+     - 0
+     - 505,617 / 505,617 / 505,617
+     - ``33_release_1_4.rst``

@@ -30,19 +30,27 @@ follow the base masks.
 | 1.1 | 2024211 | 18, 20 | SIGNOFF PASS, 55.4 mW, 501,830 um2, setup +0.009 ns, hold +0.079 ns | SIGNOFF PASS, 55.5 mW, 503,377 um2, setup +0.009 ns, hold +0.078 ns, 191 ECO cells | |
 | 1.2 | c644d7d | 23, 24 | SIGNOFF PASS, 55.3 mW, 505,617 um2 with 3,880 um2 of spares, setup +0.059 ns, hold +0.071 ns | SIGNOFF PASS, 55.3 mW, 505,617 um2, setup +0.058 ns, hold +0.071 ns, metal only: 0 cells added, removed, resized or moved | |
 | 1.3 | e565cc5 | 25 to 29 | the layout of 1.2, SIGNOFF PASS, 55.3 mW, setup +0.059 ns, hold +0.071 ns | the layout of 1.2, SIGNOFF PASS, 55.3 mW, setup +0.058 ns, hold +0.071 ns | SIGNOFF PASS, 55.3 mW, 505,617 um2, setup +0.057 ns, hold +0.071 ns, metal only on B: 0 cells added, removed, resized or moved, 26 spares used |
+| 1.4 | 1ae450b | 31 to 33 | the layout of 1.2, SIGNOFF PASS at --release, 5 of 5 faults caught, 55.3 mW, setup +0.059 ns, hold +0.071 ns, views kept and rebuilt equal | the layout of 1.2, SIGNOFF PASS at --release, 7 of 7 faults caught, 55.3 mW, setup +0.058 ns, hold +0.071 ns, views kept and rebuilt equal | the layout of 1.3, SIGNOFF PASS at --release, 12 of 12 faults caught, 55.3 mW, setup +0.057 ns, hold +0.071 ns, views kept and rebuilt equal |
 
-Release 1.4, the hand-off package, is not declared yet. Its parts stand at
-commit 29120ef, with records and documents after it. They keep, under
+Release 1.4 is commit 1ae450b. It adds the hand-off package: under
 `views/`, each revision's abstract, Liberty models, mode SDCs and view
-manifest, which sign-off now compares with a fresh build, and put the
-project's own planted faults under sign-off. They also add a testbench run
-that resets the core during bank and message store accesses. A fresh clone
-of 29120ef with an empty `build/` rebuilt the three layouts equal to
-release 1.3's by hash (`make same-as-1.3`, 8 same) and every kept view with
-the same bytes, in 19 min (run 32). `make signoff SIGNOFF_ARGS=--release` on
-run 30's layouts gave SIGNOFF PASS for A (32 checks), B (33 checks) and C (33 checks), with `rebuilt` and `faults` judged (run 32). The release still needs
-`make signoff SIGNOFF_ARGS=--record` and the three release runs in one clean
-checkout with an empty `build/`.
+manifest, which sign-off compares with a fresh build, with the SPEFs and
+models built in OpenROAD from sign-off's kind of extraction and checked
+against it and against the flat netlist (run 31). It puts the project's own
+planted faults under sign-off, and adds a testbench run that resets the core
+during bank and message store accesses. A clean checkout of 1ae450b with an
+empty `build/` ran `make signoff SIGNOFF_ARGS=--record` in 162 min, which
+gave SIGNOFF PASS for `uplink_sync` (31 checks), `uplink_sync_eco` (32) and
+`uplink_sync_c` (32) with `rebuilt` judged and the record unchanged. In the
+same build folder `signoff run --release` then gave SIGNOFF PASS for each,
+with 32, 33 and 33 checks passed and 5 of 5, 7 of 7 and 12 of 12 planted
+faults caught, with `rebuilt` and `faults` judged and no pending row. The
+three layouts equal release 1.3's by hash (`make same-as-1.3`, 8 same) and
+every kept view was rebuilt with the same bytes (run 33). The RTL and the
+layouts are those of release 1.3.
+Releases 1.0 to 1.3 build from their own commits, 1705064, 2024211,
+c644d7d and e565cc5, with `make signoff` in a checkout of that commit
+(runs 15, 20, 23 and 28); run 33 did not build them again.
 
 Release 1.3 is commit e565cc5. It adds revision C, made on revision B's
 routed layout by changing wires and vias alone, with 3 spare flops and 23
@@ -110,8 +118,8 @@ committed sources with the same bytes. NAME is `uplink_sync` for revision A,
 | Liberty `uplink_sync_ss.lib`, `_tt.lib`, `_ff.lib` | file | OpenROAD, one corner a session, from the view SPEF | `make model-check` against the flat routed netlist on its SPEF, sign-off's `rebuilt` | 1,486 figures a corner, every one within 1.0 ps, in A, B and C at ss, tt and ff (run 31) |
 | SDC `uplink_sync_func.sdc`, `uplink_sync_shift.sdc` | file | OpenROAD, read back on the ss parasitics | sign-off's `rebuilt` | equal on rebuild (run 31) |
 | SPEF at ss, tt and ff | manifest line | OpenROAD with the kit's OpenRCX rules | `make spef-check` against sign-off's extraction | +0.0000% in total and on each of the 500 largest nets, every revision and corner (run 31) |
-| routed netlist `uplink_sync.v` | manifest line | the layout tool's final netlist | sign-off's `equiv`, `rtl` and `gatesim` on the same netlist | pass in every revision (run 32) |
-| GDS `uplink_sync.gds` | manifest line | KLayout's merge, dates zeroed | sign-off's `drc` and `lvs` on the same layout, `make same-as-1.3` | clean in every revision, 8 of 8 hashes equal to release 1.3 from an empty build (run 32) |
+| routed netlist `uplink_sync.v` | manifest line | the layout tool's final netlist | sign-off's `equiv`, `rtl` and `gatesim` on the same netlist | pass in every revision (runs 32 and 33) |
+| GDS `uplink_sync.gds` | manifest line | KLayout's merge, dates zeroed | sign-off's `drc` and `lvs` on the same layout, `make same-as-1.3` | clean in every revision, 8 of 8 hashes equal to release 1.3 from an empty build (runs 32 and 33) |
 | `manifest.sha256` | file | `make views` | sign-off's `rebuilt` | equal on rebuild (run 31) |
 
 The netlist, the GDS and the SPEFs are kept by their manifest line alone. The
@@ -158,8 +166,10 @@ Not checked, and why:
 ## Targets and results
 
 The figures come from the runs recorded under `runs/` (`runs/index.rst`
-lists them, with their commits). Run 32 is the sign-off of release 1.4's
-parts at `--release` on run 30's layouts, and run 31 holds their records
+lists them, with their commits). Run 33 is the clean-checkout sign-off of
+release 1.4, with the record run and the three release runs, and gave the
+same setup, hold, power, area and wire length as run 28. Run 32 was the
+first release run of 1.4's parts, on run 30's layouts, and run 31 holds their records
 (views, models, integration trial, planted faults, reset run). Run 28 is the clean-checkout sign-off of
 the three revisions at release 1.3's commit, run 26 revision C's ECO, run 25
 the own timing against sign-off's, and run 29 the power report on the
@@ -195,9 +205,9 @@ run.
 | DRC and LVS | clean | clean (run 28) | clean (run 28) | clean (run 28) |
 | power grid and cells of the ECO revisions | frozen | | the same wires and vias of the grid, and every cell of A, fillers included, in its place (run 28) | the same grid as A, and every cell of B in its place (run 28) |
 | own timing against sign-off's | within about 20 ps, or each difference named | | class table and new endpoints within 0.5 ps (run 25) | new endpoints within 1 ps (run 28) |
-| testbench, coverage, gate simulation | pass, 90% lines and branches | pass with the reset run, 99.9% of lines and 98.7% of branches (run 32) | pass with the saturate and reset runs, 99.9% and 98.7% (run 32) | pass with the strobe filter, lock-loss and reset runs, 99.9% and 98.9% (run 32) |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 32) | 27 of 30 and 17 of 20 (run 32) | 27/30, 16/20 (run 32), 15 of 20 in run 28 and 16 of 20 in run 30 |
-| testbench run time | about 40 s | 107 s (run 32, over) | 131 s (run 32, over) | 182 s (run 32, over) |
+| testbench, coverage, gate simulation | pass, 90% lines and branches | pass with the reset run, 99.9% of lines and 98.7% of branches (run 33) | pass with the saturate and reset runs, 99.9% and 98.7% (run 33) | pass with the strobe filter, lock-loss and reset runs, 99.9% and 98.9% (run 33) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 33) | 27 of 30 and 17 of 20 (run 33) | 27 of 30 and 17 of 20 (run 33), 15 of 20 in run 28 and 16 of 20 in runs 30 and 32 |
+| testbench run time | about 40 s | 115 s (run 33, over) | 128 s (run 33, over) | 180 s (run 33, over) |
 
 The SRAM-related figures, the IR drop and the power rest on the SRAMs'
 typical view, scaled by the derates that the specification's timing section
@@ -248,8 +258,9 @@ through. None changes what a port or register shows. 97 and 102 survive in C
 only when sign-off's proof is still undecided at its time limit. Run 31
 traced that to the proof itself: on the same cone as in B (459 flops for
 97), C's model needs 317 frames and 12.2 s of a 15 s limit against B's 86
-frames and 1.4 s, so the verdict follows the host's speed. Nothing was
-changed for them. The reset run catches none of 18, 91 and 96, which drop a
+frames and 1.4 s, so the verdict follows the host's speed. In run 33
+sign-off set both aside in B and C without proof and drew others, and C
+caught 17 of 20 control mutants. Nothing was changed for them. The reset run catches none of 18, 91 and 96, which drop a
 reset.
 The reset_during_access run (run 31) resets the core while a search reads and
 writes its banks and while a message is loaded. Revision C's bench already
