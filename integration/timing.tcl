@@ -1,4 +1,4 @@
-# Timing of the trial wrapper at one corner, on the block's Liberty model and the wrapper's wires
+# Timing of the trial wrapper at one corner in one mode, on the block's Liberty model and the wrapper's wires
 
 set_thread_count $::env(THREADS)
 
@@ -11,38 +11,60 @@ read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
 
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set reports $::env(REPORT_DIR)
-set summary [open $reports/timing_$corner.tsv w]
+set summary [open $reports/timing_${mode}_$corner.tsv w]
 
-# Every port that is not a clock or held by the mode must end a timed path
-set held [get_ports {clk pclk scan_en test_mode}]
+# Every port of the mode that is not a clock, held by the mode or a supply must end a timed path
+set held [get_ports $::env(HELD_PORTS)]
+set block [ord::get_db_block]
 set untimed {}
-foreach port [get_ports *] {
+set checked 0
+foreach port [get_ports $::env(TIMED_PORTS)] {
     if {[lsearch -exact $held $port] >= 0} continue
+    if {[[$block findBTerm [get_full_name $port]] getSigType] in {POWER GROUND}} continue
+    incr checked
     if {![string is double -strict [get_property $port slack_max]] || [get_property $port slack_max] > 1e20} {
         lappend untimed [get_full_name $port]
     }
 }
-puts $summary [format "untimed\t%s\t%d\t%s" $corner [llength $untimed] [join $untimed " "]]
+puts $summary [format "ports\t%s\t%s\t%d" $mode $corner $checked]
+puts $summary [format "untimed\t%s\t%s\t%d\t%s" $mode $corner [llength $untimed] [join $untimed " "]]
 
 # A path end lives only until the next search, so its slack and endpoint are read before the report.
-proc report_worst {summary corner chip_clocks reports} {
+proc report_worst {summary mode corner chip_clocks reports enables} {
     foreach {check delay} {setup max hold min} {
         set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
         if {$path eq ""} {
-            error "trial timing: no $check path at $corner"
+            error "trial timing: no $check path at $corner in the $mode mode"
         }
         set slack [get_property $path slack]
         set endpoint [get_full_name [get_property $path endpoint]]
-        puts $summary [format "%s\t%s\t%s\t%.3f\t%s" $check $corner $chip_clocks $slack $endpoint]
-        puts "trial timing $corner, $chip_clocks chip clocks: worst $check [format %.3f $slack] ns at $endpoint"
+        puts $summary [format "%s\t%s\t%s\t%s\t%.3f\t%s" $check $mode $corner $chip_clocks $slack $endpoint]
+        puts "trial timing $mode $corner, $chip_clocks chip clocks: worst $check [format %.3f $slack] ns at $endpoint"
         report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 3 \
-            > $reports/${check}_${corner}_$chip_clocks.rpt
+            > $reports/${check}_${mode}_${corner}_$chip_clocks.rpt
+
+        foreach port $enables {
+            set path [lindex [find_timing_paths -from $port -path_delay $delay -sort_by_slack] 0]
+            set name [get_full_name $port]
+            if {$path eq ""} {
+                error "trial timing: no $check path from $name at $corner in the $mode mode"
+            }
+            set slack [get_property $path slack]
+            set endpoint [get_full_name [get_property $path endpoint]]
+            puts $summary [format "%s\t%s\t%s\t%s\t%s\t%.3f\t%s" $name $mode $corner $chip_clocks $check $slack $endpoint]
+            puts "trial timing $mode $corner, $chip_clocks chip clocks: $name $check [format %.3f $slack] ns at $endpoint"
+            report_checks -from $port -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 3 \
+                > $reports/${name}_${check}_${mode}_${corner}_$chip_clocks.rpt
+        }
     }
 }
 
 # Chip clocks at the wrapper's pins
-report_worst $summary $corner plain $reports
+# scan_en is reported on its own wherever the mode leaves it free, against its budget.
+set enables [expr {[lsearch -exact $held [get_ports scan_en]] < 0 ? [get_ports scan_en] : {}}]
+report_worst $summary $mode $corner plain $reports $enables
 
 # Chip clocks balanced to the block
 # The chip is to balance its port registers to the block's registers, so the virtual clocks take
@@ -55,7 +77,7 @@ foreach {clock chip_clock} {clk clk_chip pclk pclk_chip} {
     }
     set_clock_latency -min $early [get_clocks $chip_clock]
     set_clock_latency -max $late [get_clocks $chip_clock]
-    puts $summary [format "latency\t%s\t%s\t%.3f\t%.3f" $corner $clock $early $late]
+    puts $summary [format "latency\t%s\t%s\t%s\t%.3f\t%.3f" $mode $corner $clock $early $late]
 }
-report_worst $summary $corner balanced $reports
+report_worst $summary $mode $corner balanced $reports $enables
 close $summary

@@ -134,7 +134,7 @@ def main():
                 out.write(f"set_io_pin_constraint -region {EDGE[side]}:* -pin_names {{{' '.join(names)}}}\n")
 
     counts = ", ".join(f"{side} {len(names)}" for side, names in sides.items())
-    print(f"wrapper: {len(pins)} signal pins of {args.macro} ({counts}), {len(supplies)} supplies left out"
+    print(f"wrapper: {len(pins)} signal pins of {args.macro} ({counts}), supplies {' '.join(supplies)} joined in the layout"
           + (f", {' '.join(args.leave_out)} left out" if args.leave_out else ""))
 
 
