@@ -84,17 +84,22 @@ $(FINAL_GDS) $(FINAL_PICTURE) &: $(STAMPS)/gds
 
 # Abstract of the routed block for the hand-off views
 # The other views are written in OpenROAD (flow/views.mk). The writer's header line gives way to
-# the views' own, so that the abstract names no tool and a rebuild gives the same bytes.
+# the views' own, so that the abstract names no tool and a rebuild gives the same bytes. laypnr
+# obstructs all of met5, supply straps included, so the met5 obstruction is cut back to the gaps
+# between the straps before that.
 # $(call abstract_rules,DATABASE,VIEWS,STAMPS,LOGS)
 define abstract_rules
 $(3)/view_abstract: FORCE $(1)
-	$$(call stamp,view_abstract,$(1) $$(LAYOUT_COMMON) $$(FLOW_DIR)/views.tcl scripts/view_header.py,,$(3))
+	$$(call stamp,view_abstract,$(1) $$(LAYOUT_COMMON) $$(FLOW_DIR)/views.tcl scripts/strap_obstructions.py \
+        $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef scripts/view_header.py,,$(3))
 
 $(2)/$(DESIGN).lef: $(3)/view_abstract
 	@mkdir -p $$(@D) $(2)_raw $(4)
 	INPUT_DB=$(1) SDC_FILE=constraints/$(DESIGN)_func.sdc VIEW_LEF=$(2)_raw/$(DESIGN).lef \
         $$(call run_layout,$$(FLOW_DIR)/views.tcl) 2>&1 | tee $(4)/views_abstract.log
-	python3 scripts/view_header.py lef $(2)_raw/$(DESIGN).lef $$@
+	python3 scripts/strap_obstructions.py --technology $$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+        $(2)_raw/$(DESIGN).lef $(2)_raw/$(DESIGN)_straps.lef
+	python3 scripts/view_header.py lef $(2)_raw/$(DESIGN)_straps.lef $$@
 endef
 
 # Scan shift through every chain of the final netlist
