@@ -455,51 +455,59 @@ same-as-1.3-fails: $(call as_built,$(REVISION_C_DEF))
 	$(call changed_layout,$(RELEASE_1_3_HASHES),$(DESIGN)_c/6_final.def)
 
 # Liberty models against the flat netlist
-# Each revision's model at each corner is timed in a wrapper that holds one instance of it, and the
-# routed netlist on its SPEF in a second session, both under the port constraints of the functional
-# SDC. A figure more than 10 ps or 1% from the flat netlist's fails unless scripts/model_differences.tsv
-# names it with its cause. MODEL_VIEWS names another views folder under each revision's build.
+# Each revision's model of each mode and corner is timed in a wrapper that holds one instance of it,
+# and the routed netlist on its SPEF in a second session, under the port constraints of the mode's
+# SDC. Both are timed at the two ends of the stated input slew range and behind the specification's
+# buf_4 driver. The flat netlist carries the SDC's derates and the model the chip's own, and the
+# insertion delays are read without derates on both sides. A figure more than 10 ps or 1% from the
+# flat netlist's, or more than 1 ps optimistic, fails unless scripts/model_differences.tsv names it
+# with its cause. MODEL_VIEWS names another views folder under each revision's build.
 MODEL_CHECK_NAMES := $(DESIGN) $(DESIGN)_b $(DESIGN)_c
+MODEL_CHECK_MODES := func shift
 MODEL_CHECK_CORNERS := ss tt ff
 MODEL_VIEWS ?= views
 MODEL_DIFFERENCES := scripts/model_differences.tsv
-MODEL_CHECK_INPUTS := scripts/model_check.py scripts/model_arcs.tcl constraints/$(DESIGN)_func.sdc $(MODEL_DIFFERENCES)
-MODEL_CHECK_SUMMARY := runs/31_model_check_table.rst
-model_check_table = runs/31_model_check_$(1)_$(2).tsv
-MODEL_CHECK_TABLES := $(foreach name,$(MODEL_CHECK_NAMES),$(foreach corner,$(MODEL_CHECK_CORNERS),\
-    $(call model_check_table,$(name),$(corner))))
+MODEL_CHECK_INPUTS := scripts/model_check.py scripts/model_arcs.tcl $(MODEL_DIFFERENCES)
+MODEL_CHECK_SUMMARY := runs/34_model_check_table.rst
+model_check_table = build/model_check/$(1)_$(2)_$(3).tsv
+MODEL_CHECK_TABLES := $(foreach name,$(MODEL_CHECK_NAMES),$(foreach mode,$(MODEL_CHECK_MODES),\
+    $(foreach corner,$(MODEL_CHECK_CORNERS),$(call model_check_table,$(name),$(mode),$(corner)))))
 
-# $(call compare_model,NAME,CORNER,WORK) followed by further options
-compare_model = python3 scripts/model_check.py compare --views build/$(1)/$(MODEL_VIEWS) --corner $(2) --name $(1) \
-    --sdc constraints/$(DESIGN)_func.sdc --differences $(MODEL_DIFFERENCES) --work $(3) --threads $(THREADS)
+# $(call compare_model,NAME,MODE,CORNER,WORK) followed by further options
+compare_model = python3 scripts/model_check.py compare --views build/$(1)/$(MODEL_VIEWS) --mode $(2) --corner $(3) \
+    --name $(1) --sdc constraints/$(DESIGN)_$(2).sdc --differences $(MODEL_DIFFERENCES) --work $(4) --threads $(THREADS)
 
-# $(call model_check_rules,NAME,CORNER)
+# $(call model_check_rules,NAME,MODE,CORNER)
 define model_check_rules
-$(call model_check_table,$(1),$(2)): $(addprefix build/$(1)/$(MODEL_VIEWS)/$(DESIGN),.v _$(2).spef _$(2).lib) $(MODEL_CHECK_INPUTS)
-	@mkdir -p build/$(1)/model_check
-	$$(call compare_model,$(1),$(2),build/$(1)/model_check) --table $$@ 2>&1 | tee build/$(1)/model_check/check_$(2).log
+$(call model_check_table,$(1),$(2),$(3)): $(addprefix build/$(1)/$(MODEL_VIEWS)/,$(DESIGN).v $(DESIGN)_$(3).spef \
+        $(call model_lib_$(2),$(3))) constraints/$(DESIGN)_$(2).sdc $(MODEL_CHECK_INPUTS)
+	@mkdir -p build/$(1)/model_check/$(2)_$(3) $$(@D)
+	$$(call compare_model,$(1),$(2),$(3),build/$(1)/model_check/$(2)_$(3)) --table $$@ 2>&1 \
+        | tee build/$(1)/model_check/check_$(2)_$(3).log
 endef
-$(foreach name,$(MODEL_CHECK_NAMES),$(foreach corner,$(MODEL_CHECK_CORNERS),\
-    $(eval $(call model_check_rules,$(name),$(corner)))))
+$(foreach name,$(MODEL_CHECK_NAMES),$(foreach mode,$(MODEL_CHECK_MODES),$(foreach corner,$(MODEL_CHECK_CORNERS),\
+    $(eval $(call model_check_rules,$(name),$(mode),$(corner))))))
 
 .PHONY: model-check model-check-fails
 model-check: $(MODEL_CHECK_TABLES)
 	python3 scripts/model_check.py summary --out $(MODEL_CHECK_SUMMARY) $^
 
-# The comparison must fail on a copy of revision A's slow model whose rising arc to handoff_valid is
-# 5% slower, naming that arc's latest and earliest figures and nothing else.
+# The comparison must fail on a copy of revision A's slow functional model whose hold arc from
+# handoff_strobe is 5% optimistic, naming that arc at each setting and nothing else.
 MODEL_FAULT := build/$(DESIGN)/model_check_fails
-MODEL_FAULT_PIN := handoff_valid
+MODEL_FAULT_PIN := handoff_strobe
 model-check-fails: $(addprefix build/$(DESIGN)/$(MODEL_VIEWS)/$(DESIGN),.v _ss.spef _ss.lib) $(MODEL_CHECK_INPUTS)
 	rm -rf $(MODEL_FAULT)
 	mkdir -p $(MODEL_FAULT)
-	python3 tests/cases/scale_model_arc.py --pin $(MODEL_FAULT_PIN) --timing-type rising_edge --table cell_rise \
-        --factor 1.05 build/$(DESIGN)/$(MODEL_VIEWS)/$(DESIGN)_ss.lib $(MODEL_FAULT)/$(DESIGN)_ss.lib
-	! $(call compare_model,$(DESIGN),ss,$(MODEL_FAULT)) --model $(MODEL_FAULT)/$(DESIGN)_ss.lib > $(MODEL_FAULT)/check.log 2>&1
-	grep -q '^FAIL output_max $(MODEL_FAULT_PIN) rise clk^: model ' $(MODEL_FAULT)/check.log
-	grep -q '^FAIL output_min $(MODEL_FAULT_PIN) rise clk^: model ' $(MODEL_FAULT)/check.log
-	test $$(grep -c '^FAIL' $(MODEL_FAULT)/check.log) -eq 2
-	@echo "model check: refused the model with $(MODEL_FAULT_PIN)'s rising arc scaled"
+	python3 tests/cases/scale_model_arc.py --pin $(MODEL_FAULT_PIN) --timing-type hold_rising --table rise_constraint \
+        --factor 0.95 build/$(DESIGN)/$(MODEL_VIEWS)/$(DESIGN)_ss.lib $(MODEL_FAULT)/$(DESIGN)_ss.lib
+	! $(call compare_model,$(DESIGN),func,ss,$(MODEL_FAULT)) --model $(MODEL_FAULT)/$(DESIGN)_ss.lib \
+        > $(MODEL_FAULT)/check.log 2>&1
+	for setting in 0.0100000:0.0100000 0.2236070:0.2236070 buf_4; do \
+        grep -q "^FAIL $$setting hold $(MODEL_FAULT_PIN) rise clk^: model " $(MODEL_FAULT)/check.log || exit 1; \
+    done
+	test $$(grep -c '^FAIL' $(MODEL_FAULT)/check.log) -eq 3
+	@echo "model check: refused the model with $(MODEL_FAULT_PIN)'s hold arc 5% optimistic"
 
 # Scan outputs read from the reference register and from the clock ports
 # Setup at ss and hold at ff of the scan outputs on sign-off's extraction, once with the functional SDC

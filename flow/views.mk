@@ -2,6 +2,9 @@
 # The parasitics are extracted in OpenROAD with the kit's OpenRCX rules, as sign-off extracts them,
 # and each Liberty model is written from them in a session that holds its corner alone. The
 # abstract comes from the layout tool (abstract_rules).
+# OpenROAD writes a model's arcs at a zero input slew and without derates. Each arc is then replaced by
+# a table of the flat netlist's own figures over the stated input slews, with the mode's derates in
+# the setup and hold arcs (scripts/model_tables.py).
 
 .PHONY: views views-release spef-check spef-check-fails
 
@@ -13,20 +16,59 @@ view_libs_ff = $(FAST_LIB) $(SRAM_LIBS)
 view_rc_ss = $(RCX_RULES).max.calibre
 view_rc_tt = $(RCX_RULES).nom.calibre
 view_rc_ff = $(RCX_RULES).min.calibre
+view_cells_ss = $(SLOW_LIB)
+view_cells_tt = $(TYPICAL_LIB)
+view_cells_ff = $(FAST_LIB)
 
 # The models time every port from its clock port, not from the mean clock arrival of the budgets.
-MODEL_SDC := constraints/$(DESIGN)_model.sdc
+# The tables take the port budgets of the mode's own SDC and the load that it sets on every output.
+model_sdc_func := constraints/$(DESIGN)_model.sdc
+model_sdc_shift := constraints/$(DESIGN)_model_shift.sdc
+model_lib_func = $(DESIGN)_$(1).lib
+model_lib_shift = $(DESIGN)_shift_$(1).lib
+MODEL_LOAD := 0.020
 VIEW_SCRIPTS := scripts/timing_session.tcl scripts/view_timing.tcl scripts/view_header.py
+MODEL_TABLE_SCRIPTS := scripts/model_check.py scripts/model_arcs.tcl scripts/model_tables.py
 
 # Every view in the order of the manifest, and the ones that views/NAME/ keeps
+MODEL_NAMES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_lib_$(mode),$(corner))))
 VIEW_NAMES := $(DESIGN).lef $(DESIGN).gds $(DESIGN).v $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
-    $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef) $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
-KEPT_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
-    $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) manifest.sha256
+    $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef) $(MODEL_NAMES)
+KEPT_VIEWS := $(DESIGN).lef $(MODEL_NAMES) $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) manifest.sha256
+
+# $(call model_rules,DEF,VIEWS,STAMPS,LOGS,MODE,CORNER)
+define model_rules
+$(3)/view_lib_$(5)_$(6): FORCE $(2)/$(DESIGN)_$(6).spef
+	$$(call stamp,view_lib_$(5)_$(6),$(1) $(2)/$(DESIGN)_$(6).spef $$(TIMING_LEFS) $$(view_libs_$(6)) \
+        $$(model_sdc_$(5)) $$(VIEW_SCRIPTS),$(6),$(3))
+
+$(2)_raw/$(call model_lib_$(5),$(6)): $(3)/view_lib_$(5)_$(6)
+	@mkdir -p $(2)_raw $(4)
+	DEF_FILE=$(1) LEF_FILES="$$(TIMING_LEFS)" LIB_FILES="$$(view_libs_$(6))" SPEF_FILE=$(2)/$(DESIGN)_$(6).spef \
+        SDC_FILE=$$(model_sdc_$(5)) LIBRARY_NAME=$$(basename $(call model_lib_$(5),$(6))) MODEL_FILE=$$@ \
+        $$(call run_timing,scripts/view_timing.tcl) 2>&1 | tee $(4)/views_model_$(5)_$(6).log
+
+# The flat netlist's figures for the tables
+$(3)/view_figures_$(5)_$(6): FORCE $(2)/$(DESIGN).v $(2)/$(DESIGN)_$(6).spef
+	$$(call stamp,view_figures_$(5)_$(6),$(2)/$(DESIGN).v $(2)/$(DESIGN)_$(6).spef constraints/$(DESIGN)_$(5).sdc \
+        $$(MODEL_TABLE_SCRIPTS),$(6),$(3))
+
+$(2)_raw/$$(basename $(call model_lib_$(5),$(6))).figures.tsv: $(3)/view_figures_$(5)_$(6)
+	@mkdir -p $(2)_raw/figures_$(5)_$(6) $(4)
+	python3 scripts/model_check.py characterize --views $(2) --corner $(6) --mode $(5) --name $(DESIGN) \
+        --sdc constraints/$(DESIGN)_$(5).sdc --work $(2)_raw/figures_$(5)_$(6) --threads $$(THREADS) --out $$@ \
+        2>&1 | tee $(4)/views_figures_$(5)_$(6).log
+
+$(2)/$(call model_lib_$(5),$(6)): $(2)_raw/$(call model_lib_$(5),$(6)) \
+        $(2)_raw/$$(basename $(call model_lib_$(5),$(6))).figures.tsv scripts/model_tables.py
+	python3 scripts/model_tables.py --load $$(MODEL_LOAD) --cells $$(view_cells_$(6)) $$(wordlist 1,2,$$^) \
+        $(2)_raw/$$(basename $(call model_lib_$(5),$(6))).tables.lib
+	python3 scripts/view_header.py liberty $(2)_raw/$$(basename $(call model_lib_$(5),$(6))).tables.lib $$@
+endef
 
 # $(call view_rules,DEF,GDS,NETLIST,VIEWS,STAMPS,LOGS)
 define view_rules
-.PRECIOUS: $(5)/view_spef_% $(5)/view_lib_% $(5)/view_sdc_%
+.PRECIOUS: $(5)/view_spef_% $(5)/view_lib_% $(5)/view_sdc_% $(5)/view_figures_%
 
 $(4)/$(DESIGN).gds: $(2) scripts/view_gds.py scripts/layout_hashes.py
 	@mkdir -p $$(@D)
@@ -47,15 +89,8 @@ $(4)/$(DESIGN)_%.spef: $(5)/view_spef_%
 	python3 scripts/view_header.py spef $(4)_raw/$(DESIGN)_$$*.spef $$@
 
 # Liberty models
-$(5)/view_lib_%: FORCE $(4)/$(DESIGN)_%.spef
-	$$(call stamp,view_lib_$$*,$(1) $(4)/$(DESIGN)_$$*.spef $$(TIMING_LEFS) $$(view_libs_$$*) $$(MODEL_SDC) $$(VIEW_SCRIPTS),$$*,$(5))
-
-$(4)/$(DESIGN)_%.lib: $(5)/view_lib_%
-	@mkdir -p $(4)_raw $(6)
-	DEF_FILE=$(1) LEF_FILES="$$(TIMING_LEFS)" LIB_FILES="$$(view_libs_$$*)" SPEF_FILE=$(4)/$(DESIGN)_$$*.spef \
-        SDC_FILE=$$(MODEL_SDC) LIBRARY_NAME=$(DESIGN)_$$* MODEL_FILE=$(4)_raw/$(DESIGN)_$$*.lib \
-        $$(call run_timing,scripts/view_timing.tcl) 2>&1 | tee $(6)/views_model_$$*.log
-	python3 scripts/view_header.py liberty $(4)_raw/$(DESIGN)_$$*.lib $$@
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call model_rules,$(1),$(4),$(5),$(6),$(mode),$(corner)))))
 
 # Constraints of each mode
 # The port budgets count from the register nearest the mean clock arrival, so the SDC is read back

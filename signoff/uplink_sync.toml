@@ -26,6 +26,18 @@ committed = "views/uplink_sync/uplink_sync_ff.lib"
 built = "build/uplink_sync/views/uplink_sync_ff.lib"
 
 [[rebuilt]]
+committed = "views/uplink_sync/uplink_sync_shift_ss.lib"
+built = "build/uplink_sync/views/uplink_sync_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/uplink_sync/uplink_sync_shift_tt.lib"
+built = "build/uplink_sync/views/uplink_sync_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/uplink_sync/uplink_sync_shift_ff.lib"
+built = "build/uplink_sync/views/uplink_sync_shift_ff.lib"
+
+[[rebuilt]]
 committed = "views/uplink_sync/uplink_sync_func.sdc"
 built = "build/uplink_sync/views/uplink_sync_func.sdc"
 
@@ -48,6 +60,9 @@ needs = [
     "build/uplink_sync/views/uplink_sync_ss.lib",
     "build/uplink_sync/views/uplink_sync_tt.lib",
     "build/uplink_sync/views/uplink_sync_ff.lib",
+    "build/uplink_sync/views/uplink_sync_shift_ss.lib",
+    "build/uplink_sync/views/uplink_sync_shift_tt.lib",
+    "build/uplink_sync/views/uplink_sync_shift_ff.lib",
     "build/uplink_sync/views/uplink_sync_func.sdc",
     "build/uplink_sync/views/uplink_sync_shift.sdc",
     "build/uplink_sync/views/manifest.sha256",
@@ -63,19 +78,22 @@ needs = [
     "build/uplink_sync/views/uplink_sync_ss.lib",
     "build/uplink_sync/views/uplink_sync_tt.lib",
     "build/uplink_sync/views/uplink_sync_ff.lib",
+    "build/uplink_sync/views/uplink_sync_shift_ss.lib",
+    "build/uplink_sync/views/uplink_sync_shift_tt.lib",
+    "build/uplink_sync/views/uplink_sync_shift_ff.lib",
     "build/uplink_sync/views/uplink_sync_func.sdc",
     "build/uplink_sync/views/uplink_sync_shift.sdc",
     "build/uplink_sync/views/manifest.sha256",
 ]
 
 # Model comparison
-# The build step slows one arc of the built slow model by 5%, and the comparison of that model with the
-# flat netlist must then name it.
+# The build step makes one hold arc of the built slow model 5% optimistic, and the comparison of that
+# model with the flat netlist must then name it.
 [[fault]]
-name = "model_arc_scaled"
-build = "python3 tests/cases/scale_model_arc.py --pin handoff_valid --timing-type rising_edge --table cell_rise --factor 1.05 build/uplink_sync/views/uplink_sync_ss.lib build/uplink_sync/views/uplink_sync_ss.lib"
-command = "python3 scripts/model_check.py compare --views build/uplink_sync/views --corner ss --name uplink_sync --sdc constraints/uplink_sync_func.sdc --differences scripts/model_differences.tsv --work build/uplink_sync/model_check_fault"
-says = "FAIL output_max handoff_valid rise clk^: model"
+name = "model_hold_arc_optimistic"
+build = "python3 tests/cases/scale_model_arc.py --pin handoff_strobe --timing-type hold_rising --table rise_constraint --factor 0.95 build/uplink_sync/views/uplink_sync_ss.lib build/uplink_sync/views/uplink_sync_ss.lib"
+command = "python3 scripts/model_check.py compare --views build/uplink_sync/views --mode func --corner ss --name uplink_sync --sdc constraints/uplink_sync_func.sdc --differences scripts/model_differences.tsv --work build/uplink_sync/model_check_fault"
+says = "FAIL buf_4 hold handoff_strobe rise clk^: model"
 needs = ["build/uplink_sync/views/uplink_sync.v", "build/uplink_sync/views/uplink_sync_ss.spef", "build/uplink_sync/views/uplink_sync_ss.lib"]
 
 # Own checks under planted faults

@@ -92,8 +92,8 @@ modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the pin resets straight through, and the tester holds both resets steady while it shifts and captures"
 
 # The chip's supply ring meets the met5 straps at the west and east edges of the block, so each
-# strap is fed at both of its ends. The east points lie 10 um inside the edge, so that they stay
-# on the straps while the outline still moves by a few microns.
+# strap is fed at both of its ends. The east points lie at x = 2,370.0 um, 24.76 um inside the
+# edge, and the integration notes count that length of strap into the block's share of the drop.
 [power]
 sources.VDD = [
     ["met5", 1.0, 32.64], ["met5", 2370.0, 32.64], ["met5", 1.0, 59.84], ["met5", 2370.0, 59.84],
