@@ -232,3 +232,46 @@ H1 in this table.
      - medium
      - The source starts again at the release with the same arguments and seed, and a one-sweep search over two groups that the interrupted sweep had written is compared exactly with the model.
      - the ``reset_during_access`` run's comparison of ``PEAK``, ``PEAK_ENERGY`` and all 68 bins of each channel, and the fault ``reset_keeps_adding`` of revision A's sign-off (runs 31 to 33)
+
+Supply hookup, models with the block's variation and the shift mode (release 1.5)
+=================================================================================
+
+A review of release 1.5's plan, against the released abstract, the
+integration notes, the SDCs, the IR sources, the view and model scripts and
+the integration trial's record, gave five cases. The case names restart at
+P1 in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - OpenROAD's grid generator treats each pin shape of a placed block as an obstruction grown by met5 spacing, and trims a chip strap in line with a ``VDD`` strap 3.2 um short of the edge. The planned gap obstructions, grown the same way, would cover the strap too, so the good abstract would reach none of the 174 ends and the planted fault would show nothing.
+     - high
+     - The ring comes from the grid generator, and the 174 joints are drawn as fixed met5 wires from the ring onto each queried end square, with a via4 array at the ring. ``check_power_grid``, the trial's own count of ends reached and the router's DRC check follow, and the integration notes say that the chip draws the joints itself.
+     - ``make integration-trial`` on A, B and C (174 of 174 ends, no unconnected node, no DRC violation) and the abstract with one end obstructed again in ``make integration-trial-fails`` (run 34)
+   * - P2
+     - Shift models with ``scan_en`` held at 1 would have no ``scan_en`` arc, so a late ``scan_en`` would pass chip timing unchecked, and the comparison under the shift SDC would fail on figures present on one side only.
+     - high
+     - The shift models are written under the shift SDC's own settings, ``test_mode`` at 1 and ``scan_en`` free, compared under that SDC, and the trial times ``scan_en`` against its 10 ns budget.
+     - the shift-mode model comparison of each revision and corner, and the trial's shift timing (run 34)
+   * - P3
+     - The timer and the clock tree builder read a model's insertion delay raw, so no derate reaches it, and every insertion figure would miss a comparison with the flat netlist under 5% OCV.
+     - high
+     - The insertion delay stays a nominal balancing target, compared with the flat netlist without derates, and the notes say that the block's clock variation is carried in its setup and hold arcs.
+     - the model comparison with the insertion rows read without derates on both sides (run 34)
+   * - P4
+     - Scalar arcs at zero input slew are optimistic behind a real driver: about 15 ps of setup behind ``buf_4`` at ss, more behind a long chip net, and a real clock slew moves the hold and clock-to-output arcs too.
+     - high
+     - The notes state an input slew range of 0.010 to 0.224 ns. Every arc is a table over the pin slews at the cell library's index points, and each input pin's capacitance is calibrated so that ``buf_4`` meets the flat netlist's arrival through the tables.
+     - the model comparison at both ends of the range and behind ``buf_4`` in each revision, mode and corner (run 34)
+   * - P5
+     - Sign-off feeds the east strap ends at x = 2,370.0 um, 24.76 um inside the edge, where the configuration's comment said 10 um, so about 0.44 ohm of each strap fell in neither share of the drop.
+     - low
+     - The sources stay, the integration notes count that segment (0.009%) into the block's 0.5% share, and the comment gives the real position.
+     - the integration notes' supply table (run 34), with sign-off's IR figures of run 33

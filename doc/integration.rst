@@ -204,14 +204,8 @@ extraction. The layout tool's are those of run 25 on revision A's layout,
 which release 1.3 keeps. The others are from run 31, and the first two
 rows equal sign-off's own reports. ``make output-readings`` times them.
 
-The models also leave out on-chip variation. They are written at nominal
-delays for their corner, and the chip's own derates reach only their
-clock-to-output arcs. With the SDC's 5% derates, the flat netlist of
-revision A at ss reads input setup and hold constraints up to 0.40 ns worse
-than the model, and the ``clk`` insertion delay 0.21 ns earlier and 0.22 ns
-later (run 31). A chip team that times from the models should keep that
-much margin at the block's inputs, or time the block from its netlist and
-SPEF.
+The models carry the block's on-chip variation in their setup and hold
+arcs, as described under *Timing models*.
 
 Floorplan and pins
 ==================
@@ -244,20 +238,48 @@ The supplies are ``VDD`` and ``VSS``. The SRAM macros name their supply pins
 ``vccd1`` and ``vssd1``, and those join ``VDD`` and ``VSS`` inside the block.
 The grid runs met1 rails, vertical met4 straps and horizontal met5 straps,
 1.6 um wide. Over the macros only met5 runs, with vias down to the macros'
-met4 supply pins. The met5 straps cross the whole block from west to east,
-27.2 um apart for each supply: ``VDD`` at y = 32.64 um and every 27.2 um up
-to 1,175.04 um (43 straps), ``VSS`` at y = 19.04 um and every 27.2 um up to
-1,188.64 um (44 straps). The supply pins are these met5 straps.
+met4 supply pins. The supply pins are the met5 straps, which cross the whole
+block from west to east:
 
-The chip's supply ring is expected to meet every met5 strap at both of its
-ends. Sign-off takes the supply at the west end (x = 1.0 um) and near the
-east end (x = 2,370.0 um) of each strap, and the static drop is counted from
-those points. Within the block it must stay within 2% on each rail with each
-SRAM taken at 5 mW. Run 28 measured 0.171% (3.08 mV) in all three
-revisions, an estimate, since the SRAM power is assumed rather than taken
-from a view. The drop in the chip
-grid up to the straps adds to it, so the chip must keep its own share small
-enough that the sum still meets its limit.
+=========================== ================================= =================================
+item                        ``VDD``                           ``VSS``
+=========================== ================================= =================================
+layer, width                met5, 1.6 um                      met5, 1.6 um
+straps, pitch               43, every 27.2 um                 44, every 27.2 um
+strap centres               y = 32.64 to 1,175.04 um          y = 19.04 to 1,188.64 um
+end squares                 1.6 x 1.6 um at x = 0 and at      the same
+                            x = 2,393.16 um
+current in sign-off's IR    30.7 mA (55.25 mW at 1.80 V)      30.7 mA
+analysis
+block's worst static drop   3.08 mV, 0.171%                   2.96 mV, 0.164%
+fed at                      x = 1.0 um and x = 2,370.0 um on  the same
+                            every strap
+=========================== ================================= =================================
+
+The current and the drops are those of sign-off's IR analysis of revision A
+(run 33), which the three revisions share, with each SRAM taken at 5 mW, so
+they are estimates. The abstract obstructs li1 to met4 over the whole
+outline, and on met5 only the gaps between the straps, 1.6 um (met5's
+minimum spacing) clear of every strap. Chip wiring can therefore neither
+cross the block nor short to a strap, and it can reach each strap end in
+line with the strap, from the west or the east edge.
+
+The chip draws the joint from its ring to each strap end itself: a met5 wire
+of the strap's width, in line with the strap, that overlaps the end square.
+OpenROAD's grid generator will not make this joint, because it trims a strap
+at a placed block's pins by met5 spacing plus its own width (3.2 um). The
+integration trial draws the 174 joints as fixed supply wires (see
+*Integration trial*).
+
+The 2% static drop allowed on each rail is shared between the block and the
+chip grid up to the strap ends, since the two drops add. We give the block
+0.5% and the chip 1.5%. The block's grid is fixed and small, while the chip's
+grid spans the die and its supply pads, so the chip takes the larger share.
+The block's share leaves room for SRAMs that draw more than the 5 mW assumed
+above. Sign-off feeds the east ends at x = 2,370.0 um, 24.76 um inside the
+edge, so the last 24.76 um of each strap (about 0.44 ohm, or 0.16 mV at
+0.36 mA an end) lies outside sign-off's figure and is counted into the
+block's share. The block then takes 0.171% + 0.009% = 0.18% of its 0.5%.
 
 The power grid is the same in every revision, because the ECOs change only
 signal wires. ``scripts/compare_power_grid.py`` compares the supply wiring of two
@@ -288,6 +310,9 @@ LEF            ``uplink_sync.lef``                                            ou
 Liberty        ``uplink_sync_ss.lib``       ss, 1.60 V, 100 C        func     timing model of the routed block, library ``uplink_sync_ss``
 Liberty        ``uplink_sync_tt.lib``       tt, 1.80 V, 25 C         func     timing model of the routed block, library ``uplink_sync_tt``
 Liberty        ``uplink_sync_ff.lib``       ff, 1.95 V, -40 C        func     timing model of the routed block, library ``uplink_sync_ff``
+Liberty        ``uplink_sync_shift_ss.lib`` ss, 1.60 V, 100 C        shift    timing model of the routed block, library ``uplink_sync_shift_ss``
+Liberty        ``uplink_sync_shift_tt.lib`` tt, 1.80 V, 25 C         shift    timing model of the routed block, library ``uplink_sync_shift_tt``
+Liberty        ``uplink_sync_shift_ff.lib`` ff, 1.95 V, -40 C        shift    timing model of the routed block, library ``uplink_sync_shift_ff``
 netlist        ``uplink_sync.v``                                     both     routed gate-level netlist with the scan chains stitched
 SPEF           ``uplink_sync_ss.spef``      maximum RC                        parasitics of the routed block, for the ss corner
 SPEF           ``uplink_sync_tt.spef``      nominal RC                        parasitics of the routed block, for the tt corner
@@ -298,14 +323,114 @@ SDC            ``uplink_sync_shift.sdc``                             shift    th
 
 The SPEFs are extracted in OpenROAD with the kit's OpenRCX rules, as sign-off
 extracts them, and agree with sign-off's own extraction (``make spef-check``).
-Each Liberty model is written in a session that holds its corner alone, from
-``constraints/uplink_sync_model.sdc``. That SDC has ``scan_en`` and
-``test_mode`` at 0, no driving cells and no clock uncertainty, and it sets the
-port delays at the ``clk`` and ``pclk`` ports, so the model's arcs count from
-its clock pins. The chip adds its own uncertainty. In the mode SDCs the port
-budgets count from the register nearest the mean clock arrival at ss, which is
-named there. Timing the shift mode at chip level needs the netlist, the SPEF
-and the shift SDC, because no Liberty view models it.
+In the mode SDCs the port budgets count from the register nearest the mean
+clock arrival at ss, which is named there.
+
+Timing models
+-------------
+
+Each model is the routed block at one corner in one mode. Its arcs count
+from the ``clk`` and ``pclk`` pins and include the insertion delay. The
+functional models hold ``scan_en`` and ``test_mode`` at 0. The shift models
+hold ``test_mode`` at 1 and leave ``scan_en`` free, so ``scan_en`` has setup
+and hold arcs to both clocks and the capture paths stay in, with both clocks
+at 40 ns. Neither carries clock uncertainty, which the chip adds.
+
+Every arc is a table over the slew at the block's pins. The stated input
+slew range is 0.010 to 0.224 ns, at every data input and at both clock pins,
+and the tables' slew index points are the cell library's own (0.0100,
+0.0282, 0.0794 and 0.2236 ns), so the first cell behind a pin interpolates
+between the same points as the table. The arcs are of three kinds:
+
+================================ ====================================== ===================================== ==============================
+arcs                             table over                             derates in the table                  what the chip does
+================================ ====================================== ===================================== ==============================
+setup, hold, recovery, removal   clock pin slew and data pin slew       setup: late on the block's data path  must not derate them
+                                                                        and early on its capture clock. Hold
+                                                                        and removal: the reverse.
+clock to output                  clock pin slew and output load         none                                  derates the model's cell
+                                                                                                              delays as its own cells
+insertion delay (clock tree      clock pin slew                         none                                  balances its clocks to them;
+path, shortest and longest)                                                                                   no derate reaches them
+================================ ====================================== ===================================== ==============================
+
+The derates are those of the mode's SDC: 5% late and early on every cell and
+net, and the SRAM factors listed under *Figures that rest on the SRAM
+views*. The chip's own 5% on the model's cell delays then gives the
+clock-to-output arcs the same spread as the flat netlist. The timer and the
+clock tree builder read a model's insertion delay raw, so it stays a nominal
+balancing target.
+
+OpenROAD's model writer leaves the derates out and writes every arc at a
+zero input slew. ``scripts/model_tables.py`` therefore replaces its arcs by
+the flat netlist's own figures (``scripts/model_arcs.tcl``) at each pair of
+index slews: the constraints with the mode's derates, and the
+clock-to-output and insertion delays without them. The clock-to-output
+tables keep the writer's load index, shifted by the flat netlist's change at
+each clock slew, and gain the specification's 20 fF (plus the pin's own
+capacitance) as an index point with the flat netlist's figure.
+
+A pin's capacitance in the model is a lumped load, which cannot give a
+driver both the delay and the slew that the port net's resistance gives it.
+Each input pin's rise and fall capacitance is therefore the load at which
+the specification's ``sky130_fd_sc_hd__buf_4`` meets the flat netlist's
+insertion delay (clock pins) or setup figure (data pins) through the
+model's tables. Over the three revisions, both modes and the three corners
+these loads lie between 0.87 and 1.03 times the port net's total
+capacitance (run 34). The fall values are lower, mostly because the total
+counts the larger of a load pin's rise and fall capacitance. A weaker
+driver than ``buf_4`` is shielded less by the port net, so the chip's timer
+reads its delay into a pin at most about an eighth of that pin's load short.
+
+``make model-check`` compares every model with the flat netlist on its SPEF
+under the mode's SDC, with the SDC's derates on the flat netlist and the
+chip's 5% on the model's cells and on the wrapper's nets, at both ends of
+the slew range and behind ``buf_4``. Insertion delays are compared without
+derates. Every figure must agree within 10 ps or 1% and must not be more
+than 1 ps optimistic. In run 34 each of the 18 models (4,464 figures a
+functional model, 4,512 a shift model) agreed within 0.2 ps, and none was
+more than 0.2 ps optimistic. The check refuses a model with one hold arc
+made 5% optimistic (``make model-check-fails``), and one made 2 ps
+optimistic, which the 10 ps limit alone would pass.
+
+Integration trial
+-----------------
+
+``make integration-trial NAME=...`` places the abstract in a wrapper die
+2,707.56 x 1,517.76 um, with 156.4 um around the block, and takes every view
+through its manifest line. The grid generator draws a ring of both supplies
+10 um outside the block, 20 um wide, on met4 at the west and east and on met5
+at the south and north. The joints are met5 wires of the strap's width from
+the ring's side onto each end square, with a via4 array at the ring, found by
+querying the block's pins. Every signal pin is then routed out on met1 to
+met4, and the wrapper is timed on the models at ss and ff in both modes,
+with the chip's clocks at the wrapper pins (plain) and balanced to the
+models' insertion delays. In the shift mode ``scan_en`` is timed against its
+10 ns budget on both clocks.
+
+================================================ ============== ============== ==============
+figure (run 34)                                  revision A     revision B     revision C
+================================================ ============== ============== ==============
+signal pins reached, router violations           375 of 375, 0  375 of 375, 0  375 of 375, 0
+strap ends reached                               174 of 174     174 of 174     174 of 174
+unconnected supply nodes (``check_power_grid``)  0 and 0        0 and 0        0 and 0
+DRC violations in the wrapper's wiring           0              0              0
+functional setup at ss, balanced                 +4.381 ns      +4.363 ns      +4.364 ns
+functional hold at ff, balanced                  +0.096 ns      +0.100 ns      +0.100 ns
+shift setup at ss, balanced (``scan_en``)        +18.616 ns     +18.610 ns     +18.582 ns
+shift hold at ff, balanced                       +0.096 ns      +0.100 ns      +0.100 ns
+``scan_en`` hold at ff, balanced                 +0.159 ns      +0.160 ns      +0.160 ns
+================================================ ============== ============== ==============
+
+With the block's 30.7 mA a rail drawn evenly at the strap ends and the ring
+fed at its four corners, the wrapper's own drop up to the strap ends is
+6.66 mV (0.370%) on ``VDD`` and 5.99 mV (0.333%) on ``VSS``, from the
+resistance of the ring and the joints. This is an example of a chip grid
+inside the chip's 1.5% share, not a sign-off figure. The trial fails on a
+wrapper without one pin, on a pin off its track, and on an abstract with one
+strap end obstructed again, which it reports as 173 of 174 ends
+(``make integration-trial-fails``). The trial has no chip clock tree and
+reads no GDS.
 
 Three revisions
 ===============
@@ -374,15 +499,19 @@ integration:
 
 * choose the revision, take all views from that revision, and record the
   choice in the chip's identification,
-* connect the chip's supply ring to both ends of every met5 strap, and keep
-  the chip grid's drop within its share of the 2% budget,
+* draw a met5 joint from the chip's ring onto the end square of every strap
+  at both ends (174 joints), and keep the chip grid's drop up to the strap
+  ends within its 1.5% share,
 * balance ``clk`` and ``pclk`` to the block by the insertion delays in the
   Liberty views, and launch and capture every port in its own clock domain,
   with no path between the domains around the block,
 * hold ``test_mode`` and ``scan_en`` low in mission mode, and wire the 17
   scan chains to the chip's test controller,
-* time the shift mode at chip level from the netlist, the SPEF and the shift
-  SDC, and make scan patterns for the chosen revision,
+* drive every input and clock pin with a slew of 0.010 to 0.224 ns, derate
+  the models' cell delays as its own cells, and leave their setup and hold
+  arcs without derates,
+* time the shift mode at chip level from the shift models, ``scan_en``
+  included, and make scan patterns for the chosen revision,
 * hold each reset low for at least 8 cycles of both clocks with both clocks
   running,
 * run chip-level DRC and LVS on the merged GDS, which contains the kit's SRAM

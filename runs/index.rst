@@ -316,3 +316,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 505,617 / 505,617 / 505,617
      - ``33_release_1_4.rst``
+   * - 34
+     - release 1.5's parts on 1.3's layouts: abstract with reachable strap ends, integration trial with 174 of 174 joints, models with the block's derates over 0.010 to 0.224 ns and shift models (18 of 18 within 0.2 ps), landing checks side by side in 946 s
+     - the layouts of 1.3
+     - 0
+     - the layouts of 1.3
+     - 0
+     - 0
+     - 505,617 / 505,617 / 505,617
+     - ``34_release_1_5_parts.rst``, ``34_model_check_table.rst``

@@ -32,6 +32,14 @@ follow the base masks.
 | 1.3 | e565cc5 | 25 to 29 | the layout of 1.2, SIGNOFF PASS, 55.3 mW, setup +0.059 ns, hold +0.071 ns | the layout of 1.2, SIGNOFF PASS, 55.3 mW, setup +0.058 ns, hold +0.071 ns | SIGNOFF PASS, 55.3 mW, 505,617 um2, setup +0.057 ns, hold +0.071 ns, metal only on B: 0 cells added, removed, resized or moved, 26 spares used |
 | 1.4 | 1ae450b | 31 to 33 | the layout of 1.2, SIGNOFF PASS at --release, 5 of 5 faults caught, 55.3 mW, setup +0.059 ns, hold +0.071 ns, views kept and rebuilt equal | the layout of 1.2, SIGNOFF PASS at --release, 7 of 7 faults caught, 55.3 mW, setup +0.058 ns, hold +0.071 ns, views kept and rebuilt equal | the layout of 1.3, SIGNOFF PASS at --release, 12 of 12 faults caught, 55.3 mW, setup +0.057 ns, hold +0.071 ns, views kept and rebuilt equal |
 
+Release 1.5 is not yet declared. Its parts are in main: an abstract whose
+met5 obstruction leaves every supply strap end reachable, an integration
+trial that joins all 174 strap ends to a supply ring, Liberty models that
+carry the block's derates in their setup and hold arcs as tables over a
+stated slew range, shift-mode models, and landing checks that run side by
+side (run 34). The layouts and the RTL are those of release 1.3. A clean
+checkout still has to sign it off with `--record` and then `--release`.
+
 Release 1.4 is commit 1ae450b. It adds the hand-off package: under
 `views/`, each revision's abstract, Liberty models, mode SDCs and view
 manifest, which sign-off compares with a fresh build, with the SPEFs and
@@ -114,8 +122,8 @@ committed sources with the same bytes. NAME is `uplink_sync` for revision A,
 
 | view | kept as | written by | checked by | result |
 |---|---|---|---|---|
-| LEF abstract `uplink_sync.lef` | file | the layout tool | integration trial, sign-off's `rebuilt` | 375 of 375 pins routed out on met1 to met4 with no router violation in each revision (run 31) |
-| Liberty `uplink_sync_ss.lib`, `_tt.lib`, `_ff.lib` | file | OpenROAD, one corner a session, from the view SPEF | `make model-check` against the flat routed netlist on its SPEF, sign-off's `rebuilt` | 1,486 figures a corner, every one within 1.0 ps, in A, B and C at ss, tt and ff (run 31) |
+| LEF abstract `uplink_sync.lef` | file | the layout tool, with met5 cut back to the gaps between the supply straps | integration trial, sign-off's `rebuilt` | 375 of 375 pins routed out on met1 to met4 with no router violation, and 174 of 174 strap ends joined to a ring with no unconnected supply node and no DRC violation, in each revision (run 34) |
+| Liberty `uplink_sync_ss.lib`, `_tt.lib`, `_ff.lib` (functional) and `uplink_sync_shift_ss.lib`, `_tt.lib`, `_ff.lib` (shift) | file | OpenROAD, one corner a session, from the view SPEF, its arcs replaced by tables of the flat netlist's figures with the mode's derates in the setup and hold arcs | `make model-check` against the flat routed netlist on its SPEF, at both ends of the 0.010 to 0.224 ns slew range and behind `buf_4`, sign-off's `rebuilt` | 4,464 figures a functional model and 4,512 a shift model, every one within 0.2 ps and none more than 0.2 ps optimistic, in A, B and C at ss, tt and ff (run 34) |
 | SDC `uplink_sync_func.sdc`, `uplink_sync_shift.sdc` | file | OpenROAD, read back on the ss parasitics | sign-off's `rebuilt` | equal on rebuild (run 31) |
 | SPEF at ss, tt and ff | manifest line | OpenROAD with the kit's OpenRCX rules | `make spef-check` against sign-off's extraction | +0.0000% in total and on each of the 500 largest nets, every revision and corner (run 31) |
 | routed netlist `uplink_sync.v` | manifest line | the layout tool's final netlist | sign-off's `equiv`, `rtl` and `gatesim` on the same netlist | pass in every revision (runs 32 and 33) |
@@ -128,13 +136,23 @@ holds the kit's cell and SRAM layouts. Sign-off's `rebuilt` compares every
 kept file and the manifest with the ones just built, and two planted faults
 per revision (an edited abstract, an edited manifest line) show it failing.
 
-The integration trial (`make integration-trial`, run 31) places the block
-from its LEF in a 2,707.56 x 1,517.76 um wrapper with each pin on its
-group's side, routes every pin out, and times the wrapper on the models.
-With the chip's clocks balanced to the insertion delay that the models give
-the clock pins, as `doc/integration.rst` asks, the wrapper's worst setup is
-+4.610 ns at ss and its worst hold +0.117 ns at ff in revision C (A and B
-within 11 ps). It is an own trial of the views, not a sign-off check.
+The integration trial (`make integration-trial`, run 34) places the block
+from its LEF in a 2,707.56 x 1,517.76 um wrapper with a supply ring, joins
+both ends of each of the 87 met5 straps to the ring with fixed met5 wires,
+routes every signal pin out, and times the wrapper on the models in both
+modes. With the chip's clocks balanced to the insertion delay that the
+models give the clock pins, as `doc/integration.rst` asks, the worst
+functional setup of the three revisions is +4.363 ns at ss (B) and the
+worst hold +0.096 ns at ff (A), and `scan_en` meets its 10 ns budget with
++18.582 ns of setup at ss in the shift mode (C). The wrapper's own drop to the strap ends
+is 0.370% on `VDD`, inside the chip's 1.5% share. It is an own trial of the
+views, not a sign-off check.
+
+![Revision A in the trial's wrapper, with the supply ring and the joints to every strap end](runs/34_integration_trial.png)
+
+The block's share of the 2% static drop is 0.5%. Sign-off's 0.171% plus the
+0.009% of the 24.76 um of strap beyond its east sources make 0.18%
+(`doc/integration.rst`, section Supplies and routing).
 
 The models count their arcs from the `clk` and `pclk` pins and include the
 insertion delay, which is 4.46 ns for `clk` at ss. The SDC's port budgets
@@ -147,19 +165,14 @@ signed-off ones, and the models use neither reading.
 
 Not checked, and why:
 
-- The models carry no on-chip variation, because OpenROAD's model writer
-  leaves the derates out. With the SDC's 5% derates, the flat netlist of
-  revision A at ss reads input constraints up to 0.40 ns worse than the
-  model (run 31). A chip timed from the models should keep that margin at
-  the block's inputs, or time the block from its netlist and SPEF.
-- Setup, hold and insertion arcs are single values, taken at the session's
-  input transition, so a slower driver at the chip is not modelled.
+- The input pins' capacitances are fitted to the specification's `buf_4`.
+  Behind a weaker driver the chip's timer reads the driver's delay into a
+  pin up to an eighth of the pin's load short (run 34), and behind a chip net
+  the slew reaches the pin through the model's tables alone.
 - The resets appear as recovery and removal arcs, without the functional
-  mode's one-period bound, and no model covers the shift mode, which the chip
-  times from the netlist, the SPEF and the shift SDC.
-- The trial leaves the supplies out. The grid generator stopped every strap
-  3.2 um short of the block's edge, where the abstract's met5 obstruction
-  starts. The trial has no chip clock tree and no GDS or DRC check.
+  mode's one-period bound.
+- The trial has no chip clock tree, reads no GDS, and draws the block's
+  current evenly at the strap ends.
 - The plan keeps the routed netlist in `views/NAME/`. It stays out of the
   repository, as above, and is kept by its manifest line.
 
@@ -213,7 +226,8 @@ The SRAM-related figures, the IR drop and the power rest on the SRAMs'
 typical view, scaled by the derates that the specification's timing section
 derives from the kit's standard cells.
 
-**Open items.** `signoff/pending` lists no row of the project's own. The
+**Open items.** Release 1.5 is not declared: its clean-checkout record run
+and release runs are still to be made. `signoff/pending` lists no row of the project's own. The
 testbench's runs take longer than the 40 s that sign-off aims at, which
 sign-off notes and does not fail. Sign-off's constraint check reads an early
 check factor under 1 on the SRAMs as easing their hold checks, so sign-off's
@@ -299,7 +313,8 @@ which make applies to a copy.
 | `make eco` | revision B: the patched sources, their synthesis and the metal-only ECO on revision A's routed base and its spares |
 | `make revision-b` | revision B's final DEF and GDS |
 | `make eco-c`, `make revision-c` | revision C: both patches, their synthesis and the metal-only ECO on revision B's routed layout, then its final DEF and GDS |
-| `make views` | hand-off views of the three revisions: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `make views` | hand-off views of the three revisions: GDS, LEF, Liberty per corner and mode, netlist, SPEF per corner, SDC per mode |
+| `make model-check`, `make model-check-fails` | each revision's models against the flat netlist, every mode and corner, at both ends of the slew range and behind `buf_4` (`runs/34_model_check_table.rst`), and the check seen to fail on a hold arc made 5% optimistic |
 | `make views-release` | the kept views (LEF, Liberty, SDC and the manifest) copied into `views/NAME/` |
 | `make spef-check`, `make spef-check-fails` | each view SPEF against sign-off's extraction of the same layout, and the check seen to fail on a scaled net |
 | `make signoff` | the three revisions with their own checks and views, then `signoff run` on `signoff/uplink_sync.toml`, `signoff/uplink_sync_eco.toml` and `signoff/uplink_sync_c.toml` |
@@ -320,7 +335,7 @@ which make applies to a copy.
 | `make revision-c-bench`, `make revision-c-filter-fails`, `make revision-c-lock-lost-fails` | revision C's strobe filter and lock-loss runs, and each seen to fail on copies that lack part of the change |
 | `make change-picture-c` | revision C's layout with its rerouted nets and the spares it took |
 | `make eco-repair-trial-c` | revision C's plan with the hold and antenna repairs forced, in a folder of its own |
-| `make integration-trial`, `make integration-trial-fails` | the block's LEF placed in a wrapper die, every pin routed out on met1 to met4 and the wrapper timed on the Liberty models at ss and ff, from `build/NAME/views` (NAME `uplink_sync` unless given), and the trial seen to fail on a wrapper without one pin and on a pin off its track (run 31) |
+| `make integration-trial`, `make integration-trial-fails` | the block's LEF placed in a wrapper die with a supply ring joined to every strap end, every pin routed out on met1 to met4 and the wrapper timed on the Liberty models at ss and ff in both modes, from `build/NAME/views` (NAME `uplink_sync` unless given), and the trial seen to fail on a wrapper without one pin, on a pin off its track and on an abstract with one strap end obstructed (run 34) |
 | `make revision-b-broken-flag` | the saturate run on revision B, which must pass, and on a copy whose load channel never sets its overflow flag, which must fail |
 | `make reset-run`, `make reset-run-fails` | the core reset run on A, B and C with a watch on the SRAM models' port 0, and the run seen to fail on copies that add onto stale bank words or write the message store in reset |
 
@@ -355,7 +370,11 @@ the placed design to the floorplan and scan targets
 (`scripts/check_floorplan.py`), sees the power grid comparison fail on a
 moved strap, and sees the power report refuse a missing activity file, one
 that is not SAIF and one that covers too few pins (`make
-power-activity-check`). It ends with a line `tests: N passed, N failed`.
+power-activity-check`). The checks run in five groups side by side: the
+flow, revision A's sign-off session, B's, C's, and the simulations, with A's
+session on 10 cores and B's and C's on 2. It prints each check's verdict as
+it ends, then the summary in the order above, and ends with a line `tests: N
+passed, N failed`. A clean checkout took 946 s (run 34).
 
 ## Tools
 
