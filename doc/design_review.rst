@@ -269,7 +269,7 @@ P1 in this table.
      - Scalar arcs at zero input slew are optimistic behind a real driver: about 15 ps of setup behind ``buf_4`` at ss, more behind a long chip net, and a real clock slew moves the hold and clock-to-output arcs too.
      - high
      - The notes state an input slew range of 0.010 to 0.224 ns. Every arc is a table over the pin slews at the cell library's index points, and each input pin's capacitance is calibrated so that ``buf_4`` meets the flat netlist's arrival through the tables.
-     - the model comparison at both ends of the range and behind ``buf_4`` in each revision, mode and corner (run 34)
+     - the model comparison at both ends of the range and behind ``buf_4`` in each revision, mode and corner (run 34), and the fault ``model_hold_arc_optimistic`` under sign-off in A, B and C (run 35)
    * - P5
      - Sign-off feeds the east strap ends at x = 2,370.0 um, 24.76 um inside the edge, where the configuration's comment said 10 um, so about 0.44 ohm of each strap fell in neither share of the drop.
      - low

@@ -325,3 +325,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 505,617 / 505,617 / 505,617
      - ``34_release_1_5_parts.rst``, ``34_model_check_table.rst``
+   * - 35
+     - release runs in run 34's build folder: A and B SIGNOFF PASS with rebuilt 10 of 10 and every fault caught; C failed on one fault whose clean copy lacked revision A's path-class sessions (11 of 12 caught)
+     - +0.059 / +0.058 / +0.057 ns
+     - 0
+     - +0.071 / +0.071 / +0.071 ns
+     - 0
+     - 0
+     - 505,617 / 505,617 / 505,617
+     - ``35_release_runs.rst``

@@ -37,8 +37,14 @@ met5 obstruction leaves every supply strap end reachable, an integration
 trial that joins all 174 strap ends to a supply ring, Liberty models that
 carry the block's derates in their setup and hold arcs as tables over a
 stated slew range, shift-mode models, and landing checks that run side by
-side (run 34). The layouts and the RTL are those of release 1.3. A clean
-checkout still has to sign it off with `--record` and then `--release`.
+side (run 34). The layouts and the RTL are those of release 1.3. In run
+34's build folder, `signoff run --release` gave SIGNOFF PASS for
+`uplink_sync` (32 checks) and `uplink_sync_eco` (33), with the ten kept
+views of each rebuilt equal and every planted fault caught. `uplink_sync_c`
+failed: 11 of its 12 faults were caught, and the twelfth could not run its
+clean copy, because that build folder lacked revision A's path-class
+sessions, which `make signoff-c` builds first (run 35). A clean checkout
+still has to sign release 1.5 off with `--record` and then `--release`.
 
 Release 1.4 is commit 1ae450b. It adds the hand-off package: under
 `views/`, each revision's abstract, Liberty models, mode SDCs and view
@@ -227,7 +233,9 @@ typical view, scaled by the derates that the specification's timing section
 derives from the kit's standard cells.
 
 **Open items.** Release 1.5 is not declared: its clean-checkout record run
-and release runs are still to be made. `signoff/pending` lists no row of the project's own. The
+and release runs are still to be made, and revision C's release run failed
+on a fault whose clean copy lacked a prerequisite of `make signoff-c` (run
+35). `signoff/pending` lists no row of the project's own. The
 testbench's runs take longer than the 40 s that sign-off aims at, which
 sign-off notes and does not fail. Sign-off's constraint check reads an early
 check factor under 1 on the SRAMs as easing their hold checks, so sign-off's
