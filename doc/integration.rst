@@ -29,7 +29,8 @@ The ADC runs at half the core rate, but no divided clock enters the block.
 The chip marks each ADC sample with ``adc_strobe`` instead, high in the
 ``clk`` cycle that holds a new sample. ``pclk`` may run slower than 50 MHz,
 which only makes register accesses longer, but it must not run faster,
-because the block is timed at 20 ns.
+because the block is timed at 20 ns. ``pclk`` may also stop while no access
+is in flight, but not while either reset is low.
 
 Inside the block each clock drives one tree, built with a skew bound. The
 seven SRAM clock pins hang on the ``clk`` tree beside the flops. Gated

@@ -194,9 +194,11 @@ longer, as its register description gives. A typical read::
 
 A write looks the same with ``pwrite`` and ``pwdata`` held from cycle 1. The
 register is written in the core before ``pready`` rises, so a read that
-follows a write always returns the new value. An access that starts right
-after another waits about 4 more cycles while the previous handshake returns
-to zero. Every access ends within 16 ``pclk`` cycles of the start of its
+follows a write always returns the new value. An access that follows
+another waits while the previous handshake returns to zero. At 50 MHz it
+takes 9 ``pclk`` cycles when its setup phase starts at the edge that ends the
+previous access and 8 when it starts a cycle later, and from two cycles after
+the previous access the bridge is idle. Every access ends within 16 ``pclk`` cycles of the start of its
 setup phase, except a ``BIN_ENERGY`` read during a search, whose bound is
 given with the register. A testbench can take these as its time-outs.
 
@@ -306,9 +308,12 @@ offset register           bits    field                      access reset
 ====== ================== ======= ========================== ====== ======
 
 ``search_busy`` rises with the write that starts a search and falls when
-``search_done`` rises. The group and sweep in progress show the group being
-integrated (``first_group`` until the first epoch) and the sweep counted from
-0 while ``search_busy`` is high, and read 0 otherwise. ``PEAK`` and
+``search_done`` rises. ``search_done`` stays high until the next search start
+or a core reset, so a tracking start leaves a completed search's result
+readable. While ``search_busy`` is high, the group and sweep in progress show
+the group being integrated (``first_group`` until the first epoch) and the
+sweep counted from 0, and the last group and sweep from the last epoch until
+``search_done`` rises. They read 0 otherwise. ``PEAK`` and
 ``PEAK_ENERGY`` are meaningful only while ``search_done`` is high, and may
 change during a search. ``locked`` and ``aligned`` fall whenever tracking
 ends. ``BIN_ENERGY`` has no reset value, since it is read from the bank, and
@@ -325,7 +330,9 @@ and on an idle bridge the access ends within 34 ``pclk`` cycles. ``CODE_STATE`` 
 ``CARRIER_PHASE`` leave 0 with the first sample after reset.
 
 A search takes ``SEARCH_CONTROL`` at the start write and ``PRN_G2`` one cycle
-later, and later writes take effect at the next start. Group numbers are not
+later, and later writes take effect at the next start. Tracking takes
+``PRN_G2`` when it sets ``h`` to 0 after a start, and a later write takes
+effect at the next start. Group numbers are not
 taken modulo G, so groups at or above G write nothing. The replica must be
 moved to the first group before the search begins, which takes about
 ``(first_group + 1) * (CORRELATORS + 1)`` cycles, so a start written closer
@@ -424,17 +431,22 @@ channel ``STATUS`` read, loss of lock             revision C: a read in the loss
 loader write and aligner read of the store        the write goes first, the read waits for a cycle without a write
 loader starts a slot that a pass is reading       the pass uses that slot's old message or leaves the slot out (order free), never a mix
 both aligners read the store                      order free, both passes complete
-both channels' epochs reach the loop datapath     order free, with no effect at the ports
+both channels' epochs reach the loop datapath     the downlink's update runs first, and the load channel's words take effect 13 cycles later than alone
 ``HANDOFF_LOW`` and ``HANDOFF_HIGH`` read apart   a word sent between the two reads gives halves of two words
 ================================================= ========================================================================
 
 A stopped search leaves the bank words that it has already written, and
 bins outside the next search's window keep them. A burst of message words
-delays an aligner pass by one cycle per word and nothing more. The loop
-datapath gives each channel's new code rate and carrier frequency a fixed
-latency, so that they take effect from the eighth sample after the sample
-that ends the code period, whether or not the other channel's epoch came at
-the same time. To read a consistent handoff word, software clears
+delays an aligner pass by one cycle per word and nothing more. Both
+channels share one loop datapath, which takes 13 cycles for an update, in
+the order of their epochs, the downlink first when both periods end on the
+same sample. An update starts at the ``clk`` edge that samples the last
+sample of the code period, or when the other channel's update ends if that
+is later. The new code rate is used from the first sample sampled 17 or more
+cycles after the update starts, and the new carrier frequency from the first
+sample sampled 22 or more cycles after it (at one sample every two cycles,
+the 9th and the 11th sample, and the 15th and the 18th for the load channel
+when both periods end together). To read a consistent handoff word, software clears
 ``handoff_sent``, reads both halves, and reads them again if
 ``handoff_sent`` is set by then.
 

@@ -31,10 +31,11 @@ Most of the block is modelled bit for bit:
 These pieces are joined in ``ChannelModel``, which runs one channel from its
 ADC samples to its channel count. The closed tracking loop is as exact as the
 moment at which a new code rate and carrier word take effect. The interface
-description fixes it at the eighth sample after the one that ends the period
-(section *Requests that meet*), and the model takes it as a parameter,
-counted in samples from the one after the epoch, so the interface's figure is
-7. The generator takes the expected values from a run at 7 and runs every
+gives the block's timing (section *Requests that meet*): the new code rate
+from the 9th sample after the one that ends the period and the carrier word
+from the 11th, at one sample every two cycles. The model takes one latency
+for both words as a parameter, counted in samples from the one after the
+epoch. The generator takes the expected values from a run at 7 and runs every
 scenario again at 0 and at 3,000 samples. Search results and register states
 must come out the same in all three runs, and the handoff words must stay
 inside the tolerances given below.

@@ -215,13 +215,19 @@ group, group count) and writes the start bit. The replica is first moved on to t
 first group, which takes about ``(first_group + 1) * (CORRELATORS + 1)``
 cycles, and the search begins at the next epoch after that. A sweep integrates groups ``first_group`` to ``first_group +
 group_count - 1`` (``group_count`` 0 means all ``G`` groups), one code period
-each, and the search runs ``sweeps`` sweeps (0 counts as 1). Group numbers
+each, and the search runs ``sweeps`` sweeps (0 counts as 1). A later sweep
+begins at the epoch that ends the sweep before it when the replica then lies
+at most ``CORRELATORS`` chips short of the first group (modulo 1,023 chips),
+as after a window of one group or of ``G`` groups, and one code period later
+otherwise, while the replica moves back. Group numbers
 are not taken modulo ``G``: a window that runs past the last group goes on
 with groups whose bins all lie above 1,022, and those write nothing. The
 fields of ``SEARCH_CONTROL`` are taken at the start write, and ``PRN_G2`` one
 cycle later. During the last
-sweep the unit keeps the largest written bank value and its bin. A tie goes to
-the lower bin, because the bins are written in ascending order and a bin
+sweep the unit keeps the largest written bank value and its bin, starting
+from the first bin that it writes, whatever its value. A sweep of zero
+energies therefore reports the window's first written bin with
+``PEAK_ENERGY`` 0. A tie goes to the lower bin, because the bins are written in ascending order and a bin
 replaces the peak only with a strictly larger value. When the last write is
 done, ``search_done`` is set, and ``PEAK`` and ``PEAK_ENERGY`` hold the
 result. A tracking start on the channel stops a
@@ -308,8 +314,9 @@ Oscilloscope (section II, Triggering). A sign change of ``IP`` between two
 code periods counts as a symbol transition only once the new sign has held for
 ``persistence`` code periods (1 to 3, from ``ALIGN_CONFIG``). The parity of the
 code period in which the new sign started is then the symbol phase: a symbol
-is made of a period with that parity and the period after it. The symbol phase
-is 0 after a start.
+is made of a period with that parity and the period after it. The new phase
+already applies to the period that confirms the transition. The symbol phase
+is 0 after a start, and a stop leaves it as it was.
 
 Soft symbols
 ------------
@@ -726,7 +733,8 @@ Channel timing
   the lock counter and ``locked``.
 * An epoch is a wrap of ``h``. The reset state is not an epoch, and neither
   is the reset of ``h`` at a tracking start, which begins the first tracked
-  period with parity 0.
+  period with parity 0, even when it falls on a wrap of ``h`` (code seeds 0
+  and 1023).
 * The decimated sample reaches the correlators 4 cycles after the code NCO
   carry, and the epoch pulse comes 3 cycles after the last sample of a
   period. The loop words are read during the 26 cycles after an epoch, so a
@@ -742,6 +750,9 @@ Aligner
   tracking, and an offset takes part only when its whole window was written
   since then. A new symbol, a start or the end of tracking drops a pass in
   progress, and its result is lost.
+* A pass ends within 8,000 cycles of the epoch that ends its symbol, plus one
+  cycle for each message word accepted meanwhile. With all 64 slots valid,
+  ``W`` = 32 and both aligners passing together, it takes 7,371 cycles.
 * The index is 0 after a start and advances one cycle after each epoch that
   ends a symbol. ``ALIGN_STATE`` shows the best magnitude of the last
   completed pass (0 when no slot was valid). The sign, slot and offset change
@@ -772,8 +783,9 @@ Handoff
 Register bridge
 ---------------
 
-* An access takes 7 ``pclk`` cycles from its setup phase on an idle bridge
-  and 8 when it follows another. While the core is in reset, the APB half
+* An access takes 7 or 8 ``pclk`` cycles from its setup phase on an idle
+  bridge, and up to 9 right after another (port interface, section *APB
+  port*). While the core is in reset, the APB half
   ends an access with ``pslverr`` in its fourth cycle. Accesses that start up
   to about 3 ``pclk`` cycles after ``rst_n`` rises may still end that way.
 * A ``paddr`` with bit 0 or 1 set counts as unlisted. An access that ends with
@@ -827,7 +839,7 @@ that cells may use hold about 53% of their area in cells on average. Global
 placement aims at 0.53, and the placer meets that in its own bins, but repair
 then sizes and buffers, so a few 60 um bins still end over 60%. After legal
 placement, the cells at the edge of each bin over 58% move a few microns into
-its least dense neighbour and are legalized again, for up to six rounds.
+its least dense neighbour and are legalized again, for up to ten rounds.
 ``make density-check`` fails on any bin over 60%.
 
 Pins are on the sides of their interfaces: ADC, ``bus_in``, ``clk`` and

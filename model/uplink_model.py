@@ -570,8 +570,9 @@ class Settings:
 class ChannelModel:
     """One channel from the ADC pins to the channel count, run in blocks of samples.
 
-    The specification leaves open when a loop's new words take effect after
-    an epoch, so that latency comes from the settings.
+    Both new loop words take effect one latency from the settings after an
+    epoch. The block's own timing is in the port interface, section Requests
+    that meet.
     """
 
     def __init__(self, source, settings, store):
