@@ -81,7 +81,8 @@
       "+test=costas",
       "+test=review2",
       "+test=workload",
-      "+test=reset_during_access"
+      "+test=reset_during_access",
+      "+test=code_state"
     ],
     "timescale": "1ns/1ps"
   },

@@ -753,8 +753,10 @@ Aligner
 * A pass ends within 8,000 cycles of the epoch that ends its symbol, plus one
   cycle for each message word accepted meanwhile. With all 64 slots valid,
   ``W`` = 32 and both aligners passing together, it takes 7,371 cycles.
-* The index is 0 after a start and advances one cycle after each epoch that
-  ends a symbol. ``ALIGN_STATE`` shows the best magnitude of the last
+* The aligner's count of symbols is 0 after a start and advances one cycle
+  after each epoch that ends a symbol. The index that the channel count
+  shows is in step with the carry instead (section *Handoff* below).
+  ``ALIGN_STATE`` shows the best magnitude of the last
   completed pass (0 when no slot was valid). The sign, slot and offset change
   only when a match is accepted.
 
@@ -774,11 +776,16 @@ Handoff
   reset, which sets no refusal. A word reaches the pins 3 cycles after the
   edge that samples the strobe. Revision C counts only a strobe sampled at two
   successive edges (see Revision C).
-* The channel count moves at the code NCO carry, but the aligner's symbol
-  index moves only one cycle after the epoch, several cycles later. From a
-  carry that starts a symbol until the index moves, the handoff takes the
-  index one on, so a strobe in that window gets the same word as one a little
-  later.
+* The channel count moves at the code NCO carry, but the aligner counts a
+  symbol only one cycle after the epoch that ends it, several cycles later.
+  From a carry that starts a symbol until that count or the symbol phase
+  moves, the aligner gives the index one on. The handoff snapshot and
+  ``CODE_STATE`` both take this index, so a strobe in that window gets the
+  same word as one a little later, and a read never mixes two symbols. The
+  window holds whenever the channel tracks, aligned or not. Only a carry
+  after the first tracked period opens it, because no symbol ends before the
+  first epoch after a start, and the parity changes of a start are not
+  carries.
 
 Register bridge
 ---------------

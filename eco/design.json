@@ -72,7 +72,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=registers",
+      "+test=registers +then=code_state",
       "+test=messages",
       "+test=reset_core",
       "+test=reset_apb",

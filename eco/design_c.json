@@ -73,7 +73,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=registers",
+      "+test=registers +then=code_state",
       "+test=messages",
       "+test=reset_core +then=reset_during_access",
       "+test=reset_apb",

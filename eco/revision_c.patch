@@ -6,10 +6,10 @@
    logic             strobe_q;
 +  logic             second_q;
 +  logic             strobe;
-   logic [1:0]       parity_q;
-   logic [1:0]       symbol_phase_q;
-   logic [1:0][8:0]  index_q;
-@@ -68,15 +70,21 @@
+   logic             refused_q;
+   logic             snapshot_valid_q;
+   logic [1:0][31:0] count_q;
+@@ -60,15 +62,21 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        strobe_q <= 1'b0;
@@ -19,11 +19,11 @@
 +      second_q <= strobe_q;
      end
    end
- 
++
 +  // A strobe counts once it has been sampled high at two edges in a row, so a
 +  // one-cycle glitch is neither taken nor refused.
 +  assign strobe = strobe_q & second_q;
-+
+ 
    // take or refuse
    assign busy  = snapshot_valid_q | difference_valid_q;
    assign ready = enable & (&locked) & (&aligned);
@@ -32,7 +32,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -85,7 +93,7 @@
+@@ -77,7 +85,7 @@
        difference_valid_q <= 1'b0;
        handoff_valid_q    <= 1'b0;
      end else begin
@@ -167,7 +167,7 @@
      .chip            (chip),
      .fraction        (fraction),
      .code_rate       ()
-@@ -413,6 +415,7 @@
+@@ -415,6 +417,7 @@
      .code_seed         (code_seed),
      .tracking          (tracking),
      .locked            (locked),
@@ -185,7 +185,7 @@
    localparam int BANK_OVERFLOW = 31;
  
    // clocks and resets
-@@ -319,17 +320,43 @@
+@@ -320,17 +321,43 @@
    end
  
    // handoff port
@@ -235,7 +235,7 @@
      if (checks_armed) begin
        if (handoff_valid !== 1'b0 && handoff_valid !== 1'b1) begin
          fail("handoff_valid unknown");
-@@ -347,18 +374,29 @@
+@@ -348,18 +375,29 @@
          state_shadow = handoff_state;
        end
        if (handoff_valid === 1'b1) begin
@@ -258,18 +258,20 @@
 +        valid_cycle = cycle;
          valid_word = handoff_state;
          state_shadow = handoff_state;
+-      end
+-    end
+-    valid_previous = handoff_valid === 1'b1;
 +      end else if (counted && !busy && &live_edges[WORD_EDGES + 1:0]) begin
 +        refusal_count++;
 +        if (handoff_outlook == OUTLOOK_TAKE) begin
 +          fail($sformatf("strobe counted at edge %0d not taken", cycle - WORD_EDGES));
 +        end
-       end
-     end
--    valid_previous = handoff_valid === 1'b1;
++      end
++    end
    end
  
    // APB port
-@@ -698,15 +736,37 @@
+@@ -699,13 +737,35 @@
  
    longint strobe_edge = 0;
  
@@ -290,8 +292,8 @@
 +    handoff_strobe = 1'b1;
      @(negedge clk);
      handoff_strobe = 1'b0;
-   endtask
- 
++  endtask
++
 +  // Two-cycle strobe whose second sample is at rising edge counted
 +  task automatic strobe_counted_at(input longint counted);
 +    at_clk_negedge();
@@ -303,12 +305,10 @@
 +      @(negedge clk);
 +    end
 +    pulse_strobe();
-+  endtask
-+
+   endtask
+ 
    // Strobe and wait for the word. latency is -1 when none came in 12 cycles.
-   task automatic strobe_for_word(output int latency, output logic [47:0] word);
-     longint count_before;
-@@ -1532,10 +1592,11 @@
+@@ -1533,10 +1593,11 @@
      message_gap_limit = 3;
    endtask
  
@@ -322,7 +322,7 @@
      handoff_strobe = 1'b0;
    endtask
  
-@@ -1947,6 +2008,11 @@
+@@ -1948,6 +2009,11 @@
    localparam int EVENT_END = 10;
    localparam int EVENT_DROP = 11;
    localparam int EVENT_BURST = 12;
@@ -334,7 +334,7 @@
    localparam longint CODE_MODULUS = 64'd500 * 2 * 1023 * 4096;
  
    logic [31:0] case_words [CASE_WORDS];
-@@ -1992,9 +2058,14 @@
+@@ -1994,9 +2060,14 @@
      end
    endtask
  
@@ -350,7 +350,7 @@
          return longint'(event_word(later, 1));
        end
      end
-@@ -2217,7 +2288,7 @@
+@@ -2219,7 +2290,7 @@
        channel = int'(event_word(number, 2));
        record = int'(event_word(number, 7));
        label = $sformatf("%s at sample %0d", name, sample);
@@ -359,7 +359,7 @@
          source.stop_at(32'(next_stop(number)));
        end else begin
          source.stop_at(32'(sample));
-@@ -2251,6 +2322,9 @@
+@@ -2253,6 +2324,9 @@
          EVENT_SEARCH_CHECK: play_search_check(channel, record, label);
          EVENT_STATE_CHECK: play_state_check(channel, record, label);
          EVENT_STROBE: play_strobe(record, label);
@@ -369,7 +369,7 @@
          EVENT_END: ;
          default: fail($sformatf("%s: unknown event kind %0d", label, kind));
        endcase
-@@ -2336,10 +2410,6 @@
+@@ -2338,10 +2412,6 @@
      $display("FIGURE cycles %0d", cycle);
    endtask
  
@@ -380,7 +380,7 @@
    // Strobes at awkward moments, on channels that are locked and aligned and
    // see no samples, so every word sent must equal the first one.
    task automatic strobe_cases();
-@@ -2363,7 +2433,7 @@
+@@ -2365,7 +2435,7 @@
      count_before = valid_count;
      at_clk_negedge();
      handoff_strobe = 1'b1;
@@ -389,7 +389,7 @@
      handoff_strobe = 1'b0;
      wait_clk(12);
      check_equal("words after two strobes back to back", 64'(valid_count - count_before), 64'd1);
-@@ -2371,10 +2441,9 @@
+@@ -2373,10 +2443,9 @@
      reg_expect("STATUS after two strobes back to back", STATUS, 32'h1 << HANDOFF_SENT, 32'h7);
      reg_write(STATUS, 32'h7);
  
@@ -403,7 +403,7 @@
      count_before = valid_count;
      at_clk_negedge();
      handoff_strobe = 1'b1;
-@@ -2676,6 +2745,344 @@
+@@ -3216,6 +3285,344 @@
      overflow_after_core_reset();
    endtask
  
@@ -748,7 +748,7 @@
    initial begin
      void'($value$plusargs("period_ns=%f", clk_period_ns));
      build_register_map();
-@@ -2703,7 +3110,9 @@
+@@ -3243,7 +3650,9 @@
  
      case (test_name)
        "workload":   run_workload();

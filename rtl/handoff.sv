@@ -26,14 +26,6 @@ module handoff (
 );
 
   logic             strobe_q;
-  logic [1:0]       parity_q;
-  logic [1:0]       symbol_phase_q;
-  logic [1:0][8:0]  index_q;
-  logic [1:0]       index_behind_q;
-  logic [1:0]       starting;
-  logic [1:0]       moved;
-  logic [1:0]       behind;
-  logic [1:0][8:0]  current_index;
   logic             refused_q;
   logic             snapshot_valid_q;
   logic [1:0][31:0] count_q;
@@ -92,34 +84,6 @@ module handoff (
     end
   end
 
-  // symbol index in step with the count
-  // The count's parity moves at the code NCO carry, but the aligner moves its
-  // symbol index only after the epoch, several cycles later. From a carry that
-  // starts a symbol until the index moves, the index is taken one on here, so
-  // a strobe in that window gets the same word as one just after it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      parity_q       <= '0;
-      symbol_phase_q <= '0;
-      index_q        <= '0;
-      index_behind_q <= '0;
-    end else begin
-      parity_q       <= parity;
-      symbol_phase_q <= symbol_phase;
-      index_q        <= symbol_index;
-      index_behind_q <= behind;
-    end
-  end
-
-  for (genvar ch = 0; ch < 2; ch++) begin : gen_index
-    assign starting[ch] = aligned[ch] & (parity[ch] != parity_q[ch]) & (parity[ch] == symbol_phase[ch]);
-    assign moved[ch] = ~aligned[ch] | (symbol_index[ch] != index_q[ch]) | (symbol_phase[ch] != symbol_phase_q[ch]);
-    assign behind[ch] = starting[ch] | (index_behind_q[ch] & ~moved[ch]);
-    assign current_index[ch] = !behind[ch] ? symbol_index[ch]
-                             : (symbol_index[ch] == 9'd499) ? 9'd0
-                             : symbol_index[ch] + 9'd1;
-  end
-
   // snapshot
   assign period = parity ^ symbol_phase;
 
@@ -134,7 +98,7 @@ module handoff (
 
   always_ff @(posedge take_clk) begin
     for (int ch = 0; ch < 2; ch++) begin
-      count_q[ch] <= {current_index[ch], period[ch], chip[ch], fraction[ch]};
+      count_q[ch] <= {symbol_index[ch], period[ch], chip[ch], fraction[ch]};
       phase_q[ch] <= carrier_phase[ch];
     end
     flip_q <= sign[0] ^ sign[1];

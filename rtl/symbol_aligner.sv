@@ -4,7 +4,8 @@
 // ring. A pass then correlates the latest history against the re-encoded
 // start of every valid message slot at 16 offsets, in two streams of eight
 // offsets per slot. The largest magnitude, if it reaches the threshold, sets
-// the sign and the index of the symbol in progress.
+// the sign and the index of the symbol in progress. The index on the output
+// is in step with the channel count.
 module symbol_aligner (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +15,7 @@ module symbol_aligner (
   input  logic        epoch,
   input  logic [18:0] prompt_i,
   input  logic        epoch_parity,
+  input  logic        count_parity,
   input  logic [5:0]  match_length,
   input  logic [12:0] match_threshold,
   input  logic [1:0]  persistence,
@@ -59,6 +61,10 @@ module symbol_aligner (
   logic        aligned_q;
   logic        sign_q;
   logic [8:0]  symbol_index_q;
+  logic        count_parity_q;
+  logic        symbol_phase_q;
+  logic [8:0]  index_q;
+  logic        behind_q;
 
   // on the gated clock
   logic [18:0] previous_ip_q;
@@ -112,6 +118,10 @@ module symbol_aligner (
   logic        encoded_valid;
   logic        encoded_bit;
   logic        offset_usable;
+  logic        primed;
+  logic        starting;
+  logic        moved;
+  logic        behind;
 
   // A pass starts once W symbols have been written since the start, and an
   // offset takes part only when its whole window was written since then, so
@@ -142,7 +152,8 @@ module symbol_aligner (
     .parity       (epoch_parity),
     .persistence  (persistence),
     .symbol_phase (symbol_phase),
-    .symbol_end   (symbol_end)
+    .symbol_end   (symbol_end),
+    .primed       (primed)
   );
 
   // soft symbols
@@ -425,10 +436,37 @@ module symbol_aligner (
     end
   end
 
+  // symbol index in step with the count
+  // The count's parity moves at the code NCO carry, but the index moves only
+  // one cycle after the epoch that ends the symbol, several cycles later. From
+  // a carry that starts a symbol until the index or the symbol phase moves,
+  // the index is taken one on. Only a carry after the first tracked period
+  // counts: until its epoch the detector is not primed and no symbol ends,
+  // and the parity changes of a start are not carries.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_parity_q <= 1'b0;
+      symbol_phase_q <= 1'b0;
+      index_q        <= '0;
+      behind_q       <= 1'b0;
+    end else begin
+      count_parity_q <= count_parity;
+      symbol_phase_q <= symbol_phase;
+      index_q        <= symbol_index_q;
+      behind_q       <= behind;
+    end
+  end
+
+  assign starting = tracking & primed & (count_parity != count_parity_q) & (count_parity == symbol_phase);
+  assign moved    = ~tracking | ~primed | (symbol_index_q != index_q) | (symbol_phase != symbol_phase_q);
+  assign behind   = starting | (behind_q & ~moved);
+
   assign store_request  = request_q;
   assign aligned        = aligned_q;
   assign sign           = sign_q;
-  assign symbol_index   = symbol_index_q;
+  assign symbol_index   = !behind ? symbol_index_q
+                        : (symbol_index_q == 9'd499) ? 9'd0
+                        : symbol_index_q + 9'd1;
   assign matched_slot   = matched_slot_q;
   assign matched_offset = matched_offset_q;
   assign best_magnitude = best_magnitude_q;

@@ -8,7 +8,8 @@ module transition_detector (
   input  logic       parity,
   input  logic [1:0] persistence,
   output logic       symbol_phase,
-  output logic       symbol_end
+  output logic       symbol_end,
+  output logic       primed
 );
 
   logic       primed_q;
@@ -76,5 +77,6 @@ module transition_detector (
 
   assign symbol_phase = symbol_phase_q;
   assign symbol_end   = symbol_end_q;
+  assign primed       = primed_q;
 
 endmodule

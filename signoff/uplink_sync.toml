@@ -111,3 +111,8 @@ release = true
 [[fault]]
 patch = "tests/faults/reset_keeps_adding.patch"
 fails = "bench:run/test=reset_during_access"
+
+# CODE_STATE read around the carry that starts a symbol
+[[fault]]
+patch = "tests/faults/code_state_raw_index.patch"
+fails = "bench:run/test=code_state"

@@ -2697,6 +2697,271 @@ module uplink_sync_tb;
     reset_in_message(1'b0);
   endtask
 
+  //--------------------------------------------------------------------------
+  // Channel count across the carry that starts a symbol
+  //--------------------------------------------------------------------------
+
+  // code_state: both channels track a silent input, so every correlator sum
+  // is 0, the code rate stays at its nominal word and the code NCO holds the
+  // sample count times that word. Before each read the strobe is held ahead
+  // of the sample whose carry ends a symbol, and the read is placed in one
+  // core cycle from CARRY_FIRST to CARRY_LAST relative to that carry, with
+  // one carry for each read. Cycle 0 is the edge after the one that samples
+  // the strobe, the first at which the code NCO can take the sample. A read
+  // may return the old or the new count, but never a mix, and never the old
+  // count at a later cycle than the new one.
+  localparam logic [31:0] NOMINAL_RATE = 32'h0CCC_CCCD;
+  localparam int HALF_CHIPS = 2046;
+  localparam int CARRY_FIRST = -9;
+  localparam int CARRY_LAST = 10;
+  localparam int CARRY_READS = CARRY_LAST - CARRY_FIRST + 1;
+  localparam int READ_NONE = 0;
+  localparam int READ_BEFORE = 1;
+  localparam int READ_AFTER = 2;
+  localparam int READ_OTHER = 3;
+
+  realtime clk_rise_time = 0.0;
+  realtime clk_rise_step = 0.0;
+  int      carry_outcome [2][CARRY_READS];
+
+  always @(posedge clk) begin
+    clk_rise_step = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  // Count to stop the source at, so that its next sample makes the code
+  // NCO's carry number carries after count.
+  function automatic longint carry_sample(input longint count, input longint carries);
+    longint total;
+    total = ((count * longint'(NOMINAL_RATE)) >> 32) + carries;
+    return ((total << 32) + longint'(NOMINAL_RATE) - 1) / longint'(NOMINAL_RATE) - 1;
+  endfunction
+
+  // code_phase[31:21] after count samples
+  function automatic logic [10:0] phase_fraction(input longint count);
+    return 11'((count * longint'(NOMINAL_RATE)) >> 21);
+  endfunction
+
+  function automatic logic [31:0] code_word(input int symbol, input int period, input int half_chip,
+                                            input logic [10:0] phase);
+    return {9'(symbol), 1'(period), 1'(half_chip), phase, 10'(half_chip >> 1)};
+  endfunction
+
+  function automatic string code_fields(input logic [31:0] word);
+    return $sformatf("symbol %0d, period %0d, chip %0d, fraction %0d", word[31:23], word[22], word[9:0],
+                     word[21:10]);
+  endfunction
+
+  // Core cycle of a read whose setup phase begins at the falling pclk edge
+  // setup_time, as timed_read() counts it, or -1 when the request edge comes
+  // too close to a clk edge to tell. Called at a falling clk edge.
+  function automatic longint read_edge(input realtime setup_time);
+    real position;
+    longint rises;
+    position = (setup_time + 1.5 * PCLK_PERIOD_NS - clk_rise_time) / clk_rise_step;
+    rises = longint'($floor(position));
+    if (position - rises < 0.05 || position - rises > 0.95) begin
+      return -1;
+    end
+    return cycle + rises + 3;
+  endfunction
+
+  task automatic read_across_carry(input int channel, input int offset);
+    logic [31:0] state;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    longint stop;
+    longint read_cycle;
+    longint release_cycle;
+    longint strobe_seen;
+    longint read_seen;
+    realtime setup_time;
+    int half_chip;
+    int symbol;
+    int placed;
+    string name;
+    string side;
+
+    name = channel_name(channel);
+
+    // stop ahead of the sample that ends the symbol
+    reg_read(channel_register(channel, CODE_STATE), state);
+    half_chip = 2 * int'(state[9:0]) + int'(state[21]);
+    stop = carry_sample(longint'(source.sample_count()), (state[22] ? 1 : 2) * HALF_CHIPS - half_chip);
+    source.stop_at(32'(stop));
+    source_to(stop);
+    symbol = int'(state[31:23]);
+    old_word = code_word(symbol, 1, HALF_CHIPS - 1, phase_fraction(stop));
+    new_word = code_word((symbol + 1) % 500, 0, 0, phase_fraction(stop + 1));
+    reg_read(channel_register(channel, CODE_STATE), state);
+    if (state !== old_word) begin
+      fail($sformatf("%s CODE_STATE 0x%08h (%s) with the strobe held before the carry, expected 0x%08h (%s)",
+                     name, state, code_fields(state), old_word, code_fields(old_word)));
+      return;
+    end
+
+    // First setup edge that leaves time to release the sample. An access
+    // right after another waits for the previous handshake, so the placed
+    // read starts on an idle bridge.
+    repeat (8) @(negedge pclk);
+    at_clk_negedge();
+    setup_time = pclk_edge_time + PCLK_PERIOD_NS / 2.0;
+    read_cycle = -1;
+    while (read_cycle < 0) begin
+      if (setup_time > $realtime + PCLK_PERIOD_NS / 2.0) begin
+        read_cycle = read_edge(setup_time);
+        release_cycle = read_cycle - offset - 3;
+        if (read_cycle >= 0 && release_cycle < cycle) begin
+          read_cycle = -1;
+        end
+      end
+      if (read_cycle < 0) begin
+        setup_time += PCLK_PERIOD_NS;
+      end
+    end
+
+    // placed read, sample release and the edges seen
+    strobe_seen = -1;
+    read_seen = -1;
+    fork
+      begin
+        while (cycle < release_cycle) begin
+          @(negedge clk);
+        end
+        source.stop_at(32'(stop + 1));
+      end
+      begin
+        #(setup_time - PCLK_PERIOD_NS / 4.0 - $realtime);
+        reg_read(channel_register(channel, CODE_STATE), data);
+      end
+      begin
+        @(posedge clk iff adc_strobe === 1'b1);
+        strobe_seen = cycle + 1;
+      end
+      begin
+        wait (psel === 1'b1);
+        repeat (2) @(posedge pclk);
+        repeat (3) @(posedge clk);
+        read_seen = cycle + 1;
+      end
+    join
+
+    // settled count after the carry
+    wait_clk(40);
+    reg_read(channel_register(channel, CODE_STATE), state);
+    if (state !== new_word) begin
+      fail($sformatf("%s CODE_STATE 0x%08h (%s) after the carry, expected 0x%08h (%s)", name, state,
+                     code_fields(state), new_word, code_fields(new_word)));
+    end
+
+    placed = int'(read_seen - strobe_seen - 1);
+    if (placed != offset) begin
+      fail($sformatf("%s CODE_STATE read placed %0d cycles from the carry instead of %0d", name, placed, offset));
+      return;
+    end
+    if (data === old_word) begin
+      carry_outcome[channel][offset - CARRY_FIRST] = READ_BEFORE;
+      side = "before the carry";
+    end else if (data === new_word) begin
+      carry_outcome[channel][offset - CARRY_FIRST] = READ_AFTER;
+      side = "after the carry";
+    end else begin
+      carry_outcome[channel][offset - CARRY_FIRST] = READ_OTHER;
+      side = "neither";
+      fail($sformatf("%s CODE_STATE read %0d cycles from the carry gave 0x%08h (%s), not 0x%08h (%s) or 0x%08h (%s)",
+                     name, offset, data, code_fields(data), old_word, code_fields(old_word), new_word,
+                     code_fields(new_word)));
+    end
+    $display("%s CODE_STATE %0d cycles from the carry: 0x%08h (%s), %s", name, offset, data, code_fields(data), side);
+  endtask
+
+  task automatic run_code_state();
+    logic [31:0] state;
+    int chip;
+    int lead;
+    int last_before;
+    int first_after;
+    string name;
+
+    cycle_limit = cycle + 25 * 2 * PERIOD_CYCLES;
+    foreach (carry_outcome[channel, index]) begin
+      carry_outcome[channel][index] = READ_NONE;
+    end
+
+    // A core reset of its own starts the code NCOs with the source's count,
+    // also when the run follows another one.
+    source.stop_at(source.sample_count());
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(RESET_MINIMUM_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    source.restart_count();
+    source.stop_at(32'd0);
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      source.configure_channel(channel, SEARCH_G2, 0, 0, NOMINAL_RATE, 32'd0, 32'd0, 0, 0, 32'd1);
+    end
+    wait_core_ready();
+
+    // A threshold that no pass can reach keeps the symbol index counting.
+    reg_write(ALIGN_CONFIG, 32'h0000_1FFF);
+
+    // tracking starts 2 chips on for down and 6 for load
+    source_run = 1'b1;
+    source.stop_at(32'd400);
+    source_to(400);
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      reg_read(channel_register(channel, CODE_STATE), state);
+      lead = channel == DOWN ? 2 : 6;
+      chip = (int'(state[9:0]) + lead) % 1023;
+      reg_write(channel_register(channel, TRACK_CONTROL), {6'd0, 10'((1023 - chip) % 1023), 14'd0, 2'b01});
+    end
+
+    // two soft symbols on each channel
+    source.stop_at(32'(carry_sample(400, 4 * HALF_CHIPS + 24)));
+    source_to(carry_sample(400, 4 * HALF_CHIPS + 24));
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      reg_read(channel_register(channel, CODE_STATE), state);
+      if (state[31:22] != {9'd2, 1'b0}) begin
+        fail($sformatf("%s CODE_STATE 0x%08h (%s) two symbols after the tracking start", channel_name(channel),
+                       state, code_fields(state)));
+      end
+    end
+
+    // one read per carry, the load channel's symbol ending 8 carries after the downlink's
+    for (int offset = CARRY_FIRST; offset <= CARRY_LAST; offset++) begin
+      for (int channel = DOWN; channel <= LOAD; channel++) begin
+        read_across_carry(channel, offset);
+      end
+    end
+
+    // both sides seen, in order
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      name = channel_name(channel);
+      last_before = CARRY_FIRST - 1;
+      first_after = CARRY_LAST + 1;
+      for (int offset = CARRY_FIRST; offset <= CARRY_LAST; offset++) begin
+        case (carry_outcome[channel][offset - CARRY_FIRST])
+          READ_NONE: fail($sformatf("%s CODE_STATE not read %0d cycles from the carry", name, offset));
+          READ_BEFORE: last_before = offset;
+          READ_AFTER: first_after = offset < first_after ? offset : first_after;
+          default: ;
+        endcase
+      end
+      if (last_before < CARRY_FIRST || first_after > CARRY_LAST) begin
+        fail($sformatf("%s CODE_STATE reads from cycle %0d to %0d did not see both sides of the carry", name,
+                       CARRY_FIRST, CARRY_LAST));
+      end else if (last_before > first_after) begin
+        fail($sformatf("%s CODE_STATE read the old count at cycle %0d, after the new one at cycle %0d", name,
+                       last_before, first_after));
+      end else begin
+        $display("%s CODE_STATE: old count read up to cycle %0d, new count from cycle %0d", name, last_before,
+                 first_after);
+      end
+    end
+  endtask
+
   task automatic run_review2();
     play_case("review2");
   endtask
@@ -2735,6 +3000,7 @@ module uplink_sync_tb;
       "registers":  run_registers();
       "reset_core": run_reset_core();
       "reset_during_access": run_reset_during_access();
+      "code_state": run_code_state();
       "reset_apb":  run_reset_apb();
       "reset_both": run_reset_both();
       "review2":    run_review2();
@@ -2747,6 +3013,8 @@ module uplink_sync_tb;
       test_name = {test_name, " then ", second_test};
       if (second_test == "reset_during_access") begin
         run_reset_during_access();
+      end else if (second_test == "code_state") begin
+        run_code_state();
       end else begin
         fail($sformatf("unknown test %s", second_test));
       end
