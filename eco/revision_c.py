@@ -51,12 +51,17 @@ def nearest_group(design, pattern, point):
 
 
 def next_state_copy(design, lock, group, name):
-    """The lock flop's next state, rebuilt from the inputs of its own gate with spares of a group.
-    That gate is an o21ai_0, which can't drive the 100 um to the nearest spares within the slew
-    limit (1.73 ns at ss was seen)."""
+    """The lock flop's next state, rebuilt from the inputs of its own gate with spares of a group
+    where that gate is an o21ai, which can't drive the 100 um to the nearest spares within the slew
+    limit (1.73 ns at ss was seen from an o21ai_0). A gate with an output stage drives the spares
+    from the flop's D net."""
     driver, _ = driver_of(design, design.net(lock, "D"))
-    if not re.fullmatch(CELL + r"o21ai_\d", design.components[driver]["master"]):
-        fail("the next state of %s comes from a %s, not an o21ai" % (plain(lock), design.components[driver]["master"]))
+    master = design.components[driver]["master"]
+    if re.fullmatch(CELL + r"(a\d+o|o\d+a|and\d|or\d)_[1-9]", master):
+        return design.net(lock, "D")
+    if not re.fullmatch(CELL + r"o21ai_\d", master):
+        fail("the next state of %s comes from a %s, neither an o21ai nor a gate with an output stage"
+             % (plain(lock), master))
     inputs = {pin: design.net(driver, pin) for pin in ("A1", "A2", "B1")}
     here = design.center(lock)
     if design.free(group, "o21ai_1"):
@@ -89,17 +94,32 @@ def lock_loss(design, channel):
 
 def long_net(design, net, flop, name, long_nets):
     """A spare buffer at the far end of a set net, and one at the near end where a module beside the
-    driver still has one."""
+    driver still has one. Both lock flops can share a module and its single buffer, so a net without
+    a near buffer takes one from the module that splits it most evenly on the way."""
     start = driver_point(design, net)
     near = [names[0] for (group, kind), names in design.spares.items()
             if kind == "buf_4" and names and re.fullmatch(MODULES, group)
             and distance(design.center(names[0]), start) < NEAR_BUFFER_UM]
+    middle = None
+    if not near:
+        end = design.center(flop)
+        way = [(max(distance(start, design.center(names[0])), distance(design.center(names[0]), end)), group)
+               for (group, kind), names in design.spares.items()
+               if kind == "buf_4" and names and re.fullmatch(MODULES, group) and group != design.group_of(flop)]
+        if way and min(way)[0] < distance(start, end):
+            middle = min(way)[1]
     if near:
         net, _ = design.gate(design.group_of(near[0]), "buf_4", "repeater", {"A": net}, "X", name + "_repeated_0", start)
+    elif middle:
+        first = net
+        net, repeater = design.gate(middle, "buf_4", "repeater", {"A": first}, "X", name + "_repeated_0",
+                                    group_center(design, middle))
+        long_nets.append({"net": first, "length_um": round(distance(start, design.center(repeater)), 1),
+                          "near_buffer": False, "middle_buffer": None, "to": middle})
     far, spare = design.gate(design.group_of(flop), "buf_4", "repeater", {"A": net}, "X", name + "_repeated_1",
                              design.center(flop))
     long_nets.append({"net": net, "length_um": round(distance(driver_point(design, net), design.center(spare)), 1),
-                      "near_buffer": bool(near), "to": design.group_of(flop)})
+                      "near_buffer": bool(near), "middle_buffer": middle, "to": design.group_of(flop)})
     return far
 
 

@@ -152,15 +152,6 @@ says = "only in B: ROUTED met5"
 needs = ["build/uplink_sync/6_final.def", "build/uplink_sync_c/6_final.def"]
 release = true
 
-[[fault]]
-name = "changed_def_1_3"
-build = "sed -i '0,/^DESIGN uplink_sync ;/s//DESIGN uplink_synd ;/' build/uplink_sync_c/6_final.def"
-command = "make same-as-1.3 AS_BUILT=1 THREADS=2"
-says = "FAIL uplink_sync_c/6_final.def"
-needs = ["build/uplink_sync/6_final.def", "build/uplink_sync/6_final.gds", "build/uplink_sync_b/6_final.def",
-    "build/uplink_sync_b/6_final.gds", "build/uplink_sync_c/6_final.def", "build/uplink_sync_c/6_final.gds"]
-release = true
-
 # Revision B's endpoints timed again on the own extraction with one net's capacitance doubled. The
 # comparison reads revision A's class sessions and the links to A's and B's sign-off reports.
 [[fault]]

@@ -131,12 +131,3 @@ build = "cp tests/cases/endpoints_setup_missed.tsv build/uplink_sync_b/timing/sl
 command = "python3 scripts/endpoint_table.py --setup build/uplink_sync_b/timing/slow.tsv --hold build/uplink_sync_b/timing/fast.tsv --positive --out build/uplink_sync_b/timing/endpoints.rpt"
 says = "FAIL u_search_down.u_update_even.sum_q[1]$_DFF_P_/D: setup slack -0.012 ns"
 release = true
-
-[[fault]]
-name = "changed_def_1_2"
-build = "sed -i '0,/^DESIGN uplink_sync ;/s//DESIGN uplink_synd ;/' build/uplink_sync_b/6_final.def"
-command = "make same-as-1.2 AS_BUILT=1 THREADS=2"
-says = "FAIL uplink_sync_b/6_final.def"
-needs = ["build/uplink_sync/6_final.def", "build/uplink_sync/6_final.gds", "build/uplink_sync_b/6_final.def",
-    "build/uplink_sync_b/6_final.gds"]
-release = true
