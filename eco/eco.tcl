@@ -157,7 +157,7 @@ proc spare_free {inst} {
     }
     return 1
 }
-proc nearest_spare {groups kind x y role} {
+proc nearest_spare {groups kind x y role {limit_um ""}} {
     set best ""
     foreach inst [$::block getInsts] {
         set name [$inst getName]
@@ -169,6 +169,10 @@ proc nearest_spare {groups kind x y role} {
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
     }
     if {$best eq ""} { error "eco: no free $kind spare in $groups for $role" }
+    if {$limit_um ne "" && [lindex $best 0] > $limit_um * $::dbu} {
+        puts [format "eco: %s finds no free %s within %.0f um" $role $kind $limit_um]
+        return ""
+    }
     set inst [lindex $best 1]
     eco_spare [$inst getName] $role
     puts [format "eco: %s takes %s, %.1f um away" $role [$inst getName] [expr {[lindex $best 0] / double($::dbu)}]]
@@ -217,7 +221,9 @@ puts "eco: $hold_cells spare delay cells at new endpoints"
 # A request or sum net that the change order taps can end near the slew and capacitance limits
 # of its driver. Where the driver's edge exceeds 1.2 ns at the slow corner, the spare gates on the
 # net move behind the nearest spare size-4 buffer. The long nets that the plan buffers itself are
-# left as it made them.
+# left as it made them. A buffer more than 150 um away would only lengthen the net (368 um gave
+# 1.62 ns of slew on a net that the plan taps), so such a net is left as the plan made it.
+set relief_reach_um 150
 global_route -start_incremental
 set relieved 0
 foreach name [dict keys $rerouted] {
@@ -232,7 +238,9 @@ foreach name [dict keys $rerouted] {
     }
     if {![llength $loads]} continue
     lassign [$driver getAvgXY] found x y
-    spare_in_front [nearest_spare {\w+} buf_4 $x $y "relief of $name"] $loads relief
+    set buffer [nearest_spare {\w+} buf_4 $x $y "relief of $name" $relief_reach_um]
+    if {$buffer eq ""} continue
+    spare_in_front $buffer $loads relief
     incr relieved
 }
 reroute_touched

@@ -179,7 +179,7 @@ proc scan_predecessor {net} {
             if {$inversions % 2} { error "cts: an odd count of inverters stands before [$net getName]" }
             return $driver
         }
-        if {[regexp {__(clk)?inv_} $master]} {
+        if {[regexp {__(clk)?inv_|__bufinv_} $master]} {
             incr inversions
         } elseif {![regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)[0-9a-z]*_} $master]} {
             error "cts: [$driver getName] ($master) stands in a scan link"

@@ -25,6 +25,7 @@ repair_timing -hold -hold_margin -0.001
 # The wire repeaters on these paths become size 8, since a size-2 repeater took 0.53 ns over its
 # stretch of the channel.
 set trimmed {}
+set kept_hold {}
 set resized 0
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
@@ -34,7 +35,7 @@ foreach bterm [$block getBTerms] {
         set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
         if {[llength $loads] != 1} break
         set inst [[lindex $loads 0] getInst]
-        if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} break
+        if {![regexp {__(clk)?buf_|__dlygate|__dlymetal|__clkdlybuf} [[$inst getMaster] getName]]} break
         lappend chain $inst
         set net [[$inst findITerm X] getNet]
     }
@@ -58,7 +59,10 @@ foreach bterm [$block getBTerms] {
     }
     foreach cost [lsort -real -decreasing -index 0 $costs] {
         lassign $cost ratio slow fast name
-        if {$setup_short <= 0 || $fast > $hold_room} continue
+        if {$setup_short <= 0 || $fast > $hold_room} {
+            lappend kept_hold $name [get_full_name $endpoint]
+            continue
+        }
         lappend trimmed $name
         set setup_short [expr {$setup_short - $slow}]
         set hold_room [expr {$hold_room - $fast}]
@@ -68,6 +72,29 @@ if {[llength $trimmed]} {
     remove_buffers {*}$trimmed
 }
 puts "route: [llength $trimmed] hold buffers taken off scan input paths, $resized repeaters there made size 8"
+
+# A delay cell that stays on a scan input holds about 0.17 ns at ff for 0.58 ns at ss, and the
+# extracted clock of a chain's first flop can come 0.5 ns earlier at ss than these estimates
+# show. A size-1 buffer takes its place wherever the endpoint then keeps 0.06 ns of hold. The
+# extracted hold of these endpoints came about 0.05 ns above their estimates.
+set lighter 0
+foreach {name endpoint} $kept_hold {
+    set inst [$block findInst $name]
+    set before [$inst getMaster]
+    if {![string match sky130_fd_sc_hd__dlygate* [$before getName]]} continue
+    set held [get_property [get_pins $endpoint] slack_min]
+    $inst swapMaster [$db findMaster sky130_fd_sc_hd__buf_1]
+    estimate_parasitics -global_routing
+    puts [format "route: %s at %s, hold %.3f ns with the delay cell, %.3f with a buffer" $name $endpoint \
+        $held [get_property [get_pins $endpoint] slack_min]]
+    if {[get_property [get_pins $endpoint] slack_min] < 0.06} {
+        $inst swapMaster $before
+        estimate_parasitics -global_routing
+    } else {
+        incr lighter
+    }
+}
+puts "route: $lighter delay cells on scan input paths made size-1 buffers"
 
 # SRAM data drivers with a slow input
 # The size-8 driver beside each din0 pin passes some of its input edge on: an input at 0.9 ns

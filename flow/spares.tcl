@@ -301,18 +301,20 @@ dict for {group insts} $spares_by_group {
 }
 
 # Spare flops
-# Clock from the clk port, so that the tree hangs them on an ungated leaf, and the reset of the
-# nearest core flop with one. Stitching adds their scan pins.
+# Clock from the clk port, so that the tree hangs them on an ungated leaf, and the core reset,
+# the one that most clk flops take. Stitching adds their scan pins. The nearest flop's reset
+# will not do, because the reset synchronizer's own flops take the rst_n port.
 set clock_net [[$block findBTerm clk] getNet]
-set reset_flops {}
+set reset_count [dict create]
 foreach inst [$block getInsts] {
     if {[string match $spare_prefix* [$inst getName]]} continue
     set reset [$inst findITerm RESET_B]
     set clock [$inst findITerm CLK]
     if {$reset eq "NULL" || $clock eq "NULL" || [$clock getNet] ne $clock_net || [$reset getNet] eq "NULL"} continue
-    lappend reset_flops [list [$reset getNet] {*}[$inst getLocation]]
+    dict incr reset_count [[$reset getNet] getName]
 }
-if {![llength $reset_flops]} { error "spares: no flop with a reset on the clk port's net" }
+if {![dict size $reset_count]} { error "spares: no flop with a reset on the clk port's net" }
+set core_reset [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $reset_count] 0]]
 set spare_flops 0
 set spare_gates 0
 dict for {group insts} $spares_by_group {
@@ -324,15 +326,8 @@ dict for {group insts} $spares_by_group {
             incr spare_gates
             continue
         }
-        lassign [$inst getLocation] x y
-        set nearest ""
-        foreach entry $reset_flops {
-            lassign $entry net flop_x flop_y
-            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-            if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $net] }
-        }
         [$inst findITerm CLK] connect $clock_net
-        [$inst findITerm RESET_B] connect [lindex $nearest 1]
+        [$inst findITerm RESET_B] connect $core_reset
         incr spare_flops
     }
 }

@@ -188,9 +188,9 @@ proc buffer_root {net} {
         if {[llength $drivers] != 1} { return [list "net [$net getName] with [llength $drivers] drivers" $inversions] }
         set driver [lindex $drivers 0]
         set master [short_master [$driver getInst]]
-        if {[regexp {^(clk)?inv_} $master]} {
+        if {[regexp {^(clk)?inv_|^bufinv_} $master]} {
             incr inversions
-        } elseif {![regexp {^(clk)?buf_|^dlygate|^dlymetal|^clkdlybuf} $master]} {
+        } elseif {![regexp {^(clk)?buf_|^bufbuf_|^dlygate|^dlymetal|^clkdlybuf} $master]} {
             return [list [pin_name $driver] $inversions]
         }
         set net [[[$driver getInst] findITerm A] getNet]
@@ -303,10 +303,10 @@ foreach entry $planned_chains {
             dict set seen [$inst getName] $index
             set flops [linsert $flops 0 $inst]
             set next [$inst findITerm SCD]
-        } elseif {[regexp {^(clk)?inv_} $master]} {
+        } elseif {[regexp {^(clk)?inv_|^bufinv_} $master]} {
             incr inversions
             set next [$inst findITerm A]
-        } elseif {[regexp {^(clk)?buf_|^dlygate|^dlymetal|^clkdlybuf} $master]} {
+        } elseif {[regexp {^(clk)?buf_|^bufbuf_|^dlygate|^dlymetal|^clkdlybuf} $master]} {
             set next [$inst findITerm A]
         } else {
             set broken "[$inst getName] ($master) stands in the link"
