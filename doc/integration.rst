@@ -201,9 +201,10 @@ OpenROAD, from the clock pins    setup at ss  -4.303 (``scan_out[7]``)    -4.312
 ================================ ============ =========================== ============ ============
 
 The figures are worst slacks in ns in the functional mode, on sign-off's
-extraction. The layout tool's are those of run 25 on revision A's layout,
-which release 1.3 keeps. The others are from run 31, and the first two
-rows equal sign-off's own reports. ``make output-readings`` times them.
+extraction, on release 1.3's layouts: the layout tool's from run 25 on
+revision A, the others from run 31, whose first two rows equal sign-off's
+own reports. ``make output-readings`` times them, and it was not run on the
+present layouts.
 
 The models carry the block's on-chip variation in their setup and hold
 arcs, as described under *Timing models*.
@@ -252,13 +253,13 @@ end squares                 1.6 x 1.6 um at x = 0 and at      the same
                             x = 2,393.16 um
 current in sign-off's IR    30.7 mA (55.25 mW at 1.80 V)      30.7 mA
 analysis
-block's worst static drop   3.08 mV, 0.171%                   2.96 mV, 0.164%
+block's worst static drop   3.12 mV, 0.174%                   2.97 mV, 0.165%
 fed at                      x = 1.0 um and x = 2,370.0 um on  the same
                             every strap
 =========================== ================================= =================================
 
 The current and the drops are those of sign-off's IR analysis of revision A
-(run 33), which the three revisions share, with each SRAM taken at 5 mW, so
+(run 36), which the three revisions share, with each SRAM taken at 5 mW, so
 they are estimates. The abstract obstructs li1 to met4 over the whole
 outline, and on met5 only the gaps between the straps, 1.6 um (met5's
 minimum spacing) clear of every strap. Chip wiring can therefore neither
@@ -280,7 +281,7 @@ The block's share leaves room for SRAMs that draw more than the 5 mW assumed
 above. Sign-off feeds the east ends at x = 2,370.0 um, 24.76 um inside the
 edge, so the last 24.76 um of each strap (about 0.44 ohm, or 0.16 mV at
 0.36 mA an end) lies outside sign-off's figure and is counted into the
-block's share. The block then takes 0.171% + 0.009% = 0.18% of its 0.5%.
+block's share. The block then takes 0.174% + 0.009% = 0.18% of its 0.5%.
 
 The power grid is the same in every revision, because the ECOs change only
 signal wires. ``scripts/compare_power_grid.py`` compares the supply wiring of two
@@ -378,7 +379,7 @@ the specification's ``sky130_fd_sc_hd__buf_4`` meets the flat netlist's
 insertion delay (clock pins) or setup figure (data pins) through the
 model's tables. Over the three revisions, both modes and the three corners
 these loads lie between 0.87 and 1.03 times the port net's total
-capacitance (run 34). The fall values are lower, mostly because the total
+capacitance (run 34, on release 1.3's layouts). The fall values are lower, mostly because the total
 counts the larger of a load pin's rise and fall capacitance. A weaker
 driver than ``buf_4`` is shielded less by the port net, so the chip's timer
 reads its delay into a pin at most about an eighth of that pin's load short.
@@ -388,7 +389,7 @@ under the mode's SDC, with the SDC's derates on the flat netlist and the
 chip's 5% on the model's cells and on the wrapper's nets, at both ends of
 the slew range and behind ``buf_4``. Insertion delays are compared without
 derates. Every figure must agree within 10 ps or 1% and must not be more
-than 1 ps optimistic. In run 34 each of the 18 models (4,464 figures a
+than 1 ps optimistic. In run 36 each of the 18 models (4,464 figures a
 functional model, 4,512 a shift model) agreed within 0.2 ps, and none was
 more than 0.2 ps optimistic. The check refuses a model with one hold arc
 made 5% optimistic (``make model-check-fails``), and one made 2 ps
@@ -410,17 +411,17 @@ models' insertion delays. In the shift mode ``scan_en`` is timed against its
 10 ns budget on both clocks.
 
 ================================================ ============== ============== ==============
-figure (run 34)                                  revision A     revision B     revision C
+figure (run 36)                                  revision A     revision B     revision C
 ================================================ ============== ============== ==============
 signal pins reached, router violations           375 of 375, 0  375 of 375, 0  375 of 375, 0
 strap ends reached                               174 of 174     174 of 174     174 of 174
 unconnected supply nodes (``check_power_grid``)  0 and 0        0 and 0        0 and 0
 DRC violations in the wrapper's wiring           0              0              0
-functional setup at ss, balanced                 +4.381 ns      +4.363 ns      +4.364 ns
-functional hold at ff, balanced                  +0.096 ns      +0.100 ns      +0.100 ns
-shift setup at ss, balanced (``scan_en``)        +18.616 ns     +18.610 ns     +18.582 ns
-shift hold at ff, balanced                       +0.096 ns      +0.100 ns      +0.100 ns
-``scan_en`` hold at ff, balanced                 +0.159 ns      +0.160 ns      +0.160 ns
+functional setup at ss, balanced                 +4.131 ns      +4.071 ns      +4.067 ns
+functional hold at ff, balanced                  +0.054 ns      +0.053 ns      +0.052 ns
+shift setup at ss, balanced (``scan_en``)        +21.003 ns     +20.999 ns     +20.987 ns
+shift hold at ff, balanced                       +0.054 ns      +0.053 ns      +0.052 ns
+``scan_en`` hold at ff, balanced                 +0.163 ns      +0.161 ns      +0.161 ns
 ================================================ ============== ============== ==============
 
 With the block's 30.7 mA a rail drawn evenly at the strap ends and the ring

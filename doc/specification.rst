@@ -1223,7 +1223,7 @@ input goes to the ``LO`` output of a ``conb_1`` of its group, one tie cell for
 about 16 inputs, placed among the spares it ties, and every spare output is
 open. Each spare flop has ``D`` tied, its clock from the ``clk`` port before
 the tree is built, so that the tree hangs it on an ungated leaf, the core
-reset of the nearest core flop, ``scan_en``, and ``SCD`` and ``Q`` in the chain
+reset that most ``clk`` flops take, ``scan_en``, and ``SCD`` and ``Q`` in the chain
 that stitching gives it by location. The spares are placed FIRM in free sites
 after the first global placement, with a free site on either side (two in
 the clusters), outside the placement groups' regions and 2 um clear of the
