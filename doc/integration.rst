@@ -253,7 +253,7 @@ end squares                 1.6 x 1.6 um at x = 0 and at      the same
                             x = 2,393.16 um
 current in sign-off's IR    30.7 mA (55.25 mW at 1.80 V)      30.7 mA
 analysis
-block's worst static drop   3.12 mV, 0.174%                   2.97 mV, 0.165%
+block's worst static drop   3.12 mV, 0.173%                   2.97 mV, 0.165%
 fed at                      x = 1.0 um and x = 2,370.0 um on  the same
                             every strap
 =========================== ================================= =================================
@@ -281,7 +281,7 @@ The block's share leaves room for SRAMs that draw more than the 5 mW assumed
 above. Sign-off feeds the east ends at x = 2,370.0 um, 24.76 um inside the
 edge, so the last 24.76 um of each strap (about 0.44 ohm, or 0.16 mV at
 0.36 mA an end) lies outside sign-off's figure and is counted into the
-block's share. The block then takes 0.174% + 0.009% = 0.18% of its 0.5%.
+block's share. The block then takes 0.173% + 0.009% = 0.18% of its 0.5%.
 
 The power grid is the same in every revision, because the ECOs change only
 signal wires. ``scripts/compare_power_grid.py`` compares the supply wiring of two

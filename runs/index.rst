@@ -334,3 +334,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 505,617 / 505,617 / 505,617
      - ``35_release_runs.rst``
+   * - 36
+     - the CODE_STATE repair laid out anew in A, B and C from an empty build folder; sign-off --record: PASS, PASS, PASS
+     - +0.057 / +0.055 / +0.054 ns
+     - 0
+     - +0.044 / +0.044 / +0.043 ns
+     - 0
+     - 0
+     - 503,789 / 503,789 / 503,789
+     - ``36_code_state_layouts.rst``, ``34_model_check_table.rst``

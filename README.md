@@ -37,14 +37,15 @@ met5 obstruction leaves every supply strap end reachable, an integration
 trial that joins all 174 strap ends to a supply ring, Liberty models that
 carry the block's derates in their setup and hold arcs as tables over a
 stated slew range, shift-mode models, and landing checks that run side by
-side (run 34). The layouts and the RTL are those of release 1.3. In run
-34's build folder, `signoff run --release` gave SIGNOFF PASS for
-`uplink_sync` (32 checks) and `uplink_sync_eco` (33), with the ten kept
-views of each rebuilt equal and every planted fault caught. `uplink_sync_c`
-failed: 11 of its 12 faults were caught, and the twelfth could not run its
-clean copy, because that build folder lacked revision A's path-class
-sessions, which `make signoff-c` builds first (run 35). A clean checkout
-still has to sign release 1.5 off with `--record` and then `--release`.
+side (run 34). Since commit f6021fc the RTL also repairs `CODE_STATE`'s
+symbol field: a read in the ten or so cycles after the carry that starts a
+symbol returned the new chip and period with the previous symbol. The
+repair is in the RTL that all three revisions share, so revision A was laid
+out again, with the fixes to the flow that the new placement called for, and
+revisions B and C were made again by their metal-only ECOs on the new base.
+From an empty build folder, `signoff run --record` gave SIGNOFF PASS for `uplink_sync` (31 checks); SIGNOFF PASS for `uplink_sync_eco` (32 checks); SIGNOFF PASS for `uplink_sync_c` (32 checks) (run 36).
+No `--release` run was made of these layouts. Runs 34 and 35 were made on
+release 1.3's layouts.
 
 Release 1.4 is commit 1ae450b. It adds the hand-off package: under
 `views/`, each revision's abstract, Liberty models, mode SDCs and view
@@ -128,13 +129,13 @@ committed sources with the same bytes. NAME is `uplink_sync` for revision A,
 
 | view | kept as | written by | checked by | result |
 |---|---|---|---|---|
-| LEF abstract `uplink_sync.lef` | file | the layout tool, with met5 cut back to the gaps between the supply straps | integration trial, sign-off's `rebuilt` | 375 of 375 pins routed out on met1 to met4 with no router violation, and 174 of 174 strap ends joined to a ring with no unconnected supply node and no DRC violation, in each revision (run 34) |
-| Liberty `uplink_sync_ss.lib`, `_tt.lib`, `_ff.lib` (functional) and `uplink_sync_shift_ss.lib`, `_tt.lib`, `_ff.lib` (shift) | file | OpenROAD, one corner a session, from the view SPEF, its arcs replaced by tables of the flat netlist's figures with the mode's derates in the setup and hold arcs | `make model-check` against the flat routed netlist on its SPEF, at both ends of the 0.010 to 0.224 ns slew range and behind `buf_4`, sign-off's `rebuilt` | 4,464 figures a functional model and 4,512 a shift model, every one within 0.2 ps and none more than 0.2 ps optimistic, in A, B and C at ss, tt and ff (run 34) |
-| SDC `uplink_sync_func.sdc`, `uplink_sync_shift.sdc` | file | OpenROAD, read back on the ss parasitics | sign-off's `rebuilt` | equal on rebuild (run 31) |
-| SPEF at ss, tt and ff | manifest line | OpenROAD with the kit's OpenRCX rules | `make spef-check` against sign-off's extraction | +0.0000% in total and on each of the 500 largest nets, every revision and corner (run 31) |
-| routed netlist `uplink_sync.v` | manifest line | the layout tool's final netlist | sign-off's `equiv`, `rtl` and `gatesim` on the same netlist | pass in every revision (runs 32 and 33) |
-| GDS `uplink_sync.gds` | manifest line | KLayout's merge, dates zeroed | sign-off's `drc` and `lvs` on the same layout, `make same-as-1.3` | clean in every revision, 8 of 8 hashes equal to release 1.3 from an empty build (runs 32 and 33) |
-| `manifest.sha256` | file | `make views` | sign-off's `rebuilt` | equal on rebuild (run 31) |
+| LEF abstract `uplink_sync.lef` | file | the layout tool, with met5 cut back to the gaps between the supply straps | integration trial, sign-off's `rebuilt` | 375 of 375 pins routed out on met1 to met4 with no router violation, and 174 of 174 strap ends joined to a ring with no unconnected supply node and no DRC violation, in each revision (run 36) |
+| Liberty `uplink_sync_ss.lib`, `_tt.lib`, `_ff.lib` (functional) and `uplink_sync_shift_ss.lib`, `_tt.lib`, `_ff.lib` (shift) | file | OpenROAD, one corner a session, from the view SPEF, its arcs replaced by tables of the flat netlist's figures with the mode's derates in the setup and hold arcs | `make model-check` against the flat routed netlist on its SPEF, at both ends of the 0.010 to 0.224 ns slew range and behind `buf_4`, sign-off's `rebuilt` | 4,464 figures a functional model and 4,512 a shift model, every one within 0.2 ps and none more than 0.2 ps optimistic, in A, B and C at ss, tt and ff (run 36) |
+| SDC `uplink_sync_func.sdc`, `uplink_sync_shift.sdc` | file | OpenROAD, read back on the ss parasitics | sign-off's `rebuilt` | equal on rebuild (run 36) |
+| SPEF at ss, tt and ff | manifest line | OpenROAD with the kit's OpenRCX rules | `make spef-check` against sign-off's extraction | +0.0000% in total and on each of the 500 largest nets, every revision and corner (run 36) |
+| routed netlist `uplink_sync.v` | manifest line | the layout tool's final netlist | sign-off's `equiv`, `rtl` and `gatesim` on the same netlist | pass in every revision (run 36) |
+| GDS `uplink_sync.gds` | manifest line | KLayout's merge, dates zeroed | sign-off's `drc` and `lvs` on the same layout | clean in every revision (run 36) |
+| `manifest.sha256` | file | `make views` | sign-off's `rebuilt` | equal on rebuild (run 36) |
 
 The netlist, the GDS and the SPEFs are kept by their manifest line alone. The
 requirements forbid committing netlists, GDS and SPEF, and the merged GDS
@@ -142,31 +143,32 @@ holds the kit's cell and SRAM layouts. Sign-off's `rebuilt` compares every
 kept file and the manifest with the ones just built, and two planted faults
 per revision (an edited abstract, an edited manifest line) show it failing.
 
-The integration trial (`make integration-trial`, run 34) places the block
+The integration trial (`make integration-trial`, run 36) places the block
 from its LEF in a 2,707.56 x 1,517.76 um wrapper with a supply ring, joins
 both ends of each of the 87 met5 straps to the ring with fixed met5 wires,
 routes every signal pin out, and times the wrapper on the models in both
 modes. With the chip's clocks balanced to the insertion delay that the
 models give the clock pins, as `doc/integration.rst` asks, the worst
-functional setup of the three revisions is +4.363 ns at ss (B) and the
-worst hold +0.096 ns at ff (A), and `scan_en` meets its 10 ns budget with
-+18.582 ns of setup at ss in the shift mode (C). The wrapper's own drop to the strap ends
+functional setup of the three revisions is +4.067 ns at ss (C) and the
+worst hold +0.052 ns at ff (C), and `scan_en` meets its 10 ns budget with
++20.987 ns of setup at ss in the shift mode (C) (run 36). The wrapper's own drop to the strap ends
 is 0.370% on `VDD`, inside the chip's 1.5% share. It is an own trial of the
 views, not a sign-off check.
 
 ![Revision A in the trial's wrapper, with the supply ring and the joints to every strap end](runs/34_integration_trial.png)
 
-The block's share of the 2% static drop is 0.5%. Sign-off's 0.171% plus the
+The block's share of the 2% static drop is 0.5%. Sign-off's 0.173% plus the
 0.009% of the 24.76 um of strap beyond its east sources make 0.18%
 (`doc/integration.rst`, section Supplies and routing).
 
 The models count their arcs from the `clk` and `pclk` pins and include the
-insertion delay, which is 4.46 ns for `clk` at ss. The SDC's port budgets
+insertion delay, which is 4.39 to 4.48 ns for `clk` at ss over the slew range (run 36). The SDC's port budgets
 count instead from the register nearest the mean clock arrival, and timers
 read such a budget in two ways. Sign-off times in OpenROAD, which gives the
 scan outputs of revision A +0.359 ns of setup at ss and +0.322 ns of hold at
 ff (run 31, equal to sign-off's own reports). The layout tool reads +0.022 ns
-and +0.199 ns on the same layout (run 25). Sign-off's figures are the
+and +0.199 ns on the same layout (run 25). Both readings are of release 1.3's
+layout and were not made again on the present one. Sign-off's figures are the
 signed-off ones, and the models use neither reading.
 
 Not checked, and why:
@@ -185,7 +187,9 @@ Not checked, and why:
 ## Targets and results
 
 The figures come from the runs recorded under `runs/` (`runs/index.rst`
-lists them, with their commits). Run 33 is the clean-checkout sign-off of
+lists them, with their commits). Run 36 is the record sign-off of the
+present layouts, from an empty build folder. Runs 34 and 35 and the runs
+before them were made on the layouts of release 1.3 or earlier. Run 33 is the clean-checkout sign-off of
 release 1.4, with the record run and the three release runs, and gave the
 same setup, hold, power, area and wire length as run 28. Run 32 was the
 first release run of 1.4's parts, on run 30's layouts, and run 31 holds their records
@@ -200,42 +204,45 @@ run.
 
 | target | specification | revision A | revision B | revision C |
 |---|---|---|---|---|
-| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.059 ns, a scan input in the functional mode (run 28) | +0.058 ns (run 28) | +0.057 ns (run 28) |
-| hold at ff, 50 ps uncertainty | slack >= 0 | +0.071 ns (run 28) | +0.071 ns (run 28) | +0.071 ns (run 28) |
-| new endpoints of the change, clock-gating checks included, on sign-off's parasitics | setup and hold positive | | worst setup +0.505 ns, hold +0.265 ns (run 24) | 10 endpoints, worst setup +0.913 ns, hold +0.243 ns (run 28) |
-| half-cycle SRAM read at ss, SRAM derates 2.15 / 0.60 on delays, 2.55 on setup checks | at least +3 ns | +3.888 ns (run 23) | | |
-| bank-sum reserve for the change order at ss | at least 3 ns | +3.391 ns (run 23) | spent by the ECO, worst new sum +0.592 ns (run 24) | unchanged paths |
-| carrier NCO accumulate | one cycle | single-cycle path with no exception, +2.084 ns (run 23) | unchanged netlist | unchanged netlist |
-| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period (run 28) | met (run 28) | met (run 28) |
-| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met, port registers within 176 ps of the mean arrival (run 28) | met (run 28) | met (run 28) |
-| size | about 38,000 cells | 37,186 synthesized (run 28) | 37,288 synthesized (run 28) | 37,328 synthesized (run 28) |
-| change order | at most 200 cells added or moved | | metal only: 0 added, removed, resized or moved, 186 spares used, 630 nets rerouted (run 28) | metal only on B: 0 added, removed, resized or moved, 26 spares used, 63 nets rerouted (run 28) |
+| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.057 ns, a scan input in the functional mode (run 36) | +0.055 ns (run 36) | +0.054 ns (run 36) |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.044 ns, a scan input in the functional mode (run 36) | +0.044 ns (run 36) | +0.043 ns (run 36) |
+| new endpoints of the change, clock-gating checks included, on sign-off's parasitics | setup and hold positive | | 133 endpoints, worst setup +0.529 ns, hold +0.203 ns (run 36) | 10 endpoints, worst setup +1.199 ns, hold +0.155 ns (run 36) |
+| half-cycle SRAM read at ss, SRAM derates 2.15 / 0.60 on delays, 2.55 on setup checks | at least +3 ns | +3.798 ns (run 36) | | |
+| bank-sum reserve for the change order at ss | at least 3 ns | +3.355 ns (run 36) | spent by the ECO, see the new endpoints | unchanged paths |
+| carrier NCO accumulate | one cycle | single-cycle path with no exception, +1.026 ns (run 36) | unchanged netlist | unchanged netlist |
+| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period (run 36) | met (run 36) | met (run 36) |
+| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met, port registers within 187 ps of the mean arrival (run 36) | met (run 36) | met (run 36) |
+| size | about 38,000 cells | 37,219 synthesized (run 36) | 37,246 synthesized (run 36) | 37,614 synthesized (run 36) |
+| change order | at most 200 cells added or moved | | metal only: 0 added, removed, resized or moved, 177 spares used (run 36) | metal only on B: 0 added, removed, resized or moved, 25 spares used (run 36) |
 | memories | seven SRAMs | 7 macros, 1,829,239 um2 | the same macros | the same macros |
-| outline | 2:1 rectangle, frozen | die 2,394.76 x 1,204.96 um (run 28) | the same die | the same die |
-| standard-cell area | at most 506,222 um2 (release 1.0's revision A) | 505,617 um2, of which 3,880 um2 are spares and their tie cells (run 28) | 505,617 um2, the same cells (run 28) | 505,617 um2, the same cells (run 28) |
-| placed density | at most 60% in every 60 um bin | 59.2% in the densest bin, spares counted (run 23) | the same placement | the same placement |
-| SRAM switching inputs, routed slew at ss | 0.1 ns design limit | 0.093 ns worst (run 28) | 0.093 ns (run 28) | 0.093 ns (run 28) |
-| routing layers | signals met1 to met4, power met4 and met5 | held (run 28) | held (run 28) | held (run 28) |
-| search time per Doppler bin, one sweep | at most 43 ms | 31.0 ms (run 28) | 31.0 ms (run 28) | 31.0 ms (run 28) |
-| strobe to handoff word at the pins | at most 5 cycles | 3 cycles (run 28) | 3 cycles (run 28) | 4 cycles, the strobe sampled at two edges (run 28) |
-| pass-through bus latency | exactly 2 cycles | 2 cycles (run 28) | 2 cycles (run 28) | 2 cycles (run 28) |
-| static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.171% (3.08 mV), an estimate on the SRAMs' typical view (run 28) | 0.171% (run 28) | 0.171% (run 28) |
-| power on the workload, tt | at most 60 mW | 55.3 mW, an estimate on the SRAMs' typical view (run 28), 55.4 mW on the own report (run 29) | 55.3 mW (run 28) | 55.3 mW (run 28) |
-| DRC and LVS | clean | clean (run 28) | clean (run 28) | clean (run 28) |
-| power grid and cells of the ECO revisions | frozen | | the same wires and vias of the grid, and every cell of A, fillers included, in its place (run 28) | the same grid as A, and every cell of B in its place (run 28) |
-| own timing against sign-off's | within about 20 ps, or each difference named | | class table and new endpoints within 0.5 ps (run 25) | new endpoints within 1 ps (run 28) |
-| testbench, coverage, gate simulation | pass, 90% lines and branches | pass with the reset run, 99.9% of lines and 98.7% of branches (run 33) | pass with the saturate and reset runs, 99.9% and 98.7% (run 33) | pass with the strobe filter, lock-loss and reset runs, 99.9% and 98.9% (run 33) |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (run 33) | 27 of 30 and 17 of 20 (run 33) | 27 of 30 and 17 of 20 (run 33), 15 of 20 in run 28 and 16 of 20 in runs 30 and 32 |
-| testbench run time | about 40 s | 115 s (run 33, over) | 128 s (run 33, over) | 180 s (run 33, over) |
+| outline | 2:1 rectangle, frozen | die 2,394.76 x 1,204.96 um (run 36) | the same die | the same die |
+| standard-cell area | at most 506,222 um2 (release 1.0's revision A) | 503,789 um2, of which 3,880 um2 are spares and their tie cells (run 36) | 503,789 um2, the same cells (run 36) | 503,789 um2, the same cells (run 36) |
+| placed density | at most 60% in every 60 um bin | 58.2% in the densest bin, spares counted (run 36) | the same placement | the same placement |
+| SRAM switching inputs, routed slew at ss | 0.1 ns design limit | 0.090 ns worst (run 36) | 0.092 ns (run 36) | 0.092 ns (run 36) |
+| routing layers | signals met1 to met4, power met4 and met5 | held (run 36) | held (run 36) | held (run 36) |
+| search time per Doppler bin, one sweep | at most 43 ms | 31.0 ms (run 36) | 31.0 ms (run 36) | 31.0 ms (run 36) |
+| strobe to handoff word at the pins | at most 5 cycles | 3 cycles (run 36) | 3 cycles (run 36) | 4 cycles, the strobe sampled at two edges (run 36) |
+| pass-through bus latency | exactly 2 cycles | 2 cycles (run 36) | 2 cycles (run 36) | 2 cycles (run 36) |
+| static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.173% (3.12 mV), an estimate on the SRAMs' typical view (run 36) | 0.174% (run 36) | 0.174% (run 36) |
+| power on the workload, tt | at most 60 mW | 55.3 mW, an estimate on the SRAMs' typical view (run 36), 55.4 mW on the own report for release 1.3's layout (run 29) | 55.3 mW (run 36) | 55.3 mW (run 36) |
+| DRC and LVS | clean | clean (run 36) | clean (run 36) | clean (run 36) |
+| power grid and cells of the ECO revisions | frozen | | the same wires and vias of the grid, and every cell of A, fillers included, in its place (run 36) | the same grid as A, and every cell of B in its place (run 36) |
+| own timing against sign-off's | within about 20 ps, or each difference named | | class table and new endpoints within 0.5 ps (run 36) | new endpoints within 3 ps of their timing on sign-off's parasitics (run 36) |
+| testbench, coverage, gate simulation | pass, 90% lines and branches | pass with the reset and code_state runs, 99.9% of lines and 98.7% of branches (run 36) | pass with the saturate, reset and code_state runs, 99.9% and 98.7% (run 36) | pass with the strobe filter, lock-loss, reset and code_state runs, 99.9% and 98.9% (run 36) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 (run 36) | 27 of 30 and 16 of 20 (run 36) | 27 of 30 and 16 of 20 (run 36) |
+| testbench run time | about 40 s | 96 s (run 36, over) | 111 s (run 36, over) | 164 s (run 36, over) |
 
 The SRAM-related figures, the IR drop and the power rest on the SRAMs'
 typical view, scaled by the derates that the specification's timing section
 derives from the kit's standard cells.
 
-**Open items.** Release 1.5 is not declared: its clean-checkout record run
-and release runs are still to be made, and revision C's release run failed
-on a fault whose clean copy lacked a prerequisite of `make signoff-c` (run
-35). `signoff/pending` lists no row of the project's own. The
+**Open items.** Release 1.5 is not declared: the present layouts have a
+record run from an empty build folder (run 36) but no `--release` run, so
+the faults planted only at a release were not run on them. The
+`code_state` run reads `CODE_STATE` at one code rate, so the fraction
+never varies in it, and it checks the order of old and new counts, not the
+cycle at which the new count appears. `signoff/pending` lists no row of the
+project's own. The
 testbench's runs take longer than the 40 s that sign-off aims at, which
 sign-off notes and does not fail. Sign-off's constraint check reads an early
 check factor under 1 on the SRAMs as easing their hold checks, so sign-off's
@@ -245,11 +252,11 @@ SRAM and clock-gate domain on the project's own gate-level activity, and
 refuses a missing or thin activity file. Its SAIF run of the workload takes
 about 7 hours in the simulator, so it is not part of `make signoff`. Run 29
 gives its tables for the layout of revision A in releases 1.2 and 1.3
-(55.4 mW, 0.3% over sign-off's). It was not run on revisions B and C, whose
-layouts differ from A's only in wires. The thinnest setup margin, +0.057 ns
-in revision C and +0.059 ns in A, is on a scan input timed in the functional
-mode, where the chain's first flop sits behind a search group's clock gate
-and its port path holds two hold cells that the fast corner needs (run 23).
+(55.4 mW, 0.3% over sign-off's). It was not run on the present layouts. The
+thinnest setup margin, +0.054 ns in revision C, is on a scan input timed in the functional
+mode. The chain's first flop there is clocked up to 0.5 ns before the mean
+arrival at ss, and its port path needs a hold cell at ff, which the routing
+stage makes a size-1 buffer where the estimated hold allows (run 36).
 
 Run 25 traced the two gaps between the own timing and sign-off's to the
 layout tool's reading of an output delay against its reference register
@@ -261,28 +268,33 @@ endpoint. The ECO's own session and its repairs still use the layout tool's
 extraction (`tools/README.rst`, section Own timing), so its figures read
 low by up to 0.4 ns, on the safe side.
 
-Revision C departs from the plan in three places (run 26). The strobe
+Revision C departs from the plan in four places (run 36). The strobe
 filter is built in `module_4`, near the strobe register, instead of
-`module_6`, 640 um away. The load channel's set rebuilds the lock flop's
-next-state gate in `module_4` instead of tapping its D pin, whose net would
-have carried 1.6 to 1.7 ns of slew. The change takes 23 gates and buffers
-against the plan's 10 to 20. The load channel's set net (369.3 um, 1.11 ns
-of slew against the 1.5 ns limit) has no buffer at its near end, because
-`module_4` had one `buf_4` and the plan asks for both ends only above
-500 um. The ECO's repairs with a spare delay cell and a spare diode were
+`module_6`. Both lock flops sit beside `module_3`, which holds both
+channels' set logic. The downlink's next state comes from an `a32o_1`,
+whose D net the set taps, and the load channel's from an `o21ai_1`, which
+the set rebuilds in `module_3`, since a weak `o21ai` cannot drive the
+100 um. The change takes 22 gates and buffers and 3 flops, against the
+plan's 10 to 20 gates. The downlink's set net has a buffer at its near end
+in `module_3` and runs 795.8 um to `module_8`. The load channel's set net,
+whose driver has no free buffer within 120 um, is split by a buffer in
+`module_4` into 307.9 um and 353.9 um (1.47 ns and 0.31 ns of slew at ss in
+the layout tool's extraction, against the 1.5 ns limit). The ECO's repairs with a spare delay cell and a spare diode were
 tried on revision C's plan in a folder of their own (`make
-eco-repair-trial-c`, run 26: one of each, no DRC or antenna fault, equal to
-the RTL), but no released layout needed them, and that trial layout was not
-signed off. The spare check reads connectivity only. Sign-off leaves
-mutants 0, 6, 18, 91, 96 and 107 alive in every revision, and 97 and 102 in
-revision C (run 28), none of them in revision C's logic. Run 30 works them
+eco-repair-trial-c`, run 26, and again on the present layout in run 36: one
+of each, no DRC or antenna fault, equal to the RTL), but no layout of a
+revision needed them, and that trial layout was not signed off. The spare check reads connectivity only. Sign-off leaves
+mutants 0, 6, 18, 91, 96, 97 and 107 alive in every revision, and 102 in
+revision A (run 36). Runs 28 to 35 had 97 and 102 alive in revision C alone,
+none of them in revision C's logic. Run 30 works them
 through. None changes what a port or register shows. 97 and 102 survive in C
 only when sign-off's proof is still undecided at its time limit. Run 31
 traced that to the proof itself: on the same cone as in B (459 flops for
 97), C's model needs 317 frames and 12.2 s of a 15 s limit against B's 86
 frames and 1.4 s, so the verdict follows the host's speed. In run 33
 sign-off set both aside in B and C without proof and drew others, and C
-caught 17 of 20 control mutants. Nothing was changed for them. The reset run catches none of 18, 91 and 96, which drop a
+caught 17 of 20 control mutants. Run 36 shared the machine with the view
+builds. Nothing was changed for them. The reset run catches none of 18, 91 and 96, which drop a
 reset.
 The reset_during_access run (run 31) resets the core while a search reads and
 writes its banks and while a message is loaded. Revision C's bench already
@@ -327,8 +339,8 @@ which make applies to a copy.
 | `make spef-check`, `make spef-check-fails` | each view SPEF against sign-off's extraction of the same layout, and the check seen to fail on a scaled net |
 | `make signoff` | the three revisions with their own checks and views, then `signoff run` on `signoff/uplink_sync.toml`, `signoff/uplink_sync_eco.toml` and `signoff/uplink_sync_c.toml` |
 | `make signoff-a`, `make signoff-b`, `make signoff-c` | one revision's sign-off |
-| `make same-as-1.2`, `make same-as-1.2-fails` | revision A's and B's DEF and GDS and B's layout commands against release 1.2's hashes (`runs/release_1_2_layouts.sha256`), and the check seen to fail on a changed DEF |
-| `make same-as-1.3`, `make same-as-1.3-fails` | the DEF and GDS of all three revisions and B's and C's layout commands against release 1.3's hashes (`runs/release_1_3_layouts.sha256`), and the check seen to fail on a changed DEF of revision C |
+| `make same-as-1.2`, `make same-as-1.2-fails` | revision A's and B's DEF and GDS and B's layout commands against release 1.2's hashes (`runs/release_1_2_layouts.sha256`), and the check seen to fail on a changed DEF, at commit c768fe7 or earlier |
+| `make same-as-1.3`, `make same-as-1.3-fails` | the DEF and GDS of all three revisions and B's and C's layout commands against release 1.3's hashes (`runs/release_1_3_layouts.sha256`), and the check seen to fail on a changed DEF of revision C, at commit c768fe7 or earlier |
 | `make power-report`, `make power-report-b` | one revision's power on the workload at the typical corner, by unit, SRAM and clock-gate domain (`power/power.tsv`) |
 | `make test` | the checks of every landing (see below) |
 | `make reset-check`, `make scan_shift`, `make equiv`, `make early`, `make macro-pin-check`, `make path-classes` | the project's own checks of revision A one by one |
