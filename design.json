@@ -72,7 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=registers",
-      "+test=messages",
+      "+test=messages +then=code_state_phase",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

@@ -88,8 +88,8 @@ release 1.2's spare cells has a table of its own below.
    * - S2
      - With separate code and symbol differences, the same constant offset gives words one symbol apart depending on when the strobe comes.
      - high
-     - One count per channel (symbol, period, chip, fraction), snapshot in one cycle and subtracted with borrows modulo one message. The aligner gives the symbol index one on between the carry that starts a symbol and its own count's update, whenever the channel tracks, and both the snapshot and ``CODE_STATE`` take that index.
-     - testbench run ``review2``, with strobes one sample into a symbol on each channel (they failed one symbol off before the handoff took the index one on), and run ``code_state``, with a ``CODE_STATE`` read in each cycle around the carry on both channels (it failed 18 reads while only the aligned handoff was corrected, run 36)
+     - One count per channel (symbol, period, chip, fraction), snapshot in one cycle and subtracted with borrows modulo one message. The aligner gives the symbol index one on between the carry that starts a symbol and its own count's update, and in the cycle in which a symbol end is pending, whenever the channel tracks, and both the snapshot and ``CODE_STATE`` take that index.
+     - testbench run ``review2``, with strobes one sample into a symbol on each channel (they failed one symbol off before the handoff took the index one on), and run ``code_state``, with a ``CODE_STATE`` read in each cycle around the carry on both channels (it failed 18 reads while only the aligned handoff was corrected, run 36), and run ``code_state_phase``, with a read in each cycle around an epoch that moves the symbol phase and ends a symbol (it failed one read on each channel, cycle 9, before the pending symbol end counted, run 37)
    * - S3
      - A pass with no message boundary in its 16 offsets keeps the best noise result, and a strobe then sends it as valid.
      - high

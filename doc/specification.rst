@@ -779,7 +779,12 @@ Handoff
 * The channel count moves at the code NCO carry, but the aligner counts a
   symbol only one cycle after the epoch that ends it, several cycles later.
   From a carry that starts a symbol until that count or the symbol phase
-  moves, the aligner gives the index one on. The handoff snapshot and
+  moves, and in the cycle in which a symbol end is pending, the aligner gives
+  the index one on. The second case matters at an epoch that confirms a
+  transition, moves the symbol phase and ends a symbol at once (with
+  ``persistence`` 2, for example): the new phase applies from the next edge,
+  one cycle before the count moves, and the carry before that epoch did not
+  start a symbol under the old phase. The handoff snapshot and
   ``CODE_STATE`` both take this index, so a strobe in that window gets the
   same word as one a little later, and a read never mixes two symbols. The
   window holds whenever the channel tracks, aligned or not. Only a carry

@@ -73,7 +73,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=registers +then=code_state",
-      "+test=messages",
+      "+test=messages +then=code_state_phase",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

@@ -74,7 +74,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=registers +then=code_state",
-      "+test=messages",
+      "+test=messages +then=code_state_phase",
       "+test=reset_core +then=reset_during_access",
       "+test=reset_apb",
       "+test=reset_both",

@@ -63,21 +63,21 @@
    );
  
    bank_update u_update_odd (
-@@ -494,8 +497,12 @@
+@@ -494,9 +497,13 @@
      .accumulate (dump_accumulate_q),
      .read_data  (read_data[1]),
      .energy     (energy),
 -    .write_data (write_data[1])
--  );
 +    .write_data (write_data[1]),
 +    .overflow   (sum_overflow[1])
-+  );
-+
+   );
+ 
 +  // A sum that saturates is written on the next cycle.
 +  assign overflow = (sum_overflow[0] & write_now[0]) | (sum_overflow[1] & write_now[1]);
- 
++
    // peak
    // Bins are written in ascending order, so a strict compare leaves a tie with
+   // the lower bin.
 --- rtl/register_bridge.sv
 +++ rtl/register_bridge.sv
 @@ -46,6 +46,7 @@
@@ -208,7 +208,7 @@
          end
        end
      join_none
-@@ -554,11 +560,21 @@
+@@ -554,12 +560,22 @@
      end
    endtask
  
@@ -220,17 +220,18 @@
      apb_access(1'b0, address, 32'd0, data, error);
      if (error !== 1'b0) begin
        fail($sformatf("read of 0x%03h ended with pslverr", address));
-+    end
+     end
 +    for (int channel = DOWN; channel <= LOAD; channel++) begin
 +      if (address == channel_register(channel, CHANNEL_STATUS) && !overflow_possible[channel]
 +          && data[BANK_OVERFLOW] !== 1'b0) begin
 +        fail($sformatf("%s STATUS read 0x%08h with bank_overflow set and no saturation", channel_name(channel),
 +                       data));
 +      end
-     end
++    end
    endtask
  
-@@ -2966,6 +2982,240 @@
+   task automatic reg_expect(input string name, input logic [11:0] address, input logic [31:0] expected,
+@@ -3201,6 +3217,240 @@
      play_case("review2");
    endtask
  
@@ -471,7 +472,7 @@
    initial begin
      void'($value$plusargs("period_ns=%f", clk_period_ns));
      build_register_map();
-@@ -3004,6 +3254,7 @@
+@@ -3240,6 +3490,7 @@
        "reset_apb":  run_reset_apb();
        "reset_both": run_reset_both();
        "review2":    run_review2();

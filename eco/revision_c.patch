@@ -19,11 +19,11 @@
 +      second_q <= strobe_q;
      end
    end
-+
+ 
 +  // A strobe counts once it has been sampled high at two edges in a row, so a
 +  // one-cycle glitch is neither taken nor refused.
 +  assign strobe = strobe_q & second_q;
- 
++
    // take or refuse
    assign busy  = snapshot_valid_q | difference_valid_q;
    assign ready = enable & (&locked) & (&aligned);
@@ -258,20 +258,18 @@
 +        valid_cycle = cycle;
          valid_word = handoff_state;
          state_shadow = handoff_state;
--      end
--    end
--    valid_previous = handoff_valid === 1'b1;
 +      end else if (counted && !busy && &live_edges[WORD_EDGES + 1:0]) begin
 +        refusal_count++;
 +        if (handoff_outlook == OUTLOOK_TAKE) begin
 +          fail($sformatf("strobe counted at edge %0d not taken", cycle - WORD_EDGES));
 +        end
-+      end
-+    end
+       end
+     end
+-    valid_previous = handoff_valid === 1'b1;
    end
  
    // APB port
-@@ -699,13 +737,35 @@
+@@ -699,15 +737,37 @@
  
    longint strobe_edge = 0;
  
@@ -292,8 +290,8 @@
 +    handoff_strobe = 1'b1;
      @(negedge clk);
      handoff_strobe = 1'b0;
-+  endtask
-+
+   endtask
+ 
 +  // Two-cycle strobe whose second sample is at rising edge counted
 +  task automatic strobe_counted_at(input longint counted);
 +    at_clk_negedge();
@@ -305,9 +303,11 @@
 +      @(negedge clk);
 +    end
 +    pulse_strobe();
-   endtask
- 
++  endtask
++
    // Strobe and wait for the word. latency is -1 when none came in 12 cycles.
+   task automatic strobe_for_word(output int latency, output logic [47:0] word);
+     longint count_before;
 @@ -1533,10 +1593,11 @@
      message_gap_limit = 3;
    endtask
@@ -403,7 +403,7 @@
      count_before = valid_count;
      at_clk_negedge();
      handoff_strobe = 1'b1;
-@@ -3216,6 +3285,344 @@
+@@ -3451,6 +3520,344 @@
      overflow_after_core_reset();
    endtask
  
@@ -748,7 +748,7 @@
    initial begin
      void'($value$plusargs("period_ns=%f", clk_period_ns));
      build_register_map();
-@@ -3243,7 +3650,9 @@
+@@ -3478,7 +3885,9 @@
  
      case (test_name)
        "workload":   run_workload();

@@ -440,9 +440,13 @@ module symbol_aligner (
   // The count's parity moves at the code NCO carry, but the index moves only
   // one cycle after the epoch that ends the symbol, several cycles later. From
   // a carry that starts a symbol until the index or the symbol phase moves,
-  // the index is taken one on. Only a carry after the first tracked period
-  // counts: until its epoch the detector is not primed and no symbol ends,
-  // and the parity changes of a start are not carries.
+  // and in the cycle in which a symbol end is pending, the index is taken one
+  // on. The second case covers an epoch that moves the symbol phase and ends a
+  // symbol at once: the new phase applies a cycle before the index moves, and
+  // the carry did not start a symbol under the old phase. Only a carry after
+  // the first tracked period counts: until its epoch the detector is not
+  // primed and no symbol ends, and the parity changes of a start are not
+  // carries.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_parity_q <= 1'b0;
@@ -459,7 +463,7 @@ module symbol_aligner (
 
   assign starting = tracking & primed & (count_parity != count_parity_q) & (count_parity == symbol_phase);
   assign moved    = ~tracking | ~primed | (symbol_index_q != index_q) | (symbol_phase != symbol_phase_q);
-  assign behind   = starting | (behind_q & ~moved);
+  assign behind   = starting | symbol_done | (behind_q & ~moved);
 
   assign store_request  = request_q;
   assign aligned        = aligned_q;

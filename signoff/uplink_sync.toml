@@ -116,3 +116,8 @@ fails = "bench:run/test=reset_during_access"
 [[fault]]
 patch = "tests/faults/code_state_raw_index.patch"
 fails = "bench:run/test=code_state"
+
+# CODE_STATE read around an epoch that moves the symbol phase and ends a symbol
+[[fault]]
+patch = "tests/faults/code_state_pending_end.patch"
+fails = "bench:run/test=messages,then=code_state_phase"

@@ -2766,40 +2766,16 @@ module uplink_sync_tb;
     return cycle + rises + 3;
   endfunction
 
-  task automatic read_across_carry(input int channel, input int offset);
-    logic [31:0] state;
-    logic [31:0] old_word;
-    logic [31:0] new_word;
-    logic [31:0] data;
-    longint stop;
+  // Reads CODE_STATE in core cycle offset from the carry of sample stop,
+  // which the source holds back until then. placed is the cycle that the
+  // strobe and the request show.
+  task automatic placed_code_read(input int channel, input int offset, input longint stop,
+                                  output logic [31:0] data, output int placed);
     longint read_cycle;
     longint release_cycle;
     longint strobe_seen;
     longint read_seen;
     realtime setup_time;
-    int half_chip;
-    int symbol;
-    int placed;
-    string name;
-    string side;
-
-    name = channel_name(channel);
-
-    // stop ahead of the sample that ends the symbol
-    reg_read(channel_register(channel, CODE_STATE), state);
-    half_chip = 2 * int'(state[9:0]) + int'(state[21]);
-    stop = carry_sample(longint'(source.sample_count()), (state[22] ? 1 : 2) * HALF_CHIPS - half_chip);
-    source.stop_at(32'(stop));
-    source_to(stop);
-    symbol = int'(state[31:23]);
-    old_word = code_word(symbol, 1, HALF_CHIPS - 1, phase_fraction(stop));
-    new_word = code_word((symbol + 1) % 500, 0, 0, phase_fraction(stop + 1));
-    reg_read(channel_register(channel, CODE_STATE), state);
-    if (state !== old_word) begin
-      fail($sformatf("%s CODE_STATE 0x%08h (%s) with the strobe held before the carry, expected 0x%08h (%s)",
-                     name, state, code_fields(state), old_word, code_fields(old_word)));
-      return;
-    end
 
     // First setup edge that leaves time to release the sample. An access
     // right after another waits for the previous handshake, so the placed
@@ -2846,6 +2822,40 @@ module uplink_sync_tb;
         read_seen = cycle + 1;
       end
     join
+    placed = int'(read_seen - strobe_seen - 1);
+  endtask
+
+  task automatic read_across_carry(input int channel, input int offset);
+    logic [31:0] state;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    longint stop;
+    int half_chip;
+    int symbol;
+    int placed;
+    string name;
+    string side;
+
+    name = channel_name(channel);
+
+    // stop ahead of the sample that ends the symbol
+    reg_read(channel_register(channel, CODE_STATE), state);
+    half_chip = 2 * int'(state[9:0]) + int'(state[21]);
+    stop = carry_sample(longint'(source.sample_count()), (state[22] ? 1 : 2) * HALF_CHIPS - half_chip);
+    source.stop_at(32'(stop));
+    source_to(stop);
+    symbol = int'(state[31:23]);
+    old_word = code_word(symbol, 1, HALF_CHIPS - 1, phase_fraction(stop));
+    new_word = code_word((symbol + 1) % 500, 0, 0, phase_fraction(stop + 1));
+    reg_read(channel_register(channel, CODE_STATE), state);
+    if (state !== old_word) begin
+      fail($sformatf("%s CODE_STATE 0x%08h (%s) with the strobe held before the carry, expected 0x%08h (%s)",
+                     name, state, code_fields(state), old_word, code_fields(old_word)));
+      return;
+    end
+
+    placed_code_read(channel, offset, stop, data, placed);
 
     // settled count after the carry
     wait_clk(40);
@@ -2855,7 +2865,6 @@ module uplink_sync_tb;
                      code_fields(state), new_word, code_fields(new_word)));
     end
 
-    placed = int'(read_seen - strobe_seen - 1);
     if (placed != offset) begin
       fail($sformatf("%s CODE_STATE read placed %0d cycles from the carry instead of %0d", name, placed, offset));
       return;
@@ -2876,10 +2885,37 @@ module uplink_sync_tb;
     $display("%s CODE_STATE %0d cycles from the carry: 0x%08h (%s), %s", name, offset, data, code_fields(data), side);
   endtask
 
-  task automatic run_code_state();
+  // A core reset of its own starts the code NCOs with the source's count,
+  // also when the run follows another one.
+  task automatic reset_code_count();
+    source.stop_at(source.sample_count());
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(RESET_MINIMUM_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    source.restart_count();
+    source.stop_at(32'd0);
+  endtask
+
+  function automatic int lead_chips(input int channel);
+    return channel == DOWN ? 2 : 6;
+  endfunction
+
+  // tracking start lead_chips() chips past the count
+  task automatic start_tracking_ahead(input int channel, output int seed);
     logic [31:0] state;
     int chip;
-    int lead;
+
+    reg_read(channel_register(channel, CODE_STATE), state);
+    chip = (int'(state[9:0]) + lead_chips(channel)) % 1023;
+    seed = (1023 - chip) % 1023;
+    reg_write(channel_register(channel, TRACK_CONTROL), {6'd0, 10'(seed), 14'd0, 2'b01});
+  endtask
+
+  task automatic run_code_state();
+    logic [31:0] state;
+    int seed;
     int last_before;
     int first_after;
     string name;
@@ -2889,16 +2925,7 @@ module uplink_sync_tb;
       carry_outcome[channel][index] = READ_NONE;
     end
 
-    // A core reset of its own starts the code NCOs with the source's count,
-    // also when the run follows another one.
-    source.stop_at(source.sample_count());
-    @(negedge clk);
-    rst_n = 1'b0;
-    #(RESET_MINIMUM_NS);
-    @(negedge clk);
-    rst_n = 1'b1;
-    source.restart_count();
-    source.stop_at(32'd0);
+    reset_code_count();
     for (int channel = DOWN; channel <= LOAD; channel++) begin
       source.configure_channel(channel, SEARCH_G2, 0, 0, NOMINAL_RATE, 32'd0, 32'd0, 0, 0, 32'd1);
     end
@@ -2912,10 +2939,7 @@ module uplink_sync_tb;
     source.stop_at(32'd400);
     source_to(400);
     for (int channel = DOWN; channel <= LOAD; channel++) begin
-      reg_read(channel_register(channel, CODE_STATE), state);
-      lead = channel == DOWN ? 2 : 6;
-      chip = (int'(state[9:0]) + lead) % 1023;
-      reg_write(channel_register(channel, TRACK_CONTROL), {6'd0, 10'((1023 - chip) % 1023), 14'd0, 2'b01});
+      start_tracking_ahead(channel, seed);
     end
 
     // two soft symbols on each channel
@@ -2962,6 +2986,217 @@ module uplink_sync_tb;
     end
   endtask
 
+  //--------------------------------------------------------------------------
+  // Channel count across an epoch that moves the symbol phase
+  //--------------------------------------------------------------------------
+
+  // code_state_phase: with persistence 2, each channel tracks a clean signal
+  // whose symbols start on the second tracked period, of parity 1. The
+  // carrier turns half a cycle at that period's first sample, so the epoch
+  // of the next period confirms the transition, moves the symbol phase to 1
+  // and ends a symbol at once. Each read takes a core reset and a tracking
+  // start of its own, and is placed as in code_state, from PHASE_FIRST to
+  // PHASE_LAST cycles from the carry that ends the confirming period. A read
+  // may return the old count, the count after the carry under the old phase
+  // or the new count with the next symbol, in that order. The new period
+  // with the old symbol is a mix of two moments.
+  localparam int PHASE_FIRST = -1;
+  localparam int PHASE_LAST = 16;
+  localparam int PHASE_READS = PHASE_LAST - PHASE_FIRST + 1;
+  localparam longint TRACK_SAMPLE = 400;
+  localparam int PHASE_AMPLITUDE = 16;
+  localparam logic [31:0] PHASE_ALIGN_CONFIG = 32'h0200_1FFF;
+  localparam int READ_OLD_PHASE = 4;
+  localparam int PHASE_KINDS [3] = '{READ_BEFORE, READ_OLD_PHASE, READ_AFTER};
+  localparam string PHASE_KIND_NAMES [3] = '{"the old count", "the old phase", "the new count"};
+
+  int phase_outcome [2][PHASE_READS];
+
+  // The seed that start_tracking_ahead() writes at TRACK_SAMPLE, which is
+  // also the signal's code phase at sample 0 that lines the replica up with it.
+  function automatic int ahead_seed(input int channel);
+    int chip;
+    chip = int'(((TRACK_SAMPLE * longint'(NOMINAL_RATE)) >> 32) % HALF_CHIPS) / 2 + lead_chips(channel);
+    return (1023 - chip % 1023) % 1023;
+  endfunction
+
+  task automatic read_across_phase_move(input int channel, input int offset);
+    logic [31:0] state;
+    logic [31:0] old_word;
+    logic [31:0] old_phase_word;
+    logic [31:0] new_word;
+    logic [31:0] mixed_word;
+    logic [31:0] data;
+    longint stop;
+    int half_chip;
+    int symbol;
+    int placed;
+    int outcome;
+    string name;
+    string side;
+    string expected;
+
+    name = channel_name(channel);
+
+    // stop ahead of the sample that ends the confirming period
+    reg_read(channel_register(channel, CODE_STATE), state);
+    half_chip = 2 * int'(state[9:0]) + int'(state[21]);
+    stop = carry_sample(longint'(source.sample_count()), longint'(HALF_CHIPS - half_chip));
+    source.stop_at(32'(stop));
+    source_to(stop);
+    symbol = int'(state[31:23]);
+    old_word = code_word(symbol, 0, HALF_CHIPS - 1, phase_fraction(stop));
+    old_phase_word = code_word(symbol, 1, 0, phase_fraction(stop + 1));
+    new_word = code_word((symbol + 1) % 500, 0, 0, phase_fraction(stop + 1));
+    mixed_word = code_word(symbol, 0, 0, phase_fraction(stop + 1));
+    reg_read(channel_register(channel, CODE_STATE), state);
+    if (state !== old_word) begin
+      fail($sformatf("%s CODE_STATE 0x%08h (%s) with the strobe held before the carry, expected 0x%08h (%s)",
+                     name, state, code_fields(state), old_word, code_fields(old_word)));
+      return;
+    end
+
+    placed_code_read(channel, offset, stop, data, placed);
+
+    // The period after the carry has parity 1, so period 0 there shows the
+    // moved phase.
+    wait_clk(40);
+    reg_read(channel_register(channel, CODE_STATE), state);
+    if (state !== new_word) begin
+      fail($sformatf("%s CODE_STATE 0x%08h (%s) after the epoch, expected 0x%08h (%s) from symbol phase 1", name,
+                     state, code_fields(state), new_word, code_fields(new_word)));
+    end
+
+    if (placed != offset) begin
+      fail($sformatf("%s CODE_STATE read placed %0d cycles from the carry instead of %0d", name, placed, offset));
+      return;
+    end
+    if (data === old_word) begin
+      outcome = READ_BEFORE;
+      side = "before the carry";
+    end else if (data === old_phase_word) begin
+      outcome = READ_OLD_PHASE;
+      side = "old symbol phase";
+    end else if (data === new_word) begin
+      outcome = READ_AFTER;
+      side = "new symbol phase";
+    end else begin
+      outcome = READ_OTHER;
+      side = "neither";
+      if (data === mixed_word) begin
+        fail($sformatf("%s CODE_STATE read %0d cycles from the carry: 0x%08h (%s), the new period with the old symbol",
+                       name, offset, data, code_fields(data)));
+      end else begin
+        expected = $sformatf("0x%08h (%s), 0x%08h (%s) or 0x%08h (%s)", old_word, code_fields(old_word),
+                             old_phase_word, code_fields(old_phase_word), new_word, code_fields(new_word));
+        fail($sformatf("%s CODE_STATE read %0d cycles from the carry: 0x%08h (%s), not %s", name, offset, data,
+                       code_fields(data), expected));
+      end
+    end
+    phase_outcome[channel][offset - PHASE_FIRST] = outcome;
+    $display("%s CODE_STATE %0d cycles from the carry: 0x%08h (%s), %s", name, offset, data, code_fields(data), side);
+  endtask
+
+  task automatic start_phase_move(input int offset);
+    logic [31:0] state;
+    longint stop;
+    int seed;
+
+    reset_code_count();
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      source.configure_channel(channel, SEARCH_G2, ahead_seed(channel), 0, NOMINAL_RATE, 32'd0, 32'd0,
+                               PHASE_AMPLITUDE, 0, 32'd1);
+      source.turn_carrier(channel, 32'(carry_sample(TRACK_SAMPLE, 2 * lead_chips(channel) + HALF_CHIPS) + 1));
+    end
+    wait_core_ready();
+    reg_write(ALIGN_CONFIG, PHASE_ALIGN_CONFIG);
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      reg_write(channel_register(channel, PRN_G2), 32'(SEARCH_G2));
+    end
+
+    source_run = 1'b1;
+    source.stop_at(32'(TRACK_SAMPLE));
+    source_to(TRACK_SAMPLE);
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      start_tracking_ahead(channel, seed);
+      if (seed != ahead_seed(channel)) begin
+        fail($sformatf("%s tracking seed %0d, but the signal was laid out for %0d", channel_name(channel), seed,
+                       ahead_seed(channel)));
+      end
+    end
+
+    // one symbol ended and the phase still 0 in the third tracked period
+    stop = carry_sample(TRACK_SAMPLE, 2 * HALF_CHIPS + 24);
+    source.stop_at(32'(stop));
+    source_to(stop);
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      reg_read(channel_register(channel, CODE_STATE), state);
+      if (state[31:22] != {9'd1, 1'b0}) begin
+        fail($sformatf("%s CODE_STATE 0x%08h (%s) in the third tracked period, expected symbol 1, period 0",
+                       channel_name(channel), state, code_fields(state)));
+      end
+    end
+
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      read_across_phase_move(channel, offset);
+    end
+  endtask
+
+  task automatic run_code_state_phase();
+    int first_seen [3];
+    int last_seen [3];
+    bit in_order;
+    string name;
+
+    cycle_limit = cycle + (PHASE_READS + 1) * 4 * PERIOD_CYCLES;
+    foreach (phase_outcome[channel, index]) begin
+      phase_outcome[channel][index] = READ_NONE;
+    end
+
+    for (int offset = PHASE_FIRST; offset <= PHASE_LAST; offset++) begin
+      start_phase_move(offset);
+    end
+
+    // all three words seen, in order
+    for (int channel = DOWN; channel <= LOAD; channel++) begin
+      name = channel_name(channel);
+      for (int kind = 0; kind < 3; kind++) begin
+        first_seen[kind] = PHASE_LAST + 1;
+        last_seen[kind] = PHASE_FIRST - 1;
+      end
+      for (int offset = PHASE_FIRST; offset <= PHASE_LAST; offset++) begin
+        if (phase_outcome[channel][offset - PHASE_FIRST] == READ_NONE) begin
+          fail($sformatf("%s CODE_STATE not read %0d cycles from the carry", name, offset));
+        end
+        for (int kind = 0; kind < 3; kind++) begin
+          if (phase_outcome[channel][offset - PHASE_FIRST] == PHASE_KINDS[kind]) begin
+            first_seen[kind] = offset < first_seen[kind] ? offset : first_seen[kind];
+            last_seen[kind] = offset;
+          end
+        end
+      end
+      in_order = 1'b1;
+      for (int kind = 0; kind < 3; kind++) begin
+        if (first_seen[kind] > PHASE_LAST) begin
+          fail($sformatf("%s CODE_STATE reads from cycle %0d to %0d never gave %s", name, PHASE_FIRST, PHASE_LAST,
+                         PHASE_KIND_NAMES[kind]));
+          in_order = 1'b0;
+        end
+        for (int later = kind + 1; later < 3; later++) begin
+          if (last_seen[kind] > first_seen[later]) begin
+            fail($sformatf("%s CODE_STATE read %s at cycle %0d, after %s at cycle %0d", name,
+                           PHASE_KIND_NAMES[kind], last_seen[kind], PHASE_KIND_NAMES[later], first_seen[later]));
+            in_order = 1'b0;
+          end
+        end
+      end
+      if (in_order) begin
+        $display("%s CODE_STATE: old count up to cycle %0d, old phase from cycle %0d to %0d, new count from cycle %0d",
+                 name, last_seen[0], first_seen[1], last_seen[1], first_seen[2]);
+      end
+    end
+  endtask
+
   task automatic run_review2();
     play_case("review2");
   endtask
@@ -3001,6 +3236,7 @@ module uplink_sync_tb;
       "reset_core": run_reset_core();
       "reset_during_access": run_reset_during_access();
       "code_state": run_code_state();
+      "code_state_phase": run_code_state_phase();
       "reset_apb":  run_reset_apb();
       "reset_both": run_reset_both();
       "review2":    run_review2();
@@ -3015,6 +3251,8 @@ module uplink_sync_tb;
         run_reset_during_access();
       end else if (second_test == "code_state") begin
         run_code_state();
+      end else if (second_test == "code_state_phase") begin
+        run_code_state_phase();
       end else begin
         fail($sformatf("unknown test %s", second_test));
       end
