@@ -105,5 +105,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Bank sums
 # The change order puts saturation logic in front of the bank sum registers, so synthesis and
-# repair keep their paths 3 ns inside the period. Sign-off times them at the full period.
-set_max_delay -ignore_clock_latency [expr {$core_period - 0.37 - 3.0}] -to [get_pins {*u_update_*sum_q*/D}]
+# repair keep their paths 4 ns inside the period. Its chain of spares takes about 2.8 ns, and its
+# flag flop has a longer setup and, on an ungated leaf, may be clocked 0.4 ns before the gated
+# flops that start these paths. Sign-off times them at the full period.
+set_max_delay -ignore_clock_latency [expr {$core_period - 0.37 - 4.0}] -to [get_pins {*u_update_*sum_q*/D}]

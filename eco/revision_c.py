@@ -8,6 +8,7 @@ from spares import CELL, OUTPUT_PINS, distance, driver_of, driver_point, fail, f
 
 CHANNELS = 2
 MODULES = r"module_\d+"
+LOCAL = r"lock|module_\d+"
 NEAR_BUFFER_UM = 120
 
 
@@ -79,7 +80,7 @@ def lock_loss(design, channel):
     state is low while no start, stop or search start forces it low."""
     lock = design.find(r"u_track\.u_loop\.locked_q\[%d\]\$_\w+" % channel)
     here = design.center(lock)
-    group = nearest_group(design, MODULES, here)
+    group = nearest_group(design, LOCAL, here)
     forcing = [flop_net(design, r"u_regs\.u_file\.%s\[%d\]\$_\w+" % (name, channel))
                for name in ("track_start_q", "track_stop_q", "search_start_q")]
     forced = function_net(design, forcing, lambda start, stop, search: start or stop or search, here)
@@ -98,7 +99,7 @@ def long_net(design, net, flop, name, long_nets):
     a near buffer takes one from the module that splits it most evenly on the way."""
     start = driver_point(design, net)
     near = [names[0] for (group, kind), names in design.spares.items()
-            if kind == "buf_4" and names and re.fullmatch(MODULES, group)
+            if kind == "buf_4" and names and re.fullmatch(LOCAL, group)
             and distance(design.center(names[0]), start) < NEAR_BUFFER_UM]
     middle = None
     if not near:

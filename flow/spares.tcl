@@ -226,6 +226,11 @@ foreach channel {down load} {
 place_cluster regs_request [group_cells regs_request] {*}[centroid "u_regs.u_apb.request_*_q*"]
 place_cluster regs_response [group_cells regs_response] {*}[centroid "u_regs.u_file.response_data_q*"]
 
+# Lock detectors
+# The change order's lock-loss set taps the lock flops' next-state gates, which are weak. In run 37
+# the module row left them 200 um from any spare, so they get a cluster of their own.
+place_cluster lock [group_cells lock] {*}[centroid "u_track.u_loop.locked_q*"]
+
 # General modules along the channel and up the north gap
 set south_top [$core yMin]
 set north_bottom [$core yMax]

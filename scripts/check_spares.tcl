@@ -58,14 +58,14 @@ set line_number 0
 foreach line [split [read $handle] "\n"] {
     incr line_number
     if {[string match #* $line] || [string trim $line] eq ""} continue
-    if {![regexp {^(bank|between|regs_request|regs_response|module)\t([a-z0-9]+_[0-9]+)\t([1-9][0-9]*)$} $line -> kind cell count]} {
+    if {![regexp {^(bank|between|regs_request|regs_response|lock|module)\t([a-z0-9]+_[0-9]+)\t([1-9][0-9]*)$} $line -> kind cell count]} {
         error "spare check: $plan_file line $line_number not understood: $line"
     }
     if {[$db findMaster sky130_fd_sc_hd__$cell] eq "NULL"} { error "spare check: no cell $cell in the library" }
     dict set plan $kind $cell $count
 }
 close $handle
-foreach kind {bank between regs_request regs_response module} {
+foreach kind {bank between regs_request regs_response lock module} {
     if {![dict exists $plan $kind]} { error "spare check: the plan has no rows of kind $kind" }
 }
 
@@ -77,8 +77,9 @@ foreach channel {down load} {
 }
 dict set groups regs_request regs_request
 dict set groups regs_response regs_response
+dict set groups lock lock
 
-set group_pattern {^spare_(bank_(?:down|load)_(?:even|odd)|between_(?:down|load)|regs_request|regs_response|module_[0-9]+)_(.+)_([0-9]+)$}
+set group_pattern {^spare_(bank_(?:down|load)_(?:even|odd)|between_(?:down|load)|regs_request|regs_response|lock|module_[0-9]+)_(.+)_([0-9]+)$}
 set members [dict create]
 set spare_count 0
 foreach inst [$block getInsts] {
@@ -484,7 +485,7 @@ foreach group [lsort -dictionary [dict keys $groups]] {
         [expr {[dict get $complete $group] ? "" : "  incomplete"}]]
 }
 puts $report ""
-foreach kind {bank between regs_request regs_response module} {
+foreach kind {bank between regs_request regs_response lock module} {
     set kind_groups [lmap group [dict keys $groups] { if {[dict get $groups $group] eq $kind} { set group } else continue }]
     set cells [dict create]
     foreach group $kind_groups {
