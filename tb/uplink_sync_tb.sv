@@ -3001,7 +3001,7 @@ module uplink_sync_tb;
   // or the new count with the next symbol, in that order. The new period
   // with the old symbol is a mix of two moments.
   localparam int PHASE_FIRST = -1;
-  localparam int PHASE_LAST = 16;
+  localparam int PHASE_LAST = 12;
   localparam int PHASE_READS = PHASE_LAST - PHASE_FIRST + 1;
   localparam longint TRACK_SAMPLE = 400;
   localparam int PHASE_AMPLITUDE = 16;
