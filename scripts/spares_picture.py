@@ -9,7 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 MARK_UM = 6.0
-COLOURS = {"bank": 0xff2020, "between": 0xff9000, "regs": 0xffff00, "module": 0x20ff40}
+COLOURS = {"bank": 0xff2020, "between": 0xff9000, "regs": 0xffff00, "lock": 0x20c0ff, "module": 0x20ff40}
 OUTLINE = (235, 4)
 
 
