@@ -64,7 +64,7 @@ release 1.2's spare cells has a table of its own below.
      - Capture, a 32-bit add and ``din0`` in one stage use 9.6 of 10.5 ns, and the change order's saturation adds 0.8 to 1.1 ns.
      - medium
      - The sum is registered before ``din0`` (a four-cycle read-modify-write) and the add stage is at most six levels.
-     - routed setup slack of the bank sum paths was 0.83 to 1.29 ns at ss (run 04), because synthesis built a small ripple adder where the path had slack. The flow's SDC now bounds those paths 3 ns inside the period, and the routed layouts keep at least 3.46 ns (run 05), 3.57 ns (run 09) and 3.49 ns (run 11), of which revision B's saturation takes 1.9 ns (run 14)
+     - routed setup slack of the bank sum paths was 0.83 to 1.29 ns at ss (run 04), because synthesis built a small ripple adder where the path had slack. The flow's SDC now bounds those paths 4 ns inside the period (3 ns until run 37, where revision B's flag then missed setup by 0.06 ns), and the routed layouts keep at least 3.46 ns (run 05), 3.57 ns (run 09) and 3.49 ns (run 11), of which revision B's saturation takes 1.9 ns (run 14)
    * - R10
      - On a correlator group's gated leaf, a sticky bit cleared by software while the search is idle gets no clock edge.
      - medium

@@ -253,13 +253,13 @@ end squares                 1.6 x 1.6 um at x = 0 and at      the same
                             x = 2,393.16 um
 current in sign-off's IR    30.7 mA (55.25 mW at 1.80 V)      30.7 mA
 analysis
-block's worst static drop   3.12 mV, 0.173%                   2.97 mV, 0.165%
+block's worst static drop   3.11 mV, 0.173%                   2.96 mV, 0.164%
 fed at                      x = 1.0 um and x = 2,370.0 um on  the same
                             every strap
 =========================== ================================= =================================
 
 The current and the drops are those of sign-off's IR analysis of revision A
-(run 36), which the three revisions share, with each SRAM taken at 5 mW, so
+(run 37), which the three revisions share, with each SRAM taken at 5 mW, so
 they are estimates. The abstract obstructs li1 to met4 over the whole
 outline, and on met5 only the gaps between the straps, 1.6 um (met5's
 minimum spacing) clear of every strap. Chip wiring can therefore neither
@@ -389,8 +389,8 @@ under the mode's SDC, with the SDC's derates on the flat netlist and the
 chip's 5% on the model's cells and on the wrapper's nets, at both ends of
 the slew range and behind ``buf_4``. Insertion delays are compared without
 derates. Every figure must agree within 10 ps or 1% and must not be more
-than 1 ps optimistic. In run 36 each of the 18 models (4,464 figures a
-functional model, 4,512 a shift model) agreed within 0.2 ps, and none was
+than 1 ps optimistic. In run 37 each of the 18 models (4,464 figures a
+functional model, 4,512 a shift model) agreed within 0.3 ps, and none was
 more than 0.2 ps optimistic. The check refuses a model with one hold arc
 made 5% optimistic (``make model-check-fails``), and one made 2 ps
 optimistic, which the 10 ps limit alone would pass.
@@ -411,17 +411,17 @@ models' insertion delays. In the shift mode ``scan_en`` is timed against its
 10 ns budget on both clocks.
 
 ================================================ ============== ============== ==============
-figure (run 36)                                  revision A     revision B     revision C
+figure (run 37)                                  revision A     revision B     revision C
 ================================================ ============== ============== ==============
 signal pins reached, router violations           375 of 375, 0  375 of 375, 0  375 of 375, 0
 strap ends reached                               174 of 174     174 of 174     174 of 174
 unconnected supply nodes (``check_power_grid``)  0 and 0        0 and 0        0 and 0
 DRC violations in the wrapper's wiring           0              0              0
-functional setup at ss, balanced                 +4.131 ns      +4.071 ns      +4.067 ns
-functional hold at ff, balanced                  +0.054 ns      +0.053 ns      +0.052 ns
-shift setup at ss, balanced (``scan_en``)        +21.003 ns     +20.999 ns     +20.987 ns
-shift hold at ff, balanced                       +0.054 ns      +0.053 ns      +0.052 ns
-``scan_en`` hold at ff, balanced                 +0.163 ns      +0.161 ns      +0.161 ns
+functional setup at ss, balanced                 +3.841 ns      +3.775 ns      +3.773 ns
+functional hold at ff, balanced                  +0.047 ns      +0.048 ns      +0.048 ns
+shift setup at ss, balanced (``scan_en``)        +19.719 ns     +19.716 ns     +19.712 ns
+shift hold at ff, balanced                       +0.047 ns      +0.048 ns      +0.048 ns
+``scan_en`` hold at ff, balanced                 +0.164 ns      +0.164 ns      +0.165 ns
 ================================================ ============== ============== ==============
 
 With the block's 30.7 mA a rail drawn evenly at the strap ends and the ring

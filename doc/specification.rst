@@ -874,9 +874,12 @@ more than about 20 loads, and the carrier NCO adds in one cycle.
 The SRAMs give their read data after the falling edge of their clock, so a
 read leaves about half a period, less the macros' access time, to reach the
 capture flop at the pins. No logic stands between the pin and that flop. The
-bank sum registers before ``din0`` keep 3 ns of slack at ss for the change
-order's saturation logic; the flow's own SDC bounds those paths to the period
-less 3.37 ns.
+bank sum registers before ``din0`` keep 4 ns of slack at ss for the change
+order's saturation logic, and the flow's own SDC bounds those paths to the
+period less 4.37 ns. The saturation chain takes about 2.8 ns, its flag flop
+has a longer setup than a sum register, and on an ungated leaf it can be
+clocked 0.4 ns before the gated flops that start these paths. With 3 ns the
+flag missed setup by 0.06 ns in run 37.
 
 SRAM corners
 ------------
@@ -1197,6 +1200,11 @@ where that change order put its logic.
      - round ``response_data_q``
      - 2 ``and2b_1``, 4 ``a21o_1``, 3 ``and3_1``, 2 ``or2_1``, 3 ``buf_8``
        (the flags' far ends), 2 ``dlygate4sd3_1``, 2 ``diode_2``
+   * - ``lock``
+     - round the two lock flops of the loop filter
+     - 2 ``o21ai_1``, 2 ``a21oi_1``, 2 ``or2_1``, 2 ``nor2_1``, 2
+       ``nand2_1``, 2 ``inv_1``, 2 ``buf_4``, ``dlygate4sd3_1``,
+       ``diode_2``
    * - ``module_<n>``, nine
      - seven along the middle of the channel at a 300 um pitch, two in the
        north gap
@@ -1223,6 +1231,11 @@ slew limit on six address flops in that way. Each channel's flag, its next
 state and the channel's set gates stand together between the banks, so the
 set path keeps the slack it had in release 1.1.
 
+The ``lock`` group serves revision C's lock-loss set, which rebuilds a lock
+flop's next state from the inputs of its gate. Those inputs come from small
+gates, so they must not run far. In the layout of run 37 the lock flops lay
+200 um from the nearest general module, and the set missed setup by 1.1 ns.
+
 Every spare name starts with ``spare_`` and names its group. Each spare gate
 input goes to the ``LO`` output of a ``conb_1`` of its group, one tie cell for
 about 16 inputs, placed among the spares it ties, and every spare output is
@@ -1237,7 +1250,7 @@ gates and tie cells are dont-touch from insertion. The spare flops become
 dont-touch after the hold repair of the routing stage, because a dont-touch
 cell refuses the connections that stitching and the tree make.
 
-The spares take 3,880 um2 (528 cells, of which 57 are tie cells), counted in
+The spares take 3,970 um2 (546 cells, of which 59 are tie cells), counted in
 sign-off's ``cell_area_um2``, which must stay within release 1.0's 506,222
 um2. The general modules take 124 um2 each, so nine of them fit beside the
 islands with a reserve for the relaid base.

@@ -343,3 +343,12 @@ extracted parasitics at every corner. Area is the standard-cell area.
      - 0
      - 503,789 / 503,789 / 503,789
      - ``36_code_state_layouts.rst``, ``34_model_check_table.rst``
+   * - 37
+     - the pending symbol end laid out anew in A, B and C, with spares beside the lock detectors and a 4 ns bank-sum margin for the change orders; sign-off --record: PASS, PASS, PASS
+     - +0.042 / +0.038 / +0.037 ns
+     - 0
+     - +0.048 / +0.049 / +0.049 ns
+     - 0
+     - 0
+     - 506,119 / 506,119 / 506,119
+     - ``37_phase_move_layouts.rst``, ``34_model_check_table.rst``

@@ -39,11 +39,16 @@ carry the block's derates in their setup and hold arcs as tables over a
 stated slew range, shift-mode models, and landing checks that run side by
 side (run 34). Since commit f6021fc the RTL also repairs `CODE_STATE`'s
 symbol field: a read in the ten or so cycles after the carry that starts a
-symbol returned the new chip and period with the previous symbol. The
-repair is in the RTL that all three revisions share, so revision A was laid
-out again, with the fixes to the flow that the new placement called for, and
+symbol returned the new chip and period with the previous symbol. Since
+commit 50be37a it also covers an epoch that moves the symbol phase and ends
+a symbol at once (with `persistence` 2), where for one cycle a read gave
+chip 0 of period 0 with the previous symbol. Both repairs are in the RTL
+that all three revisions share, so revision A was laid out again, and
 revisions B and C were made again by their metal-only ECOs on the new base.
-From an empty build folder, `signoff run --record` gave SIGNOFF PASS for `uplink_sync` (31 checks); SIGNOFF PASS for `uplink_sync_eco` (32 checks); SIGNOFF PASS for `uplink_sync_c` (32 checks) (run 36).
+For run 37 the base gained spares beside the lock detectors and keeps the
+bank sum paths 4 ns inside the period, since both change orders missed
+setup on the first placement without them.
+`signoff run --record` then gave SIGNOFF PASS for `uplink_sync` (31 checks), `uplink_sync_eco` (32) and `uplink_sync_c` (32) (run 37).
 No `--release` run was made of these layouts. Runs 34 and 35 were made on
 release 1.3's layouts.
 
@@ -129,13 +134,13 @@ committed sources with the same bytes. NAME is `uplink_sync` for revision A,
 
 | view | kept as | written by | checked by | result |
 |---|---|---|---|---|
-| LEF abstract `uplink_sync.lef` | file | the layout tool, with met5 cut back to the gaps between the supply straps | integration trial, sign-off's `rebuilt` | 375 of 375 pins routed out on met1 to met4 with no router violation, and 174 of 174 strap ends joined to a ring with no unconnected supply node and no DRC violation, in each revision (run 36) |
-| Liberty `uplink_sync_ss.lib`, `_tt.lib`, `_ff.lib` (functional) and `uplink_sync_shift_ss.lib`, `_tt.lib`, `_ff.lib` (shift) | file | OpenROAD, one corner a session, from the view SPEF, its arcs replaced by tables of the flat netlist's figures with the mode's derates in the setup and hold arcs | `make model-check` against the flat routed netlist on its SPEF, at both ends of the 0.010 to 0.224 ns slew range and behind `buf_4`, sign-off's `rebuilt` | 4,464 figures a functional model and 4,512 a shift model, every one within 0.2 ps and none more than 0.2 ps optimistic, in A, B and C at ss, tt and ff (run 36) |
-| SDC `uplink_sync_func.sdc`, `uplink_sync_shift.sdc` | file | OpenROAD, read back on the ss parasitics | sign-off's `rebuilt` | equal on rebuild (run 36) |
-| SPEF at ss, tt and ff | manifest line | OpenROAD with the kit's OpenRCX rules | `make spef-check` against sign-off's extraction | +0.0000% in total and on each of the 500 largest nets, every revision and corner (run 36) |
-| routed netlist `uplink_sync.v` | manifest line | the layout tool's final netlist | sign-off's `equiv`, `rtl` and `gatesim` on the same netlist | pass in every revision (run 36) |
-| GDS `uplink_sync.gds` | manifest line | KLayout's merge, dates zeroed | sign-off's `drc` and `lvs` on the same layout | clean in every revision (run 36) |
-| `manifest.sha256` | file | `make views` | sign-off's `rebuilt` | equal on rebuild (run 36) |
+| LEF abstract `uplink_sync.lef` | file | the layout tool, with met5 cut back to the gaps between the supply straps | integration trial, sign-off's `rebuilt` | 375 of 375 pins routed out on met1 to met4 with no router violation, and 174 of 174 strap ends joined to a ring with no unconnected supply node and no DRC violation, in each revision (run 37) |
+| Liberty `uplink_sync_ss.lib`, `_tt.lib`, `_ff.lib` (functional) and `uplink_sync_shift_ss.lib`, `_tt.lib`, `_ff.lib` (shift) | file | OpenROAD, one corner a session, from the view SPEF, its arcs replaced by tables of the flat netlist's figures with the mode's derates in the setup and hold arcs | `make model-check` against the flat routed netlist on its SPEF, at both ends of the 0.010 to 0.224 ns slew range and behind `buf_4`, sign-off's `rebuilt` | 4,464 figures a functional model and 4,512 a shift model, every one within 0.3 ps and none more than 0.2 ps optimistic, in A, B and C at ss, tt and ff (run 37) |
+| SDC `uplink_sync_func.sdc`, `uplink_sync_shift.sdc` | file | OpenROAD, read back on the ss parasitics | sign-off's `rebuilt` | equal on rebuild (run 37) |
+| SPEF at ss, tt and ff | manifest line | OpenROAD with the kit's OpenRCX rules | `make spef-check` against sign-off's extraction | +0.0000% in total and on each of the 500 largest nets, every revision and corner (run 37) |
+| routed netlist `uplink_sync.v` | manifest line | the layout tool's final netlist | sign-off's `equiv`, `rtl` and `gatesim` on the same netlist | pass in every revision (run 37) |
+| GDS `uplink_sync.gds` | manifest line | KLayout's merge, dates zeroed | sign-off's `drc` and `lvs` on the same layout | clean in every revision (run 37) |
+| `manifest.sha256` | file | `make views` | sign-off's `rebuilt` | equal on rebuild (run 37) |
 
 The netlist, the GDS and the SPEFs are kept by their manifest line alone. The
 requirements forbid committing netlists, GDS and SPEF, and the merged GDS
@@ -143,15 +148,15 @@ holds the kit's cell and SRAM layouts. Sign-off's `rebuilt` compares every
 kept file and the manifest with the ones just built, and two planted faults
 per revision (an edited abstract, an edited manifest line) show it failing.
 
-The integration trial (`make integration-trial`, run 36) places the block
+The integration trial (`make integration-trial`, run 37) places the block
 from its LEF in a 2,707.56 x 1,517.76 um wrapper with a supply ring, joins
 both ends of each of the 87 met5 straps to the ring with fixed met5 wires,
 routes every signal pin out, and times the wrapper on the models in both
 modes. With the chip's clocks balanced to the insertion delay that the
 models give the clock pins, as `doc/integration.rst` asks, the worst
-functional setup of the three revisions is +4.067 ns at ss (C) and the
-worst hold +0.052 ns at ff (C), and `scan_en` meets its 10 ns budget with
-+20.987 ns of setup at ss in the shift mode (C) (run 36). The wrapper's own drop to the strap ends
+functional setup of the three revisions is +3.773 ns at ss (C) and the
+worst hold +0.047 ns at ff (A), and `scan_en` meets its 10 ns budget with
++19.712 ns of setup at ss in the shift mode (C) (run 37). The wrapper's own drop to the strap ends
 is 0.370% on `VDD`, inside the chip's 1.5% share. It is an own trial of the
 views, not a sign-off check.
 
@@ -162,7 +167,7 @@ The block's share of the 2% static drop is 0.5%. Sign-off's 0.173% plus the
 (`doc/integration.rst`, section Supplies and routing).
 
 The models count their arcs from the `clk` and `pclk` pins and include the
-insertion delay, which is 4.39 to 4.48 ns for `clk` at ss over the slew range (run 36). The SDC's port budgets
+insertion delay, which is 3.80 to 3.90 ns for `clk` at ss over the slew range in revision A (run 37). The SDC's port budgets
 count instead from the register nearest the mean clock arrival, and timers
 read such a budget in two ways. Sign-off times in OpenROAD, which gives the
 scan outputs of revision A +0.359 ns of setup at ss and +0.322 ns of hold at
@@ -187,9 +192,11 @@ Not checked, and why:
 ## Targets and results
 
 The figures come from the runs recorded under `runs/` (`runs/index.rst`
-lists them, with their commits). Run 36 is the record sign-off of the
-present layouts, from an empty build folder. Runs 34 and 35 and the runs
-before them were made on the layouts of release 1.3 or earlier. Run 33 is the clean-checkout sign-off of
+lists them, with their commits). Run 37 is the record sign-off of the
+present layouts, in a build folder that held run 36's results. Run 36 was
+the record sign-off of the layouts before the second `CODE_STATE` repair,
+from an empty build folder. Runs 34 and 35 and the runs before them were
+made on the layouts of release 1.3 or earlier. Run 33 is the clean-checkout sign-off of
 release 1.4, with the record run and the three release runs, and gave the
 same setup, hold, power, area and wire length as run 28. Run 32 was the
 first release run of 1.4's parts, on run 30's layouts, and run 31 holds their records
@@ -204,44 +211,48 @@ run.
 
 | target | specification | revision A | revision B | revision C |
 |---|---|---|---|---|
-| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.057 ns, a scan input in the functional mode (run 36) | +0.055 ns (run 36) | +0.054 ns (run 36) |
-| hold at ff, 50 ps uncertainty | slack >= 0 | +0.044 ns, a scan input in the functional mode (run 36) | +0.044 ns (run 36) | +0.043 ns (run 36) |
-| new endpoints of the change, clock-gating checks included, on sign-off's parasitics | setup and hold positive | | 133 endpoints, worst setup +0.529 ns, hold +0.203 ns (run 36) | 10 endpoints, worst setup +1.199 ns, hold +0.155 ns (run 36) |
-| half-cycle SRAM read at ss, SRAM derates 2.15 / 0.60 on delays, 2.55 on setup checks | at least +3 ns | +3.798 ns (run 36) | | |
-| bank-sum reserve for the change order at ss | at least 3 ns | +3.355 ns (run 36) | spent by the ECO, see the new endpoints | unchanged paths |
-| carrier NCO accumulate | one cycle | single-cycle path with no exception, +1.026 ns (run 36) | unchanged netlist | unchanged netlist |
-| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period (run 36) | met (run 36) | met (run 36) |
-| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met, port registers within 187 ps of the mean arrival (run 36) | met (run 36) | met (run 36) |
-| size | about 38,000 cells | 37,219 synthesized (run 36) | 37,246 synthesized (run 36) | 37,614 synthesized (run 36) |
-| change order | at most 200 cells added or moved | | metal only: 0 added, removed, resized or moved, 177 spares used (run 36) | metal only on B: 0 added, removed, resized or moved, 25 spares used (run 36) |
+| core clock, setup at ss, 1.60 V, 100 C, 5% OCV, 0.37 ns | 12.219 ns (81.84 MHz), slack >= 0 | +0.042 ns, a scan input in the functional mode (run 37) | +0.038 ns (run 37) | +0.037 ns (run 37) |
+| hold at ff, 50 ps uncertainty | slack >= 0 | +0.048 ns, a scan input in the functional mode (run 37) | +0.049 ns (run 37) | +0.049 ns (run 37) |
+| new endpoints of the change, clock-gating checks included, on sign-off's parasitics | setup and hold positive | | 133 endpoints, worst setup +1.099 ns, hold +0.259 ns (run 37) | 10 endpoints, worst setup +2.555 ns, hold +0.214 ns (run 37) |
+| half-cycle SRAM read at ss, SRAM derates 2.15 / 0.60 on delays, 2.55 on setup checks | at least +3 ns | +3.735 ns (run 37) | | |
+| bank-sum reserve for the change order at ss | at least 4 ns | +4.212 ns (run 37) | spent by the ECO, see the new endpoints | unchanged paths |
+| carrier NCO accumulate | one cycle | single-cycle path with no exception, +0.894 ns (run 37) | unchanged netlist | unchanged netlist |
+| APB clock, asynchronous | 20 ns (50 MHz) | met, crossings bounded to one core period (run 37) | met (run 37) | met (run 37) |
+| port budgets from the mean clock arrival | ADC 4.9, bus 6.1, handoff 5.5, messages 4.9, APB 9 ns | met, port registers within 174 ps of the mean arrival (run 37) | met (run 37) | met (run 37) |
+| size | about 38,000 cells | 37,187 synthesized (run 37) | 37,404 synthesized (run 37) | 37,366 synthesized (run 37) |
+| change order | at most 200 cells added or moved | | metal only: 0 added, removed, resized or moved, 178 spares used (run 37) | metal only on B: 0 added, removed, resized or moved, 26 spares used (run 37) |
 | memories | seven SRAMs | 7 macros, 1,829,239 um2 | the same macros | the same macros |
-| outline | 2:1 rectangle, frozen | die 2,394.76 x 1,204.96 um (run 36) | the same die | the same die |
-| standard-cell area | at most 506,222 um2 (release 1.0's revision A) | 503,789 um2, of which 3,880 um2 are spares and their tie cells (run 36) | 503,789 um2, the same cells (run 36) | 503,789 um2, the same cells (run 36) |
-| placed density | at most 60% in every 60 um bin | 58.2% in the densest bin, spares counted (run 36) | the same placement | the same placement |
-| SRAM switching inputs, routed slew at ss | 0.1 ns design limit | 0.090 ns worst (run 36) | 0.092 ns (run 36) | 0.092 ns (run 36) |
-| routing layers | signals met1 to met4, power met4 and met5 | held (run 36) | held (run 36) | held (run 36) |
-| search time per Doppler bin, one sweep | at most 43 ms | 31.0 ms (run 36) | 31.0 ms (run 36) | 31.0 ms (run 36) |
-| strobe to handoff word at the pins | at most 5 cycles | 3 cycles (run 36) | 3 cycles (run 36) | 4 cycles, the strobe sampled at two edges (run 36) |
-| pass-through bus latency | exactly 2 cycles | 2 cycles (run 36) | 2 cycles (run 36) | 2 cycles (run 36) |
-| static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.173% (3.12 mV), an estimate on the SRAMs' typical view (run 36) | 0.174% (run 36) | 0.174% (run 36) |
-| power on the workload, tt | at most 60 mW | 55.3 mW, an estimate on the SRAMs' typical view (run 36), 55.4 mW on the own report for release 1.3's layout (run 29) | 55.3 mW (run 36) | 55.3 mW (run 36) |
-| DRC and LVS | clean | clean (run 36) | clean (run 36) | clean (run 36) |
-| power grid and cells of the ECO revisions | frozen | | the same wires and vias of the grid, and every cell of A, fillers included, in its place (run 36) | the same grid as A, and every cell of B in its place (run 36) |
-| own timing against sign-off's | within about 20 ps, or each difference named | | class table and new endpoints within 0.5 ps (run 36) | new endpoints within 3 ps of their timing on sign-off's parasitics (run 36) |
-| testbench, coverage, gate simulation | pass, 90% lines and branches | pass with the reset and code_state runs, 99.9% of lines and 98.7% of branches (run 36) | pass with the saturate, reset and code_state runs, 99.9% and 98.7% (run 36) | pass with the strobe filter, lock-loss, reset and code_state runs, 99.9% and 98.9% (run 36) |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 (run 36) | 27 of 30 and 16 of 20 (run 36) | 27 of 30 and 16 of 20 (run 36) |
-| testbench run time | about 40 s | 96 s (run 36, over) | 111 s (run 36, over) | 164 s (run 36, over) |
+| outline | 2:1 rectangle, frozen | die 2,394.76 x 1,204.96 um (run 37) | the same die | the same die |
+| standard-cell area | at most 506,222 um2 (release 1.0's revision A) | 506,119 um2, of which 3,970 um2 are spares and their tie cells (run 37) | 506,119 um2, the same cells (run 37) | 506,119 um2, the same cells (run 37) |
+| placed density | at most 60% in every 60 um bin | 58.9% in the densest bin, spares counted (run 37) | the same placement | the same placement |
+| SRAM switching inputs, routed slew at ss | 0.1 ns design limit | 0.088 ns worst (run 37) | 0.090 ns (run 37) | 0.090 ns (run 37) |
+| routing layers | signals met1 to met4, power met4 and met5 | held (run 37) | held (run 37) | held (run 37) |
+| search time per Doppler bin, one sweep | at most 43 ms | 31.0 ms (run 37) | 31.0 ms (run 37) | 31.0 ms (run 37) |
+| strobe to handoff word at the pins | at most 5 cycles | 3 cycles (run 37) | 3 cycles (run 37) | 4 cycles, the strobe sampled at two edges (run 37) |
+| pass-through bus latency | exactly 2 cycles | 2 cycles (run 37) | 2 cycles (run 37) | 2 cycles (run 37) |
+| static IR drop, SRAMs at 5 mW each | at most 2% per rail | 0.173% (3.11 mV), an estimate on the SRAMs' typical view (run 37) | 0.173% (run 37) | 0.173% (run 37) |
+| power on the workload, tt | at most 60 mW | 55.3 mW, an estimate on the SRAMs' typical view (run 37), 55.4 mW on the own report for release 1.3's layout (run 29) | 55.3 mW (run 37) | 55.3 mW (run 37) |
+| DRC and LVS | clean | clean (run 37) | clean (run 37) | clean (run 37) |
+| power grid and cells of the ECO revisions | frozen | | the same wires and vias of the grid, and every cell of A, fillers included, in its place (run 37) | the same grid as A, and every cell of B in its place (run 37) |
+| own timing against sign-off's | within about 20 ps, or each difference named | 108 class figures within 0.5 ps (run 37) | 274 new-endpoint figures within 0.5 ps (run 37) | new endpoints within 1 ps of their timing on sign-off's parasitics (run 37) |
+| testbench, coverage, gate simulation | pass, 90% lines and branches | pass with the reset, code_state and code_state_phase runs, 99.9% of lines and 98.7% of branches (run 37) | pass with the saturate, reset, code_state and code_state_phase runs, 99.9% and 98.7% (run 37) | pass with the strobe filter, lock-loss, reset, code_state and code_state_phase runs, 99.9% and 98.9% (run 37) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 15 of 20 (run 37) | 27 of 30 and 16 of 20, 102 set aside (run 37) | 27 of 30 and 16 of 20, 102 set aside (run 37) |
+| testbench run time | about 40 s | 198 s (run 37, over) | 160 s (run 37, over) | 191 s (run 37, over) |
 
 The SRAM-related figures, the IR drop and the power rest on the SRAMs'
 typical view, scaled by the derates that the specification's timing section
 derives from the kit's standard cells.
 
 **Open items.** Release 1.5 is not declared: the present layouts have a
-record run from an empty build folder (run 36) but no `--release` run, so
-the faults planted only at a release were not run on them. The
-`code_state` run reads `CODE_STATE` at one code rate, so the fraction
-never varies in it, and it checks the order of old and new counts, not the
-cycle at which the new count appears. `signoff/pending` lists no row of the
+record run (run 37) but no `--release` run, so the faults planted only at a
+release were not run on them. The `code_state` run reads `CODE_STATE` at
+one code rate, so the fraction never varies in it, and it checks the order
+of old and new counts, not the cycle at which the new count appears. The
+`code_state_phase` run covers one case: a move of the symbol phase from 0
+to 1 at the first symbol, with `persistence` 2, on a clean signal and a
+channel that is not aligned. It does not read the handoff word, and a move
+from 1 to 0, `persistence` 3 and the wrap of the symbol count from 499 to 0
+were not run. `signoff/pending` lists no row of the
 project's own. The
 testbench's runs take longer than the 40 s that sign-off aims at, which
 sign-off notes and does not fail. Sign-off's constraint check reads an early
@@ -253,10 +264,13 @@ refuses a missing or thin activity file. Its SAIF run of the workload takes
 about 7 hours in the simulator, so it is not part of `make signoff`. Run 29
 gives its tables for the layout of revision A in releases 1.2 and 1.3
 (55.4 mW, 0.3% over sign-off's). It was not run on the present layouts. The
-thinnest setup margin, +0.054 ns in revision C, is on a scan input timed in the functional
-mode. The chain's first flop there is clocked up to 0.5 ns before the mean
+thinnest setup margin, +0.037 ns in revision C, is on a scan input timed in the functional
+mode (`scan_in[7]`). The chain's first flop there is clocked before the mean
 arrival at ss, and its port path needs a hold cell at ff, which the routing
-stage makes a size-1 buffer where the estimated hold allows (run 36).
+stage makes a size-1 buffer where the estimated hold allows (run 37). The
+cell area, 506,119 um2, is 103 um2 under the limit. Of the 2,330 um2 that it
+grew in run 37, 90 um2 are the new spares, and the rest was not traced to
+its causes, most likely the repair for the 4 ns bank-sum margin.
 
 Run 25 traced the two gaps between the own timing and sign-off's to the
 layout tool's reading of an output delay against its reference register
@@ -268,24 +282,21 @@ endpoint. The ECO's own session and its repairs still use the layout tool's
 extraction (`tools/README.rst`, section Own timing), so its figures read
 low by up to 0.4 ns, on the safe side.
 
-Revision C departs from the plan in four places (run 36). The strobe
+Revision C departs from the plan in three places (run 37). The strobe
 filter is built in `module_4`, near the strobe register, instead of
-`module_6`. Both lock flops sit beside `module_3`, which holds both
-channels' set logic. The downlink's next state comes from an `a32o_1`,
-whose D net the set taps, and the load channel's from an `o21ai_1`, which
-the set rebuilds in `module_3`, since a weak `o21ai` cannot drive the
-100 um. The change takes 22 gates and buffers and 3 flops, against the
-plan's 10 to 20 gates. The downlink's set net has a buffer at its near end
-in `module_3` and runs 795.8 um to `module_8`. The load channel's set net,
-whose driver has no free buffer within 120 um, is split by a buffer in
-`module_4` into 307.9 um and 353.9 um (1.47 ns and 0.31 ns of slew at ss in
-the layout tool's extraction, against the 1.5 ns limit). The ECO's repairs with a spare delay cell and a spare diode were
+`module_6`. Both channels' set logic stands in the `lock` group beside the
+lock flops, whose next states come from `o21ai_0` gates, so the set
+rebuilds each from its gate's inputs there. The change takes 23 gates and
+buffers and 3 flops, against the plan's 10 to 20 gates. Each set net leaves
+through a buffer of the `lock` group, and runs 638.6 um to `module_8` for
+the downlink and 502.0 um to `module_7` for the load channel. The ECO's repairs with a spare delay cell and a spare diode were
 tried on revision C's plan in a folder of their own (`make
-eco-repair-trial-c`, run 26, and again on the present layout in run 36: one
+eco-repair-trial-c`, run 26, and again on run 36's layout: one
 of each, no DRC or antenna fault, equal to the RTL), but no layout of a
 revision needed them, and that trial layout was not signed off. The spare check reads connectivity only. Sign-off leaves
 mutants 0, 6, 18, 91, 96, 97 and 107 alive in every revision, and 102 in
-revision A (run 36). Runs 28 to 35 had 97 and 102 alive in revision C alone,
+revision A, which it set aside by its rule in B and C and replaced with
+another (run 37). Runs 28 to 35 had 97 and 102 alive in revision C alone,
 none of them in revision C's logic. Run 30 works them
 through. None changes what a port or register shows. 97 and 102 survive in C
 only when sign-off's proof is still undecided at its time limit. Run 31
@@ -293,13 +304,14 @@ traced that to the proof itself: on the same cone as in B (459 flops for
 97), C's model needs 317 frames and 12.2 s of a 15 s limit against B's 86
 frames and 1.4 s, so the verdict follows the host's speed. In run 33
 sign-off set both aside in B and C without proof and drew others, and C
-caught 17 of 20 control mutants. Run 36 shared the machine with the view
-builds. Nothing was changed for them. The reset run catches none of 18, 91 and 96, which drop a
+caught 17 of 20 control mutants. Nothing was changed for them. The reset run catches none of 18, 91 and 96, which drop a
 reset.
 The reset_during_access run (run 31) resets the core while a search reads and
 writes its banks and while a message is loaded. Revision C's bench already
 has the twelve runs that sign-off allows, so there it follows reset_core in
-one run (`+test=reset_core +then=reset_during_access`). Sign-off's bench may
+one run (`+test=reset_core +then=reset_during_access`). For the same reason
+`code_state_phase` follows `messages` in every revision, and `code_state`
+follows `registers` in B and C. Sign-off's bench may
 not look inside the design, so the watch on the SRAMs' chip selects runs only
 in `make reset-run`. The run does not reach the aligners' history SRAMs,
 the search's software bin reads or a reset on a clock edge, and it was not
